@@ -1,0 +1,106 @@
+# ------------------------------------------------------------------------------
+# dtx_top.func.sdc : top constraints, functional mode
+# ------------------------------------------------------------------------------
+# Units are ps and fF.
+
+source /opt/signoff/sdc.tcl
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+set lclk_period   678.168
+set bbclk_period  2034.505
+set pclk_period   10000.0
+
+foreach lane {0 1 2 3} {
+    create_clock -name lclk$lane -period $lclk_period [get_ports lclk$lane]
+}
+create_clock -name bbclk -period $bbclk_period [get_ports bbclk]
+create_clock -name pclk  -period $pclk_period  [get_ports pclk]
+
+set_clock_uncertainty -setup 20.0  [get_clocks lclk*]
+set_clock_uncertainty -setup 61.1  [get_clocks bbclk]
+set_clock_uncertainty -setup 300.0 [get_clocks pclk]
+set_clock_uncertainty -hold  8.0   [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+} else {
+    set_clock_latency 200.0 [get_clocks {bbclk pclk}]
+}
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# ------------------------------------------------------------------------------
+# Derates, drivers and loads
+# ------------------------------------------------------------------------------
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The capture and accumulator macros have only a typical view.
+set typical_only [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -cell_delay -early 0.90 $typical_only
+set_timing_derate -cell_delay -late  1.10 $typical_only
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Baseband and feedback streams, north edge
+# ------------------------------------------------------------------------------
+set stream_inputs  [get_ports {bbin*_tdata* bbin*_tvalid fbin_tdata* fbin_tvalid}]
+set stream_outputs [get_ports {bbin*_tready fbin_tready}]
+
+set bbclk_edge [at_mean_arrival bbclk]
+set_input_delay  {*}$bbclk_edge -max 1000.0 $stream_inputs
+set_input_delay  {*}$bbclk_edge -min 0.0    $stream_inputs
+set_output_delay {*}$bbclk_edge -max 900.0  $stream_outputs
+set_output_delay {*}$bbclk_edge -min 0.0    $stream_outputs
+
+# ------------------------------------------------------------------------------
+# APB, north edge
+# ------------------------------------------------------------------------------
+set apb_inputs  [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
+
+set pclk_edge [at_mean_arrival pclk]
+set_input_delay  {*}$pclk_edge -max 5000.0 $apb_inputs
+set_input_delay  {*}$pclk_edge -min 0.0    $apb_inputs
+set_output_delay {*}$pclk_edge -max 5000.0 $apb_outputs
+set_output_delay {*}$pclk_edge -min 0.0    $apb_outputs
+
+# ------------------------------------------------------------------------------
+# RF-DAC outputs, south edge
+# ------------------------------------------------------------------------------
+# Timed against each lane's lclk pin, since the abutting retiming flops take the
+# same LO clock: the lane's tree insertion counts against the 270 ps window.
+foreach lane {0 1 2 3} {
+    set_output_delay -clock lclk$lane -max 270.0 [get_ports dac${lane}_*]
+    set_output_delay -clock lclk$lane -min 0.0   [get_ports dac${lane}_*]
+}
+
+# ------------------------------------------------------------------------------
+# Scan ports
+# ------------------------------------------------------------------------------
+# scan_en holds every scan multiplexer on its data input, so chain ends are not
+# observed in functional mode.
+set_false_path -to [get_ports scan_out*]
+
+# ------------------------------------------------------------------------------
+# Resets and crossings
+# ------------------------------------------------------------------------------
+# Raw resets enter only reset synchronizers, here and in the lanes.
+set raw_resets [get_ports {presetn bbrst_n lrst*_n}]
+set_max_delay -ignore_clock_latency 678.0 -from $raw_resets
+set_false_path -hold -from $raw_resets
+
+# pclk and bbclk meet only in the bridge's handshakes and status synchronizers,
+# where the data is held stable. Each crossing gets one bbclk period.
+set_max_delay -ignore_clock_latency 2034.0 -from [get_clocks pclk] -to [get_clocks bbclk]
+set_max_delay -ignore_clock_latency 2034.0 -from [get_clocks bbclk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks bbclk]
+set_false_path -hold -from [get_clocks bbclk] -to [get_clocks pclk]

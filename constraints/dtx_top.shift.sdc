@@ -1,0 +1,125 @@
+# ------------------------------------------------------------------------------
+# dtx_top.shift.sdc : top constraints, scan shift mode
+# ------------------------------------------------------------------------------
+# Units are ps and fF.
+
+source /opt/signoff/sdc.tcl
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+set shift_period 10000.0
+
+foreach lane {0 1 2 3} {
+    create_clock -name lclk$lane -period $shift_period [get_ports lclk$lane]
+}
+create_clock -name bbclk -period $shift_period [get_ports bbclk]
+create_clock -name pclk  -period $shift_period [get_ports pclk]
+
+set_clock_uncertainty -setup 300.0 [all_clocks]
+set_clock_uncertainty -hold  8.0   [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+} else {
+    set_clock_latency 200.0 [get_clocks {bbclk pclk}]
+}
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# ------------------------------------------------------------------------------
+# Derates, drivers and loads
+# ------------------------------------------------------------------------------
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+set typical_only [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -cell_delay -early 0.90 $typical_only
+set_timing_derate -cell_delay -late  1.10 $typical_only
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+# Top chain 0 holds the pclk flops and chains 1 to 7 the bbclk flops. Lane N
+# brings its chains out on bits 8+16N to 8+16N+15: the first 15 on lclkN, the
+# last on bbclk.
+proc scan_bits {first last} {
+    set bits {}
+    for {set bit $first} {$bit <= $last} {incr bit} {
+        lappend bits $bit
+    }
+    return $bits
+}
+
+set pclk_edge  [at_mean_arrival pclk]
+set bbclk_edge [at_mean_arrival bbclk]
+
+set_input_delay  {*}$pclk_edge -max 2000.0 [get_ports {scan_in[0]}]
+set_input_delay  {*}$pclk_edge -min 0.0    [get_ports {scan_in[0]}]
+set_output_delay {*}$pclk_edge -max 2000.0 [get_ports {scan_out[0]}]
+set_output_delay {*}$pclk_edge -min 0.0    [get_ports {scan_out[0]}]
+
+set bb_bits [scan_bits 1 7]
+foreach lane {0 1 2 3} {
+    lappend bb_bits [expr {8 + 16 * $lane + 15}]
+}
+foreach bit $bb_bits {
+    set_input_delay  {*}$bbclk_edge -max 2000.0 [get_ports "scan_in\[$bit\]"]
+    set_input_delay  {*}$bbclk_edge -min 0.0    [get_ports "scan_in\[$bit\]"]
+    set_output_delay {*}$bbclk_edge -max 2000.0 [get_ports "scan_out\[$bit\]"]
+    set_output_delay {*}$bbclk_edge -min 0.0    [get_ports "scan_out\[$bit\]"]
+}
+
+foreach lane {0 1 2 3} {
+    set lane_edge [at_mean_arrival lclk$lane]
+    foreach bit [scan_bits [expr {8 + 16 * $lane}] [expr {8 + 16 * $lane + 14}]] {
+        set_input_delay  {*}$lane_edge -max 2000.0 [get_ports "scan_in\[$bit\]"]
+        set_input_delay  {*}$lane_edge -min 0.0    [get_ports "scan_in\[$bit\]"]
+        set_output_delay {*}$lane_edge -max 2000.0 [get_ports "scan_out\[$bit\]"]
+        set_output_delay {*}$lane_edge -min 0.0    [get_ports "scan_out\[$bit\]"]
+    }
+}
+
+set_input_delay {*}$bbclk_edge -max 2000.0 [get_ports scan_en]
+set_input_delay {*}$bbclk_edge -min 0.0    [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Functional ports in shift
+# ------------------------------------------------------------------------------
+# No port budget binds in shift; data ports keep a loose bound.
+set stream_inputs  [get_ports {bbin*_tdata* bbin*_tvalid fbin_tdata* fbin_tvalid}]
+set stream_outputs [get_ports {bbin*_tready fbin_tready}]
+set_input_delay  {*}$bbclk_edge -max 2000.0 $stream_inputs
+set_input_delay  {*}$bbclk_edge -min 0.0    $stream_inputs
+set_output_delay {*}$bbclk_edge -max 2000.0 $stream_outputs
+set_output_delay {*}$bbclk_edge -min 0.0    $stream_outputs
+
+set apb_inputs  [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
+set_input_delay  {*}$pclk_edge -max 2000.0 $apb_inputs
+set_input_delay  {*}$pclk_edge -min 0.0    $apb_inputs
+set_output_delay {*}$pclk_edge -max 2000.0 $apb_outputs
+set_output_delay {*}$pclk_edge -min 0.0    $apb_outputs
+
+foreach lane {0 1 2 3} {
+    set_output_delay -clock lclk$lane -max 2000.0 [get_ports dac${lane}_*]
+    set_output_delay -clock lclk$lane -min 0.0    [get_ports dac${lane}_*]
+}
+
+# ------------------------------------------------------------------------------
+# Resets and crossings
+# ------------------------------------------------------------------------------
+set raw_resets [get_ports {presetn bbrst_n lrst*_n}]
+set_max_delay -ignore_clock_latency 10000.0 -from $raw_resets
+set_false_path -hold -from $raw_resets
+
+set_max_delay -ignore_clock_latency 10000.0 -from [get_clocks pclk] -to [get_clocks bbclk]
+set_max_delay -ignore_clock_latency 10000.0 -from [get_clocks bbclk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks bbclk]
+set_false_path -hold -from [get_clocks bbclk] -to [get_clocks pclk]
