@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# demo_convergence.py
+# convergence.py
 # Adaptation convergence through the lane and amplifier models
 # ============================================================================
 
