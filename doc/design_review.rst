@@ -1,0 +1,146 @@
+.. ============================================================================
+.. design_review.rst
+.. Findings of the plan reviews and their fixes
+.. ============================================================================
+
+========================
+Biella-DTX Design Review
+========================
+
+1. Plan Review
+==============
+
+Before design work the plan was reviewed against the requirements alone. Concrete cases were worked
+through it step by step, its budgets were recomputed, and only faults that could be shown with a
+failing case were reported. No target was relaxed. The findings are listed below with the fix now in
+the design and the test or run that covers each one.
+
+The benches are tb/dtx_lane_tb.sv (lane) and tb/dtx_top_tb.sv (top), and each run is named by the
+bench and the run. The skew, insertion and latency scripts are the project's own, and the
+convergence check is model/convergence.py.
+
+===  ========================================  ========  ==================================  ========================
+No.  Failing case                              Severity  Fix                                 Covered by
+===  ========================================  ========  ==================================  ========================
+R1   Every lclk flop sat behind the root       high      Ungated root group with the reset,  lane idle, lane
+     gate. With lane 1 idle, a table update              wake and guard synchronizers and    idle_reset, top idle,
+     waited forever for the guard acknowledge            the gate enables. Gates open in     four-state reset
+     and stalled all four chains, a wake                 reset, reset held until every flop  simulation
+     request reached unclocked flops, and                is clocked, and a raised guard
+     lrst1_n reset nothing.                              wakes the lane and blocks idle.
+
+R2   Alignment to a whole sample left up to    high      Fractional lag from the             convergence check, top
+     half a sample (2 ns) of delay and                   correlation peak, a                 adapt
+     ignored the loop's phase and gain. A 98             fractional-delay filter on the
+     MHz signal kept about -9 dB of error,               reference and a complex loop gain
+     and at a loop phase of 120 degrees the              that normalizes the feedback
+     update grew for any step size.                      before the LMS.
+
+R3   No legal sequencer outcome at an octant   medium    The switching group gets zero       lane octants, placed
+     crossing. Path 0 at 43 degrees on phases            weight in the crossing sample, and  timing of the loop,
+     0 and 1 and path 1 at 46 degrees on                 both groups on a jump of two        latency script
+     phases 1 and 2 made group A switch while            octants or more, inside the
+     carrying weight, and a jump of two                  one-cycle loop. The model has the
+     octants switched both groups.                       same rule.
+
+R4   Reusing the last word under the guard     medium    The guard carries the new word      lane table
+     gave another entry's word. With the                 with its address, and a matching
+     guard on {2, 9} while path 0 rose from              sample takes it, so every sample
+     bin 8, every bin-9 sample of the 12 to              gets exactly the old or the new
+     15 cycle guard took bin 8's gain.                   word.
+
+R5   The two captures advanced on different    medium    Both captures start on the first    top capture_abort, lane
+     events. Armed 2 us before a burst ended,            accepted beat of the chain. A       underflow
+     a capture took 491 reference samples                stopped stream or an underflow
+     from one burst and 533 from the next, so            before 1,024 samples aborts the
+     the LMS paired them with noise.                     run with status, and only complete
+                                                         captures are used.
+
+R6   The FIFO's halves were reset by           high      A reset of either side flushes      lane resets, top streams
+     different domains. With the read pointer            both pointers, tready is low at
+     at 9 and the write pointer at 12,                   the lane and the top's slice until
+     bbrst_n alone cleared the write pointer,            both sides are out of reset, and
+     and the reader resent slots 9 to 15 and             weights stay zero until the start
+     then saw 23 entries in a 16-entry FIFO.             level.
+     bbinN_tready kept accepting beats after
+     the lane entered reset.
+
+R7   An APB access into bbclk in reset hung    high      Raw resets are synchronized into    top apb_resets
+     the bus. A write in mid-handshake when              pclk, accesses into a domain in
+     bbrst_n fell never got its acknowledge,             reset and the one in flight end
+     and a late acknowledge would have                   with pslverr, and the bbclk side
+     performed a write already reported as               takes a new request only after
+     failed.                                             seeing it low.
+
+R8   Configuration copies diverged after a     medium    Leaving any bbclk or lclk reset     top apb_resets
+     reset of one domain. After lrst2_n                  sends the whole configuration
+     alone, lane 2 ran on defaults while the             again, and the lane holds tready
+     registers read back the programmed                  low and zero weights until it is
+     values.                                             acknowledged.
+
+R9   The RF-DAC budget failed once timed at    high      The ``dac_`` outputs are timed      placed and routed timing
+     the top. From the lclk pin the window is            against the lclk pin at both        of ``dac_`` at both
+     678 - 20 - 270 = 388 ps, and after about            levels, and all three lane trees    levels, insertion script
+     110 ps of flop, buffer and wire about               get one target of about 250 ps at
+     260 ps of tree fits at SS against 350 ps            SS, which sets the clock buffers,
+     expected. Timing from the mean register             layers and floorplan.
+     arrival hid the miss of about 105 ps.
+
+R10  The three lane trees did not start        medium    The divided clocks are lclk         skew script, placed
+     together. The divided clocks passed a               through three identical gates,      timing of lclk_div2 and
+     divider flop of about 60 ps                         opened every second and fourth      lclk_div4 into lclk
+     clock-to-output at SS that the full-rate            cycle by a phase counter on
+     tree lacked, which used up the whole                ungated lclk, so no flop lies in a
+     skew limit and came off the paths into              clock path.
+     lclk too.
+
+R11  The IR split did not fit the bump feed.   medium    Lane 0.5% and top 2.5%. Each bump   sign-off IR check at
+     At 1.6 to 2.0 W/mm2 one source point a              is fed as points along the straps   each level
+     bump on a 50 um pitch gave about 2.7%               under a 16 um pad, and one bump of
+     for the top alone, over its 2.0% share,             each rail stands over every
+     while a lane over its own M6 pins drops             channel between lanes.
+     about 0.2%.
+===  ========================================  ========  ==================================  ========================
+
+The convergence check shows a limit of the R2 fix on full-band signals, which the specification
+gives in section 12. The workload runs of both benches measure the throughput of the specification,
+section 3, and give the activity for power. They are not tied to a finding.
+
+2. Second Review
+================
+
+The revised plan was reviewed again in the same way, and four more faults were shown. They are
+listed below with the fix now in the design.
+
+===  ========================================  ========  ==================================  ========================
+No.  Failing case                              Severity  Fix                                 Covered by
+===  ========================================  ========  ==================================  ========================
+S1   A bbclk reset while a lane was idle left  high      The configuration and flush         lane idle_reset
+     the lane dead. The configuration and                synchronizers sit in the ungated
+     FIFO-flush requests reached                         group. A bbclk reset or a pending
+     synchronizers behind the closed root                request wakes the lane and holds
+     gate, so the read pointer was never                 it awake until served.
+     flushed, sts_cfg_pending stayed 1 and
+     bb_tready stayed low.
+
+S2   A short bbclk reset during an APB access  high      Each reset is captured and held,    top apb_resets
+     hung the bus. bbrst_n low for one bbclk             with its status, until the other
+     cycle was missed by the pclk                        domains acknowledge it, so a pulse
+     synchronizer, while the bbclk side                  of any width is seen everywhere.
+     forgot the request, so apb_pready never
+     rose.
+
+S3   Nothing initialized the tables or the     high      After every bbclk reset the         lane resets, top adapt
+     accumulators. After power-up the first              hardware fills the tables with
+     burst was multiplied by unknown gains,              unity gain and zero slope and the
+     and the first run added its update to               accumulators with unity, with
+     unknown accumulator words and wrote the             tready low until done.
+     result to a lane.
+
+S4   The configuration sent again after a      medium    The pclk register file is the       top apb_resets
+     bbclk reset had itself been reset. With             master copy, replayed after a pclk
+     lane 1 enabled, bbrst_n alone cleared               or bbclk reset before the lanes
+     the bbclk copy, which was then sent, so             get their copies.
+     lane 1 stopped while LANE_CTRL still
+     read enable 1.
+===  ========================================  ========  ==================================  ========================

@@ -1,0 +1,704 @@
+.. ============================================================================
+.. spec.rst
+.. Specification, floorplan and clocking of Biella-DTX
+.. ============================================================================
+
+========================
+Biella-DTX Specification
+========================
+
+1. Design
+=========
+
+Biella-DTX is the digital quadrature-polar modulator of a four-chain handset transmitter, built in
+ASAP7. It has two levels. The lane (``dtx_lane``) is hardened once and placed four times along the
+south edge as ``u_lane0`` to ``u_lane3``, one for each transmit chain, each beside the RF-DAC of its
+chain. The top (``dtx_top``) contains the four lanes, the APB registers and the adaptation engine
+that corrects one chain's amplifier at a time from a feedback capture.
+
+A lane takes 16+16-bit baseband I/Q over AXI4-Stream on bbclk, interpolates by 12 in three stages
+and drives its RF-DAC with ``NUM_PATHS`` samples per lclk cycle. For each sample it forms the
+squared envelope, reads the AM-AM/AM-PM complex gain for the sample's sector and envelope bin,
+interpolates between bins, multiplies the sample by that gain and maps the result onto the two
+adjacent LO phases of its octant with two amplitude weights. A sector sequencer assigns the two
+phases to RF-DAC cell groups A and B so that a group changes phase only while its weight is zero.
+
+The parameter ``NUM_PATHS`` is the number of sample paths per lane. It is 2 in this design and may
+be 1, which halves the RF-DAC and baseband rates. The first estimate of size is given in the table
+below. The counts from synthesis and the placed figures are given in the README's table of targets
+and results.
+
+==============  ==============  ================================================
+Item            First estimate  Note
+==============  ==============  ================================================
+Lane cells              70,000  each of the four lanes
+Top cells               28,000  the top's own logic
+Placed cells           310,000  four lanes and the top
+SRAM macros                 16  8 tables, 4 capture, 4 accumulators (section 6)
+==============  ==============  ================================================
+
+2. Clocks and Modes
+===================
+
+Every clock below is asynchronous to every other, except the two divided lane clocks, which are
+synchronous to their own lclk. The SDC names are those of the sign-off limits.
+
+============  =====  ============================  ===========  ======================  =============
+SDC name      Level  Source                        Period (ns)  Setup uncertainty (ps)  Relation
+============  =====  ============================  ===========  ======================  =============
+lclk          lane   port lclk, south edge            0.678168                    20.0  asynchronous
+lclk_div2     lane   lclk, div2 branch gate           1.356337                    40.7  2:1 with lclk
+lclk_div4     lane   lclk, div4 branch gate           2.712674                    81.4  4:1 with lclk
+bbclk         both   port bbclk, north edge           2.034505                    61.1  asynchronous
+lclk0..lclk3  top    ports lclk0 to lclk3, south      0.678168                    20.0  asynchronous
+pclk          top    port pclk, north edge                10.0                   300.0  asynchronous
+============  =====  ============================  ===========  ======================  =============
+
+lclk runs at 1.47456 GHz, bbclk at 491.52 MHz and pclk at 100 MHz. Setup uncertainty is 3% of each
+period and hold uncertainty is 8 ps on every clock. Setup and hold close at SS (0.63 V, 100 C) and
+hold also closes at FF, with 5% OCV derates in both. The two modes are given in the following table.
+
+======  =======  =========  ================================================  ============
+Mode    scan_en  test_mode  Clocks                                            Port budgets
+======  =======  =========  ================================================  ============
+func          0          0  periods above                                     apply
+shift         1          1  every clock port at 10 ns, every clock gate       none
+                            open, divided trees carry lclk
+======  =======  =========  ================================================  ============
+
+Shift clocks keep the SDC names of the functional clocks. Each scan chain stays inside one shift
+clock domain.
+
+3. Sample Flow and Rates
+========================
+
+Each stage of a lane produces ``NUM_PATHS`` samples per cycle of its own clock. The baseband rate
+Fs0 is 245.76 MS/s at ``NUM_PATHS`` = 2, one beat per two bbclk cycles on average. The rates at
+``NUM_PATHS`` = 2 are listed below. At ``NUM_PATHS`` = 1 every rate from the input on halves (Fs0 =
+122.88 MS/s).
+
+===============  ==========  ================  =================  =============
+Stage            Clock       Inputs per cycle  Outputs per cycle    Output rate
+===============  ==========  ================  =================  =============
+Baseband input   bbclk                            0.5 on average    245.76 MS/s
+3x stage         lclk_div4     2 per 3 cycles                  2    737.28 MS/s
+HB1              lclk_div2                  1                  2   1.47456 GS/s
+HB2              lclk                       1                  2   2.94912 GS/s
+Sample paths     lclk                       2                  2   2.94912 GS/s
+===============  ==========  ================  =================  =============
+
+In sustained operation a lane emits 2,000 RF-DAC samples per 1,000 lclk cycles at ``NUM_PATHS`` = 2,
+and 1,000 at ``NUM_PATHS`` = 1. The word widths along the path are given below.
+
+====================  ======  ================================================================
+Signal                 Width  Format
+====================  ======  ================================================================
+Baseband beat             32  {q[15:0], i[15:0]}, two's complement
+Filter samples         16+16  s16 I and Q between stages
+Squared envelope e2       32  unsigned, at most 2^31
+Bin and fraction        4, 8  unsigned
+Table word                64  {gain_i, gain_q, slope_i, slope_q}, each s16 in units of 2^-14
+                              (Q2.14)
+Interpolated gain      17+17  s17, units of 2^-14
+Product                21+21  s21
+LO phase                   3  one for each cell group and sample
+Weight                    12  unsigned, one for each cell group and sample
+Accumulator word          64  {gi, gq}, each s32 in units of 2^-30 (Q2.30)
+====================  ======  ================================================================
+
+4. Lane
+=======
+
+The lane's data flow runs from its north edge (bbclk) to its south edge (lclk and the RF-DAC pins).
+Its units, one module each, are listed below in flow order.
+
+===================  =================  ==========================================================
+Unit                 Clock              Function
+===================  =================  ==========================================================
+dtx_bb_fifo          bbclk, lclk_div4   AXI4-Stream slave and 16-entry Gray-coded asynchronous
+                                        FIFO
+dtx_interp3          lclk_div4          3x polyphase interpolator
+dtx_halfband (HB1)   lclk_div2          2x half-band
+dtx_halfband (HB2)   lclk               2x half-band, the last filter
+dtx_sample_path      lclk               envelope, table read, bin interpolation, complex multiply,
+                                        polar map, one for each path
+dtx_sector_seq       lclk               sector sequencer across all sample paths
+dtx_table_ram        lclk, bbclk        table of one sample path, read on lclk and written on
+                                        bbclk
+dtx_table_writer     bbclk              table writes with the guard, and the table fill
+dtx_lane_ctrl        lclk, bbclk        idle and wake control, configuration and status crossings
+dtx_lane_clocks      lclk               ungated root group, phase counter, branch clock gates,
+                                        reset synchronizers
+===================  =================  ==========================================================
+
+4.1 Input FIFO and Start
+------------------------
+
+``dtx_bb_fifo`` stores beats in bbclk flops and is read on lclk_div4. When ``conj`` is 1 the lane
+uses q' = -q at the FIFO output, saturated so that -32768 becomes 32767. The read side starts at a
+frame boundary of the 3x stage (frame cycle 0) once the occupancy it sees is at least
+max(``start_level``, 2) and ``enable`` is 1. Before the start the 3x stage is fed zero samples
+marked not live. After the start each sample that the 3x stage needs is popped. If the FIFO is
+empty, a zero sample marked live is used in its place and one underflow event is raised. The start
+is cleared when ``enable`` is 0 or on any reset, so every burst after a start begins from zero
+filter state.
+
+4.2 Interpolation Filters
+-------------------------
+
+Each stage is an exact integer filter with one final rounding. For a prototype h[j] (integers in
+units of 2^-14) with interpolation factor L and input x[n] (s16), the upsampled sequence is xu[L*n]
+= x[n] and zero elsewhere, and the output is computed as follows.
+
+::
+
+   acc[m] = sum over j of h[j] * xu[m - j]          (exact)
+   y[m]   = sat16((acc[m] + 8192) >>> 14)            (arithmetic shift, sat16 clamps to [-32768, 32767])
+
+All delay lines start at zero, and I and Q are filtered alike. Output sample 0 of a stage is the
+first one computed with that stage's first live input. In polyphase form y[L*n + p] uses the taps j
+= p (mod L) on x[n], x[n-1] and so on. The filters use symmetric pre-adds and constant multipliers.
+The coefficients are:
+
+::
+
+   h3 (3x stage, 45 taps, every branch sums to 16384)
+          -62     13    107    141      9   -214   -277     -5    419    518
+            8   -746   -907     -9   1305   1596     11  -2446  -3182    -12
+         6651  13481  16354  13481   6651    -12  -3182  -2446     11   1596
+         1305     -9   -907   -746      8    518    419     -5   -277   -214
+            9    141    107     13    -62
+
+   h1 (HB1, 11 taps)
+          240      0  -1730      0   9682  16384   9682      0  -1730      0    240
+
+   h2 (HB2, 7 taps)
+        -1058      0   9250  16384   9250      0  -1058
+
+So HB1 gives y[2n] from x[n] to x[n-5] with the taps 240, -1730, 9682, 9682, -1730, 240 and y[2n+1]
+= x[n-2], and HB2 gives y[2n] from x[n] to x[n-3] with -1058, 9250, 9250, -1058 and y[2n+1] =
+x[n-1]. Every branch has a gain of exactly 16384, so a constant input passes unchanged. The group
+delay of the three filters is 101 samples at the output rate (8.42 input samples).
+
+The filters must keep a passband of +-0.4 Fs0 (+-98.3 MHz) with ripple within 0.05 dB and reject
+every image band k*Fs0 +- 0.4 Fs0 by at least 50 dB. The coefficients above give 0.035 dB of ripple
+and 53.5 dB of rejection, the worst case being the first image. These figures come from the
+reference model's self-test.
+
+At ``NUM_PATHS`` = 2 a frame of the 3x stage is three lclk_div4 cycles. It takes x[2f] and x[2f+1]
+and produces y[6f] to y[6f+5], two a cycle in order. Between stages the faster stage takes the
+slower stage's output pair one sample per cycle, earlier sample first. Each sample carries a live
+bit through every stage, and a filter output is live when its newest input is live.
+
+4.3 Sample Path
+---------------
+
+Each sample path takes one sample x = (i, q), s16, from HB2 per lclk cycle and processes it in the
+six steps below.
+
+1. The squared envelope is e2 = i*i + q*q (unsigned, at most 2^31), with bin = min(15, e2 >> 27) and
+   frac = (e2 >> 19) & 255, except that frac is 255 when e2 >> 27 is 16 or more.
+2. The table address is {sector, bin}, with sector = octant(i, q) as defined below.
+3. The table word {gain_i, gain_q, slope_i, slope_q} (bits 63:48, 47:32, 31:16, 15:0) comes from the
+   path's own table, or from the guard (section 4.6).
+4. The bin interpolation gives g_i = gain_i + ((slope_i * frac) >>> 8) and g_q likewise, with frac
+   unsigned and g exact in s17.
+5. The complex multiply gives y_i = (i*g_i - q*g_q) >>> 14 and y_q = (i*g_q + q*g_i) >>> 14, rounded
+   down and exact in s21.
+6. The polar map rotates (y_i, y_q) into quadrant 0 as (u, v) with octant k and forms the weights as
+   below.
+
+::
+
+   lower octant (v <= u):  wl_raw = u - v                 wh_raw = (v * 23170) >> 14
+   upper octant (v >  u):  wl_raw = (u * 23170) >> 14     wh_raw = v - u
+   weight_l = min(4095, wl_raw >> 4)   on LO phase k
+   weight_h = min(4095, wh_raw >> 4)   on LO phase (k + 1) mod 8
+
+The octant and rotation of any signed pair (x, y) are given below. The octant is 2 * quadrant + 1
+when v > u, and 2 * quadrant otherwise.
+
+========  ==================  ==========
+Quadrant  Condition           (u, v)
+========  ==================  ==========
+       0  y >= 0 and x > 0    (x, y)
+       1  y > 0 and x <= 0    (y, -x)
+       2  y <= 0 and x < 0    (-x, -y)
+       3  y < 0 and x >= 0    (-y, x)
+       0  x = y = 0           (0, 0)
+========  ==================  ==========
+
+4.4 Sector Sequencer
+--------------------
+
+Group A always holds an even LO phase and group B an odd one. The state (phA, phB) resets to (0, 1).
+For each sample in time order, sample 0 of a cycle before sample 1, the sequencer applies the rule
+below. A group switches phase only in a sample where its weight is zero, so a move of one octant
+zeroes the switching group and a move of two octants or more zeroes both.
+
+* A sample that is not live gives phase_a = 0, weight_a = 0, phase_b = 1, weight_b = 0 and sets the
+  state to (0, 1).
+* A live sample in octant k has E, the even member of {k, (k+1) mod 8}, and O, the odd member, with
+  weights wE and wO from the polar map. It gives phase_a = E and phase_b = O, with weight_a = 0 if E
+  differs from phA and wE otherwise, and weight_b = 0 if O differs from phB and wO otherwise. The
+  state becomes (E, O).
+* When ``mute`` is 1 or ``enable`` is 0 (lclk copies), both weights are 0. Phases and state follow
+  the rule above.
+
+The update is a loop of one lclk cycle through all ``NUM_PATHS`` samples. Everything that does not
+depend on the group state is computed ahead of it, so the loop only compares phases and selects or
+zeroes weights.
+
+4.5 Pipeline and Latency
+------------------------
+
+From the HB2 output register to the ``dac_`` pins the lane takes at most 20 lclk cycles, because
+alignment and slot timing depend on it. The planned stages are given below.
+
+========================  ===========
+Stage                     lclk cycles
+========================  ===========
+Envelope and sector                 3
+Address and table read              2
+Bin interpolation                   3
+Complex multiply                    3
+Polar map                           3
+Sector sequencer                    2
+Output register                     1
+Total                              17
+Limit                              20
+========================  ===========
+
+The 14 stages of the sample path may move between its steps as timing needs, since only their total
+reaches the sequencer. The filters' own pipeline lies before the HB2 output register and is outside
+the limit. The measured latency is given in the README's table of targets and results.
+
+4.6 Tables, Guard and Fill
+--------------------------
+
+Each sample path has its own table, a ``dtx_table_ram`` of 128 words at address {sector, bin}, read
+on lclk and written on bbclk. Both tables of a lane always receive the same words. A read and a
+write of one address at once in the two-clock RAM give undefined data, so every write is guarded.
+
+The table writer takes a word on ``tw_``, holds the address and word stable and raises the guard
+request. The lclk side synchronizes the request in the ungated root group. While it sees the
+request, a sample whose table address equals the guard address takes the guard word in place of the
+RAM's. The writer waits for the acknowledge, writes both tables in one bbclk cycle, lowers the
+request, waits for the acknowledge to fall and only then takes the next word. A raised guard wakes
+an idle lane and keeps it from entering idle.
+
+After every bbclk reset of the lane the writer fills both tables with the unity word {16384, 0, 0,
+0}, one address per bbclk cycle from 0 to 127, without the guard because the lane is not live then.
+``sts_fill`` is 1, and ``tw_ready`` and ``bb_tready`` are low, until the fill ends.
+
+4.7 Configuration
+-----------------
+
+A configuration word on ``cfg_`` loads the bbclk copy and starts a four-phase handshake into the
+ungated lclk group, which holds the lclk copy. Any reset of either lane domain sets
+``sts_cfg_pending``, and only a configuration write acknowledged by the lclk side out of reset
+clears it. While it is set, ``bb_tready`` is low and the weights are zero. The fields are given in
+Ports and Registers, section 1.
+
+4.8 Idle and Wake
+-----------------
+
+When ``enable`` goes to 0 the read side stops popping and clears the start, and the outputs show
+zero weights at once. The 3x stage is then fed zeros that are not live for at least 128 lclk cycles,
+which clears every filter delay line. The FIFO is flushed (both pointers equal), and then the three
+branch gates close and ``sts_idle`` is 1. The RF-DAC pins hold zero weights on phases 0 and 1 while
+the lane is idle.
+
+The lane wakes, with its gates opened, on any of the events below. The last four also keep it from
+entering idle while they last.
+
+* ``enable`` set to 1
+* a reset of either lane domain
+* a raised table guard
+* a configuration write in flight, or ``sts_cfg_pending``
+* a FIFO flush request from the bbclk side
+
+The wake, guard, configuration and flush synchronizers sit in the ungated root group, so each of
+these reaches a lane whose gates are closed. After a wake the weights stay zero until the FIFO start
+condition of section 4.1 is met again.
+
+5. Top
+======
+
+The top's units are listed below. One chain is adapted at a time, selected by ``ADAPT_CFG.chain``.
+
+=================  ============  ==================================================================
+Unit               Clock         Function
+=================  ============  ==================================================================
+dtx_apb_regs       pclk          APB slave and register file, master copy of the configuration
+dtx_cfg_bridge     pclk, bbclk   handshake for every access into bbclk, replay of the master copy,
+                                 status back
+dtx_stream_slice   bbclk         two-entry register slice from ``bbinN_`` to lane N, one for each
+                                 chain
+dtx_capture        bbclk         reference and feedback capture, 1,024 complex samples each
+dtx_align          bbclk         integer and fractional lag, fractional-delay filter, loop gain
+dtx_lms            bbclk         per-bin LMS accumulation into the selected chain's accumulator
+dtx_table_update   bbclk         new table words, sent to the selected lane's ``tw_`` port
+=================  ============  ==================================================================
+
+5.1 Streams
+-----------
+
+Each ``dtx_stream_slice`` passes beats from ``bbinN_`` to lane N at full throughput. Its ``tready``
+is low while the bbclk domain is in reset, while lane N shows ``sts_lrst``, ``sts_cfg_pending`` or
+``sts_fill``, and while the slice is full. ``fbin_tready`` is 1 whenever the bbclk domain is out of
+reset, and feedback beats outside a capture are dropped.
+
+5.2 Configuration Copies
+------------------------
+
+``LANE_CTRL`` and ``ADAPT_CFG`` are held in pclk, and this master copy is the only one that software
+writes. Whenever the master copy changes, and whenever the pclk or bbclk domain leaves reset, the
+bridge replays the whole master copy into the bbclk shadow. The shadow is valid once a replay has
+arrived since the last bbclk reset. From a valid shadow the bbclk side sends lane N a configuration
+word whenever lane N's fields change or lane N shows ``sts_cfg_pending``. A reset of any domain
+therefore ends with every lane holding the values that the registers read back.
+
+5.3 Adaptation Run
+------------------
+
+A start command while ``busy`` is 0 sets it. The accumulator fill of section 5.4 also counts as
+busy. The run uses chain c = ``ADAPT_CFG.chain``, mu = ``mu_shift`` and ``lag_min``, taken when it
+starts, and goes through the steps below.
+
+**Capture.** Both captures start on the first beat of chain c accepted at the top's ports after the
+start. The reference is the 1,024 accepted beats of chain c from that one on (ref[0..1023]), and the
+feedback is the ``fbin_`` beats accepted from that same cycle on (fb[0..1023]). Each pair of samples
+is one word {sample 2w+1, sample 2w} of a ``dtx_capture_ram``, two RAMs for each capture with
+samples 0 to 511 in the first. The run aborts, with the abort interrupt, ``busy`` cleared and
+nothing else changed, if either stream has no accepted beat for 64 bbclk cycles, or lane c raises
+``sts_underflow``, before both captures hold 1,024 samples.
+
+**Alignment.** With env[n] = (i*i + q*q) >> 16 for both captures, the run computes the correlation
+over the lag window and refines its peak to eighths of a sample.
+
+::
+
+   C[L] = sum for n = 0..511 of env_r[n] * env_f[n + L],   L = lag_min .. lag_min + 15
+   L*   = the first L with the largest C[L]
+   d8   = 0  if L* is lag_min or lag_min + 15
+   a = C[L*-1], b = C[L*], c = C[L*+1], den = 2b - a - c, num = c - a
+   d8   = 0  if den = 0
+   d8   = sign(num) * k, k = number of t in {1, 3, 5, 7} with 8*|num| >= t*den
+
+**Fractional delay.** For m = 512 to 1019 and p = m - L*, the delayed reference is r[m] = sat16((sum
+for k = -3..4 of FD[d8][k] * ref[p - k] + 8192) >>> 14), for I and Q alike. The rows of FD are given
+below, each summing to 16384.
+
+===  ======  ======  ======  ======  ======  ======  ======  ======
+ d8  k = -3      -2      -1       0       1       2       3       4
+===  ======  ======  ======  ======  ======  ======  ======  ======
+ -4    1359   -2939    9969    9969   -2939    1359    -624     230
+ -3    1148   -2455    7335   12409   -3041    1382    -642     248
+ -2     806   -1711    4663   14418   -2632    1169    -548     219
+ -1     401    -847    2156   15794   -1627     701    -331     137
+  0       0       0       0   16384       0       0       0       0
+  1    -337     714   -1658   16100    2198    -864     409    -178
+  2    -568    1212   -2728   14944    4834   -1774     836    -372
+  3    -674    1450   -3191   13021    7695   -2576    1205    -546
+  4    -658    1433   -3101   10518   10518   -3101    1433    -658
+===  ======  ======  ======  ======  ======  ======  ======  ======
+
+**Loop gain.** Over m = 512 to 1019 the run estimates the complex loop gain and its inverse, ginv,
+with which the feedback is normalized. The sums are taken as follows.
+
+::
+
+   Xi = sum(fb_i*r_i + fb_q*r_q)     Xq = sum(fb_q*r_i - fb_i*r_q)     P = sum(r_i*r_i + r_q*r_q)
+   s  = max(0, bitlen(max(|Xi|, |Xq|, P)) - 23)
+   Xs = X >>> s for each part,  Ps = P >> s,  D = Xsi^2 + Xsq^2
+   ginv_i =  sign(Xsi) * ((2*16384*Ps*|Xsi| + D) div (2*D))
+   ginv_q = -sign(Xsq) * ((2*16384*Ps*|Xsq| + D) div (2*D))
+
+Each part of ginv is clamped to [-32767, 32767], with sign(0) = 0. If D = 0, ginv is (16384, 0), the
+no-signal interrupt is raised and the run skips the LMS and table steps and finishes.
+
+**LMS.** For m = 512 to 1019 in order, the normalized feedback, the error and the update are
+computed as below, with e in s17 and clamp32 clamping to [-2^31, 2^31-1]. The accumulator word of
+chain c is {gi[31:0], gq[31:0]} in a ``dtx_accum_ram``.
+
+::
+
+   fbn_i = sat16((fb_i*ginv_i - fb_q*ginv_q + 8192) >>> 14)
+   fbn_q = sat16((fb_i*ginv_q + fb_q*ginv_i + 8192) >>> 14)
+   e     = r - fbn
+   addr  = {octant(r_i, r_q), min(15, (r_i^2 + r_q^2) >> 27)}
+   di    = e_i*r_i + e_q*r_q          dq = e_q*r_i - e_i*r_q
+   acc[c][addr].gi = clamp32(gi + (di >>> mu))
+   acc[c][addr].gq = clamp32(gq + (dq >>> mu))
+
+**Table update.** For sector s and bin b, gain[b] = acc[c][{s, b}] >>> 16 for each part (s16,
+Q2.14), slope[b] = sat16(gain[b+1] - gain[b]) for b < 15 and slope[15] = 0. The 128 words {gain_i,
+gain_q, slope_i, slope_q} go to lane c's ``tw_`` port in address order 0 to 127.
+
+**End.** ``busy`` is cleared and the done interrupt is raised. ``ALIGN`` and ``LOOP_GAIN`` hold the
+run's results until the alignment and loop-gain steps of the next run.
+
+The fractional lag and the loop-gain normalization are needed because alignment to a whole sample
+leaves up to half a sample of delay, and a loop phase beyond 90 degrees makes the per-bin update
+grow for any step size. The limits of the fractional-lag estimate are given in section 12.
+
+5.4 Accumulator Fill and Gating
+-------------------------------
+
+After every bbclk reset all four accumulators are written with {2^30, 0}, the unity gain that
+matches the lanes' table fill, and a start command is ignored until the fill ends. The capture,
+alignment and LMS logic sits behind one ``dtx_clock_gate`` on bbclk, which is open only during a run
+or the fill, in reset and in ``test_mode``.
+
+6. Memories
+===========
+
+Every SRAM stands behind a wrapper of the project's, with a behavioural model of its own, because
+the kit's models of these macros are missing or have the wrong ports. The 16 macros are listed below
+with the current taken for each in the IR-drop analysis.
+
+===============  ==================  =====  ============  =====================  ========
+Wrapper          Macro               Count     Size (um)  Clocks                 IR basis
+===============  ==================  =====  ============  =====================  ========
+dtx_table_ram    fakeregfile_128x64      8   8.36 x 33.6  read lclk, write           3 mW
+                                                          bbclk
+dtx_capture_ram  fakeram_256x64          4  16.72 x 42.0  bbclk                    1.5 mW
+dtx_accum_ram    fakeram7_128x64         4  16.72 x 21.6  bbclk                      1 mW
+===============  ==================  =====  ============  =====================  ========
+
+Every macro reads with one cycle of latency and has active-high enables. Power-up contents are
+unknown, which the fills of sections 4.6 and 5.4 cover. The kit gives these macros one typical
+timing view and no other, so every timing, power and IR figure that rests on them is an estimate.
+Their cell delays carry a 10% derate in both modes for that reason.
+
+7. Resets
+=========
+
+Each clock domain has its own reset input, synchronized into the domain by ``dtx_reset_sync`` and
+then used synchronously. The synchronized reset is asserted at the first rising edge at which the
+raw input is low and released at the second edge at which it is high. A domain's reset status is
+sent to every domain that exchanges data with it (pclk and bbclk with each other, and bbclk and lclk
+inside each lane) through a four-phase handshake. The status, and the domain's own reset, are held
+until those domains have acknowledged it, and a domain in reset acknowledges at once. A reset pulse
+that spans one rising edge of its clock is therefore seen everywhere, however short it is, and reset
+inputs may be released in any order.
+
+In a lane every clock gate is open while its domain is in reset, and the lclk reset is held for at
+least 8 lclk cycles with all gates open, so every flop of the domain, the divided ones included, is
+clocked in reset. The divided domains leave reset with lclk, aligned to the phase counter. No port
+accepts a transfer while the logic behind it is in reset. The effect of each reset alone is given
+below.
+
+========  ===========  ====================================  ========================================
+Reset     Domain       Effect in its domain                  Effect seen elsewhere
+========  ===========  ====================================  ========================================
+presetn   pclk         Registers return to their reset       After release the replay disables every
+                       values, so the master copy disables   lane. APB accesses end with pslverr. A
+                       every lane.                           run goes on, and its interrupts are kept
+                                                             if it ends after release.
+
+bbrst_n   bbclk, top   Slices, bridge shadow and engine are  Every stream tready is low. APB accesses
+          and lanes    cleared, a run ends without an        through bbclk end with pslverr. Each
+                       interrupt, and the accumulators and   FIFO is flushed on both sides, and each
+                       tables are filled with unity.         lane wakes with zero weights until its
+                                                             configuration arrives from the next
+                                                             replay.
+
+lrstN_n   lclk of      Filters, sample paths, sequencer,     Lane N's FIFO is flushed on both sides,
+          lane N,      lclk configuration copy and FIFO      bbinN_tready is low and lane N's
+          with div2    read side are cleared, and the        configuration is sent again. Its tables
+          and div4     weights are zero.                     are kept and a table write in flight
+                                                             completes. Other lanes go on.
+========  ===========  ====================================  ========================================
+
+The outcome of accesses during and just after each reset is given in Ports and Registers, section 5.
+
+8. Clock Domain Crossings
+=========================
+
+Every crossing uses one of the schemes below, behind the wrappers ``dtx_sync2``, ``dtx_pulse_sync``
+and ``dtx_reset_sync``. Crossings are bounded to one period of the faster clock and have no hold
+check.
+
+============  ==========  ====================================  ================================================
+From          To          Signals                               Scheme
+============  ==========  ====================================  ================================================
+bbclk         lclk_div4   baseband samples                      Gray-coded asynchronous FIFO
+bbclk         lclk        table guard address, word and         request and data held stable, two-flop
+                          request                               synchronizer, acknowledge back
+bbclk         lclk        configuration                         four-phase handshake, data held stable
+bbclk         lclk        FIFO flush request                    two-flop synchronizer in the ungated group
+lclk          bbclk       reset status, idle, live, underflow   two-flop synchronizer, toggle for underflow
+                                                                events
+pclk          bbclk       APB accesses, replay                  handshake, request and data held stable
+bbclk         pclk        status, read data, interrupt events   handshake and two-flop synchronizer
+any           any         reset status                          four-phase handshake, held until acknowledged
+reset inputs  own domain  release                               reset synchronizer
+============  ==========  ====================================  ================================================
+
+9. Clock Structure
+==================
+
+9.1 Lane Clocks
+---------------
+
+lclk enters each lane at the centre of its south edge. A small group of ungated lclk flops sits at
+the root. It holds the reset synchronizer, the wake, guard, configuration and flush synchronizers,
+the gate enables and a 2-bit phase counter. Three identical ``dtx_clock_gate`` cells follow, one for
+each tree. The full-rate gate is enabled while the lane is awake, the lclk_div2 gate while awake and
+phase[0] is 1, and the lclk_div4 gate while awake and the phase is 3. The enables are registered on
+ungated lclk, so the divided clocks are lclk pulses on every second and fourth cycle, no flop lies
+in a clock path, and the three trees start together at the same cell. The test enable of every gate
+is ``test_mode``, and every gate is open in reset. The lclk logic knows the div2 and div4 phase from
+the root phase counter.
+
+Paths from lclk_div2 and lclk_div4 into lclk get one lclk period, less the skew between the divided
+tree and its parent. No multicycle path is used on them.
+
+All three lane trees are built to one insertion target of about 250 ps at SS, which section 9.3
+derives. With the 60 ps skew limit this binds every lclk, lclk_div2 and lclk_div4 flop, far inside
+the insertion limits, and it sets the lane's clock buffers, clock wiring layers and floorplan.
+
+9.2 bbclk
+---------
+
+At the top, bbclk is a trunk from the centre of the north edge to the four lanes' bbclk pins and the
+top's own gates, balanced against the lanes' own bbclk insertion. Inside a lane bbclk reaches the
+north strip and both tables' write clocks. The lane's bbclk ports are registered next to their pins
+and are budgeted at 800 ps of input and output delay, so the lane keeps about 60% of the period on
+each side.
+
+9.3 RF-DAC Output Window
+------------------------
+
+The RF-DAC outputs are timed against the lclk pin, not against the mean register arrival, because
+the abutting retiming flops take the same LO clock. The clock insertion to the output registers
+therefore counts against the window, which is derived below.
+
+==========================================  =====
+Term                                           ps
+==========================================  =====
+lclk period                                   678
+Setup uncertainty                             -20
+Output delay at the top's pins               -270
+Window from the top's lclkN pin               388
+Top wire from the lane pins to its own        -10
+Window at the lane (output delay 280 ps)      378
+Same, less the 5% late derate                 360
+Flop, output buffer and wire                 -110
+Clock tree at SS                              250
+==========================================  =====
+
+An early estimate had about 350 ps of tree and missed this window by about 105 ps. The target is
+therefore set at about 250 ps for all three lane trees.
+
+9.4 Limits
+----------
+
+The limits below are measured by the project's own scripts, on flat timing where they concern
+clocks, except the IR drop, which the sign-off check measures. The measured figures are given in the
+README's table of targets and results.
+
+==========================================================  ====================
+Figure                                                                     Limit
+==========================================================  ====================
+Skew across a lane's lclk, lclk_div2 and lclk_div4 flops                   60 ps
+Skew across all bbclk flops, top and lanes together                       120 ps
+Insertion delay, lclk and bbclk                                           650 ps
+Insertion delay, lclk_div2 and lclk_div4                                  765 ps
+Latency, HB2 output register to the ``dac_`` pins                 20 lclk cycles
+Idle standard-cell power, all chains idle, clocks running       15% of full load
+SLVT cells                                                          32% of cells
+Static IR drop, per rail                                     lane 0.5%, top 2.5%
+==========================================================  ====================
+
+10. Floorplan
+=============
+
+The figures in this section are the first estimate, made before synthesis. They will be replaced by
+the ones derived from the first synthesis, whose figures are given in the README's table of targets
+and results.
+
+10.1 Lane Outline
+-----------------
+
+A lane of 70,000 cells at about 0.13 um2 a cell takes 9,100 um2 of cells. Its two tables take 2 x
+8.36 x 33.6 = 562 um2. At 64% utilization this gives (9,100 + 562) / 0.64 = 15,100 um2, and the
+tables' keep-out margins bring it to about 15,200 um2 of core. The lane is 108 x 141 um, taller than
+wide so that the sample paths can stand side by side with a table on each flank.
+
+10.2 Die
+--------
+
+The four lanes stand in a row against the south core edge in chain order from west to east, 10 um
+apart, against a limit of 12 um for the channels. That makes 4 x 108 + 3 x 10 = 462 um. The top's
+logic and its eight macros lie in a band about 49 um deep along the north edge. The depth is set by
+the 42 um height of the capture macros and their margins rather than by area, because the top needs
+about 9,900 um2 (28,000 cells at 64% and 4,250 um2 of macros) of a band of about 22,600 um2. The
+spare area carries the bbclk trunk, the stream slices and the routes from the north pins down to the
+lanes. With a 2 um margin on each side the die is about 466 x 194 um, a ratio of 2.4 to 1.
+
+10.3 Inside a Lane
+------------------
+
+The north strip of a lane holds the bbclk logic (FIFO write side, table writer, configuration and
+status), then comes the interpolator, then the two sample paths side by side. Path 0's table is
+flush with the west edge and path 1's with the east edge, each with its pins facing the logic. The
+sequencer and output registers sit at the centre of the south edge beside the lclk root, with the
+``dac_`` pins on either side of lclk. The ``dac_`` pins of each lane lie on its south edge, directly
+above the top's own ``dacN_`` pins.
+
+10.4 Routing Layers
+-------------------
+
+Lanes route signals to M6 and have their supply pins on M6. The top routes signals to M7 and carries
+its supply grid on M7 to M9.
+
+11. Power Grid and IR Drop
+==========================
+
+Static IR drop is limited to 3% per rail for the whole design. The drops of the two levels add,
+because a lane's grid hangs from the top's M7 straps over its M6 pins, so the limit is shared out as
+below.
+
+=========  ======  ==================================================
+Level       Share  Basis
+=========  ======  ==================================================
+dtx_lane     0.5%  fed over its own M6 pins, about 0.2% expected
+dtx_top      2.5%  bumps to the lane pins, M7 to M9
+Together     3.0%
+=========  ======  ==================================================
+
+The split rests on an estimated 1.6 to 2.0 W/mm2, about 150 to 180 mW over the die, and on the macro
+currents of section 6. The top is fed from bumps on a 50 um pitch for each rail. A bump fed as one
+point gave about 2.7% for the top alone, so each bump is fed as points along the straps under its 16
+um pad. Two lanes' tables stand back to back in each channel, which makes the channels the densest
+loads, and one bump of each rail stands over every channel between lanes.
+
+12. Known Limitations
+=====================
+
+The fractional-lag estimate fits a parabola to the envelope correlation. On a wide-band signal the
+peak spans few samples and is not parabolic, so the estimate is biased toward the nearest whole
+sample. In the model's convergence check (model/convergence.py) with a delay of 20.3 input samples,
+a loop phase of 120 degrees and 12 runs, the results are as given below.
+
+===========  ========  ================  =============  =======
+Signal band  d8 found  Error, first run  Error, run 12   Change
+===========  ========  ================  =============  =======
++-0.1 Fs0      2 to 3          -15.2 dB       -30.2 dB  15.0 dB
++-0.4 Fs0           1          -10.5 dB       -11.0 dB   0.5 dB
+===========  ========  ================  =============  =======
+
+A narrow-band signal converges, while on a full-band signal the adaptation error stalls near -11 dB,
+because the residual fraction of a sample dominates it. The adaptation is therefore effective on
+narrow-band signals and not on full-band ones.
+
+The loop gain is estimated again in every run, and a scale shared by the table and the loop gain
+cannot be seen in the error. The table's overall scale may therefore drift from run to run while the
+error stays small.
+
+Timing, power and IR figures that rest on the fakeram macros are estimates, because the kit gives
+them only one typical view. The floorplan figures of section 10 are the first estimate until the
+first synthesis replaces them.
