@@ -269,9 +269,10 @@ Total                              17
 Limit                              20
 ========================  ===========
 
-The 14 stages of the sample path may move between its steps as timing needs, since only their total
-reaches the sequencer. The filters' own pipeline lies before the HB2 output register and is outside
-the limit. The measured latency is given in the README's table of targets and results.
+The 14 stages of the sample path may move between its steps as timing needs, and the output register
+may be the sequencer's last stage, because only the total counts against the limit. The filters' own
+pipeline lies before the HB2 output register and is outside the limit. The measured latency is given
+in the README's table of targets and results.
 
 4.6 Tables, Guard and Fill
 --------------------------
