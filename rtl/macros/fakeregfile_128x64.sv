@@ -24,8 +24,10 @@ module fakeregfile_128x64 (
   // A word is unstable from its write edge to the next falling edge of wclk,
   // and a read holds its address from its edge to the next falling edge of
   // rclk. A read and a write of one address that overlap give X read data.
-  // The flags are two-state and use blocking assignments, so that edges in
-  // one time step see each other whichever process runs first.
+  // The open flags are two-state and use blocking assignments, so that edges
+  // in one time step see each other whichever process runs first. The
+  // corruption of a read only ends with the next read's own update, so a flop
+  // that samples the output on that edge still takes the X.
   bit         write_open;
   logic [6:0] write_open_addr;
   bit         read_open;
@@ -62,7 +64,7 @@ module fakeregfile_128x64 (
 
   always @(rclk) begin
     if (rclk === 1'b1) begin
-      corrupt_seen = corrupt_toggle;
+      corrupt_seen <= corrupt_toggle;
       if (ren_in === 1'b1 && !$isunknown(raddr_in)) begin
         read_open      = 1'b1;
         read_open_addr = raddr_in;
