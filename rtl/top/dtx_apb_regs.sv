@@ -151,24 +151,39 @@ module dtx_apb_regs (
   // ---------------------------------------------------------------------------
   // Bus response
   // ---------------------------------------------------------------------------
-  // The address is decoded in the setup phase and the response registered for
-  // the access phase, because the port budget leaves no time for a path from
-  // paddr to prdata. During reset every access completes with pslverr.
+  // The address is decoded at the end of the setup phase and the response
+  // registered for the access phase, because the port budget leaves no time
+  // for a path from paddr to prdata. The reset is added at the ports, so that
+  // an access phase spent in reset ends at once with pslverr, and one that
+  // follows the release is answered normally.
+  logic pready_q;
+  logic pslverr_q;
+
+  assign pready  = pready_q | rst;
+  assign pslverr = pslverr_q | rst;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      pready  <= 1'b1;
-      pslverr <= 1'b1;
-      prdata  <= 32'd0;
-      acc_req <= 1'b0;
-    end else if (setup) begin
-      pready  <= ~remote;
-      pslverr <= 1'b0;
-      prdata  <= (remote || pwrite) ? 32'd0 : read_word;
-      acc_req <= remote;
+    if (setup) begin
+      pready_q  <= ~remote | sts_bb_rst;
+      pslverr_q <= remote & sts_bb_rst;
+      prdata    <= (remote || pwrite) ? 32'd0 : read_word;
+    end else if (rst) begin
+      pready_q  <= 1'b1;
+      pslverr_q <= 1'b0;
+      prdata    <= 32'd0;
     end else if (acc_done) begin
-      pready  <= 1'b1;
-      pslverr <= acc_error;
-      prdata  <= acc_error ? 32'd0 : acc_rdata;
+      pready_q  <= 1'b1;
+      pslverr_q <= acc_error;
+      prdata    <= acc_error ? 32'd0 : acc_rdata;
+    end
+  end
+
+  // A request raised in the last cycle of reset stands, and one raised
+  // earlier is dropped with the access that ended in reset.
+  always_ff @(posedge clk) begin
+    if (setup) begin
+      acc_req <= remote & ~sts_bb_rst;
+    end else if (rst || acc_done) begin
       acc_req <= 1'b0;
     end
   end

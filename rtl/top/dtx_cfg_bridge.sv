@@ -62,8 +62,7 @@ module dtx_cfg_bridge (
   input  logic [3:0]   lane_live,
   input  logic [3:0]   lane_fill,
   input  logic [3:0]   lane_cfg_pending,
-  input  logic [3:0]   lane_underflow,
-  output logic [3:0]   lane_enable
+  input  logic [3:0]   lane_underflow
 );
 
   // ---------------------------------------------------------------------------
@@ -447,17 +446,15 @@ module dtx_cfg_bridge (
 
   always_ff @(posedge bbclk) begin
     if (bb_rst) begin
-      cfg_valid   <= 4'd0;
-      lane_sent   <= 4'd0;
-      lane_enable <= 4'd0;
+      cfg_valid <= 4'd0;
+      lane_sent <= 4'd0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         if (cfg_valid[lane] && cfg_ready[lane]) begin
-          cfg_valid[lane]   <= 1'b0;
-          lane_sent[lane]   <= 1'b1;
-          lane_enable[lane] <= lane_cfg[lane][0];
+          cfg_valid[lane] <= 1'b0;
+          lane_sent[lane] <= 1'b1;
         end else if (lane_due[lane]) begin
-          cfg_valid[lane]   <= 1'b1;
+          cfg_valid[lane] <= 1'b1;
         end
       end
     end
@@ -542,6 +539,7 @@ module dtx_cfg_bridge (
   // ---------------------------------------------------------------------------
   // Status to pclk
   // ---------------------------------------------------------------------------
+  logic        engine_busy_p;
   logic        engine_fill_p;
   logic [3:0]  lane_fill_p;
   logic [3:0]  lane_lrst_p;
@@ -551,7 +549,7 @@ module dtx_cfg_bridge (
     .clk (pclk),
     .rst (p_rst),
     .d   ({adapt_busy, adapt_state, adapt_fill_busy, lane_lrst, lane_idle, lane_cfg_pending, lane_fill, lane_live}),
-    .q   ({sts_busy, sts_state, engine_fill_p, lane_lrst_p, sts_lane_idle, sts_lane_cfg_pending, lane_fill_p, sts_lane_live})
+    .q   ({engine_busy_p, sts_state, engine_fill_p, lane_lrst_p, sts_lane_idle, sts_lane_cfg_pending, lane_fill_p, sts_lane_live})
   );
 
   dtx_sync2 #(.WIDTH(4), .RESET_VALUE(4'hF)) u_lrst_n_sync (
@@ -561,6 +559,7 @@ module dtx_cfg_bridge (
     .q   (lrst_n_p)
   );
 
+  assign sts_busy      = engine_busy_p | engine_fill_p;
   assign sts_lane_lrst = lane_lrst_p | ~lrst_n_p;
   assign sts_fill      = engine_fill_p | (|lane_fill_p);
   assign sts_bb_rst    = bb_rst_p;

@@ -9,7 +9,6 @@ module dtx_stream_slice (
   input  logic        lane_lrst,
   input  logic        lane_cfg_pending,
   input  logic        lane_fill,
-  input  logic        lane_enable,
 
   input  logic [31:0] s_tdata,
   input  logic        s_tvalid,
@@ -20,32 +19,33 @@ module dtx_stream_slice (
   input  logic        m_tready
 );
 
-  logic        blocked;
+  logic        lane_closed;
   logic        push;
   logic        out_free;
+  logic        skid_next;
   logic        skid_valid;
   logic [31:0] skid_data;
 
-  // The slice is emptied while its lane cannot take traffic, as the lane's own
-  // FIFO is, so every stream after a reset or a disable starts with the first
-  // beat accepted once tready rises again.
-  assign blocked  = lane_lrst | lane_cfg_pending | lane_fill | ~lane_enable;
-  assign push     = s_tvalid & s_tready;
-  assign out_free = ~m_tvalid | m_tready;
+  // tready is registered for the port budget, so it follows the lane's status
+  // one cycle late. A beat taken in that cycle waits in the slice and goes to
+  // the lane once it takes beats again.
+  assign lane_closed = lane_lrst | lane_cfg_pending | lane_fill;
+  assign push        = s_tvalid & s_tready;
+  assign out_free    = ~m_tvalid | m_tready;
+  assign skid_next   = ~out_free & (skid_valid | push);
 
   // Occupancy
   always_ff @(posedge clk) begin
-    if (rst || blocked) begin
+    if (rst) begin
       m_tvalid   <= 1'b0;
       skid_valid <= 1'b0;
       s_tready   <= 1'b0;
-    end else if (out_free) begin
-      m_tvalid   <= skid_valid | push;
-      skid_valid <= 1'b0;
-      s_tready   <= 1'b1;
-    end else if (push) begin
-      skid_valid <= 1'b1;
-      s_tready   <= 1'b0;
+    end else begin
+      if (out_free) begin
+        m_tvalid <= skid_valid | push;
+      end
+      skid_valid <= skid_next;
+      s_tready   <= ~skid_next & ~lane_closed;
     end
   end
 

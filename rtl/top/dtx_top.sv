@@ -178,7 +178,6 @@ module dtx_top #(
   logic [3:0]  lane_fill;
   logic [3:0]  lane_cfg_pending;
   logic [3:0]  lane_underflow;
-  logic [3:0]  lane_enable;
 
   dtx_cfg_bridge u_cfg_bridge (
     .pclk                 (pclk),
@@ -235,8 +234,7 @@ module dtx_top #(
     .lane_live            (lane_live),
     .lane_fill            (lane_fill),
     .lane_cfg_pending     (lane_cfg_pending),
-    .lane_underflow       (lane_underflow),
-    .lane_enable          (lane_enable)
+    .lane_underflow       (lane_underflow)
   );
 
   // ---------------------------------------------------------------------------
@@ -310,7 +308,6 @@ module dtx_top #(
     .lane_lrst        (lane_lrst[0]),
     .lane_cfg_pending (lane_cfg_pending[0]),
     .lane_fill        (lane_fill[0]),
-    .lane_enable      (lane_enable[0]),
     .s_tdata          (bbin0_tdata),
     .s_tvalid         (bbin0_tvalid),
     .s_tready         (bbin0_tready),
@@ -325,7 +322,6 @@ module dtx_top #(
     .lane_lrst        (lane_lrst[1]),
     .lane_cfg_pending (lane_cfg_pending[1]),
     .lane_fill        (lane_fill[1]),
-    .lane_enable      (lane_enable[1]),
     .s_tdata          (bbin1_tdata),
     .s_tvalid         (bbin1_tvalid),
     .s_tready         (bbin1_tready),
@@ -340,7 +336,6 @@ module dtx_top #(
     .lane_lrst        (lane_lrst[2]),
     .lane_cfg_pending (lane_cfg_pending[2]),
     .lane_fill        (lane_fill[2]),
-    .lane_enable      (lane_enable[2]),
     .s_tdata          (bbin2_tdata),
     .s_tvalid         (bbin2_tvalid),
     .s_tready         (bbin2_tready),
@@ -355,7 +350,6 @@ module dtx_top #(
     .lane_lrst        (lane_lrst[3]),
     .lane_cfg_pending (lane_cfg_pending[3]),
     .lane_fill        (lane_fill[3]),
-    .lane_enable      (lane_enable[3]),
     .s_tdata          (bbin3_tdata),
     .s_tvalid         (bbin3_tvalid),
     .s_tready         (bbin3_tready),
