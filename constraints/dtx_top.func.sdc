@@ -93,7 +93,7 @@ set_false_path -to [get_ports scan_out*]
 # ------------------------------------------------------------------------------
 # Resets and crossings
 # ------------------------------------------------------------------------------
-# Raw resets enter only reset synchronizers, here and in the lanes.
+# Raw resets enter only reset and status synchronizers, here and in the lanes.
 set raw_resets [get_ports {presetn bbrst_n lrst*_n}]
 set_max_delay -ignore_clock_latency 678.0 -from $raw_resets
 set_false_path -hold -from $raw_resets

@@ -115,6 +115,7 @@ foreach lane {0 1 2 3} {
 # ------------------------------------------------------------------------------
 # Resets and crossings
 # ------------------------------------------------------------------------------
+# Raw resets enter only reset and status synchronizers.
 set raw_resets [get_ports {presetn bbrst_n lrst*_n}]
 set_max_delay -ignore_clock_latency 10000.0 -from $raw_resets
 set_false_path -hold -from $raw_resets
