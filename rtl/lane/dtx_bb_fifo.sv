@@ -180,12 +180,16 @@ module dtx_bb_fifo (
 
   logic underflow_pulse;
 
+  logic live_seen;
+
   dtx_sync2 u_live_sync (
     .clk (bbclk),
     .rst (1'b0),
     .d   (started),
-    .q   (sts_live)
+    .q   (live_seen)
   );
+
+  assign sts_live = live_seen & ~wr_flush;
 
   dtx_pulse_sync u_underflow_sync (
     .src_clk   (rd_clk),
@@ -196,8 +200,12 @@ module dtx_bb_fifo (
     .pulse_out (underflow_pulse)
   );
 
+  logic underflow_seen;
+
   always_ff @(posedge bbclk) begin
-    sts_underflow <= underflow_pulse & ~wr_flush;
+    underflow_seen <= underflow_pulse;
   end
+
+  assign sts_underflow = underflow_seen & ~wr_flush;
 
 endmodule

@@ -152,8 +152,12 @@ module dtx_lane_ctrl (
   logic        bb_enable_done;
   logic [6:0]  cfg_hold;
   logic        cfg_ack_lclk;
+  logic        cfg_pending;
 
-  assign cfg_ready = cfg_accept & ~bb_rst;
+  // Ready and status outputs take their reset values in every cycle of a
+  // reset, including the first, not one edge later.
+  assign sts_cfg_pending = cfg_pending | bb_rst;
+  assign cfg_ready = cfg_accept & ~wr_flush;
   assign cfg_take  = cfg_valid & cfg_ready;
 
   dtx_sync2 u_cfg_ack_sync (
@@ -173,10 +177,10 @@ module dtx_lane_ctrl (
       cfg_counts      <= 1'b0;
       bb_enable       <= 1'b0;
       bb_enable_done  <= 1'b0;
-      sts_cfg_pending <= 1'b1;
+      cfg_pending     <= 1'b1;
     end else begin
       if (lclk_status_seen) begin
-        sts_cfg_pending <= 1'b1;
+        cfg_pending     <= 1'b1;
         cfg_counts      <= 1'b0;
       end
       case (cfg_state)
@@ -201,7 +205,7 @@ module dtx_lane_ctrl (
             bb_enable_done <= bb_enable;
             cfg_state      <= CFG_READY;
             if (cfg_counts && !lclk_status_seen) begin
-              sts_cfg_pending <= 1'b0;
+              cfg_pending     <= 1'b0;
             end
           end
         end
@@ -210,15 +214,13 @@ module dtx_lane_ctrl (
   end
 
   // Turning the stream on waits for the lclk copy, turning it off does not.
-  assign wr_allow = bb_enable & bb_enable_done & ~sts_cfg_pending & ~table_fill;
+  assign wr_allow = bb_enable & bb_enable_done & ~cfg_pending & ~table_fill;
 
   // ===========================================================================
   // Configuration, lclk side
   // ===========================================================================
 
   logic cfg_req_seen;
-  logic cfg_stale;
-  logic mute_copy;
   logic cfg_load;
 
   dtx_sync2 u_cfg_req_sync (
@@ -228,37 +230,28 @@ module dtx_lane_ctrl (
     .q   (cfg_req_seen)
   );
 
-  assign cfg_load = cfg_req_seen & ~cfg_ack_lclk & ~lclk_rst;
+  assign cfg_load = cfg_req_seen & ~cfg_ack_lclk;
 
   // The held word is stable while the request is up, so it is taken directly.
+  // A reset of either side clears the copy, so the weights stay at zero until
+  // the configuration has been sent again.
   always_ff @(posedge lclk) begin
-    if (lclk_rst) begin
+    if (lclk_rst || bb_status_seen) begin
       cfg_ack_lclk    <= 1'b0;
       cfg_enable      <= 1'b0;
-      mute_copy       <= 1'b0;
+      cfg_mute        <= 1'b0;
       cfg_conj        <= 1'b0;
       cfg_start_level <= '0;
     end else if (cfg_load) begin
       cfg_ack_lclk    <= 1'b1;
       cfg_enable      <= cfg_hold[0];
-      mute_copy       <= cfg_hold[1];
+      cfg_mute        <= cfg_hold[1];
       cfg_conj        <= cfg_hold[2];
       cfg_start_level <= cfg_hold[6:3];
     end else if (!cfg_req_seen) begin
       cfg_ack_lclk <= 1'b0;
     end
   end
-
-  // Weights stay at zero from a reset of either side until a new copy lands.
-  always_ff @(posedge lclk) begin
-    if (lclk_rst || bb_status_seen) begin
-      cfg_stale <= 1'b1;
-    end else if (cfg_load) begin
-      cfg_stale <= 1'b0;
-    end
-  end
-
-  assign cfg_mute = mute_copy | cfg_stale;
 
   // ===========================================================================
   // Table guard
@@ -318,11 +311,15 @@ module dtx_lane_ctrl (
 
   assign awake = ~idle;
 
+  logic idle_seen;
+
   dtx_sync2 u_idle_sync (
     .clk (bbclk),
     .rst (1'b0),
     .d   (idle),
-    .q   (sts_idle)
+    .q   (idle_seen)
   );
+
+  assign sts_idle = idle_seen & ~wr_flush;
 
 endmodule

@@ -37,6 +37,7 @@ module dtx_table_writer (
   logic [6:0]    write_addr;
   logic [63:0]   write_word;
   logic          ready;
+  logic          fill;
   logic          take;
 
   dtx_sync2 u_ack_sync (
@@ -47,6 +48,7 @@ module dtx_table_writer (
   );
 
   assign tw_ready = ready & ~bb_rst;
+  assign sts_fill = fill | bb_rst;
   assign take     = tw_valid & tw_ready;
 
   // The guard stays up one cycle after the write, so every lclk read that
@@ -59,7 +61,7 @@ module dtx_table_writer (
       write_word <= UNITY_WORD;
       guard_req  <= 1'b0;
       ready      <= 1'b0;
-      sts_fill   <= 1'b1;
+      fill       <= 1'b1;
     end else begin
       case (state)
         WRITER_FILL: begin
@@ -69,7 +71,7 @@ module dtx_table_writer (
           end
           if (write_en && write_addr == 7'd127) begin
             write_en <= 1'b0;
-            sts_fill <= 1'b0;
+            fill     <= 1'b0;
             state    <= WRITER_READY;
           end
         end
