@@ -1,0 +1,60 @@
+# ==============================================================================
+# config.mk  Layout settings of dtx_lane
+# ==============================================================================
+
+FLOW_ROOT    := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+FLOW_SCRIPTS := $(FLOW_ROOT)/flow/scripts
+
+# ------------------------------------------------------------------------------
+# Design and kit
+# ------------------------------------------------------------------------------
+
+export DESIGN_NAME     = dtx_lane
+export DESIGN_NICKNAME = dtx_lane
+export PLATFORM        = asap7
+export ASAP7_USE_VT    = RVT LVT SLVT
+export CORNER          = WC
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Setup at the slow corner, hold at both
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+export CORE_UTILIZATION    = 64
+export CORE_ASPECT_RATIO   = 1.3
+export CORE_MARGIN         = 1
+
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/lane_macros.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 1
+export MACRO_PLACE_HALO    = 2 2
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)/tapcell.tcl
+export ROW_MIN_WIDTH       = 0
+export PDN_TCL             = $(FLOW_SCRIPTS)/lane_pdn.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export SCAN_CHAINS                   = 16
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/lane_pins.tcl
+export IO_PLACER_H                   = M4
+export IO_PLACER_V                   = M5
+export PLACE_DENSITY_LB_ADDON        = 0.20
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,75 @@
+# ==============================================================================
+# top_pdn.tcl  Top supply grid to M9, joined to the lanes and RAMs
+# ==============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+# ------------------------------------------------------------------------------
+# Supply nets
+# ------------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Lane channels
+# ------------------------------------------------------------------------------
+
+set lane_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dtx_lane"} {
+    set box [$inst getBBox]
+    lappend lane_boxes [list [$box xMin] [$box xMax]]
+  }
+}
+set lane_boxes [lsort -integer -index 0 $lane_boxes]
+set lane_pitch [expr {double([lindex $lane_boxes 1 0] - [lindex $lane_boxes 0 0]) / $dbu}]
+set channel_mid [expr {double([lindex $lane_boxes 0 1] + [lindex $lane_boxes 1 0]) / 2 / $dbu}]
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+
+define_pdn_grid -name top_grid -voltage_domains CORE
+add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top_grid -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid top_grid -layer M8 -width 1.6 -spacing 2.0 -pitch 20.0 -offset 2.0
+
+# A VDD and a VSS strap run over the middle of every channel between lanes,
+# and further pairs divide the lane pitch so that pairs stand at most 50 um
+# apart, the pitch of each rail's bumps
+set strap_w    1.6
+set strap_gap  2.0
+set pair_pitch [expr {$lane_pitch / ceil($lane_pitch / 50.0)}]
+set pair_start [expr {$channel_mid - $strap_w - $strap_gap / 2 - double([$core xMin]) / $dbu}]
+set pair_start [expr {fmod($pair_start, $pair_pitch)}]
+add_pdn_stripe -grid top_grid -layer M9 -width $strap_w -spacing $strap_gap \
+  -pitch [format %.3f $pair_pitch] -offset [format %.3f $pair_start] -starts_with POWER
+
+# Vias above M6 at the deck's cut spacing
+add_pdn_connect -grid top_grid -layers {M1 M2}
+add_pdn_connect -grid top_grid -layers {M2 M5}
+add_pdn_connect -grid top_grid -layers {M5 M6}
+add_pdn_connect -grid top_grid -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top_grid -layers {M7 M8}
+add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------------------------
+# Lanes and RAMs
+# ------------------------------------------------------------------------------
+
+# A lane's supply pins are its M6 straps, which the top's M7 straps cross
+define_pdn_grid -name lane_grid -macro -cells dtx_lane -voltage_domains CORE
+add_pdn_connect -grid lane_grid -layers {M6 M7} -cut_pitch 0.078
+
+# The RAMs' rails run east-west on M4, under the core grid's M5 straps
+define_pdn_grid -name ram_grid -macro -cells {fakeram_256x64 fakeram7_128x64} \
+  -voltage_domains CORE -halo 1.0
+add_pdn_connect -grid ram_grid -layers {M4 M5}
