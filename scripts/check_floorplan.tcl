@@ -21,7 +21,7 @@ proc pass {text} {
 
 set targets [dict create \
   dtx_lane [dict create utilization 64 max_utilization 80 top_layer M6 supply_layer M6 chains 16] \
-  dtx_top  [dict create aspect 2.4 aspect_tolerance 0.2 channel 12 edge 3 top_layer M7 chains 8]]
+  dtx_top  [dict create aspect 2.4 aspect_tolerance 0.2 channel 12 edge 6 top_layer M7 chains 8]]
 if {![dict exists $targets $level]} {
   puts "FAIL: no targets for level '$level'"
   exit 1
@@ -168,6 +168,7 @@ if {$level eq "dtx_top"} {
 
   set lanes [instances_of dtx_lane]
   set lane_top [$die yMin]
+  set lane_bottom [$die yMax]
   if {[llength $lanes] != 4} {
     fail "[llength $lanes] lanes, 4 expected"
   }
@@ -175,6 +176,7 @@ if {$level eq "dtx_top"} {
   foreach lane $lanes {
     set box [$lane getBBox]
     set lane_top [expr {max($lane_top, [$box yMax])}]
+    set lane_bottom [expr {min($lane_bottom, [$box yMin])}]
     if {[$lane getOrient] ne "R0"} {
       fail "[$lane getName] is [$lane getOrient], not R0"
     }
@@ -196,7 +198,8 @@ if {$level eq "dtx_top"} {
       set x1 [$box xMin]
       foreach inst [$block getInsts] {
         set cell [$inst getBBox]
-        if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMin] < [$box yMax]} {
+        if {[$cell xMax] > $x0 && [$cell xMin] < $x1 &&
+            [$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]} {
           fail "[$inst getName] stands in the channel east of [$previous getName]"
         }
       }
@@ -223,16 +226,18 @@ if {$level eq "dtx_top"} {
     }
   }
 
+  # Only the south ports' buffers stand below the lanes
   set stray 0
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [[$inst getBBox] yMin] < $lane_top} {
+    set cell [$inst getBBox]
+    if {![[$inst getMaster] isBlock] && [$cell yMin] < $lane_top && [$cell yMax] > $lane_bottom} {
       incr stray
     }
   }
   if {$stray > 0} {
-    fail "$stray cells stand south of the band"
+    fail "$stray cells stand beside the lanes, outside the band and the port rows"
   } else {
-    pass "all cells in the band north of the lanes"
+    pass "all cells in the band north of the lanes or in the port rows under them"
   }
 }
 

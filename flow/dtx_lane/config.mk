@@ -29,7 +29,7 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # ------------------------------------------------------------------------------
 
 export CORE_UTILIZATION    = 64
-export CORE_ASPECT_RATIO   = 1.3
+export CORE_ASPECT_RATIO   = 1.15
 export CORE_MARGIN         = 1
 
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/lane_macros.tcl

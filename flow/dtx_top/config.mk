@@ -33,6 +33,7 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_DIR)/dtx
 # The outline follows from the lane's size, so it is set by script
 export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/top_outline.tcl
 export LANE_CHANNEL        = 10
+export PORT_BUFFER_ROWS    = 12
 export TOP_BAND_CLEARANCE  = 7
 export TOP_MARGIN          = 2
 

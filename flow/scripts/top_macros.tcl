@@ -33,8 +33,9 @@ proc place_at {inst x y orientation} {
 # Lanes
 # ------------------------------------------------------------------------------
 
-# Chain order runs west to east, each lane flush with the south core edge so
-# that its RF-DAC pins lie just above the top's own
+# Chain order runs west to east along the south edge. Below the lanes stand
+# only the rows for the south ports' buffers, so that each lane's RF-DAC pins
+# lie just above the top's own.
 set lanes [instances_of $block dtx_lane]
 if {[llength $lanes] != 4} {
   utl::error FLW 952 "top_macros: expected 4 lanes, found [llength $lanes]"
@@ -44,10 +45,12 @@ set lane_w  [expr {double([$lane_master getWidth]) / $dbu}]
 set lane_h  [expr {double([$lane_master getHeight]) / $dbu}]
 set channel [expr {double($::env(LANE_CHANNEL))}]
 set pitch   [expr {$lane_w + $channel}]
+set row_h   [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set lane_y  [expr {$core_lly + $::env(PORT_BUFFER_ROWS) * $row_h}]
 
 set index 0
 foreach entry $lanes {
-  place_at [lindex $entry 1] [expr {$core_llx + $index * $pitch}] $core_lly R0
+  place_at [lindex $entry 1] [expr {$core_llx + $index * $pitch}] $lane_y R0
   incr index
 }
 set lanes_urx [expr {$core_llx + 3 * $pitch + $lane_w}]
@@ -58,7 +61,7 @@ if {$lanes_urx > $core_urx + 1e-6} {
 # The channels carry supply straps and bumps only, so no cell goes there
 for {set index 0} {$index < 3} {incr index} {
   set x0 [expr {$core_llx + $index * $pitch + $lane_w}]
-  create_blockage -region [list $x0 $core_lly [expr {$x0 + $channel}] [expr {$core_lly + $lane_h}]]
+  create_blockage -region [list $x0 $lane_y [expr {$x0 + $channel}] [expr {$lane_y + $lane_h}]]
 }
 
 # ------------------------------------------------------------------------------

@@ -43,11 +43,13 @@ proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
 
+# Rows under the lanes hold the buffers of the ports on the south edge
 set channel  [expr {double($::env(LANE_CHANNEL))}]
+set strip    [expr {$::env(PORT_BUFFER_ROWS) * $site_h}]
 set margin_x [snap_up $::env(TOP_MARGIN) $site_w]
 set margin_y [snap_up $::env(TOP_MARGIN) $site_h]
 set core_w   [snap_up [expr {4 * $lane_w + 3 * $channel}] $site_w]
-set core_h   [snap_up [expr {$lane_h + $band}] $site_h]
+set core_h   [snap_up [expr {$strip + $lane_h + $band}] $site_h]
 set die_w    [expr {$core_w + 2 * $margin_x}]
 set die_h    [expr {$core_h + 2 * $margin_y}]
 
