@@ -1,0 +1,1083 @@
+// =============================================================================
+//  dtx_lane_tb.sv    Self-checking lane testbench against model vectors
+// =============================================================================
+
+`define WAIT_BB(CONDITION, BOUND, WHAT)       \
+  begin                                       \
+    int waited;                               \
+    waited = 0;                               \
+    while (!(CONDITION)) begin                \
+      step_bb();                              \
+      waited++;                               \
+      if (waited > (BOUND)) abort(WHAT);      \
+    end                                       \
+  end
+
+// READY is read between edges, so the transfer takes place at the next edge
+`define HANDSHAKE_BB(READY, BOUND, WHAT)      \
+  begin                                       \
+    `WAIT_BB(READY === 1'b1, BOUND, WHAT)     \
+    step_bb();                                \
+  end
+
+module dtx_lane_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ===========================================================================
+  //  Settings
+  // ===========================================================================
+  localparam int    NUM_PATHS       = 2;
+  localparam string CASES           = "tests/cases/lane/";
+  localparam int    MAX_WORDS       = 40000;
+  localparam int    MAX_BEATS       = 1100;
+  localparam int    MAX_WRITES      = 130;
+  localparam int    HISTORY         = 64;
+
+  // Shared with the vector generator
+  localparam int    TAIL_BEATS      = 20;
+  localparam int    RESET_TRIGGER   = 1200;
+  localparam int    TABLE_SETTLE    = 300;
+  localparam int    MIN_CROSSINGS   = 20;
+
+  // Response bounds, in bbclk cycles unless named otherwise
+  localparam int    ZERO_LCLK       = 48;     // reset to zero weights, lclk cycles
+  localparam int    LATENCY         = 24;     // table read to RF-DAC pins, lclk cycles
+  localparam int    LRST_READY      = 6;      // lrst_n low to bb_tready low
+  localparam int    LRST_SEEN       = 12;     // lrst_n low to sts_lrst high
+  localparam int    RECOVERY        = 8;      // held reset released to cfg_ready high
+  localparam int    RECOVERY_PULSE  = 24;     // the same after a pulse, which waits for its acknowledge
+  localparam int    HANDSHAKE       = 120;    // table or configuration write
+  localparam int    FILL_START      = 40;
+  localparam int    FILL_END        = 400;
+  localparam int    IDLE_ENTRY      = 600;
+  localparam int    WAKE            = 40;
+  localparam int    CFG_WITHHELD    = 300;
+  localparam int    PAUSE           = 12;     // source pause before a reset
+  localparam int    IDLE_HOLD       = 2000;
+  localparam real   WATCHDOG_NS     = 100000.0;
+  localparam real   SKEW_NS         = 0.05;
+
+  localparam logic [29:0] IDLE_SAMPLE = {3'd0, 12'd0, 3'd1, 12'd0};
+
+  typedef enum int {CMP_OFF, CMP_ZERO, CMP_QUIET, CMP_ARMED, CMP_LOCKED, CMP_TAIL, CMP_DONE} compare_state_t;
+  typedef enum int {MUTE_OFF, MUTE_GOING_ON, MUTE_ON, MUTE_GOING_OFF} mute_mode_t;
+
+  // ===========================================================================
+  //  Clocks
+  // ===========================================================================
+  logic lclk  = 1'b0;
+  logic bbclk = 1'b0;
+  real  lclk_period_ns  = 0.678168;
+  real  bbclk_period_ns = 2.034505;
+
+  // bbclk runs 0.1% slow of three lclk periods, so the phase between the two
+  // sweeps a whole lclk period about every 340 bbclk cycles.
+  initial begin : clocks
+    real period_ns;
+    period_ns = 0.678168;
+    if ($value$plusargs("period_ns=%f", period_ns)) lclk_period_ns = period_ns;
+    bbclk_period_ns = 3.0 * lclk_period_ns * 1.001;
+    fork
+      forever #(lclk_period_ns / 2.0) lclk = ~lclk;
+      begin
+        #0.287;
+        forever #(bbclk_period_ns / 2.0) bbclk = ~bbclk;
+      end
+    join
+  end
+
+  // ===========================================================================
+  //  Design under test
+  // ===========================================================================
+  logic                     lrst_n          = 1'b0;
+  logic                     bbrst_n         = 1'b0;
+  logic [31:0]              bb_tdata        = '0;
+  logic                     bb_tvalid       = 1'b0;
+  wire                      bb_tready;
+  logic                     tw_valid        = 1'b0;
+  logic [6:0]               tw_addr         = '0;
+  logic [63:0]              tw_data         = '0;
+  wire                      tw_ready;
+  logic                     cfg_valid       = 1'b0;
+  logic [15:0]              cfg_data        = '0;
+  wire                      cfg_ready;
+  wire                      sts_cfg_pending;
+  wire                      sts_lrst;
+  wire                      sts_idle;
+  wire                      sts_live;
+  wire                      sts_fill;
+  wire                      sts_underflow;
+  wire [3*NUM_PATHS-1:0]    dac_phase_a;
+  wire [12*NUM_PATHS-1:0]   dac_weight_a;
+  wire [3*NUM_PATHS-1:0]    dac_phase_b;
+  wire [12*NUM_PATHS-1:0]   dac_weight_b;
+  logic [15:0]              scan_in         = '0;
+  wire  [15:0]              scan_out;
+  logic                     scan_en         = 1'b0;
+  logic                     test_mode       = 1'b0;
+
+  dtx_lane dut (
+    .lclk            (lclk),
+    .lrst_n          (lrst_n),
+    .bbclk           (bbclk),
+    .bbrst_n         (bbrst_n),
+    .bb_tdata        (bb_tdata),
+    .bb_tvalid       (bb_tvalid),
+    .bb_tready       (bb_tready),
+    .tw_valid        (tw_valid),
+    .tw_addr         (tw_addr),
+    .tw_data         (tw_data),
+    .tw_ready        (tw_ready),
+    .cfg_valid       (cfg_valid),
+    .cfg_data        (cfg_data),
+    .cfg_ready       (cfg_ready),
+    .sts_cfg_pending (sts_cfg_pending),
+    .sts_lrst        (sts_lrst),
+    .sts_idle        (sts_idle),
+    .sts_live        (sts_live),
+    .sts_fill        (sts_fill),
+    .sts_underflow   (sts_underflow),
+    .dac_phase_a     (dac_phase_a),
+    .dac_weight_a    (dac_weight_a),
+    .dac_phase_b     (dac_phase_b),
+    .dac_weight_b    (dac_weight_b),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode)
+  );
+
+  // ===========================================================================
+  //  Reporting
+  // ===========================================================================
+  int errors   = 0;
+  bit finished = 1'b0;
+
+  function automatic void fail(string message);
+    if (finished) return;
+    errors++;
+    if (errors <= 25) $display("ERROR at %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endfunction
+
+  function automatic void abort(string message);
+    fail(message);
+    finish_run();
+  endfunction
+
+  // The sequence drives and reads the lane a little after each edge, because
+  // some simulators turn nonblocking assignments in initial blocks into
+  // blocking ones.
+  task automatic step_bb();
+    @(posedge bbclk);
+    #(SKEW_NS);
+  endtask
+
+  task automatic step_l();
+    @(posedge lclk);
+    #(SKEW_NS);
+  endtask
+
+  initial begin : watchdog
+    #(WATCHDOG_NS);
+    abort("watchdog: the run did not finish");
+  end
+
+  // ===========================================================================
+  //  Samples
+  // ===========================================================================
+  function automatic logic [29:0] dac_sample(int path);
+    return {dac_phase_a[3*path +: 3], dac_weight_a[12*path +: 12],
+            dac_phase_b[3*path +: 3], dac_weight_b[12*path +: 12]};
+  endfunction
+
+  function automatic logic [29:0] muted(logic [29:0] sample);
+    return {sample[29:27], 12'd0, sample[14:12], 12'd0};
+  endfunction
+
+  function automatic bit has_weight(logic [29:0] sample);
+    return (|sample[26:15]) || (|sample[11:0]);
+  endfunction
+
+  function automatic string show(logic [29:0] sample);
+    return $sformatf("A %0d/%0d B %0d/%0d", sample[29:27], sample[26:15], sample[14:12], sample[11:0]);
+  endfunction
+
+  function automatic logic [15:0] cfg_word(bit enable, bit mute, bit conj, int start_level);
+    logic [3:0] level;
+    level = start_level[3:0];
+    return {8'd0, level, 1'b0, conj, mute, enable};
+  endfunction
+
+  // ===========================================================================
+  //  Vectors
+  // ===========================================================================
+  logic [31:0] expected   [0:MAX_WORDS-1];
+  logic [31:0] beats_next [0:MAX_BEATS];
+  logic [71:0] writes     [0:MAX_WRITES];
+  int          next_count = 0;
+  int          write_count = 0;
+
+  function automatic int load_beats(string name);
+    beats_next[0] = '0;
+    $readmemh({CASES, name, ".beats.hex"}, beats_next);
+    if (beats_next[0] === 'x || beats_next[0] == 0 || beats_next[0] > MAX_BEATS)
+      abort($sformatf("no usable beats for %s", name));
+    return beats_next[0];
+  endfunction
+
+  function automatic void load_writes(string name);
+    writes[0] = '0;
+    $readmemh({CASES, name, ".tw.hex"}, writes);
+    if (writes[0] === 'x || writes[0] == 0 || writes[0] > MAX_WRITES)
+      abort($sformatf("no usable table writes for %s", name));
+    write_count = int'(writes[0]);
+  endfunction
+
+  // ===========================================================================
+  //  RF-DAC stream checks
+  // ===========================================================================
+  compare_state_t cmp_state    = CMP_OFF;
+  mute_mode_t     mute_mode    = MUTE_OFF;
+  string          cmp_name     = "";
+  bit             cmp_failed   = 1'b0;
+  int             exp_count    = 0;
+  int             exp_versions = 1;
+  int             exp_first    = 0;
+  int             cmp_index    = 0;
+  int             cmp_version [NUM_PATHS];
+  int             cmp_issued   = 0;
+  int             cmp_floor    = 0;
+  int             tail_left    = 0;
+  int             rate_from    = 0;
+  int             rate_to      = 0;
+  longint         lclk_cycle   = 0;
+  longint         rate_cycle [2];
+  int             rate_index [2];
+  real            rate_time  [2];
+  bit             rate_seen  [2];
+  int             single_moves [NUM_PATHS];
+  int             double_moves [NUM_PATHS];
+  logic [29:0]    history [HISTORY];
+  int             history_count = 0;
+  logic [29:0]    previous      = IDLE_SAMPLE;
+  bit             dac_watch     = 1'b0;
+
+  initial begin
+    for (int n = 0; n < 2; n++) begin
+      rate_cycle[n] = 0;
+      rate_index[n] = 0;
+      rate_time[n]  = 0.0;
+      rate_seen[n]  = 1'b0;
+    end
+    for (int path = 0; path < NUM_PATHS; path++) begin
+      single_moves[path] = 0;
+      double_moves[path] = 0;
+      cmp_version[path]  = 0;
+    end
+    for (int n = 0; n < HISTORY; n++) history[n] = IDLE_SAMPLE;
+  end
+
+  function automatic logic [29:0] expect_at(int index, int version);
+    return expected[2 + index * exp_versions + version][29:0];
+  endfunction
+
+  function automatic void try_lock(logic [29:0] sample, int path);
+    logic [29:0] want;
+    want = expect_at(exp_first, 0);
+    if (sample !== want || exp_first % 2 != path) begin
+      fail($sformatf("%s: first weighted sample %s on path %0d, expected %s (sample %0d, path %0d)",
+                     cmp_name, show(sample), path, show(want), exp_first, exp_first % 2));
+      cmp_failed = 1'b1;
+      cmp_state  = CMP_OFF;
+      return;
+    end
+
+    // Samples before the first weight are checked from the history
+    for (int back = 1; back <= exp_first && back <= HISTORY && back <= history_count; back++) begin
+      logic [29:0] seen;
+      seen = history[(history_count - back) % HISTORY];
+      if (seen !== expect_at(exp_first - back, 0))
+        fail($sformatf("%s sample %0d: expected %s, seen %s", cmp_name, exp_first - back,
+                       show(expect_at(exp_first - back, 0)), show(seen)));
+    end
+    cmp_index = exp_first + 1;
+    cmp_state = CMP_LOCKED;
+  endfunction
+
+  function automatic void compare(logic [29:0] sample);
+    int path;
+    int found;
+    int first;
+    int last;
+    path  = cmp_index % NUM_PATHS;
+    found = -1;
+    first = (cmp_version[path] > cmp_floor) ? cmp_version[path] : cmp_floor;
+    last  = (cmp_issued < exp_versions - 1) ? cmp_issued : exp_versions - 1;
+
+    // A table write moves each path from one version to a later one, never back
+    for (int version = first; version <= last && found < 0; version++) begin
+      logic [29:0] want;
+      want = expect_at(cmp_index, version);
+      case (mute_mode)
+        MUTE_OFF:       if (sample === want) found = version;
+        MUTE_ON:        if (sample === muted(want)) found = version;
+        MUTE_GOING_ON:
+          if (sample === want) found = version;
+          else if (sample === muted(want)) begin
+            found     = version;
+            mute_mode = MUTE_ON;
+          end
+        MUTE_GOING_OFF:
+          if (sample === muted(want)) found = version;
+          else if (sample === want) begin
+            found     = version;
+            mute_mode = MUTE_OFF;
+          end
+      endcase
+    end
+
+    if (found < 0)
+      fail($sformatf("%s sample %0d: expected %s, seen %s", cmp_name, cmp_index,
+                     show(mute_mode == MUTE_ON ? muted(expect_at(cmp_index, first)) : expect_at(cmp_index, first)),
+                     show(sample)));
+    else
+      cmp_version[path] = found;
+
+    cmp_index++;
+    for (int n = 0; n < 2; n++)
+      if (!rate_seen[n] && cmp_index >= (n == 0 ? rate_from : rate_to)) begin
+        rate_seen[n]  = 1'b1;
+        rate_cycle[n] = lclk_cycle;
+        rate_index[n] = cmp_index;
+        rate_time[n]  = $realtime;
+      end
+    if (cmp_index == exp_count) cmp_state = CMP_DONE;
+  endfunction
+
+  function automatic void check_sample(logic [29:0] sample, int path);
+    logic [2:0] phase_a;
+    logic [2:0] phase_b;
+    bit         switch_a;
+    bit         switch_b;
+
+    if ($isunknown(sample)) begin
+      fail($sformatf("unknown RF-DAC output on path %0d", path));
+      return;
+    end
+
+    // Group rule: A even, B odd and adjacent, a group switches only at zero weight
+    phase_a  = sample[29:27];
+    phase_b  = sample[14:12];
+    switch_a = phase_a != previous[29:27];
+    switch_b = phase_b != previous[14:12];
+    if (phase_a[0] != 1'b0 || phase_b[0] != 1'b1 || (phase_b != phase_a + 3'd1 && phase_b != phase_a - 3'd1))
+      fail($sformatf("path %0d: phases %0d and %0d break the group rule", path, phase_a, phase_b));
+    if (switch_a && sample[26:15] != 0)
+      fail($sformatf("path %0d: group A moved %0d to %0d with weight %0d", path, previous[29:27], phase_a, sample[26:15]));
+    if (switch_b && sample[11:0] != 0)
+      fail($sformatf("path %0d: group B moved %0d to %0d with weight %0d", path, previous[14:12], phase_b, sample[11:0]));
+
+    case (cmp_state)
+      CMP_ZERO:
+        if (has_weight(sample)) fail($sformatf("path %0d: weight %s while the lane must send zero weights", path, show(sample)));
+      CMP_ARMED:
+        if (has_weight(sample)) try_lock(sample, path);
+      CMP_LOCKED: begin
+        if (switch_a != switch_b) single_moves[path]++;
+        if (switch_a && switch_b) double_moves[path]++;
+        compare(sample);
+      end
+      CMP_TAIL: begin
+        if (has_weight(sample) && !(cmp_index < exp_count && sample === expect_at(cmp_index, cmp_version[path])))
+          fail($sformatf("%s: weighted sample %s after the reset", cmp_name, show(sample)));
+        cmp_index++;
+      end
+      CMP_QUIET, CMP_DONE:
+        if (sample !== IDLE_SAMPLE) fail($sformatf("path %0d: %s where phases 0 and 1 at zero weight are due", path, show(sample)));
+      default: ;
+    endcase
+
+    history[history_count % HISTORY] = sample;
+    history_count++;
+    previous = sample;
+  endfunction
+
+  always @(posedge lclk) begin
+    lclk_cycle++;
+    if (dac_watch) begin
+      for (int path = 0; path < NUM_PATHS; path++) check_sample(dac_sample(path), path);
+      if (cmp_state == CMP_TAIL) begin
+        tail_left--;
+        if (tail_left <= 0) cmp_state = CMP_ZERO;
+      end
+      if (errors > 60) abort("too many errors");
+    end
+  end
+
+  // ===========================================================================
+  //  Baseband source
+  // ===========================================================================
+  logic [31:0] beats [0:MAX_BEATS];
+  int          src_count     = 0;
+  int          src_index     = 0;
+  int          src_limit     = 0;
+  bit          src_gaps      = 1'b0;
+  bit          src_exhausted = 1'b0;
+  bit          src_switch    = 1'b0;
+  int          next_limit    = 0;
+  bit          next_gaps     = 1'b0;
+  int          beats_accepted = 0;
+  real         tw_taken_ns    = 0.0;
+  real         cfg_taken_ns   = 0.0;
+  logic [15:0] gap_lfsr      = 16'hb5e3;
+
+  initial for (int n = 0; n <= MAX_BEATS; n++) beats[n] = '0;
+
+  // A restart during a reset of the lane replaces the held beat without a
+  // handshake, since the lane is not taking beats then.
+  always @(posedge bbclk) begin
+    bit transfer;
+    bit present;
+    transfer = bb_tvalid === 1'b1 && bb_tready === 1'b1;
+    present  = !bb_tvalid || transfer;
+    if (transfer) begin
+      src_index++;
+      beats_accepted++;
+      if (src_index == src_count) src_exhausted = 1'b1;
+    end
+    gap_lfsr = {gap_lfsr[14:0], gap_lfsr[15] ^ gap_lfsr[13] ^ gap_lfsr[12] ^ gap_lfsr[10]};
+
+    if (src_switch) begin
+      src_switch = 1'b0;
+      for (int n = 0; n <= next_count; n++) beats[n] = beats_next[n];
+      src_count     = next_count;
+      src_limit     = next_limit;
+      src_gaps      = next_gaps;
+      src_index     = 0;
+      src_exhausted = 1'b0;
+      present       = 1'b1;
+    end
+
+    if (present) begin
+      if (src_index < src_count && src_index < src_limit && !(src_gaps && gap_lfsr[1:0] == 2'b00)) begin
+        bb_tvalid <= 1'b1;
+        bb_tdata  <= beats[src_index + 1];
+      end else begin
+        bb_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  // ===========================================================================
+  //  bbclk port rules
+  // ===========================================================================
+  bit          bb_watch          = 1'b0;
+  int          bb_low_edges      = 0;
+  int          lrst_events       = 0;
+  int          lrst_events_seen  = 0;
+  bit          cfg_needed        = 1'b0;
+  int          reset_edges       = 0;
+  int          block_from        = 0;
+  int          cfg_phase         = 0;
+  int          cfg_edges         = 0;
+  bit          cfg_after_reset   = 1'b0;
+  int          cfg_completed     = 0;
+  int          cfg_accept_edges  = 1000;
+  logic [15:0] cfg_bb            = '0;
+  int          recovery_edges    = -1;
+  int          recovery_bound    = 0;
+  logic        lrst_seen_before  = 1'b0;
+  bit          fill_due          = 1'b0;
+  bit          fill_seen         = 1'b0;
+  int          uf_pulses         = 0;
+  bit          uf_window         = 1'b0;
+  bit          uf_forbid         = 1'b0;
+
+  function automatic void start_reset_window(int from);
+    if (!cfg_needed || block_from - reset_edges > from) begin
+      reset_edges = 0;
+      block_from  = from;
+    end
+    cfg_needed      = 1'b1;
+    cfg_after_reset = 1'b0;
+  endfunction
+
+  always @(posedge bbclk) begin
+    if (bb_watch) begin
+      if ($isunknown({bb_tready, tw_ready, cfg_ready, sts_cfg_pending, sts_lrst, sts_idle, sts_live, sts_fill, sts_underflow}))
+        fail("unknown value on a bbclk output");
+
+      // Reset windows
+      if (bbrst_n && bb_low_edges > 0) begin
+        recovery_edges = 0;
+        recovery_bound = bb_low_edges >= 16 ? RECOVERY : RECOVERY_PULSE;
+      end
+      if (lrst_seen_before && !sts_lrst) begin
+        recovery_edges = 0;
+        recovery_bound = RECOVERY;
+      end
+      lrst_seen_before = sts_lrst;
+      bb_low_edges = bbrst_n ? 0 : bb_low_edges + 1;
+      if (bb_low_edges == 1) begin
+        start_reset_window(1);
+        fill_due  = 1'b1;
+        fill_seen = 1'b0;
+      end
+      if (sts_fill) fill_seen = 1'b1;
+      else if (fill_seen) fill_due = 1'b0;
+      if (lrst_events != lrst_events_seen) begin
+        lrst_events_seen = lrst_events;
+        start_reset_window(LRST_READY);
+      end
+      if (cfg_needed) reset_edges++;
+
+      // Configuration handshake
+      if (cfg_valid && cfg_ready) begin
+        cfg_bb           = cfg_data;
+        cfg_phase        = 1;
+        cfg_edges        = 0;
+        cfg_accept_edges = 0;
+        cfg_after_reset  = bbrst_n && lrst_n;
+      end else if (cfg_phase == 1) begin
+        cfg_edges++;
+        if (!cfg_ready) cfg_phase = 2;
+        else if (cfg_edges >= 2) begin
+          fail("cfg_ready stayed high after a configuration write");
+          cfg_phase = 2;
+        end
+      end else if (cfg_phase == 2 && cfg_ready) begin
+        cfg_phase = 0;
+        cfg_completed++;
+        if (cfg_after_reset) cfg_needed = 1'b0;
+      end
+
+      // cfg_ready rises once both sides are out of reset, unless a word is crossing
+      if (recovery_edges >= 0) begin
+        if (cfg_ready || cfg_phase != 0 || !bbrst_n) recovery_edges = -1;
+        else if (++recovery_edges > recovery_bound) begin
+          fail($sformatf("cfg_ready still low %0d bbclk cycles after the reset ended", recovery_edges));
+          recovery_edges = -1;
+        end
+      end
+
+      // Nothing is taken in reset or before the configuration is written again
+      if (bb_low_edges >= 2 && (bb_tready || tw_ready || cfg_ready))
+        fail($sformatf("ready high with bbrst_n low: bb %0b tw %0b cfg %0b", bb_tready, tw_ready, cfg_ready));
+      if (cfg_needed && reset_edges > block_from && bb_tready)
+        fail("bb_tready high after a reset before the configuration was written again");
+      if (bb_tready && sts_cfg_pending) fail("bb_tready high with sts_cfg_pending");
+      if (bb_tready && sts_lrst) fail("bb_tready high with sts_lrst");
+      if (bb_tready && sts_fill) fail("bb_tready high with sts_fill");
+      if (cfg_ready && sts_lrst) fail("cfg_ready high with sts_lrst");
+      if (bb_low_edges >= 3 && {sts_cfg_pending, sts_idle, sts_live, sts_fill, sts_underflow} !== 5'b10010)
+        fail($sformatf("status in bbclk reset: pending %0b idle %0b live %0b fill %0b underflow %0b",
+                       sts_cfg_pending, sts_idle, sts_live, sts_fill, sts_underflow));
+      if (tw_ready && fill_due && bb_low_edges != 1) fail("tw_ready high after a bbclk reset before the table fill ended");
+      cfg_accept_edges++;
+      if (bb_tready && !cfg_needed && !cfg_bb[0] && cfg_accept_edges > 2) fail("bb_tready high with the lane disabled");
+
+      // Underflow pulses only once the source has stopped or around a reset
+      if (sts_underflow) begin
+        uf_pulses++;
+        if (uf_forbid || !(src_exhausted || uf_window))
+          fail("sts_underflow while the source keeps up");
+      end
+    end
+  end
+
+  // ===========================================================================
+  //  Port tasks
+  // ===========================================================================
+  task automatic table_write(logic [6:0] addr, logic [63:0] data);
+    int busy;
+    tw_addr  = addr;
+    tw_data  = data;
+    tw_valid = 1'b1;
+    `HANDSHAKE_BB(tw_ready, HANDSHAKE + FILL_END, $sformatf("table write to %0d was not taken", addr))
+    tw_taken_ns = $realtime;
+    tw_valid    = 1'b0;
+    busy = 0;
+    while (tw_ready === 1'b1) begin
+      step_bb();
+      busy++;
+      if (busy > 1) abort("tw_ready stayed high after a table write");
+    end
+    `WAIT_BB(tw_ready === 1'b1, HANDSHAKE, $sformatf("table write to %0d did not complete", addr))
+  endtask
+
+  task automatic cfg_write(logic [15:0] value);
+    int count_before;
+    cfg_data  = value;
+    cfg_valid = 1'b1;
+    `HANDSHAKE_BB(cfg_ready, HANDSHAKE + FILL_END, "configuration write was not taken")
+    cfg_taken_ns = $realtime;
+    count_before = cfg_completed;
+    cfg_valid    = 1'b0;
+    `WAIT_BB(cfg_completed != count_before, HANDSHAKE, "configuration write did not complete")
+  endtask
+
+  // After a reset the write must clear sts_cfg_pending. A write that met an
+  // lclk reset not yet seen in bbclk may be lost, and is then repeated, as the
+  // top does on sts_cfg_pending.
+  task automatic configure(logic [15:0] value, bit may_repeat = 1'b0);
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      cfg_write(value);
+      repeat (4) step_bb();
+      if (sts_cfg_pending === 1'b0) return;
+      if (!may_repeat) abort("sts_cfg_pending still set after a configuration write");
+      $display("NOTE at %0.3f ns: configuration written again on sts_cfg_pending", $realtime);
+    end
+    abort("sts_cfg_pending never cleared");
+  endtask
+
+  // ===========================================================================
+  //  Stream tasks
+  // ===========================================================================
+  task automatic arm(string name);
+    wait (cmp_state != CMP_TAIL);
+    #(SKEW_NS);
+    expected[0] = '0;
+    expected[1] = '0;
+    $readmemh({CASES, name, ".dac.hex"}, expected);
+    if (expected[0] === 'x || expected[0] == 0 || expected[1] == 0 || 2 + expected[0] * expected[1] > MAX_WORDS)
+      abort($sformatf("no usable expected stream for %s", name));
+    exp_count    = int'(expected[0]);
+    exp_versions = int'(expected[1]);
+    exp_first    = 0;
+    while (exp_first < exp_count && !has_weight(expect_at(exp_first, 0))) exp_first++;
+    cmp_name     = name;
+    cmp_index    = 0;
+    cmp_issued   = 0;
+    cmp_floor    = 0;
+    cmp_failed   = 1'b0;
+    mute_mode    = MUTE_OFF;
+    rate_from    = 600;
+    rate_to      = exp_count - 12 * TAIL_BEATS - 200;
+    for (int n = 0; n < 2; n++) rate_seen[n] = 1'b0;
+    for (int path = 0; path < NUM_PATHS; path++) begin
+      single_moves[path] = 0;
+      double_moves[path] = 0;
+      cmp_version[path]  = 0;
+    end
+    cmp_state    = CMP_ARMED;
+  endtask
+
+  task automatic start_source(string name, int limit = -1, bit gaps = 1'b0);
+    next_count = load_beats(name);
+    next_limit = limit < 0 ? next_count : limit;
+    next_gaps  = gaps;
+    src_switch = 1'b1;
+  endtask
+
+  task automatic stream(string name, int limit = -1, bit gaps = 1'b0);
+    arm(name);
+    start_source(name, limit, gaps);
+  endtask
+
+  task automatic wait_matched(int count);
+    int waited;
+    waited = 0;
+    while (!(cmp_state == CMP_LOCKED && cmp_index >= count) && cmp_state != CMP_DONE) begin
+      step_l();
+      waited++;
+      if (cmp_failed) abort($sformatf("%s: the stream did not line up with the model", cmp_name));
+      if (waited > count + 6000) abort($sformatf("%s: sample %0d not reached (at %0d)", cmp_name, count, cmp_index));
+    end
+  endtask
+
+  task automatic wait_done();
+    wait_matched(exp_count);
+    if (cmp_state != CMP_DONE) abort($sformatf("%s: the stream did not end", cmp_name));
+    $display("%s: %0d samples compared", cmp_name, exp_count);
+  endtask
+
+  // The source pauses before a reset in mid-traffic, so the FIFO has room and
+  // a bb_tready that ignores the reset shows at once.
+  task automatic pause_source();
+    src_limit = src_index + 1;
+    repeat (PAUSE) step_bb();
+  endtask
+
+  task automatic start_tail();
+    tail_left = ZERO_LCLK;
+    cmp_state = CMP_TAIL;
+  endtask
+
+  // ===========================================================================
+  //  Lane tasks
+  // ===========================================================================
+  task automatic wait_fill();
+    int length;
+    `WAIT_BB(sts_fill === 1'b1, FILL_START, "sts_fill did not rise after the bbclk reset")
+    length = 0;
+    while (sts_fill === 1'b1) begin
+      step_bb();
+      length++;
+      if (length > FILL_END) abort("the table fill did not end");
+    end
+    if (length < 128) fail($sformatf("table fill lasted %0d cycles for 128 words", length));
+  endtask
+
+  task automatic power_up();
+    repeat (15) step_bb();
+    step_l();
+    lrst_n = 1'b1;
+    step_bb();
+    bbrst_n = 1'b1;
+    dac_watch  = 1'b1;
+    cmp_state  = CMP_ZERO;
+    bb_watch   = 1'b1;
+    cfg_needed = 1'b1;
+    block_from = 0;
+    fill_due   = 1'b1;
+    recovery_edges = 0;
+    recovery_bound = RECOVERY;
+    wait_fill();
+    if (sts_cfg_pending !== 1'b1) fail("sts_cfg_pending clear after power-up");
+  endtask
+
+  task automatic wait_idle();
+    step_bb();
+    `WAIT_BB(sts_idle === 1'b1, IDLE_ENTRY, "the lane did not enter idle")
+    if (sts_live !== 1'b0) fail("sts_live set in idle");
+  endtask
+
+  task automatic disable_lane();
+    cfg_write(cfg_word(0, 0, 0, 4));
+    wait_idle();
+    uf_forbid = 1'b1;
+  endtask
+
+  task automatic write_from_list(int index);
+    table_write(writes[index + 1][70:64], writes[index + 1][63:0]);
+  endtask
+
+  // The next stream, its table write and the accesses in the first cycle after
+  // the reset ends are set up here for both kinds of reset.
+  task automatic after_reset(string next, int write_index, logic [15:0] value, bit first_cycle_cfg, bit may_repeat);
+    real release_ns;
+    release_ns = $realtime;
+    fork
+      write_from_list(write_index);
+      begin
+        if (first_cycle_cfg) begin
+          configure(value, may_repeat);
+        end else begin
+          repeat (CFG_WITHHELD) begin
+            step_bb();
+            if (sts_cfg_pending !== 1'b1) fail("sts_cfg_pending clear before the configuration was written again");
+          end
+          configure(value);
+        end
+      end
+      arm(next);
+    join
+    $display("  released at %0.1f ns: table write taken after %0.1f ns, configuration after %0.1f ns",
+             release_ns, tw_taken_ns - release_ns, cfg_taken_ns - release_ns);
+  endtask
+
+  task automatic lclk_reset(int cycles, string next, int write_index, logic [15:0] value, bit first_cycle_cfg);
+    real start_ns;
+    int  taken;
+    next_count = load_beats(next);
+    next_limit = next_count;
+    next_gaps  = 1'b0;
+    pause_source();
+    step_l();
+    lrst_n = 1'b0;
+    lrst_events++;
+    src_limit = src_count;
+    start_ns  = $realtime;
+    taken     = beats_accepted;
+    $display("lclk reset of %0d cycles at %0.1f ns", cycles, start_ns);
+    start_tail();
+    uf_window = 1'b1;
+    fork
+      begin
+        repeat (cycles) step_l();
+        lrst_n = 1'b1;
+        after_reset(next, write_index, value, first_cycle_cfg, 1'b1);
+      end
+      begin
+        `WAIT_BB(sts_lrst === 1'b1, LRST_SEEN, "sts_lrst did not rise")
+        $display("  sts_lrst after %0.1f ns, beats taken since the reset began: %0d",
+                 $realtime - start_ns, beats_accepted - taken);
+        src_switch = 1'b1;
+      end
+    join
+    `WAIT_BB(sts_lrst === 1'b0, HANDSHAKE, "sts_lrst did not fall")
+    wait_matched(exp_first + 1);
+    $display("  %s lined up with the model at %0.1f ns", next, $realtime);
+    uf_window = 1'b0;
+  endtask
+
+  task automatic bbclk_reset(int cycles, string next, int write_index, logic [15:0] value, bit first_cycle_cfg);
+    next_count = load_beats(next);
+    next_limit = next_count;
+    next_gaps  = 1'b0;
+    pause_source();
+    bbrst_n = 1'b0;
+    $display("bbclk reset of %0d cycles at %0.1f ns", cycles, $realtime);
+    start_tail();
+    uf_window = 1'b1;
+    step_bb();
+    src_switch = 1'b1;
+    repeat (cycles - 1) step_bb();
+    bbrst_n = 1'b1;
+    fork
+      after_reset(next, write_index, value, first_cycle_cfg, 1'b0);
+      wait_fill();
+    join
+    wait_matched(exp_first + 1);
+    $display("  %s lined up with the model at %0.1f ns", next, $realtime);
+    uf_window = 1'b0;
+  endtask
+
+  // ===========================================================================
+  //  Runs
+  // ===========================================================================
+  task automatic run_workload();
+    int rate;
+    power_up();
+    load_writes("workload");
+    for (int n = 0; n < write_count; n++) write_from_list(n);
+    configure(cfg_word(1, 0, 0, 8));
+    stream("workload");
+    wait_matched(exp_count / 2);
+    if (sts_live !== 1'b1 || sts_idle !== 1'b0) fail("sts_live or sts_idle wrong in mid-stream");
+    wait_done();
+    if (!rate_seen[0] || !rate_seen[1] || rate_cycle[1] <= rate_cycle[0]) abort("no steady window");
+    rate = int'((1000 * longint'(rate_index[1] - rate_index[0])) / (rate_cycle[1] - rate_cycle[0]));
+    $display("FIGURE dac_samples_per_kcycle %0d", rate);
+    $display("FIGURE steady_from_ns %0.1f", rate_time[0]);
+    $display("FIGURE steady_to_ns %0.1f", rate_time[1]);
+    if (rate < 2000) fail($sformatf("%0d samples per 1000 lclk cycles, 2000 expected", rate));
+  endtask
+
+  task automatic run_idle();
+    real from_ns;
+    power_up();
+    cmp_state = CMP_QUIET;
+    configure(cfg_word(0, 0, 0, 4));
+    wait_idle();
+    uf_forbid = 1'b1;
+    from_ns = $realtime;
+    repeat (IDLE_HOLD) begin
+      step_bb();
+      if (sts_idle !== 1'b1) fail("sts_idle fell with the lane disabled");
+    end
+    $display("FIGURE idle_from_ns %0.1f", from_ns);
+    $display("FIGURE idle_to_ns %0.1f", $realtime);
+  endtask
+
+  task automatic run_resets();
+    power_up();
+    load_writes("resets");
+    configure(cfg_word(1, 0, 0, 4));
+    stream("resets_0");
+
+    // lclk reset, held
+    wait_matched(RESET_TRIGGER);
+    lclk_reset(40, "resets_1", 0, cfg_word(1, 0, 1, 4), 1'b0);
+
+    // lclk reset, two cycles
+    wait_matched(RESET_TRIGGER);
+    lclk_reset(2, "resets_2", 1, cfg_word(1, 0, 0, 4), 1'b1);
+
+    // bbclk reset, held
+    wait_matched(RESET_TRIGGER);
+    bbclk_reset(20, "resets_3", 2, cfg_word(1, 0, 1, 4), 1'b0);
+
+    // bbclk reset, two cycles
+    wait_matched(RESET_TRIGGER);
+    bbclk_reset(2, "resets_4", 3, cfg_word(1, 0, 0, 4), 1'b1);
+    wait_done();
+  endtask
+
+  task automatic run_table();
+    bit woke;
+    power_up();
+    load_writes("table");
+    configure(cfg_word(1, 0, 0, 4));
+    stream("table_0");
+
+    // Writes to the entry in use and its neighbours while traffic runs
+    wait_matched(TABLE_SETTLE);
+    for (int n = 0; n < write_count - 1; n++) begin
+      cmp_issued = n + 1;
+      write_from_list(n);
+      repeat (LATENCY) step_l();
+      cmp_floor = n + 1;
+      repeat (60) step_bb();
+    end
+    wait_done();
+    for (int path = 0; path < NUM_PATHS; path++)
+      if (cmp_version[path] != exp_versions - 1) fail($sformatf("the last table write never showed on path %0d", path));
+
+    // Write to an idle lane
+    disable_lane();
+    woke = 1'b0;
+    fork
+      write_from_list(write_count - 1);
+      while (!woke && !finished) begin
+        step_bb();
+        if (sts_idle === 1'b0) woke = 1'b1;
+        if (tw_valid === 1'b0 && tw_ready === 1'b1) break;
+      end
+    join
+    if (!woke) fail("sts_idle stayed set during a table write to the idle lane");
+    wait_idle();
+    configure(cfg_word(1, 0, 0, 4));
+    uf_forbid = 1'b0;
+    stream("table_1");
+    wait_done();
+  endtask
+
+  task automatic run_octants();
+    power_up();
+    configure(cfg_word(1, 0, 0, 4));
+    stream("octants_0");
+    wait_done();
+    for (int path = 0; path < NUM_PATHS; path++) begin
+      $display("path %0d: %0d one-group moves, %0d two-group moves", path, single_moves[path], double_moves[path]);
+      if (single_moves[path] < MIN_CROSSINGS || double_moves[path] < MIN_CROSSINGS)
+        fail($sformatf("too few octant moves on path %0d", path));
+    end
+  endtask
+
+  task automatic run_idle_reset();
+    power_up();
+    configure(cfg_word(1, 0, 0, 4));
+    stream("idle_reset_0");
+    wait_done();
+    disable_lane();
+
+    // bbclk reset pulse while idle, then idle again, then back to traffic
+    step_bb();
+    bbrst_n = 1'b0;
+    repeat (2) step_bb();
+    bbrst_n = 1'b1;
+    uf_forbid = 1'b0;
+    `WAIT_BB(sts_idle === 1'b0, WAKE, "the lane did not wake for the bbclk reset")
+    wait_fill();
+    if (sts_cfg_pending !== 1'b1) fail("sts_cfg_pending clear after the bbclk reset");
+    configure(cfg_word(0, 0, 0, 4));
+    wait_idle();
+    configure(cfg_word(1, 0, 0, 4));
+    stream("idle_reset_1");
+    wait_done();
+    disable_lane();
+
+    // lclk reset while idle
+    step_l();
+    lrst_n = 1'b0;
+    lrst_events++;
+    `WAIT_BB(sts_lrst === 1'b1, LRST_SEEN, "sts_lrst did not rise for an lclk reset while idle")
+    repeat (30) step_l();
+    lrst_n = 1'b1;
+    uf_forbid = 1'b0;
+    `WAIT_BB(sts_idle === 1'b0, WAKE, "the lane did not wake for the lclk reset")
+    `WAIT_BB(sts_lrst === 1'b0, HANDSHAKE, "sts_lrst did not fall")
+    if (sts_cfg_pending !== 1'b1) fail("sts_cfg_pending clear after the lclk reset");
+    configure(cfg_word(1, 0, 0, 4));
+    stream("idle_reset_2");
+    wait_done();
+    disable_lane();
+
+    // lclk reset pulse while idle
+    step_l();
+    lrst_n = 1'b0;
+    lrst_events++;
+    repeat (2) step_l();
+    lrst_n = 1'b1;
+    uf_forbid = 1'b0;
+    `WAIT_BB(sts_lrst === 1'b1, LRST_SEEN, "sts_lrst did not rise for a two-cycle lclk reset")
+    `WAIT_BB(sts_lrst === 1'b0, HANDSHAKE, "sts_lrst did not fall")
+    configure(cfg_word(1, 0, 0, 4));
+    stream("idle_reset_2");
+    wait_done();
+  endtask
+
+  task automatic run_fifo();
+    int pulses;
+    power_up();
+
+    // Start level 12: eleven beats must not start the lane
+    configure(cfg_word(1, 0, 0, 12));
+    stream("fifo_0", 11);
+    repeat (400) begin
+      step_bb();
+      if (sts_live !== 1'b0) fail("sts_live set below the start level");
+    end
+    if (beats_accepted != 11) fail($sformatf("%0d beats taken, 11 offered", beats_accepted));
+    if (cmp_state != CMP_ARMED) fail("the lane started below the start level");
+    src_limit = MAX_BEATS;
+
+    // The source stops: the lane sends zero samples and reports underflow
+    `WAIT_BB(src_exhausted, 2000, "fifo_0 beats not taken")
+    pulses = uf_pulses;
+    wait_done();
+    if (uf_pulses == pulses) fail("no sts_underflow pulse after the source stopped");
+    if (sts_live !== 1'b1) fail("sts_live fell during underflow");
+    $display("fifo_0: %0d underflow pulses", uf_pulses - pulses);
+    disable_lane();
+    repeat (100) step_bb();
+
+    // Conjugate stream with gaps, muted and unmuted in mid-stream
+    configure(cfg_word(1, 0, 1, 8));
+    uf_forbid = 1'b0;
+    stream("fifo_1", -1, 1'b1);
+    wait_matched(1500);
+    mute_mode = MUTE_GOING_ON;
+    cfg_write(cfg_word(1, 1, 1, 8));
+    repeat (8) step_l();
+    mute_mode = MUTE_ON;
+    wait_matched(3000);
+    mute_mode = MUTE_GOING_OFF;
+    cfg_write(cfg_word(1, 0, 1, 8));
+    repeat (8) step_l();
+    mute_mode = MUTE_OFF;
+    wait_done();
+    disable_lane();
+
+    // Start level 0 acts as 2
+    configure(cfg_word(1, 0, 0, 0));
+    uf_forbid = 1'b0;
+    stream("fifo_2");
+    wait_done();
+  endtask
+
+  // ===========================================================================
+  //  Sequence
+  // ===========================================================================
+  initial begin : main
+    string test;
+    test = "";
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    step_bb();
+    $display("lane run %s, lclk %0.6f ns, bbclk %0.6f ns", test, lclk_period_ns, bbclk_period_ns);
+    case (test)
+      "workload":   run_workload();
+      "idle":       run_idle();
+      "resets":     run_resets();
+      "table":      run_table();
+      "octants":    run_octants();
+      "idle_reset": run_idle_reset();
+      "fifo":       run_fifo();
+      default:      abort({"unknown run ", test});
+    endcase
+    repeat (20) step_bb();
+    finish_run();
+  end
+
+endmodule
