@@ -41,7 +41,13 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=resets",
+      "+test=table",
+      "+test=octants",
+      "+test=idle_reset",
+      "+test=fifo"
     ]
   },
   "spec": "doc/spec.rst",
