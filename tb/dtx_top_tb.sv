@@ -820,6 +820,16 @@ module dtx_top_tb;
     // capture from the first accepted beat after the start
     apb_write(ADAPT_CMD, 32'h1);
     poll_status(BUSY | STATE, BUSY | 32'h4, 200.0, "capture waiting for its first beat");
+
+    // requests while the run waits for its first beat
+    access_in_reset("CAP_DATA read while busy", 1'b0, CAP_DATA, '0, 1'b1, '0, '0);
+    access_in_reset("TBL_GAIN_I read while busy", 1'b0, TBL_GAIN_I, '0, 1'b1, '0, '0);
+    access_in_reset("start while busy", 1'b1, ADAPT_CMD, 32'h1, 1'b0, '0, '0);
+    apb_expect(ALIGN, '1, '0, "ALIGN before the run's alignment");
+    apb_expect(LOOP_GAIN, '1, LOOP_GAIN_RESET, "LOOP_GAIN before the run's loop gain");
+    apb_write(ADAPT_CFG, adapt_words[0] ^ 32'h0000_2391);
+    apb_expect(STATUS, BUSY | STATE, BUSY | 32'h4, "one run after a second start");
+
     source_load(chain, "adapt_ref", 1'b1);
     feedback_load(chain, "adapt_fb");
     check_match(chain, "adapt_ref.c0.hex");
@@ -861,6 +871,7 @@ module dtx_top_tb;
     poll_status(BUSY | STATE, '0, 200.0, "engine idle after done");
     apb_expect(IRQ_STATUS, '1, IRQ_DONE, "done alone");
 
+    apb_expect(ADAPT_CFG, '1, adapt_words[0] ^ 32'h0000_2391, "ADAPT_CFG written during the run");
     apb_expect(ALIGN, '1, adapt_words[2], "ALIGN");
     apb_expect(LOOP_GAIN, '1, adapt_words[3], "LOOP_GAIN");
 
@@ -1038,12 +1049,31 @@ module dtx_top_tb;
         check_stop(n, 0);
   endtask
 
+  task automatic register_map();
+    logic [11:0] address [7] = '{LANE_CTRL, ADAPT_CFG, IRQ_ENABLE, CAP_ADDR, TBL_ADDR, 12'h038, 12'hFFC};
+    logic [31:0] fields [7] = '{32'h0000_FFFF, 32'h0000_FFF3, 32'h0000_00F7, 32'h0000_07FF,
+                                 32'h0000_037F, 32'h0, 32'h0};
+    for (int r = 0; r < 7; r++) begin
+      apb_write(address[r], '1);
+      apb_expect(address[r], '1, fields[r], $sformatf("ones written to 0x%03h", address[r]));
+    end
+    apb_write(ADAPT_CFG, 32'h0000_FA51);
+    apb_expect(ADAPT_CFG, '1, 32'h0000_FA51, "lag_min above 240 reads back as written");
+    apb_expect(ADAPT_CMD, '1, '0, "ADAPT_CMD reads 0");
+    apb_write(IRQ_STATUS, '1);
+    apb_expect(IRQ_STATUS, '1, '0, "IRQ_STATUS after a clear of every bit");
+    for (int r = 0; r < 5; r++)
+      apb_write(address[r], '0);
+    apb_expect(ID, '1, ID_VALUE, "ID");
+  endtask
+
   task automatic test_apb_resets();
     logic [31:0] control;
     logic [31:0] readback;
     logic [31:0] toggle [4] = '{32'h100, 32'h20, 32'h4, 32'h8};
 
     power_on();
+    register_map();
     control = 32'h0000_442F;
     apb_write(LANE_CTRL, control);
     readback_control(control, readback);
