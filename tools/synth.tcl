@@ -75,4 +75,4 @@ report_estimate          > $reports_dir/synth_estimate.txt
 report_checks -path_count 20 > $reports_dir/synth_paths.txt
 report_self_check        > $reports_dir/synth_self_check.txt
 
-write_netlist -flat -paths $results_dir/1_2_yosys.v
+write_netlist -flat -paths $results_dir/$design.v
