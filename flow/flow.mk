@@ -48,18 +48,19 @@ dtx_top_UNITS       := dtx_apb_regs dtx_cfg_bridge dtx_stream_slice dtx_adapt dt
 # until the lane is routed, since a black box with a parameter can't be read
 # by layout
 LANE_ABSTRACT_SOURCE ?= 3_place
-LANE_VIEWS := $(FLOW_BUILD)/dtx_lane/dtx_lane.lef \
-              $(FLOW_BUILD)/dtx_lane/dtx_lane_slow.lib \
-              $(FLOW_BUILD)/dtx_lane/dtx_lane_fast.lib
-dtx_top_BLOCK_LIBS := $(FLOW_BUILD)/dtx_lane/dtx_lane_slow.lib
-dtx_top_BLOCK_LEFS := $(FLOW_BUILD)/dtx_lane/dtx_lane.lef
+LANE_VIEW_DIR := $(FLOW_BUILD)/dtx_lane/views
+LANE_CORNERS  := slow fast typical
+LANE_VIEWS    := $(LANE_VIEW_DIR)/dtx_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_VIEW_DIR)/dtx_lane_$(corner).lib)
+dtx_top_BLOCK_LIBS := $(LANE_VIEW_DIR)/dtx_lane_slow.lib
+dtx_top_BLOCK_LEFS := $(LANE_VIEW_DIR)/dtx_lane.lef
 
 # $(call orfs,level) runs the stock flow's make on the level's settings
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(FLOW_DIR)/$1/config.mk \
        RESULTS_DIR=$(FLOW_BUILD)/$1 LOG_DIR=$(FLOW_BUILD)/$1/logs \
        REPORTS_DIR=$(FLOW_BUILD)/$1/reports OBJECTS_DIR=$(FLOW_BUILD)/$1/objects \
-       NUM_CORES=$(THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(LAYOUT_TOOL)
+       NUM_CORES=$(THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' LANE_VIEW_DIR=$(LANE_VIEW_DIR) \
+       $(LAYOUT_TOOL)
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -87,8 +88,8 @@ $(FLOW_BUILD)/$1/1_2_yosys.stamp: $$($1_SOURCES) $$($1_SDC) $$($1_BLOCK_LIBS) $(
 	TECH_LEF=$(TECH_LEF_FILE) \
 	SYNTH_LEFS='$(CELL_LEFS) $$(foreach macro,$$($1_MACROS),$(ASAP7_DIR)/lef/$$(macro).lef) $$($1_BLOCK_LEFS)' \
 	$$(call synthesize,$(FLOW_BUILD)/$1/reports)
-	cmp -s $(FLOW_BUILD)/$1/synth/1_2_yosys.v $(FLOW_BUILD)/$1/1_2_yosys.v \
-	  || cp $(FLOW_BUILD)/$1/synth/1_2_yosys.v $(FLOW_BUILD)/$1/1_2_yosys.v
+	cmp -s $(FLOW_BUILD)/$1/synth/$1.v $(FLOW_BUILD)/$1/1_2_yosys.v \
+	  || cp $(FLOW_BUILD)/$1/synth/$1.v $(FLOW_BUILD)/$1/1_2_yosys.v
 	cmp -s $$($1_SDC) $(FLOW_BUILD)/$1/1_2_yosys.sdc || cp $$($1_SDC) $(FLOW_BUILD)/$1/1_2_yosys.sdc
 	touch $$@
 
@@ -179,8 +180,12 @@ $(LANE_VIEWS) &: $(FLOW_BUILD)/dtx_lane/$(LANE_ABSTRACT_SOURCE).odb
 	cp $(FLOW_BUILD)/dtx_lane/$(LANE_ABSTRACT_SOURCE).odb $(FLOW_BUILD)/dtx_lane/$(LANE_VIEW_STEM).odb
 	grep -v '^set_driving_cell' $(FLOW_BUILD)/dtx_lane/$(LANE_ABSTRACT_SOURCE).sdc \
 	  > $(FLOW_BUILD)/dtx_lane/$(LANE_VIEW_STEM).sdc
-	$(call orfs,dtx_lane) do-generate_abstract ABSTRACT_SOURCE=$(LANE_VIEW_STEM) CORNERS=slow
-	$(call orfs,dtx_lane) do-generate_abstract ABSTRACT_SOURCE=$(LANE_VIEW_STEM) CORNERS=fast
+	mkdir -p $(LANE_VIEW_DIR)
+	for corner in $(LANE_CORNERS); do \
+	  $(call orfs,dtx_lane) do-generate_abstract ABSTRACT_SOURCE=$(LANE_VIEW_STEM) CORNERS=$$corner || exit 1; \
+	  mv $(FLOW_BUILD)/dtx_lane/dtx_lane_$$corner.lib $(LANE_VIEW_DIR)/; \
+	done
+	mv $(FLOW_BUILD)/dtx_lane/dtx_lane.lef $(LANE_VIEW_DIR)/
 
 .PHONY: abstract-dtx_lane
 abstract-dtx_lane: $(LANE_VIEWS)
@@ -193,7 +198,7 @@ CHECK_SHELL ?= openroad -no_init -no_splash -exit
 
 dtx_lane_LEFS := $(TECH_LEF_FILE) $(CELL_LEFS) $(ASAP7_DIR)/lef/fakeregfile_128x64.lef
 dtx_top_LEFS  := $(TECH_LEF_FILE) $(CELL_LEFS) $(ASAP7_DIR)/lef/fakeram_256x64.lef \
-                 $(ASAP7_DIR)/lef/fakeram7_128x64.lef $(FLOW_BUILD)/dtx_lane/dtx_lane.lef
+                 $(ASAP7_DIR)/lef/fakeram7_128x64.lef $(LANE_VIEW_DIR)/dtx_lane.lef
 
 define check_rules
 .PHONY: check-floorplan-$1

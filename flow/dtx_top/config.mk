@@ -2,9 +2,9 @@
 # config.mk  Layout settings of dtx_top
 # ==============================================================================
 
-FLOW_ROOT    := $(abspath $(dir $(DESIGN_CONFIG))/../..)
-FLOW_SCRIPTS := $(FLOW_ROOT)/flow/scripts
-LANE_DIR     ?= $(FLOW_ROOT)/build/dtx_lane
+FLOW_ROOT     := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+FLOW_SCRIPTS  := $(FLOW_ROOT)/flow/scripts
+LANE_VIEW_DIR ?= $(FLOW_ROOT)/build/dtx_lane/views
 
 # ------------------------------------------------------------------------------
 # Design and kit
@@ -17,14 +17,14 @@ export ASAP7_USE_VT    = RVT LVT SLVT
 export CORNER          = WC
 
 RAM_NAMES              = fakeram_256x64 fakeram7_128x64
-export ADDITIONAL_LEFS = $(foreach ram,$(RAM_NAMES),$(PLATFORM_DIR)/lef/$(ram).lef) $(LANE_DIR)/dtx_lane.lef
+export ADDITIONAL_LEFS = $(foreach ram,$(RAM_NAMES),$(PLATFORM_DIR)/lef/$(ram).lef) $(LANE_VIEW_DIR)/dtx_lane.lef
 export ADDITIONAL_LIBS = $(foreach ram,$(RAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Setup at the slow corner, hold at both, the lane by its own views
 export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_DIR)/dtx_lane_slow.lib
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_DIR)/dtx_lane_fast.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_VIEW_DIR)/dtx_lane_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_VIEW_DIR)/dtx_lane_fast.lib
 
 # ------------------------------------------------------------------------------
 # Floorplan
