@@ -1,0 +1,7 @@
+run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
+synthesis-1,f0ee5b5,dtx_lane,synth,0.000,0.000,-,-,-,4964.4,30670,slack by the synthesis estimate; two tables included
+synthesis-1,f0ee5b5,dtx_top,synth,0.003,0.000,-,-,-,6662.3,18144,slack by the synthesis estimate; RAMs included and lanes left out
+place-1,9ca5775,dtx_lane,place,0.003,0.000,-0.008,0.0996,-,5549,-,lane core aspect 1.3; hold before the clock tree
+place-1,9ca5775,dtx_top,place,-0.052,-0.141,0.003,0.0997,-,7469,-,RF-DAC port buffers in the north band; lanes' early views
+place-2,f0ee5b5,dtx_lane,place,0.007,0.000,-0.012,0.0987,-,5553,32505,hold before the clock tree at the tables' write ports
+place-2,f0ee5b5,dtx_top,place,0.163,0.000,0.000,0.0991,-,7476,22188,port rows under the lanes; lanes' early views
