@@ -1168,8 +1168,9 @@ module dtx_top_tb;
         if (lanes[n])
           lrst_n[n] = 1'b0;
 
-    // tready may follow the reset only through its synchronizers
-    #(6.0 * bbclk_period);
+    // tready may follow a reset only through its synchronizers, which take
+    // an lclk reset through two bbclk flops and one register
+    #((baseband ? 2.0 : 4.0) * bbclk_period);
     for (int n = 0; n < 4; n++)
       if (lanes[n]) begin
         quiet_expected[n] = 1'b1;
