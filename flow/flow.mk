@@ -5,6 +5,7 @@
 FLOW_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD ?= $(FLOW_ROOT)/build
 FLOW_DIR   := $(FLOW_ROOT)/flow
+TOOLS_DIR  ?= $(FLOW_ROOT)/tools
 ASAP7_DIR  := $(FLOW_HOME)/platforms/asap7
 THREADS    ?= 6
 

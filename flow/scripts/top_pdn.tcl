@@ -44,11 +44,12 @@ add_pdn_stripe -grid top_grid -layer M8 -width 1.6 -spacing 2.0 -pitch 20.0 -off
 
 # A VDD and a VSS strap run over the middle of every channel between lanes,
 # and further pairs divide the lane pitch so that pairs stand at most 50 um
-# apart, the pitch of each rail's bumps
+# apart, the pitch of each rail's bumps. The offset counts to the first
+# strap's centre line.
 set strap_w    1.6
 set strap_gap  2.0
 set pair_pitch [expr {$lane_pitch / ceil($lane_pitch / 50.0)}]
-set pair_start [expr {$channel_mid - $strap_w - $strap_gap / 2 - double([$core xMin]) / $dbu}]
+set pair_start [expr {$channel_mid - ($strap_w + $strap_gap) / 2 - double([$core xMin]) / $dbu}]
 set pair_start [expr {fmod($pair_start, $pair_pitch)}]
 add_pdn_stripe -grid top_grid -layer M9 -width $strap_w -spacing $strap_gap \
   -pitch [format %.3f $pair_pitch] -offset [format %.3f $pair_start] -starts_with POWER
