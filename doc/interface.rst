@@ -379,7 +379,9 @@ bb_tready  lclk   0                         0 until the configuration is rewritt
 tw_ready   bbclk  0                         0 until the fill ends
 tw_ready   lclk   normal, a write may wait  normal
                   for the release
-cfg_ready  bbclk  0                         1 once both sides are out of reset
+cfg_ready  bbclk  0                         1 once both sides are out of reset, which for a live
+                                            lane is after its drain, at most 110 bbclk cycles
+                                            after release
 cfg_ready  lclk   0                         1 once both sides are out of reset
 =========  =====  ========================  ========================================================
 

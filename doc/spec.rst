@@ -305,8 +305,10 @@ Ports and Registers, section 1.
 -----------------
 
 When ``enable`` goes to 0 the read side stops popping and clears the start, and the outputs show
-zero weights at once. The 3x stage is then fed zeros that are not live for at least 128 lclk cycles,
-which clears every filter delay line. The FIFO is flushed (both pointers equal), and then the three
+zero weights at once. The 3x stage is then fed zeros that are not live for 255 lclk cycles, which
+clears every filter delay line. The same drain precedes every start, so each burst begins from zero
+filter state. When ``enable`` returns to 1, ``bb_tready`` rises only once the lclk side has taken the
+new configuration. The FIFO is flushed (both pointers equal), and then the three
 branch gates close and ``sts_idle`` is 1. The RF-DAC pins hold zero weights on phases 0 and 1 while
 the lane is idle.
 
@@ -479,11 +481,17 @@ Their cell delays carry a 10% derate in both modes for that reason.
 Each clock domain has its own reset input, synchronized into the domain by ``dtx_reset_sync`` and
 then used synchronously. The synchronized reset is asserted at the first rising edge at which the
 raw input is low and released at the second edge at which it is high. A domain's reset status is
-sent to every domain that exchanges data with it (pclk and bbclk with each other, and bbclk and lclk
-inside each lane) through a four-phase handshake. The status, and the domain's own reset, are held
-until those domains have acknowledged it, and a domain in reset acknowledges at once. A reset pulse
-that spans one rising edge of its clock is therefore seen everywhere, however short it is, and reset
-inputs may be released in any order.
+sent to every domain that depends on it (bbclk to pclk, and bbclk and lclk with each other inside
+each lane) through a four-phase handshake. The status, and the domain's own reset, are held until
+those domains have acknowledged it, and a domain in reset acknowledges at once. A reset pulse that
+spans one rising edge of its clock is therefore seen everywhere, however short it is, and reset
+inputs may be released in any order. A pclk reset needs no handshake, because the bridge's request
+falls with it and the replay after it brings the bbclk side up to date.
+
+Inside a lane the lclk side acknowledges a bbclk reset only once its pipeline has drained (section
+4.8), so the unguarded table fill never meets a live sample. The bbclk side of a live lane therefore
+leaves reset up to 110 bbclk cycles after ``bbrst_n`` rises, and ``cfg_ready``, ``tw_ready`` and the
+fill follow it.
 
 In a lane every clock gate is open while its domain is in reset, and the lclk reset is held for at
 least 8 lclk cycles with all gates open, so every flop of the domain, the divided ones included, is

@@ -46,8 +46,8 @@ module dtx_lane_tb;
   localparam int    LATENCY         = 24;     // table read to RF-DAC pins, lclk cycles
   localparam int    LRST_READY      = 6;      // lrst_n low to bb_tready low
   localparam int    LRST_SEEN       = 12;     // lrst_n low to sts_lrst high
-  localparam int    RECOVERY        = 8;      // held reset released to cfg_ready high
-  localparam int    RECOVERY_PULSE  = 24;     // the same after a pulse, which waits for its acknowledge
+  localparam int    RECOVERY        = 110;    // held reset released to cfg_ready high, a live lane drains first
+  localparam int    RECOVERY_PULSE  = 110;    // the same after a pulse, which waits for its acknowledge
   localparam int    HANDSHAKE       = 120;    // table or configuration write
   localparam int    FILL_START      = 40;
   localparam int    FILL_END        = 400;
