@@ -39,7 +39,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
+# Functional mode holds the scan multiplexers on their data inputs
 set_case_analysis 0 [get_ports scan_en]
+# Functional mode lets the branch gates follow their enables
 set_case_analysis 0 [get_ports test_mode]
 
 # ------------------------------------------------------------------------------
@@ -81,9 +83,22 @@ set_output_delay -clock lclk -min 0.0   [get_ports dac_*]
 # ------------------------------------------------------------------------------
 # Scan ports
 # ------------------------------------------------------------------------------
-# In functional mode scan_en holds every scan multiplexer on its data input, so
-# the chain ends are not observed. The false path says so for the outputs.
-set_false_path -to [get_ports scan_out*]
+# Chains 0 and 1 hold the bbclk flops and chains 2 to 15 the lclk family. In
+# functional mode the chain ends still toggle, so they keep a loose budget.
+set bb_scan_in    [get_ports {scan_in[0] scan_in[1]}]
+set bb_scan_out   [get_ports {scan_out[0] scan_out[1]}]
+set lclk_scan_in  [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set lclk_scan_out [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+
+set lclk_edge [at_mean_arrival lclk]
+set_input_delay  {*}$bbclk_edge -max 1000.0 $bb_scan_in
+set_input_delay  {*}$bbclk_edge -min 0.0    $bb_scan_in
+set_output_delay {*}$bbclk_edge -max 1000.0 $bb_scan_out
+set_output_delay {*}$bbclk_edge -min 0.0    $bb_scan_out
+set_input_delay  {*}$lclk_edge  -max 300.0  $lclk_scan_in
+set_input_delay  {*}$lclk_edge  -min 0.0    $lclk_scan_in
+set_output_delay {*}$lclk_edge  -max 300.0  $lclk_scan_out
+set_output_delay {*}$lclk_edge  -min 0.0    $lclk_scan_out
 
 # ------------------------------------------------------------------------------
 # Resets and crossings

@@ -32,7 +32,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
+# Shift mode selects the scan inputs of every scan flop
 set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds every branch gate open, bypassing the dividers
 set_case_analysis 1 [get_ports test_mode]
 
 # ------------------------------------------------------------------------------
@@ -49,9 +51,11 @@ set_load 3.0 [all_outputs]
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
-# Chains 0 to 14 hold lclk-family flops and chain 15 the bbclk flops.
-set lclk_scan_in   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set lclk_scan_out  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+# Chains 0 and 1 hold the bbclk flops and chains 2 to 15 the lclk family.
+set bb_scan_in     [get_ports {scan_in[0] scan_in[1]}]
+set bb_scan_out    [get_ports {scan_out[0] scan_out[1]}]
+set lclk_scan_in   [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set lclk_scan_out  [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 
 set lclk_edge  [at_mean_arrival lclk]
 set bbclk_edge [at_mean_arrival bbclk]
@@ -60,10 +64,10 @@ set_input_delay  {*}$lclk_edge  -max 2000.0 $lclk_scan_in
 set_input_delay  {*}$lclk_edge  -min 0.0    $lclk_scan_in
 set_output_delay {*}$lclk_edge  -max 2000.0 $lclk_scan_out
 set_output_delay {*}$lclk_edge  -min 0.0    $lclk_scan_out
-set_input_delay  {*}$bbclk_edge -max 2000.0 [get_ports {scan_in[15]}]
-set_input_delay  {*}$bbclk_edge -min 0.0    [get_ports {scan_in[15]}]
-set_output_delay {*}$bbclk_edge -max 2000.0 [get_ports {scan_out[15]}]
-set_output_delay {*}$bbclk_edge -min 0.0    [get_ports {scan_out[15]}]
+set_input_delay  {*}$bbclk_edge -max 2000.0 $bb_scan_in
+set_input_delay  {*}$bbclk_edge -min 0.0    $bb_scan_in
+set_output_delay {*}$bbclk_edge -max 2000.0 $bb_scan_out
+set_output_delay {*}$bbclk_edge -min 0.0    $bb_scan_out
 
 # scan_en is quasi-static during shift, set before the first shift edge.
 set_input_delay  {*}$lclk_edge  -max 2000.0 [get_ports scan_en]

@@ -32,7 +32,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
+# Functional mode holds the scan multiplexers on their data inputs
 set_case_analysis 0 [get_ports scan_en]
+# Functional mode lets every clock gate follow its enable
 set_case_analysis 0 [get_ports test_mode]
 
 # ------------------------------------------------------------------------------
@@ -86,9 +88,32 @@ foreach lane {0 1 2 3} {
 # ------------------------------------------------------------------------------
 # Scan ports
 # ------------------------------------------------------------------------------
-# scan_en holds every scan multiplexer on its data input, so chain ends are not
-# observed in functional mode.
-set_false_path -to [get_ports scan_out*]
+# Top chains 0 to 6 hold the bbclk flops and chain 7 the pclk flops. Lane N
+# brings its chains out on bits 8+16N to 8+16N+15: the first two on bbclk, the
+# rest on lclkN. The chain ends still toggle in functional mode, so each keeps
+# a loose budget of about half its clock period.
+proc scan_budget {edge budget bits} {
+    foreach bit $bits {
+        set_input_delay  {*}$edge -max $budget [get_ports "scan_in\[$bit\]"]
+        set_input_delay  {*}$edge -min 0.0     [get_ports "scan_in\[$bit\]"]
+        set_output_delay {*}$edge -max $budget [get_ports "scan_out\[$bit\]"]
+        set_output_delay {*}$edge -min 0.0     [get_ports "scan_out\[$bit\]"]
+    }
+}
+
+set bb_bits {0 1 2 3 4 5 6}
+foreach lane {0 1 2 3} {
+    lappend bb_bits [expr {8 + 16 * $lane}] [expr {9 + 16 * $lane}]
+}
+scan_budget $bbclk_edge 1000.0 $bb_bits
+scan_budget $pclk_edge 5000.0 {7}
+foreach lane {0 1 2 3} {
+    set lane_bits {}
+    for {set chain 2} {$chain < 16} {incr chain} {
+        lappend lane_bits [expr {8 + 16 * $lane + $chain}]
+    }
+    scan_budget [at_mean_arrival lclk$lane] 300.0 $lane_bits
+}
 
 # ------------------------------------------------------------------------------
 # Resets and crossings

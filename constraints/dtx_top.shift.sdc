@@ -28,7 +28,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
+# Shift mode selects the scan inputs of every scan flop
 set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds every clock gate open, bypassing the lane dividers
 set_case_analysis 1 [get_ports test_mode]
 
 # ------------------------------------------------------------------------------
@@ -46,44 +48,33 @@ set_load 5.0 [all_outputs]
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
-# Top chain 0 holds the pclk flops and chains 1 to 7 the bbclk flops. Lane N
-# brings its chains out on bits 8+16N to 8+16N+15: the first 15 on lclkN, the
-# last on bbclk.
-proc scan_bits {first last} {
-    set bits {}
-    for {set bit $first} {$bit <= $last} {incr bit} {
-        lappend bits $bit
+# Top chains 0 to 6 hold the bbclk flops and chain 7 the pclk flops. Lane N
+# brings its chains out on bits 8+16N to 8+16N+15: the first two on bbclk, the
+# rest on lclkN.
+proc scan_budget {edge budget bits} {
+    foreach bit $bits {
+        set_input_delay  {*}$edge -max $budget [get_ports "scan_in\[$bit\]"]
+        set_input_delay  {*}$edge -min 0.0     [get_ports "scan_in\[$bit\]"]
+        set_output_delay {*}$edge -max $budget [get_ports "scan_out\[$bit\]"]
+        set_output_delay {*}$edge -min 0.0     [get_ports "scan_out\[$bit\]"]
     }
-    return $bits
 }
 
 set pclk_edge  [at_mean_arrival pclk]
 set bbclk_edge [at_mean_arrival bbclk]
 
-set_input_delay  {*}$pclk_edge -max 2000.0 [get_ports {scan_in[0]}]
-set_input_delay  {*}$pclk_edge -min 0.0    [get_ports {scan_in[0]}]
-set_output_delay {*}$pclk_edge -max 2000.0 [get_ports {scan_out[0]}]
-set_output_delay {*}$pclk_edge -min 0.0    [get_ports {scan_out[0]}]
-
-set bb_bits [scan_bits 1 7]
+set bb_bits {0 1 2 3 4 5 6}
 foreach lane {0 1 2 3} {
-    lappend bb_bits [expr {8 + 16 * $lane + 15}]
+    lappend bb_bits [expr {8 + 16 * $lane}] [expr {9 + 16 * $lane}]
 }
-foreach bit $bb_bits {
-    set_input_delay  {*}$bbclk_edge -max 2000.0 [get_ports "scan_in\[$bit\]"]
-    set_input_delay  {*}$bbclk_edge -min 0.0    [get_ports "scan_in\[$bit\]"]
-    set_output_delay {*}$bbclk_edge -max 2000.0 [get_ports "scan_out\[$bit\]"]
-    set_output_delay {*}$bbclk_edge -min 0.0    [get_ports "scan_out\[$bit\]"]
-}
-
+scan_budget $bbclk_edge 2000.0 $bb_bits
+scan_budget $pclk_edge 2000.0 {7}
 foreach lane {0 1 2 3} {
-    set lane_edge [at_mean_arrival lclk$lane]
-    foreach bit [scan_bits [expr {8 + 16 * $lane}] [expr {8 + 16 * $lane + 14}]] {
-        set_input_delay  {*}$lane_edge -max 2000.0 [get_ports "scan_in\[$bit\]"]
-        set_input_delay  {*}$lane_edge -min 0.0    [get_ports "scan_in\[$bit\]"]
-        set_output_delay {*}$lane_edge -max 2000.0 [get_ports "scan_out\[$bit\]"]
-        set_output_delay {*}$lane_edge -min 0.0    [get_ports "scan_out\[$bit\]"]
+    set lane_bits {}
+    for {set chain 2} {$chain < 16} {incr chain} {
+        lappend lane_bits [expr {8 + 16 * $lane + $chain}]
     }
+    scan_budget [at_mean_arrival lclk$lane] 2000.0 $lane_bits
 }
 
 set_input_delay {*}$bbclk_edge -max 2000.0 [get_ports scan_en]
