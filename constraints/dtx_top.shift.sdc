@@ -111,6 +111,8 @@ set raw_resets [get_ports {presetn bbrst_n lrst*_n}]
 set_max_delay -ignore_clock_latency 10000.0 -from $raw_resets
 set_false_path -hold -from $raw_resets
 
+# pclk and bbclk stay asynchronous in shift. Their handshakes keep a bound of
+# one shift period and no hold check.
 set_max_delay -ignore_clock_latency 10000.0 -from [get_clocks pclk] -to [get_clocks bbclk]
 set_max_delay -ignore_clock_latency 10000.0 -from [get_clocks bbclk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks bbclk]
