@@ -177,6 +177,8 @@ def adaptation():
 # ============================================================================
 
 if __name__ == '__main__':
+    if len(sys.argv) == 3 and sys.argv[1] == '--out':
+        OUTPUT = os.path.abspath(sys.argv[2])
     os.makedirs(OUTPUT, exist_ok=True)
     for name in os.listdir(OUTPUT):
         if name.endswith('.hex'):
