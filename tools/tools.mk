@@ -40,4 +40,4 @@ SIM_VERILATE = $(SIM_EXE) verilate
 # ------------------------------------------------------------------------------
 
 EQUIV_EXE   ?= eqcheck
-EQUIV_CMD    = $(EQUIV_EXE) --config
+include $(TOOLS_DIR)/equiv.mk
