@@ -55,6 +55,16 @@ step early-lane       make early-dtx_lane
 step early-top        make early-dtx_top
 
 # ------------------------------------------------------------------------------
+# Equivalence of the last netlists to the RTL
+# ------------------------------------------------------------------------------
+
+step equiv-synth-lane make equiv-synth-dtx_lane
+step equiv-synth-top  make equiv-synth-dtx_top
+step equiv-lane       make equiv-dtx_lane NETLIST=$PWD/build/dtx_lane/3_place.odb
+step equiv-top        make equiv-dtx_top NETLIST=$PWD/build/dtx_top/3_place.odb
+step equiv-fault      make equiv-fault
+
+# ------------------------------------------------------------------------------
 # Own checks
 # ------------------------------------------------------------------------------
 
