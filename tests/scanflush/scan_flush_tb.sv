@@ -26,7 +26,7 @@ module scan_flush_tb;
   //  Pattern
   // ===========================================================================
 
-  // Each chain gets its own stretch of one maximal-length sequence, so that
+  // The chains take turns at the bits of one maximal-length sequence, so that
   // a chain swapped with another or shifted by a flop shows as a mismatch
   logic [CHAINS-1:0] sent [CYCLES];
 
