@@ -9,6 +9,7 @@ THREADS ?= 6
 SIGNOFF ?= signoff
 
 include tools/tools.mk
+include tools/sim.mk
 include flow/flow.mk
 
 .PHONY: all model vectors function early floorplan-checks checks ci signoff handoff
@@ -64,6 +65,12 @@ floorplan-checks: $(addprefix check-floorplan-,$(LEVELS))
 checks:
 	scripts/four_state.sh dtx_lane
 	scripts/four_state.sh dtx_top
+	scripts/latency.sh
+
+four-state-%:
+	scripts/four_state.sh $*
+
+latency:
 	scripts/latency.sh
 
 # ------------------------------------------------------------------------------

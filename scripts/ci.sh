@@ -68,9 +68,9 @@ step equiv-fault      make equiv-fault
 # Own checks
 # ------------------------------------------------------------------------------
 
-step four-state-lane  scripts/four_state.sh dtx_lane
-step four-state-top   scripts/four_state.sh dtx_top
-step latency          scripts/latency.sh
+step four-state-lane  make four-state-dtx_lane
+step four-state-top   make four-state-dtx_top
+step latency          make latency
 
 # ------------------------------------------------------------------------------
 # Verdict
