@@ -1,0 +1,37 @@
+# ------------------------------------------------------------------------------
+# dtx_top.flat.func.sdc : flat timing through the lanes, func mode
+# ------------------------------------------------------------------------------
+# Units are ps and fF. Only the flat run reads this file: it adds the clocks
+# and crossings that live inside each lane, which the top's own constraints
+# leave to the lane's timing views.
+
+source constraints/dtx_top.func.sdc
+
+# ------------------------------------------------------------------------------
+# Divided clocks of each lane
+# ------------------------------------------------------------------------------
+foreach lane {0 1 2 3} {
+    create_generated_clock -name lclk${lane}_div2 -source [get_ports lclk$lane] -edges {1 2 5} \
+        [get_pins u_lane$lane/*u_gate_div2*/GCLK]
+    create_generated_clock -name lclk${lane}_div4 -source [get_ports lclk$lane] -edges {1 2 9} \
+        [get_pins u_lane$lane/*u_gate_div4*/GCLK]
+    set_clock_uncertainty -setup 40.7 [get_clocks lclk${lane}_div2]
+    set_clock_uncertainty -setup 81.4 [get_clocks lclk${lane}_div4]
+    set_clock_uncertainty -hold  8.0  [get_clocks "lclk${lane}_div2 lclk${lane}_div4"]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [get_clocks "lclk${lane}_div2 lclk${lane}_div4"]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Crossings inside the lanes
+# ------------------------------------------------------------------------------
+# bbclk and each lane's lclk family meet only in synchronizers, handshakes with
+# held data and the Gray-coded FIFO, as in the lane's own constraints.
+foreach lane {0 1 2 3} {
+    set family [get_clocks "lclk$lane lclk${lane}_div2 lclk${lane}_div4"]
+    set_max_delay -ignore_clock_latency 678.0 -from [get_clocks bbclk] -to $family
+    set_max_delay -ignore_clock_latency 678.0 -from $family -to [get_clocks bbclk]
+    set_false_path -hold -from [get_clocks bbclk] -to $family
+    set_false_path -hold -from $family -to [get_clocks bbclk]
+}

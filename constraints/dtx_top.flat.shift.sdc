@@ -1,0 +1,36 @@
+# ------------------------------------------------------------------------------
+# dtx_top.flat.shift.sdc : flat timing through the lanes, shift mode
+# ------------------------------------------------------------------------------
+# Units are ps and fF. Only the flat run reads this file: it adds the clocks
+# and crossings that live inside each lane, which the top's own constraints
+# leave to the lane's timing views.
+
+source constraints/dtx_top.shift.sdc
+
+# ------------------------------------------------------------------------------
+# Divided clocks of each lane
+# ------------------------------------------------------------------------------
+# test_mode holds every branch gate open, so the divided trees carry lclk.
+foreach lane {0 1 2 3} {
+    create_generated_clock -name lclk${lane}_div2 -source [get_ports lclk$lane] -divide_by 1 \
+        [get_pins u_lane$lane/*u_gate_div2*/GCLK]
+    create_generated_clock -name lclk${lane}_div4 -source [get_ports lclk$lane] -divide_by 1 \
+        [get_pins u_lane$lane/*u_gate_div4*/GCLK]
+    set_clock_uncertainty -setup 300.0 [get_clocks "lclk${lane}_div2 lclk${lane}_div4"]
+    set_clock_uncertainty -hold  8.0   [get_clocks "lclk${lane}_div2 lclk${lane}_div4"]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [get_clocks "lclk${lane}_div2 lclk${lane}_div4"]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Crossings inside the lanes
+# ------------------------------------------------------------------------------
+# The lanes' bbclk and lclk families stay asynchronous in shift.
+foreach lane {0 1 2 3} {
+    set family [get_clocks "lclk$lane lclk${lane}_div2 lclk${lane}_div4"]
+    set_max_delay -ignore_clock_latency 10000.0 -from [get_clocks bbclk] -to $family
+    set_max_delay -ignore_clock_latency 10000.0 -from $family -to [get_clocks bbclk]
+    set_false_path -hold -from [get_clocks bbclk] -to $family
+    set_false_path -hold -from $family -to [get_clocks bbclk]
+}
