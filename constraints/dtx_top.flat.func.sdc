@@ -7,6 +7,10 @@
 
 source constraints/dtx_top.func.sdc
 
+# The lanes' table macros have only a typical view.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeregfile_128x64]
+
 # ------------------------------------------------------------------------------
 # Divided clocks of each lane
 # ------------------------------------------------------------------------------

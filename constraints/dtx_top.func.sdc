@@ -92,12 +92,15 @@ foreach lane {0 1 2 3} {
 # brings its chains out on bits 8+16N to 8+16N+15: the first two on bbclk, the
 # rest on lclkN. The chain ends still toggle in functional mode, so each keeps
 # a loose budget of about half its clock period.
-proc scan_budget {edge budget bits} {
+proc scan_budget {edge budget bits {output_budget ""}} {
+    if {$output_budget eq ""} {
+        set output_budget $budget
+    }
     foreach bit $bits {
-        set_input_delay  {*}$edge -max $budget [get_ports "scan_in\[$bit\]"]
-        set_input_delay  {*}$edge -min 0.0     [get_ports "scan_in\[$bit\]"]
-        set_output_delay {*}$edge -max $budget [get_ports "scan_out\[$bit\]"]
-        set_output_delay {*}$edge -min 0.0     [get_ports "scan_out\[$bit\]"]
+        set_input_delay  {*}$edge -max $budget        [get_ports "scan_in\[$bit\]"]
+        set_input_delay  {*}$edge -min 0.0            [get_ports "scan_in\[$bit\]"]
+        set_output_delay {*}$edge -max $output_budget [get_ports "scan_out\[$bit\]"]
+        set_output_delay {*}$edge -min 0.0            [get_ports "scan_out\[$bit\]"]
     }
 }
 
@@ -107,12 +110,15 @@ foreach lane {0 1 2 3} {
 }
 scan_budget $bbclk_edge 1000.0 $bb_bits
 scan_budget $pclk_edge 5000.0 {7}
+# The top has no lclk register, so an lclk chain end counts from the lane's
+# lclk pin, through an arc of about 500 ps at SS that holds the lane's tree. Its
+# output keeps 100 ps outside.
 foreach lane {0 1 2 3} {
     set lane_bits {}
     for {set chain 2} {$chain < 16} {incr chain} {
         lappend lane_bits [expr {8 + 16 * $lane + $chain}]
     }
-    scan_budget [at_mean_arrival lclk$lane] 300.0 $lane_bits
+    scan_budget [at_mean_arrival lclk$lane] 300.0 $lane_bits 100.0
 }
 
 # ------------------------------------------------------------------------------
