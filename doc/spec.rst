@@ -24,18 +24,36 @@ adjacent LO phases of its octant with two amplitude weights. A sector sequencer 
 phases to RF-DAC cell groups A and B so that a group changes phase only while its weight is zero.
 
 The parameter ``NUM_PATHS`` is the number of sample paths per lane. It is 2 in this design and may
-be 1, which halves the RF-DAC and baseband rates. The first estimate of size is given in the table
-below. The counts from synthesis and the placed figures are given in the README's table of targets
-and results.
+be 1, which halves the RF-DAC and baseband rates. At 2, the largest value, the lane comes nearest the
+first estimate of its size, so 2 is kept. The first synthesis (run synthesis-1) gave the sizes below,
+which replace the first estimate. The lane is smaller than estimated because its filters use constant
+multipliers with symmetric pre-adds and its sample paths are the only variable multipliers, so no
+function was cut or added to reach a size.
 
-==============  ==============  ================================================
-Item            First estimate  Note
-==============  ==============  ================================================
-Lane cells              70,000  each of the four lanes
-Top cells               28,000  the top's own logic
-Placed cells           310,000  four lanes and the top
-SRAM macros                 16  8 tables, 4 capture, 4 accumulators (section 6)
-==============  ==============  ================================================
+==============  ==============  =================  ============================================
+Item            First estimate  First synthesis    Note
+==============  ==============  =================  ============================================
+Lane cells              70,000             30,670  each of the four lanes, tables included
+Top cells               28,000             18,144  the top's own logic and its eight RAMs
+Placed cells           310,000            140,824  four lanes and the top, before the tree
+SRAM macros                 16                 16  8 tables, 4 capture, 4 accumulators
+==============  ==============  =================  ============================================
+
+The lane's cells fall to its units as given below (run synthesis-1).
+
+=========================  ========  =========  ============
+Unit                          Cells  Registers  Area (um2)
+=========================  ========  =========  ============
+dtx_sample_path, path 0       9,010      1,471       1,268.4
+dtx_sample_path, path 1       9,088      1,471       1,271.8
+dtx_interp3                   6,283        858         950.4
+dtx_bb_fifo                   2,201        594         318.5
+dtx_halfband, HB1             1,717        393         252.3
+dtx_halfband, HB2             1,468        398         221.2
+dtx_sector_seq                  339        122          53.6
+dtx_table_writer                279         80          39.7
+dtx_lane_ctrl, clocks           263         73          36.6
+=========================  ========  =========  ============
 
 2. Clocks and Modes
 ===================
@@ -625,28 +643,30 @@ Static IR drop, per rail                                     lane 0.5%, top 2.5%
 10. Floorplan
 =============
 
-The figures in this section are the first estimate, made before synthesis. They will be replaced by
-the ones derived from the first synthesis, whose figures are given in the README's table of targets
-and results.
+The outlines below are derived from the first synthesis (run synthesis-1) and were placed in run
+place-2.
 
 10.1 Lane Outline
 -----------------
 
-A lane of 70,000 cells at about 0.13 um2 a cell takes 9,100 um2 of cells. Its two tables take 2 x
-8.36 x 33.6 = 562 um2. At 64% utilization this gives (9,100 + 562) / 0.64 = 15,100 um2, and the
-tables' keep-out margins bring it to about 15,200 um2 of core. The lane is 108 x 141 um, taller than
-wide so that the sample paths can stand side by side with a table on each flank.
+The lane's 30,670 cells take 4,964 um2, of which the two tables take 2 x 275 = 550 um2 by their
+Liberty area. At 64% utilization this needs 7,757 um2 of core. With a core aspect of 1.15, the core
+is 82.2 x 94.6 um, and a margin of 1 um on each side gives a lane of 84.2 x 96.6 um. The lane is
+taller than wide so that the sample paths can stand side by side with a table (8.36 x 33.6 um) on
+each flank.
 
 10.2 Die
 --------
 
-The four lanes stand in a row against the south core edge in chain order from west to east, 10 um
-apart, against a limit of 12 um for the channels. That makes 4 x 108 + 3 x 10 = 462 um. The top's
-logic and its eight macros lie in a band about 49 um deep along the north edge. The depth is set by
-the 42 um height of the capture macros and their margins rather than by area, because the top needs
-about 9,900 um2 (28,000 cells at 64% and 4,250 um2 of macros) of a band of about 22,600 um2. The
-spare area carries the bbclk trunk, the stream slices and the routes from the north pins down to the
-lanes. With a 2 um margin on each side the die is about 466 x 194 um, a ratio of 2.4 to 1.
+The four lanes stand in a row against the south core edge in chain order from west to east, on a
+pitch of 94.2 um, so each channel between lanes is 10.0 um wide against a limit of 12 um. The row is
+4 x 84.2 + 3 x 10.0 = 366.9 um long, and a margin of 2 um on each side makes the die 371.0 um wide.
+Twelve rows under the lanes (5.4 um) carry the buffers of the ``dacN_`` ports, since every port needs
+a buffer of its own and the lanes leave no rows above those pins. The top's logic and its eight RAMs
+lie in a band along the north edge whose depth is set by the 42 um height of the capture RAMs and
+their rows, about 51 um. The die is therefore 371.0 x 153.4 um, a ratio of 2.42 to 1. The top's own
+18,144 cells need about 2,530 um2 of cell area beside 4,128 um2 of RAMs, which leaves the band's spare
+area for the bbclk trunk, the stream slices and the routes from the north pins down to the lanes.
 
 10.3 Inside a Lane
 ------------------
