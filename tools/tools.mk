@@ -22,10 +22,12 @@ synthesize    = $(SYNTH_EXE) --run-record $1/synth.run.json $(TOOLS_DIR)/synth.t
 # Layout
 # ------------------------------------------------------------------------------
 
-# The flow scripts run on this executable in place of openroad, and the
-# placement report adds its own list of late paths by cause
+# The flow scripts run on this executable in place of openroad, the
+# placement report adds its own list of late paths by cause, and the tree
+# builder gets its skew and slew limits from the clock tree hook
 PNR_EXE     ?= $(shell command -v laypnr)
-LAYOUT_TOOL  = OPENROAD_EXE=$(PNR_EXE) PLACE_REPORT_HOOK=$(TOOLS_DIR)/hooks/place_report.tcl
+LAYOUT_TOOL  = OPENROAD_EXE=$(PNR_EXE) PLACE_REPORT_HOOK=$(TOOLS_DIR)/hooks/place_report.tcl \
+               CTS_TOOL_HOOK=$(TOOLS_DIR)/hooks/cts.tcl
 
 # ------------------------------------------------------------------------------
 # Simulation
