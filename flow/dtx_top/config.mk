@@ -58,8 +58,30 @@ export IO_PLACER_V                   = M5
 export PLACE_DENSITY_LB_ADDON        = 0.20
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Repair waits for the post-tree hook, which reads the constraints again so
+# that port budgets count from the built tree
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/top_clock_tree.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/top_post_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC                = $(FLOW_ROOT)/constraints/dtx_top.func.sdc
+export CTS_SKEW_LIMIT         = 50
+export CTS_SLEW_TARGET        = 45
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 10
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# ------------------------------------------------------------------------------
+# Final database and GDS
+# ------------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final.tcl
+export ADDITIONAL_GDS       = $(FLOW_ROOT)/build/dtx_lane/final/dtx_lane.gds

@@ -20,13 +20,17 @@ proc instances_of {block master_name} {
   return [lsort -dictionary -index 0 $found]
 }
 
-proc place_at {inst x y orientation} {
+# With snap, place_macro moves the macro onto the routing tracks of its pins
+proc place_at {inst x y orientation {snap 0}} {
   set x [format %.3f $x]
   set y [format %.3f $y]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  set exact [expr {$snap ? "" : "-exact"}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation {*}$exact
   $inst setPlacementStatus FIRM
+  lassign [$inst getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   utl::info FLW 951 [format "top_macros: %s %s at (%.3f, %.3f)" \
-    [$inst getName] $orientation $x $y]
+    [$inst getName] $orientation [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
 # ------------------------------------------------------------------------------
@@ -48,58 +52,62 @@ set pitch   [expr {$lane_w + $channel}]
 set row_h   [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
 set lane_y  [expr {$core_lly + $::env(PORT_BUFFER_ROWS) * $row_h}]
 
+# The lanes' pins are 24 nm wide on M5 and can be reached only on a track, so
+# each lane is snapped east onto the M5 tracks, which widens its channel by
+# at most 47 nm
 set index 0
 foreach entry $lanes {
-  place_at [lindex $entry 1] [expr {$core_llx + $index * $pitch}] $lane_y R0
+  place_at [lindex $entry 1] [expr {$core_llx + $index * $pitch}] $lane_y R0 1
   incr index
 }
-set lanes_urx [expr {$core_llx + 3 * $pitch + $lane_w}]
+set lanes_urx [expr {double([[[lindex $lanes end 1] getBBox] xMax]) / $dbu}]
 if {$lanes_urx > $core_urx + 1e-6} {
   utl::error FLW 953 "top_macros: lanes end at $lanes_urx, beyond the core at $core_urx"
 }
 
 # The channels carry supply straps and bumps only, so no cell goes there
 for {set index 0} {$index < 3} {incr index} {
-  set x0 [expr {$core_llx + $index * $pitch + $lane_w}]
-  create_blockage -region [list $x0 $lane_y [expr {$x0 + $channel}] [expr {$lane_y + $lane_h}]]
+  set x0 [expr {double([[[lindex $lanes $index 1] getBBox] xMax]) / $dbu}]
+  set x1 [expr {double([[[lindex $lanes $index+1 1] getBBox] xMin]) / $dbu}]
+  create_blockage -region [list $x0 $lane_y $x1 [expr {$lane_y + $lane_h}]]
 }
 
 # ------------------------------------------------------------------------------
-# Accumulators
+# RAMs
 # ------------------------------------------------------------------------------
 
-# Two stacks of two, at the band's ends above lanes 0 and 3, since each
-# accumulator's table update goes to its own lane's north edge. The RAMs'
-# pins lie on their west edge in R0, so the west stack is mirrored.
+# All eight RAMs stand at the band's ends, pins facing the die centre. With
+# the capture RAMs in the middle, the east-west traffic there kept only M6
+# and a 7 um strip under them, and global routing overflowed. The
+# accumulators stack in pairs above lanes 0 and 3, the reference captures
+# stand west and the feedback captures east, and a gap of logic in front of
+# each RAM holds its hold buffers.
 set accumulators [instances_of $block fakeram7_128x64]
 set capture      [instances_of $block fakeram_256x64]
 if {[llength $accumulators] != 4 || [llength $capture] != 4} {
   utl::error FLW 954 "top_macros: expected 4 and 4 RAMs, found\
     [llength $accumulators] and [llength $capture]"
 }
-set ram_master [[lindex $accumulators 0 1] getMaster]
-set ram_w [expr {double([$ram_master getWidth]) / $dbu}]
-set ram_h [expr {double([$ram_master getHeight]) / $dbu}]
+set ram_w [expr {double([[[lindex $accumulators 0 1] getMaster] getWidth]) / $dbu}]
+set ram_h [expr {double([[[lindex $accumulators 0 1] getMaster] getHeight]) / $dbu}]
+set capture_w [expr {double([[[lindex $capture 0 1] getMaster] getWidth]) / $dbu}]
+set capture_h [expr {double([[[lindex $capture 0 1] getMaster] getHeight]) / $dbu}]
+set gap 8.0
 
+# The two RAMs of a stack stand 2.16 um apart, a whole number of rows and M4
+# tracks, because the lower one's top pin breaks M4 spacing to the upper
+# one's obstruction when they abut
+set stack_gap 2.16
+set lower_y [expr {$core_ury - 2 * $ram_h - $stack_gap}]
 place_at [lindex $accumulators 0 1] $core_llx [expr {$core_ury - $ram_h}] MY
-place_at [lindex $accumulators 1 1] $core_llx [expr {$core_ury - 2 * $ram_h}] MY
+place_at [lindex $accumulators 1 1] $core_llx $lower_y MY
 place_at [lindex $accumulators 2 1] [expr {$core_urx - $ram_w}] [expr {$core_ury - $ram_h}] R0
-place_at [lindex $accumulators 3 1] [expr {$core_urx - $ram_w}] [expr {$core_ury - 2 * $ram_h}] R0
+place_at [lindex $accumulators 3 1] [expr {$core_urx - $ram_w}] $lower_y R0
 
-# ------------------------------------------------------------------------------
-# Capture RAMs
-# ------------------------------------------------------------------------------
-
-# Four in the band's middle, pins facing the die centre, with a gap of logic
-# in front of each for the capture and alignment datapath and its hold buffers
-set capture_master [[lindex $capture 0 1] getMaster]
-set capture_w [expr {double([$capture_master getWidth]) / $dbu}]
-set capture_h [expr {double([$capture_master getHeight]) / $dbu}]
-set gap    20.0
-set centre [expr {($core_llx + $core_urx) / 2}]
-set top_y  [expr {$core_ury - $capture_h}]
-
-place_at [lindex $capture 0 1] [expr {$centre - $gap / 2 - 2 * $capture_w - $gap}] $top_y MY
-place_at [lindex $capture 1 1] [expr {$centre - $gap / 2 - $capture_w}] $top_y MY
-place_at [lindex $capture 2 1] [expr {$centre + $gap / 2}] $top_y R0
-place_at [lindex $capture 3 1] [expr {$centre + $gap / 2 + $capture_w + $gap}] $top_y R0
+set top_y [expr {$core_ury - $capture_h}]
+set west  [expr {$core_llx + $ram_w + $gap}]
+set east  [expr {$core_urx - $ram_w - $gap - $capture_w}]
+place_at [lindex $capture 0 1] $west $top_y MY
+place_at [lindex $capture 1 1] [expr {$west + $capture_w + $gap}] $top_y MY
+place_at [lindex $capture 2 1] [expr {$east - $capture_w - $gap}] $top_y R0
+place_at [lindex $capture 3 1] $east $top_y R0

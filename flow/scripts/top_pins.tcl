@@ -50,6 +50,14 @@ foreach bterm [$block getBTerms] {
 # North edge
 # ------------------------------------------------------------------------------
 
+# bbclk enters at the centre, where its trunk to the four lanes starts
+set die     [$block getDieArea]
+set centre  [expr {double([$die xCenter]) / $dbu}]
+set die_ury [expr {double([$die yMax]) / $dbu}]
+place_pin -pin_name bbclk -layer $::env(IO_PLACER_V) -location [list $centre $die_ury] \
+  -force_to_die_boundary
+set north [lsearch -all -inline -not -exact $north bbclk]
+
 set_io_pin_constraint -pin_names $north -region top:*
 
 utl::info FLW 961 "top_pins: [llength $north] north, $south south"
