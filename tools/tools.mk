@@ -24,10 +24,11 @@ synthesize    = $(SYNTH_EXE) --run-record $1/synth.run.json $(TOOLS_DIR)/synth.t
 
 # The flow scripts run on this executable in place of openroad, the
 # placement report adds its own list of late paths by cause, and the tree
-# builder gets its skew and slew limits from the clock tree hook
+# builder gets its skew and slew limits from the clock tree hook of each level
 PNR_EXE     ?= $(shell command -v laypnr)
 LAYOUT_TOOL  = OPENROAD_EXE=$(PNR_EXE) PLACE_REPORT_HOOK=$(TOOLS_DIR)/hooks/place_report.tcl \
-               CTS_TOOL_HOOK=$(TOOLS_DIR)/hooks/cts.tcl
+               CTS_TOOL_HOOK=$(TOOLS_DIR)/hooks/cts.tcl \
+               TOP_TOOL_HOOK=$(TOOLS_DIR)/hooks/top_layout.tcl
 
 # ------------------------------------------------------------------------------
 # Simulation
