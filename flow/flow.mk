@@ -45,10 +45,9 @@ dtx_top_MACROS      := fakeram_256x64 fakeram7_128x64
 dtx_top_UNITS       := dtx_apb_regs dtx_cfg_bridge dtx_stream_slice dtx_adapt dtx_capture \
                        dtx_align dtx_lms dtx_table_update
 
-# The top is synthesized and placed on views of the lane's placed database
-# until the lane is routed, since a black box with a parameter can't be read
-# by layout
-LANE_ABSTRACT_SOURCE ?= 3_place
+# The top is synthesized and placed on views of the lane's final database,
+# since a black box with a parameter can't be read by layout
+LANE_ABSTRACT_SOURCE ?= 6_final
 LANE_VIEW_DIR := $(FLOW_BUILD)/dtx_lane/views
 LANE_CORNERS  := slow fast typical
 LANE_VIEWS    := $(LANE_VIEW_DIR)/dtx_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_VIEW_DIR)/dtx_lane_$(corner).lib)
@@ -77,7 +76,7 @@ $(FLOW_BUILD)/$1/1_2_yosys.stamp: $$($1_SOURCES) $$($1_SDC) $$($1_BLOCK_LIBS) $(
 	RESULTS_DIR=$(FLOW_BUILD)/$1/synth \
 	REPORTS_DIR=$(FLOW_BUILD)/$1/reports \
 	NUM_CORES=$(THREADS) \
-	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_EFFORT=$$(SYNTH_EFFORT) \
 	SYNTH_SOURCES='$$($1_SOURCES)' \
 	SYNTH_BLACKBOXES='$$($1_BLACKBOXES)' \
 	SYNTH_UNITS='$$($1_UNITS)' \
@@ -161,9 +160,60 @@ dtx_top_MACRO_SCRIPTS     := $(FLOW_DIR)/scripts/top_macros.tcl
 dtx_top_PDN_SCRIPTS       := $(FLOW_DIR)/scripts/top_pdn.tcl
 dtx_top_PIN_SCRIPTS       := $(FLOW_DIR)/scripts/top_pins.tcl
 
+# ------------------------------------------------------------------------------
+# Clock tree, routing and final database
+# ------------------------------------------------------------------------------
+
+# The stock flow writes the tree's constraints itself, so the tree stage is
+# saved without the copy of an SDC
+define backend_rules
+$(call layout_step,$1,4_1_cts,$(FLOW_BUILD)/$1/3_place.odb $(FLOW_DIR)/$1/config.mk $($1_CTS_SCRIPTS) \
+  $($1_SDC))
+$(FLOW_BUILD)/$1/4_cts.odb: $(FLOW_BUILD)/$1/4_1_cts.odb
+	$$(call orfs,$1) do-4_cts
+	$$(call orfs,$1) 4_cts.odb.def
+	mv $(FLOW_BUILD)/$1/4_cts.odb.def $(FLOW_BUILD)/$1/4_cts.def
+
+.PHONY: cts-$1
+cts-$1: $(FLOW_BUILD)/$1/4_cts.odb
+
+$(call layout_step,$1,5_1_grt,$(FLOW_BUILD)/$1/4_cts.odb $($1_ROUTE_SCRIPTS))
+$(call layout_step,$1,5_2_route,$(FLOW_BUILD)/$1/5_1_grt.odb)
+$(call layout_step,$1,5_3_fillcell,$(FLOW_BUILD)/$1/5_2_route.odb)
+$(call save_stage,$1,5_route,$(FLOW_BUILD)/$1/5_3_fillcell.odb,route)
+
+.PHONY: grt-$1
+grt-$1: $(FLOW_BUILD)/$1/5_1_grt.odb
+
+$(FLOW_BUILD)/$1/6_final.odb: $(FLOW_BUILD)/$1/5_route.odb
+	$$(call orfs,$1) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$$(call orfs,$1) do-gds
+
+# The hand-off copies carry the level's name, as sign-off and the top expect
+$(FLOW_BUILD)/$1/final/$1.gds: $(FLOW_BUILD)/$1/6_final.odb
+	mkdir -p $(FLOW_BUILD)/$1/final
+	for kind in def v spef sdc odb; do \
+	  cp $(FLOW_BUILD)/$1/6_final.$$$$kind $(FLOW_BUILD)/$1/final/$1.$$$$kind || exit 1; \
+	done
+	cp $(FLOW_BUILD)/$1/6_final.gds $$@
+
+.PHONY: final-$1
+final-$1: $(FLOW_BUILD)/$1/final/$1.gds
+
+$(FLOW_BUILD)/$1/final/$1.png: $(FLOW_BUILD)/$1/final/$1.gds $(FLOW_DIR)/scripts/layout_image.py
+	klayout -zz -rd gds=$$< -rd layers=$(ASAP7_DIR)/KLayout/asap7.lyp -rd image=$$@ -rd pixels=600 \
+	  -r $(FLOW_DIR)/scripts/layout_image.py
+
+.PHONY: image-$1
+image-$1: $(FLOW_BUILD)/$1/final/$1.png
+endef
+
+dtx_lane_CTS_SCRIPTS := $(FLOW_DIR)/scripts/lane_cts.tcl $(FLOW_DIR)/scripts/lane_post_cts.tcl
+
 $(foreach level,dtx_lane dtx_top,$(eval $(call synthesis_rules,$(level))))
 $(foreach level,dtx_lane dtx_top,$(eval $(call layout_rules,$(level))))
 $(foreach level,dtx_lane dtx_top,$(eval $(call timing_report,$(level))))
+$(foreach level,dtx_lane dtx_top,$(eval $(call backend_rules,$(level))))
 
 # The top reads the lane's views from synthesis on
 $(FLOW_BUILD)/dtx_top/1_synth.odb: $(LANE_VIEWS)
@@ -179,6 +229,9 @@ $(FLOW_BUILD)/dtx_top/1_synth.odb: $(LANE_VIEWS)
 LANE_VIEW_STEM := $(LANE_ABSTRACT_SOURCE)_views
 $(LANE_VIEWS) &: $(FLOW_BUILD)/dtx_lane/$(LANE_ABSTRACT_SOURCE).odb
 	cp $(FLOW_BUILD)/dtx_lane/$(LANE_ABSTRACT_SOURCE).odb $(FLOW_BUILD)/dtx_lane/$(LANE_VIEW_STEM).odb
+	if [ -f $(FLOW_BUILD)/dtx_lane/$(LANE_ABSTRACT_SOURCE).spef ]; then \
+	  cp $(FLOW_BUILD)/dtx_lane/$(LANE_ABSTRACT_SOURCE).spef $(FLOW_BUILD)/dtx_lane/$(LANE_VIEW_STEM).spef; \
+	fi
 	grep -v '^set_driving_cell' $(FLOW_BUILD)/dtx_lane/$(LANE_ABSTRACT_SOURCE).sdc \
 	  > $(FLOW_BUILD)/dtx_lane/$(LANE_VIEW_STEM).sdc
 	mkdir -p $(LANE_VIEW_DIR)

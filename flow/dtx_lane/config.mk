@@ -54,8 +54,31 @@ export IO_PLACER_V                   = M5
 export PLACE_DENSITY_LB_ADDON        = 0.20
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# One insertion target for the three lclk trees, built in SLVT buffers on the
+# tree's own layers. Timing is repaired after the tree, once the constraints
+# have been read again against the propagated clocks.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/lane_cts.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/lane_post_cts.tcl
+export LANE_SDC               = $(FLOW_ROOT)/constraints/dtx_lane.func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+                                BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_ARGS               = -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx16f_ASAP7_75t_SL \
+                                -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
+                                -apply_ndr half
+export CTS_SKEW_LIMIT         = 40
+export CTS_SLEW_TARGET        = 50
+
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 10
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6

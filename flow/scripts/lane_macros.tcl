@@ -33,7 +33,36 @@ set table_w    [$master getWidth]
 set table_h    [$master getHeight]
 set path_mid   [expr {[$core yMin] + ([$core yMax] - [$core yMin]) / 4}]
 set table_y    [expr {$path_mid - $table_h / 2 - [$core yMin]}]
-set table_y    [expr {[$core yMin] + (2 * $row_height) * round(double($table_y) / (2 * $row_height))}]
+set row_pairs  [expr {round(double($table_y) / (2 * $row_height))}]
+
+# The pins on M4 must also sit on M4 tracks, or the router finds no access to
+# them, so the table moves by pairs of rows to the nearest such place
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] track_origin track_count track_pitch
+set pin_y 0
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    break
+  }
+}
+proc on_track {y pin_y origin pitch} {
+  return [expr {($y + $pin_y - $origin) % $pitch == 0}]
+}
+for {set step 0} {$step < 64} {incr step} {
+  set table_y [expr {[$core yMin] + 2 * $row_height * ($row_pairs + $step)}]
+  if {[on_track $table_y $pin_y $track_origin $track_pitch]} {
+    break
+  }
+  set table_y [expr {[$core yMin] + 2 * $row_height * ($row_pairs - $step)}]
+  if {[on_track $table_y $pin_y $track_origin $track_pitch]} {
+    break
+  }
+}
+if {$step == 64} {
+  utl::error FLW 903 "lane_macros: no pair of rows puts the table pins on M4 tracks"
+}
 
 # ------------------------------------------------------------------------------
 # Placement, pins facing the logic
