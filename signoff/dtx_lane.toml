@@ -62,8 +62,87 @@ modes = ["func"]
 input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.3]
 
+# The RF-DAC outputs keep their lclk pin reference in shift too
+[[timing.port]]
+name = "dac_*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+against = "pin"
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Reserved configuration bits, which the interface defines as written with 0
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[3]", "cfg_data[8]", "cfg_data[9]", "cfg_data[10]", "cfg_data[11]", "cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]"]
+reason = "reserved bits of the configuration word, read by no logic"
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched by location after placement"
+
+# Power on the workload run, over its steady window
+[power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
+
+# Crossings between bbclk and the lclk family
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray"]
+reason = "Gray-coded pointers of the baseband FIFO, one bit changing per push or pop"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.storage"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_writer.guard_req", "u_ctrl.guard_ack"]
+reason = "four-phase table guard handshake into the ungated lclk group and back"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_writer.write_addr", "u_writer.write_word"]
+reason = "guard address and word, held stable from before the guard request rises until its acknowledge falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.cfg_req", "u_ctrl.cfg_ack_lclk"]
+reason = "four-phase configuration handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.cfg_hold"]
+reason = "configuration word, held stable while the configuration request is raised"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocks.status_req", "u_ctrl.lclk_status_ack", "u_ctrl.bb_status_req", "u_ctrl.bb_status_ack"]
+reason = "reset status of each domain, held until the other domain acknowledges it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.idle", "u_fifo.started"]
+reason = "lclk status levels into bbclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.u_underflow_sync.toggle"]
+gated_by = ["u_ctrl.bb_status_req", "u_ctrl.u_bb_ack_sync.stage2", "u_ctrl.u_lclk_status_sync.stage2"]
+reason = "underflow pulse carried as a toggle; the FIFO flush, made from the reset handshake of both domains, clears the synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["bbrst_n", "lrst_n"]
+modes = ["func"]
+reason = "raw reset inputs, each into its own domain's reset synchronizer"
