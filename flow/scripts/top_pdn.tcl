@@ -40,7 +40,12 @@ add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top_grid -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid top_grid -layer M8 -width 1.6 -spacing 2.0 -pitch 20.0 -offset 2.0
+
+# M8 carries no signal, so its straps are as wide and dense as its spacing
+# rules allow: the RAMs at the band's ends draw a third of the top's power
+# about 32 um from the nearest bump, and with one strap pair every 20 um the
+# drop there was 22 mV, over the top's share
+add_pdn_stripe -grid top_grid -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 2.0
 
 # A VDD and a VSS strap run over the middle of every channel between lanes,
 # and further pairs divide the lane pitch so that pairs stand at most 50 um
