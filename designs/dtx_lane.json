@@ -47,7 +47,9 @@
       "+test=table",
       "+test=octants",
       "+test=idle_reset",
-      "+test=fifo"
+      "+test=fifo",
+      "+test=levels",
+      "+test=full_scale"
     ]
   },
   "spec": "doc/spec.rst",

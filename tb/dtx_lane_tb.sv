@@ -40,6 +40,7 @@ module dtx_lane_tb;
   localparam int    RESET_TRIGGER   = 1200;
   localparam int    TABLE_SETTLE    = 300;
   localparam int    MIN_CROSSINGS   = 20;
+  localparam int    START_LEVELS[6] = '{3, 7, 10, 13, 15, 1};
 
   // Response bounds, in bbclk cycles unless named otherwise
   localparam int    ZERO_LCLK       = 48;     // reset to zero weights, lclk cycles
@@ -55,6 +56,7 @@ module dtx_lane_tb;
   localparam int    WAKE            = 40;
   localparam int    CFG_WITHHELD    = 300;
   localparam int    PAUSE           = 12;     // source pause before a reset
+  localparam int    SLOW_SPACING    = 20;     // idle cycles between beats, more than the start takes
   localparam int    IDLE_HOLD       = 2000;
   localparam real   WATCHDOG_NS     = 100000.0;
   localparam real   SKEW_NS         = 0.05;
@@ -432,6 +434,8 @@ module dtx_lane_tb;
   int          src_index     = 0;
   int          src_limit     = 0;
   bit          src_gaps      = 1'b0;
+  int          src_spacing   = 0;
+  int          src_since     = 0;
   bit          src_exhausted = 1'b0;
   bit          src_switch    = 1'b0;
   int          next_limit    = 0;
@@ -455,6 +459,7 @@ module dtx_lane_tb;
       beats_accepted++;
       if (src_index == src_count) src_exhausted = 1'b1;
     end
+    src_since = transfer ? 0 : src_since + 1;
     gap_lfsr = {gap_lfsr[14:0], gap_lfsr[15] ^ gap_lfsr[13] ^ gap_lfsr[12] ^ gap_lfsr[10]};
 
     if (src_switch) begin
@@ -469,7 +474,7 @@ module dtx_lane_tb;
     end
 
     if (present) begin
-      if (src_index < src_count && src_index < src_limit && !(src_gaps && gap_lfsr[1:0] == 2'b00)) begin
+      if (src_index < src_count && src_index < src_limit && !(src_gaps && gap_lfsr[1:0] == 2'b00) && src_since >= src_spacing) begin
         bb_tvalid <= 1'b1;
         bb_tdata  <= beats[src_index + 1];
       end else begin
@@ -502,6 +507,7 @@ module dtx_lane_tb;
   int          uf_pulses         = 0;
   bit          uf_window         = 1'b0;
   bit          uf_forbid         = 1'b0;
+  bit          uf_flushed        = 1'b0;
 
   function automatic void start_reset_window(int from);
     if (!cfg_needed || block_from - reset_edges > from) begin
@@ -579,6 +585,7 @@ module dtx_lane_tb;
       if (bb_tready && sts_lrst) fail("bb_tready high with sts_lrst");
       if (bb_tready && sts_fill) fail("bb_tready high with sts_fill");
       if (cfg_ready && sts_lrst) fail("cfg_ready high with sts_lrst");
+      if (bb_low_edges >= 2 && sts_idle) fail("sts_idle high in a bbclk reset");
       if (bb_low_edges >= 3 && {sts_cfg_pending, sts_idle, sts_live, sts_fill, sts_underflow} !== 5'b10010)
         fail($sformatf("status in bbclk reset: pending %0b idle %0b live %0b fill %0b underflow %0b",
                        sts_cfg_pending, sts_idle, sts_live, sts_fill, sts_underflow));
@@ -592,6 +599,12 @@ module dtx_lane_tb;
         if (uf_forbid || !(src_exhausted || uf_window))
           fail("sts_underflow while the source keeps up");
       end
+
+      // A bbclk reset flushes both sides, so no underflow event is left to
+      // report until the lane starts again
+      if (bb_low_edges == 2) uf_flushed = 1'b1;
+      else if (sts_live) uf_flushed = 1'b0;
+      if (sts_underflow && uf_flushed) fail("sts_underflow after a bbclk reset and before the next start");
     end
   end
 
@@ -756,6 +769,22 @@ module dtx_lane_tb;
     cfg_write(cfg_word(0, 0, 0, 4));
     wait_idle();
     uf_forbid = 1'b1;
+  endtask
+
+  // Two zero beats start the lane, which then runs dry. Zero samples keep the
+  // RF-DAC pins at rest, so no stream is compared.
+  task automatic underflow_burst(int delay);
+    configure(cfg_word(1, 0, 0, 2));
+    uf_forbid = 1'b0;
+    for (int n = 0; n <= 2; n++) beats_next[n] = '0;
+    beats_next[0] = 2;
+    next_count = 2;
+    next_limit = 2;
+    next_gaps  = 1'b0;
+    src_switch = 1'b1;
+    `WAIT_BB(sts_live === 1'b1, 400, "two zero beats did not start the lane")
+    repeat (8 + delay) step_bb();
+    disable_lane();
   endtask
 
   task automatic write_from_list(int index);
@@ -962,6 +991,13 @@ module dtx_lane_tb;
     wait_done();
     disable_lane();
 
+    // An odd number of underflow events since power-up leaves the event
+    // toggle set, and the bbclk reset below must clear it without a pulse
+    for (int attempt = 0; attempt < 6 && uf_pulses % 2 == 0; attempt++)
+      underflow_burst(attempt);
+    if (uf_pulses % 2 == 0) fail("the underflow count before the bbclk reset stayed even");
+    $display("%0d underflow pulses before the bbclk reset", uf_pulses);
+
     // bbclk reset pulse while idle, then idle again, then back to traffic
     step_bb();
     bbrst_n = 1'b0;
@@ -1057,6 +1093,40 @@ module dtx_lane_tb;
     wait_done();
   endtask
 
+  task automatic run_levels();
+    power_up();
+
+    // A slow source gives the lane its beats one at a time, so sts_live shows
+    // the beat that met the start level. The spacing changes from burst to
+    // burst, so the level is met in every cycle of the 3x stage's frame. Each
+    // burst then runs dry.
+    for (int n = 0; n < $size(START_LEVELS); n++) begin
+      int least;
+      int taken;
+      least = START_LEVELS[n] < 2 ? 2 : START_LEVELS[n];
+      configure(cfg_word(1, 0, 0, START_LEVELS[n]));
+      uf_forbid   = 1'b0;
+      src_spacing = SLOW_SPACING + 2 * n;
+      taken       = beats_accepted;
+      stream($sformatf("levels_%0d", n));
+      `WAIT_BB(sts_live === 1'b1, (least + 2) * (SLOW_SPACING + 2 * n + 2), "the lane did not start at its start level")
+      if (beats_accepted - taken < least)
+        fail($sformatf("sts_live with %0d beats taken at start level %0d", beats_accepted - taken, START_LEVELS[n]));
+      wait_done();
+      disable_lane();
+    end
+    src_spacing = 0;
+  endtask
+
+  task automatic run_full_scale();
+    power_up();
+    load_writes("full_scale");
+    for (int n = 0; n < write_count; n++) write_from_list(n);
+    configure(cfg_word(1, 0, 0, 4));
+    stream("full_scale_0");
+    wait_done();
+  endtask
+
   // ===========================================================================
   //  Sequence
   // ===========================================================================
@@ -1074,6 +1144,8 @@ module dtx_lane_tb;
       "octants":    run_octants();
       "idle_reset": run_idle_reset();
       "fifo":       run_fifo();
+      "levels":     run_levels();
+      "full_scale": run_full_scale();
       default:      abort({"unknown run ", test});
     endcase
     repeat (20) step_bb();

@@ -40,6 +40,7 @@ SAMPLES_PER_BEAT = 12
 TAIL             = 20     # zero beats that flush the 45-tap stage
 RESET_TRIGGER    = 1200   # samples matched before each reset in mid-traffic
 MIN_CROSSINGS    = 20     # octant moves of each kind and path in the octant run
+START_LEVELS     = (3, 7, 10, 13, 15, 1)
 
 IDLE_SAMPLE = (0, 0, 1, 0)
 
@@ -338,6 +339,36 @@ def gen_fifo(out):
     out.burst("fifo_2", beats, [lane_stream(beats, model.unity_table())])
 
 
+def gen_levels(out):
+    # One burst for each start level, exactly as long as the level asks for
+    for n, level in enumerate(START_LEVELS):
+        beats = multitone(max(level, 2), 4, 60.0, 15000, seed=71 + n, clip=30000)
+        out.burst(f"levels_{n}", beats, [lane_stream(beats, model.unity_table())])
+
+
+def gen_full_scale(out):
+    # i = q = -32768 passes every filter unchanged and gives e2 = 2^31, the
+    # one envelope above bin 15, which the bin clamp must keep in bin 15
+    corner = table_address(4, 15)
+    word = (12500, 6200, 0, 0)
+    out.writes("full_scale", [(corner, word)])
+    table = with_words(model.unity_table(), [(corner, word)])
+
+    beats = multitone(60, 6, 60.0, 20000, seed=81, clip=32000)
+    for point in ((-32768, -32768), (32767, 32767), (-32768, -32768), (-32768, 32767), (32767, -32768)):
+        beats += [point] * 16
+    beats += multitone(40, 6, 60.0, 20000, seed=82, clip=32000)
+    stream = lane_stream(beats, table)
+    plain = lane_stream(beats, model.unity_table())
+
+    result = model.lane(list(beats) + [(0, 0)] * TAIL, table)
+    peaks = [n for n, (i, q) in enumerate(zip(result["i"], result["q"])) if i == q == -32768]
+    require(any(n % 2 for n in peaks) and any(n % 2 == 0 for n in peaks),
+            "full-scale samples miss a path")
+    require(any(stream[n] != plain[n] for n in peaks), "the corner word changes no full-scale sample")
+    out.burst("full_scale_0", beats, [stream])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases" / "lane"))
@@ -351,6 +382,8 @@ def main():
     gen_octants(out)
     gen_idle_reset(out)
     gen_fifo(out)
+    gen_levels(out)
+    gen_full_scale(out)
     print(f"about {out.total // 1024} KiB of vectors in {folder}")
 
 
