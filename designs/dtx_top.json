@@ -87,7 +87,8 @@
       "+test=adapt",
       "+test=capture_abort",
       "+test=apb_resets",
-      "+test=streams"
+      "+test=streams",
+      "+test=adapt_gain"
     ]
   },
   "spec": "doc/spec.rst",

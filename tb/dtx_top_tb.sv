@@ -54,6 +54,12 @@ module dtx_top_tb;
   localparam logic [31:0] IRQ_ABORT     = 32'h0000_0002;
   localparam logic [31:0] IRQ_NO_SIGNAL = 32'h0000_0004;
 
+  // Feedback timing against the reference beats of its chain
+  localparam int FEEDBACK_WITH  = 0;
+  localparam int FEEDBACK_LATE  = 1;
+  localparam int FEEDBACK_AHEAD = 2;
+  localparam int CAPTURE_LENGTH = 1024;
+
   // Checker modes
   localparam int CHECK_OFF   = 0;
   localparam int CHECK_ZERO  = 1;
@@ -286,6 +292,8 @@ module dtx_top_tb;
   bit feedback_on      = 1'b0;
   bit feedback_restart = 1'b0;
   bit feedback_taken   = 1'b0;
+  int feedback_timing  = FEEDBACK_WITH;
+  bit feedback_due     = 1'b0;
 
   // tready is read half a bbclk period before the edge that uses it, and
   // the bench changes its own drive half a period after that edge. This
@@ -315,7 +323,17 @@ module dtx_top_tb;
       feedback_index = 0;
       feedback_restart = 1'b0;
     end
-    fbin_tvalid = feedback_on && feedback_mem[feedback_index][32] && beat_taken[feedback_chain];
+    // A late stream holds the capture's last feedback beat until its
+    // reference beat has been taken, and an early one sends a beat in every
+    // cycle until the capture is full
+    case (feedback_timing)
+      FEEDBACK_LATE:  feedback_due = feedback_index == CAPTURE_LENGTH - 1 ?
+                                     source_accepted[feedback_chain] >= CAPTURE_LENGTH : beat_taken[feedback_chain];
+      FEEDBACK_AHEAD: feedback_due = beat_taken[feedback_chain] ||
+                                     (feedback_index > 0 && feedback_index < CAPTURE_LENGTH);
+      default:        feedback_due = beat_taken[feedback_chain];
+    endcase
+    fbin_tvalid = feedback_on && feedback_mem[feedback_index][32] && feedback_due;
     fbin_tdata = fbin_tvalid ? feedback_mem[feedback_index][31:0] : 32'h0;
     feedback_taken = fbin_tvalid && fbin_tready;
   end
@@ -778,6 +796,7 @@ module dtx_top_tb;
     apb_expect(STATUS, LANE_RESET, 32'h20, "lane 1 lclk reset while idle");
     lrst_n[1] = 1'b1;
     poll_status(SETTLED | LANE_IDLE, LANE_IDLE, 3000.0, "lane 1 idle again after its reset");
+    apb_expect(IRQ_STATUS, '1, '0, "no event from the lclk reset of an idle lane");
 
     for (int n = 0; n < 4; n++)
       if (check_mode[n] == CHECK_IDLE)
@@ -905,6 +924,84 @@ module dtx_top_tb;
     source_load(other, "short00", 1'b1);
     check_match(other, "short00.c0.hex");
     wait_checks(4'((1 << chain) | (1 << other)), 5000.0);
+  endtask
+
+  // ===========================================================================
+  // Adaptation to a large gain
+  // ===========================================================================
+
+  // The first run's last feedback beat trails its reference beat and the
+  // second run's feedback runs ahead, so each capture ends on the other
+  // stream. The third run has no feedback signal and follows a run whose loop
+  // gain is not unity.
+  int gain_timing [3] = '{FEEDBACK_LATE, FEEDBACK_AHEAD, FEEDBACK_WITH};
+
+  task automatic test_adapt_gain();
+    int total;
+    int count;
+    int runs;
+    int at;
+    int chain;
+    logic [31:0] data;
+
+    total = load_vectors("gain.expect.hex");
+    for (int i = 0; i < 256; i++)
+      adapt_words[i] = load_buffer[i][31:0];
+
+    power_on();
+    apb_write(IRQ_ENABLE, IRQ_DONE | IRQ_ABORT | IRQ_NO_SIGNAL);
+    apb_write(LANE_CTRL, adapt_words[0]);
+    lane_ready(adapt_words[0][3:0]);
+    runs = int'(adapt_words[1]);
+    at = 2;
+
+    for (int run = 0; run < runs; run++) begin
+      chain = int'(adapt_words[at][1:0]);
+      apb_write(ADAPT_CFG, adapt_words[at]);
+      apb_write(ADAPT_CMD, 32'h1);
+      poll_status(BUSY | STATE, BUSY | 32'h4, 200.0, "capture waiting for its first beat");
+
+      // Each chain's table is still unity when its run starts
+      feedback_timing = gain_timing[run];
+      source_load(chain, $sformatf("gain_ref%0d", adapt_words[at + 1]), 1'b1);
+      feedback_load(chain, $sformatf("gain_fb%0d", run));
+      check_match(chain, $sformatf("gain_ref%0d.c0.hex", adapt_words[at + 1]));
+
+      wait_irq(80000.0, $sformatf("gain run %0d", run));
+      poll_status(BUSY | STATE, '0, 200.0, "engine idle after the gain run");
+      apb_expect(IRQ_STATUS, '1, adapt_words[at + 2], $sformatf("interrupts of gain run %0d", run));
+      apb_write(IRQ_STATUS, '1);
+      apb_expect(ALIGN, '1, adapt_words[at + 3], $sformatf("ALIGN after gain run %0d", run));
+      apb_expect(LOOP_GAIN, '1, adapt_words[at + 4], $sformatf("LOOP_GAIN after gain run %0d", run));
+      at += 5;
+
+      count = int'(adapt_words[at]);
+      at++;
+      for (int r = 0; r < count; r++) begin
+        apb_write(TBL_ADDR, adapt_words[at]);
+        apb_expect(TBL_GAIN_I, '1, adapt_words[at + 1], $sformatf("TBL_GAIN_I at 0x%03h", adapt_words[at]));
+        apb_expect(TBL_GAIN_Q, '1, adapt_words[at + 2], $sformatf("TBL_GAIN_Q at 0x%03h", adapt_words[at]));
+        at += 3;
+      end
+      count = int'(adapt_words[at]);
+      at++;
+      for (int r = 0; r < count; r++) begin
+        apb_write(CAP_ADDR, adapt_words[at]);
+        apb_expect(CAP_DATA, '1, adapt_words[at + 1], $sformatf("CAP_DATA at 0x%03h", adapt_words[at]));
+        at += 2;
+      end
+    end
+    feedback_timing = FEEDBACK_WITH;
+    if (at != total)
+      fail($sformatf("gain.expect.hex holds %0d words, %0d read", total, at));
+
+    // Held beats drive the scaled weight past its limit through the new table
+    source_load(3, "gain_after", 1'b1);
+    check_match(3, "gain_after.a3.hex");
+    wait_checks(4'b1000, 5000.0);
+    apb_read(IRQ_STATUS, data);
+    if (data !== '0)
+      fail($sformatf("IRQ_STATUS 0x%08h after the gain runs", data));
   endtask
 
   // ===========================================================================
@@ -1236,6 +1333,7 @@ module dtx_top_tb;
       "workload":      watchdog_ns = 20000.0;
       "idle":          watchdog_ns = 10000.0;
       "adapt":         watchdog_ns = 100000.0;
+      "adapt_gain":    watchdog_ns = 250000.0;
       "capture_abort": watchdog_ns = 20000.0;
       "apb_resets":    watchdog_ns = 30000.0;
       "streams":       watchdog_ns = 20000.0;
@@ -1249,6 +1347,7 @@ module dtx_top_tb;
       "workload":      test_workload();
       "idle":          test_idle();
       "adapt":         test_adapt();
+      "adapt_gain":    test_adapt_gain();
       "capture_abort": test_capture_abort();
       "apb_resets":    test_apb_resets();
       "streams":       test_streams();
