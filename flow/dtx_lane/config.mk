@@ -72,8 +72,10 @@ export CTS_ARGS               = -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx16f_AS
 export CTS_SKEW_LIMIT         = 40
 export CTS_SLEW_TARGET        = 50
 
+# Hold is repaired 20 ps past zero, because routing and the final extraction
+# take about 10 ps off it and the top's flat timing about 5 more
 export SETUP_SLACK_MARGIN     = 10
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 20
 
 # ------------------------------------------------------------------------------
 # Routing
