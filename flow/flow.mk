@@ -209,14 +209,18 @@ image-$1: $(FLOW_BUILD)/$1/final/$1.png
 endef
 
 dtx_lane_CTS_SCRIPTS := $(FLOW_DIR)/scripts/lane_cts.tcl $(FLOW_DIR)/scripts/lane_post_cts.tcl
+dtx_top_CTS_SCRIPTS  := $(FLOW_DIR)/scripts/top_clock_tree.tcl $(FLOW_DIR)/scripts/top_post_tree.tcl \
+                        $(TOOLS_DIR)/hooks/top_layout.tcl
 
 $(foreach level,dtx_lane dtx_top,$(eval $(call synthesis_rules,$(level))))
 $(foreach level,dtx_lane dtx_top,$(eval $(call layout_rules,$(level))))
 $(foreach level,dtx_lane dtx_top,$(eval $(call timing_report,$(level))))
 $(foreach level,dtx_lane dtx_top,$(eval $(call backend_rules,$(level))))
 
-# The top reads the lane's views from synthesis on
+# The top reads the lane's views from synthesis on, and its GDS takes in the
+# lane's
 $(FLOW_BUILD)/dtx_top/1_synth.odb: $(LANE_VIEWS)
+$(FLOW_BUILD)/dtx_top/6_final.odb: $(FLOW_BUILD)/dtx_lane/final/dtx_lane.gds $(FLOW_DIR)/scripts/top_final.tcl
 
 # ------------------------------------------------------------------------------
 # Lane abstract
