@@ -336,7 +336,8 @@ entering idle while they last.
 * ``enable`` set to 1
 * a reset of either lane domain
 * a raised table guard
-* a configuration write in flight, or ``sts_cfg_pending``
+* a configuration write in flight (``sts_cfg_pending`` alone does not wake the lane, because the
+  configuration handshake is acknowledged from the ungated group)
 * a FIFO flush request from the bbclk side
 
 The wake, guard, configuration and flush synchronizers sit in the ungated root group, so each of
