@@ -5,3 +5,7 @@ place-1,9ca5775,dtx_lane,place,0.003,0.000,-0.008,0.0996,-,5549,-,lane core aspe
 place-1,9ca5775,dtx_top,place,-0.052,-0.141,0.003,0.0997,-,7469,-,RF-DAC port buffers in the north band; lanes' early views
 place-2,f0ee5b5,dtx_lane,place,0.007,0.000,-0.012,0.0987,-,5553,32505,hold before the clock tree at the tables' write ports
 place-2,f0ee5b5,dtx_top,place,0.163,0.000,0.000,0.0991,-,7476,22188,port rows under the lanes; lanes' early views
+cts-1,6f186f3,dtx_lane,cts,0.023,0.000,0.010,-,-,5591,-,first tree: lclk 196 to 205 ps from the pin at SS with 9 ps skew; placement parasitics
+route-1,6f186f3,dtx_lane,final,0.029,0.000,0.006,0,0,5074,33555,sign-off FAIL on ir (0.67 %) and the shift budget of dac_; M5 straps at 5.4 um as in 9ca5775
+route-2,6f186f3,dtx_lane,final,0.024,0.000,0.002,0,0,5053,33257,M5 straps at 2.7 um and at 1.08 um over the tables; ir 0.25 %; SIGNOFF PASS
+route-3,1167afb,dtx_lane,final,0.028,0.000,0.015,0,0,5141,34412,hold repaired with 20 ps in hand; dac_ +64 ps; lclk trees 195 to 200 ps with 11 ps skew; SIGNOFF PASS
