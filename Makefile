@@ -12,8 +12,9 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 
-.PHONY: all model vectors function early floorplan-checks checks ci signoff handoff
-all: place-dtx_lane place-dtx_top
+.PHONY: all model vectors function early floorplan-checks checks ci signoff handoff \
+        final-checks-dtx_lane final-checks-dtx_top latency
+all: final-dtx_lane abstract-dtx_lane final-dtx_top
 
 # ------------------------------------------------------------------------------
 # Model and vectors
@@ -59,6 +60,19 @@ early: $(addprefix early-,$(LEVELS))
 floorplan-checks: $(addprefix check-floorplan-,$(LEVELS))
 
 # ------------------------------------------------------------------------------
+# Routed levels: legality, constraints and slack
+# ------------------------------------------------------------------------------
+
+ROUTED_CHECKS := lock,placement,macros,grid,routing,corners,parasitics,slack,sdc,constrained,exceptions
+
+define routed_rules
+.PHONY: routed-$1
+routed-$1:
+	$(SIGNOFF) run signoff/$1.toml --only $(ROUTED_CHECKS) -j $(THREADS) --out build/signoff/$1-routed
+endef
+$(foreach level,$(LEVELS),$(eval $(call routed_rules,$(level))))
+
+# ------------------------------------------------------------------------------
 # Own checks
 # ------------------------------------------------------------------------------
 
@@ -69,6 +83,25 @@ checks:
 
 four-state-%:
 	scripts/four_state.sh $*
+
+# On the routed levels
+STA ?= sta -no_init -exit
+
+final-checks-dtx_lane:
+	scripts/four_state.sh dtx_lane final
+	scripts/slvt_share.py --level dtx_lane
+	LEVEL=dtx_lane $(STA) scripts/clock_tree.tcl
+	scripts/scan_flush.sh build/dtx_lane/final/dtx_lane.v 16
+	scripts/idle_power.sh dtx_lane
+
+final-checks-dtx_top:
+	scripts/four_state.sh dtx_top final
+	scripts/slvt_share.py --level dtx_top
+	LEVEL=dtx_top $(STA) scripts/clock_tree.tcl
+	SDC_FUNC=constraints/dtx_top.flat.func.sdc SDC_SHIFT=constraints/dtx_top.flat.shift.sdc \
+	  $(STA) scripts/flat_timing.tcl
+	scripts/scan_flush.sh build/dtx_top/final/dtx_top.v 72 build/dtx_lane/final/dtx_lane.v
+	scripts/idle_power.sh dtx_top
 
 latency:
 	scripts/latency.sh
@@ -84,6 +117,8 @@ ci:
 # Sign-off of every level, lane first
 # ------------------------------------------------------------------------------
 
-signoff:
+signoff: final-dtx_lane abstract-dtx_lane final-dtx_top
 	$(SIGNOFF) run signoff/dtx_lane.toml -j $(THREADS)
+	$(MAKE) final-checks-dtx_lane
 	$(SIGNOFF) run signoff/dtx_top.toml -j $(THREADS)
+	$(MAKE) final-checks-dtx_top

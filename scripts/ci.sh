@@ -6,51 +6,51 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+rm -f build/ci/*.verdict
 
-# step NAME COMMAND...: runs one check, logs it, and counts the verdict
+# step NAME COMMAND...: runs one check, logs it, and writes its verdict
 step() {
     local name=$1
     shift
     local log=build/ci/$name.log
     local start=$SECONDS
     if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name  ($((SECONDS - start)) s)"
+        echo "PASS  $name  ($((SECONDS - start)) s)" | tee build/ci/$name.verdict
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
+        echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:" | tee build/ci/$name.verdict
         tail -15 "$log" | sed 's/^/      /'
     fi
 }
 
-# expect_failure NAME COMMAND...: a check run on a bad input must fail
-expect_failure() {
-    local name=$1
-    shift
-    step "$name" bash -c '! "$@"' _ "$@"
-}
+# ------------------------------------------------------------------------------
+# Function, beside the flow
+# ------------------------------------------------------------------------------
 
-# ------------------------------------------------------------------------------
-# Model, vectors and function
-# ------------------------------------------------------------------------------
+# The mutant checks take most of the time, so they run while the flow builds.
+(
+    step function-lane make function-dtx_lane THREADS=4
+    step function-top  make function-dtx_top THREADS=4
+) &
+function_job=$!
 
 step model            make model
 step vectors          make vectors
-step function-lane    make function-dtx_lane
-step function-top     make function-dtx_top
 
 # ------------------------------------------------------------------------------
-# Flow at full size, as far as it goes
+# Flow at full size through detailed routing
 # ------------------------------------------------------------------------------
 
-step flow-lane        make place-dtx_lane
-step flow-top         make place-dtx_top
+step flow-lane        make final-dtx_lane
+step views-lane       make abstract-dtx_lane
+step flow-top         make final-dtx_top
 step floorplan-lane   make check-floorplan-dtx_lane
 step floorplan-top    make check-floorplan-dtx_top
+
+# The routed levels must have no unconstrained endpoint, unmatched constraint,
+# illegal macro, unconnected supply, unrouted net, router violation or negative
+# slack that signoff/pending does not list.
+step routed-lane      make routed-dtx_lane
+step routed-top       make routed-dtx_top
 step early-lane       make early-dtx_lane
 step early-top        make early-dtx_top
 
@@ -58,10 +58,8 @@ step early-top        make early-dtx_top
 # Equivalence of the last netlists to the RTL
 # ------------------------------------------------------------------------------
 
-step equiv-synth-lane make equiv-synth-dtx_lane
-step equiv-synth-top  make equiv-synth-dtx_top
-step equiv-lane       make equiv-dtx_lane NETLIST=$PWD/build/dtx_lane/3_place.odb
-step equiv-top        make equiv-dtx_top NETLIST=$PWD/build/dtx_top/3_place.odb
+step equiv-lane       make equiv-dtx_lane NETLIST=$PWD/build/dtx_lane/final/dtx_lane.v
+step equiv-top        make equiv-dtx_top NETLIST=$PWD/build/dtx_top/final/dtx_top.v
 step equiv-fault      make equiv-fault
 
 # ------------------------------------------------------------------------------
@@ -72,11 +70,17 @@ step four-state-lane  make four-state-dtx_lane
 step four-state-top   make four-state-dtx_top
 step latency          make latency
 
+wait $function_job
+
 # ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 
+passed=$(cat build/ci/*.verdict | grep -c '^PASS')
+failed=$(cat build/ci/*.verdict | grep -c '^FAIL')
 echo
-((failed)) && echo "failed: ${failures[*]}"
+if ((failed)); then
+    echo "failed: $(grep -l '^FAIL' build/ci/*.verdict | xargs -n1 basename | sed 's/\.verdict$//' | tr '\n' ' ')"
+fi
 echo "ci: $passed passed, $failed failed"
 ((failed == 0))
