@@ -134,7 +134,8 @@ module four_state_lane_tb;
     look("dac_weight_a",    dac_weight_a);
     look("dac_phase_b",     dac_phase_b);
     look("dac_weight_b",    dac_weight_b);
-    look("scan_out",        scan_out);
+    // Chain ends show their last flop, which need not be reset, so the
+    // scan flush checks them instead
   endtask
 
   always @(negedge lclk) if (watching) look_all();

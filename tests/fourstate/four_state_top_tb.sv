@@ -166,7 +166,8 @@ module four_state_top_tb;
     look("apb_pready",  pready);
     look("apb_pslverr", pslverr);
     look("apb_irq",     irq);
-    look("scan_out",    scan_out);
+    // Chain ends show their last flop, which need not be reset, so the
+    // scan flush checks them instead
   endtask
 
   always @(negedge bbclk) if (watching) look_all();
