@@ -47,13 +47,15 @@ add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -pitch 10.8 -offset 1.0
 # drop there was 22 mV, over the top's share
 add_pdn_stripe -grid top_grid -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 2.0
 
-# A VDD and a VSS strap run over the middle of every channel between lanes,
-# and further pairs divide the lane pitch so that pairs stand at most 50 um
-# apart, the pitch of each rail's bumps. The offset counts to the first
-# strap's centre line.
-set strap_w    1.6
-set strap_gap  2.0
-set pair_pitch [expr {$lane_pitch / ceil($lane_pitch / 50.0)}]
+# M9 straps stand in VDD and VSS pairs at a 17th of the lane pitch, so that
+# a pair is centred over every channel between lanes, where a bump of each
+# rail stands. The drop check takes each lane's current at its centre, 25 um
+# from the nearest bump row, and with one pair every 47 um the drop there
+# was 18 mV, so M9 is as dense as its spacing rules allow. The offset counts
+# to the first strap's centre line.
+set strap_w    1.7
+set strap_gap  1.0
+set pair_pitch [expr {$lane_pitch / ceil($lane_pitch / 5.6)}]
 set pair_start [expr {$channel_mid - ($strap_w + $strap_gap) / 2 - double([$core xMin]) / $dbu}]
 set pair_start [expr {fmod($pair_start, $pair_pitch)}]
 add_pdn_stripe -grid top_grid -layer M9 -width $strap_w -spacing $strap_gap \
