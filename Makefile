@@ -107,6 +107,41 @@ latency:
 	scripts/latency.sh
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The top's own timing views carry the RF-DAC outputs against each lclkN pin,
+# which is the view that the RF-DAC integration times against. Each corner is
+# written in a session of its own, from constraints without a driving cell.
+TOP_VIEW_DIR := $(FLOW_BUILD)/dtx_top/views
+TOP_VIEWS    := $(TOP_VIEW_DIR)/dtx_top.lef $(foreach corner,$(LANE_CORNERS),$(TOP_VIEW_DIR)/dtx_top_$(corner).lib)
+
+$(TOP_VIEWS) &: $(FLOW_BUILD)/dtx_top/6_final.odb
+	cp $(FLOW_BUILD)/dtx_top/6_final.odb $(FLOW_BUILD)/dtx_top/6_final_views.odb
+	cp $(FLOW_BUILD)/dtx_top/6_final.spef $(FLOW_BUILD)/dtx_top/6_final_views.spef
+	grep -v '^set_driving_cell' $(FLOW_BUILD)/dtx_top/6_final.sdc > $(FLOW_BUILD)/dtx_top/6_final_views.sdc
+	mkdir -p $(TOP_VIEW_DIR)
+	for corner in $(LANE_CORNERS); do \
+	  $(call orfs,dtx_top) do-generate_abstract ABSTRACT_SOURCE=6_final_views CORNERS=$$corner || exit 1; \
+	  mv $(FLOW_BUILD)/dtx_top/dtx_top_$$corner.lib $(TOP_VIEW_DIR)/; \
+	done
+	mv $(FLOW_BUILD)/dtx_top/dtx_top.lef $(TOP_VIEW_DIR)/
+
+HANDOFF := $(FLOW_BUILD)/handoff
+
+handoff: final-dtx_lane abstract-dtx_lane final-dtx_top $(TOP_VIEWS)
+	for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level || exit 1; \
+	  for kind in gds v spef def; do \
+	    cp $(FLOW_BUILD)/$$level/final/$$level.$$kind $(HANDOFF)/$$level/ || exit 1; \
+	  done; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	cp $(LANE_VIEW_DIR)/dtx_lane.lef $(LANE_VIEW_DIR)/dtx_lane_*.lib $(HANDOFF)/dtx_lane/
+	cp $(TOP_VIEW_DIR)/dtx_top.lef $(TOP_VIEW_DIR)/dtx_top_*.lib $(HANDOFF)/dtx_top/
+	ls -l $(HANDOFF)/*
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
