@@ -9,3 +9,8 @@ cts-1,6f186f3,dtx_lane,cts,0.023,0.000,0.010,-,-,5591,-,first tree: lclk 196 to 
 route-1,6f186f3,dtx_lane,final,0.029,0.000,0.006,0,0,5074,33555,sign-off FAIL on ir (0.67 %) and the shift budget of dac_; M5 straps at 5.4 um as in 9ca5775
 route-2,6f186f3,dtx_lane,final,0.024,0.000,0.002,0,0,5053,33257,M5 straps at 2.7 um and at 1.08 um over the tables; ir 0.25 %; SIGNOFF PASS
 route-3,1167afb,dtx_lane,final,0.028,0.000,0.015,0,0,5141,34412,hold repaired with 20 ps in hand; dac_ +64 ps; lclk trees 195 to 200 ps with 11 ps skew; SIGNOFF PASS
+top-route-1,8baff6f,dtx_top,grt,-0.159,-25.817,0.001,12563,-,-,-,capture RAMs mid-band and 10602 crosstalk buffers; lanes' early views; RF-DAC miss is the view's arc
+top-route-2,8baff6f,dtx_top,route,-0.145,-,0.001,2,0,-,-,lanes on the M5 tracks and RAM stacks 2.16 um apart; before that 916 lane pins without access then 2 M4 spacing
+top-route-3,516ba07,dtx_top,route,0.042,0.000,0.009,4,0,3245,22939,lanes' routed views; drop 2.67% VDD and 3.18% VSS with RAM power alone
+top-route-4,9640711,dtx_top,route,0.030,0.000,0.010,34,0,-,-,dense M8 straps; drop 1.39% and 1.88%; overflow is derated and no gcell edge is short
+top-route-5,8439784,dtx_top,route,0.030,0.000,0.010,34,0,3277,23668,dense M9 straps; drop 2.05% and 2.19% with the lanes' own power; whole sign-off open on one crossing
