@@ -544,11 +544,20 @@ module dtx_cfg_bridge (
   logic [3:0]  lane_fill_p;
   logic [3:0]  lane_lrst_p;
   logic [3:0]  lrst_n_p;
+  logic        adapt_busy_b;
+  logic        adapt_fill_b;
+
+  // Busy and fill are decodes of the engine state, so they are registered in
+  // bbclk to keep decode glitches out of the synchronizer
+  always_ff @(posedge bbclk) begin
+    adapt_busy_b <= adapt_busy;
+    adapt_fill_b <= adapt_fill_busy;
+  end
 
   dtx_sync2 #(.WIDTH(25)) u_status_sync (
     .clk (pclk),
     .rst (p_rst),
-    .d   ({adapt_busy, adapt_state, adapt_fill_busy, lane_lrst, lane_idle, lane_cfg_pending, lane_fill, lane_live}),
+    .d   ({adapt_busy_b, adapt_state, adapt_fill_b, lane_lrst, lane_idle, lane_cfg_pending, lane_fill, lane_live}),
     .q   ({engine_busy_p, sts_state, engine_fill_p, lane_lrst_p, sts_lane_idle, sts_lane_cfg_pending, lane_fill_p, sts_lane_live})
   );
 
