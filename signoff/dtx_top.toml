@@ -103,8 +103,8 @@ reason = "lanes' status levels for the STATUS register, each bit through its own
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_adapt.state"]
-reason = "engine state, busy and fill levels for the STATUS register, each bit through its own two-flop synchronizer"
+from = ["u_adapt.state", "u_cfg_bridge.adapt_busy_b", "u_cfg_bridge.adapt_fill_b"]
+reason = "engine state, and the busy and fill levels registered from it in bbclk, for the STATUS register, each bit through its own two-flop synchronizer"
 
 # Raw resets
 [[crossing]]
