@@ -88,20 +88,25 @@ four-state-%:
 STA ?= sta -no_init -exit
 
 final-checks-dtx_lane:
-	scripts/four_state.sh dtx_lane final
-	scripts/slvt_share.py --level dtx_lane
-	LEVEL=dtx_lane $(STA) scripts/clock_tree.tcl
-	scripts/scan_flush.sh build/dtx_lane/final/dtx_lane.v 16
-	scripts/idle_power.sh dtx_lane
+	status=0; \
+	scripts/four_state.sh dtx_lane final || status=1; \
+	scripts/slvt_share.py --level dtx_lane || status=1; \
+	LEVEL=dtx_lane $(STA) scripts/clock_tree.tcl || status=1; \
+	scripts/scan_flush.sh build/dtx_lane/final/dtx_lane.v 16 || status=1; \
+	scripts/idle_power.sh dtx_lane || status=1; \
+	exit $$status
 
+# Every check runs, and the target fails if any of them fails
 final-checks-dtx_top:
-	scripts/four_state.sh dtx_top final
-	scripts/slvt_share.py --level dtx_top
-	LEVEL=dtx_top $(STA) scripts/clock_tree.tcl
+	status=0; \
+	scripts/four_state.sh dtx_top final || status=1; \
+	scripts/slvt_share.py --level dtx_top || status=1; \
+	LEVEL=dtx_top $(STA) scripts/clock_tree.tcl || status=1; \
 	SDC_FUNC=constraints/dtx_top.flat.func.sdc SDC_SHIFT=constraints/dtx_top.flat.shift.sdc \
-	  $(STA) scripts/flat_timing.tcl
-	scripts/scan_flush.sh build/dtx_top/final/dtx_top.v 72 build/dtx_lane/final/dtx_lane.v
-	scripts/idle_power.sh dtx_top
+	  $(STA) scripts/flat_timing.tcl || status=1; \
+	scripts/scan_flush.sh build/dtx_top/final/dtx_top.v 72 build/dtx_lane/final/dtx_lane.v || status=1; \
+	scripts/idle_power.sh dtx_top || status=1; \
+	exit $$status
 
 latency:
 	scripts/latency.sh
