@@ -22,16 +22,16 @@ dtx_top,bench_idle_from_ns,452
 dtx_top,bench_idle_to_ns,1992
 dtx_top,bench_load_from_ns,452
 dtx_top,bench_load_to_ns,5793
-dtx_top,cell_area_um2,3277.2
+dtx_top,cell_area_um2,3191.91
 dtx_top,core_area_um2,54687.2
 dtx_top,die_area_um2,56901.8
 dtx_top,excepted_endpoints,488
 dtx_top,exceptions,16
-dtx_top,hold_slack_ns,0.009918
+dtx_top,hold_slack_ns,0.011295
 dtx_top,max_delays_ns,12.712
 dtx_top,period_ns,0.678168
-dtx_top,power_mw,190.994
-dtx_top,setup_slack_ns,0.03017
-dtx_top,synth_cells,18142
-dtx_top,timed_endpoints,17062
-dtx_top,wire_length_um,298815
+dtx_top,power_mw,191.001
+dtx_top,setup_slack_ns,0.030155
+dtx_top,synth_cells,17899
+dtx_top,timed_endpoints,17070
+dtx_top,wire_length_um,299497
