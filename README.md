@@ -9,9 +9,11 @@ table, interpolates between bins, multiplies, and maps the result onto the two a
 phases with two amplitude weights. The top (`dtx_top`) holds the four lanes, the APB registers and the
 adaptation engine (captures, time alignment, loop-gain estimate, per-bin LMS and table update).
 
-<img src="doc/images/dtx_lane.png" width="240" alt="Routed dtx_lane">
+<img src="doc/images/dtx_top.png" width="480" alt="Routed dtx_top">
 
-The routed lane (84.2 x 96.6 um, run route-3). The two tables stand against the west and east edges.
+The routed top (371.0 x 153.4 um, run top-route-5): four lanes along the south edge, the band with the
+adaptation engine and its eight RAMs along the north edge, under the M8 and M9 supply straps. The lane
+alone is in `doc/images/dtx_lane.png`.
 
 ## Targets and results
 
@@ -21,31 +23,52 @@ Runs are recorded in `runs/` (`runs/runs.csv` and a record per run).
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
 | Sign-off, dtx_lane | SIGNOFF PASS | **SIGNOFF PASS** (28 checks) | signoff-dtx_lane-1, 1167afb |
-| Sign-off, dtx_top | SIGNOFF PASS | pending, see below | |
+| Sign-off, dtx_top | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, levels included) | signoff-dtx_top-2, e0e5c04 |
 | Setup, lane lclk / lclk_div2 / lclk_div4 / bbclk, func SS | >= 0 | +27.6 / +169.9 / +113.4 / +538.1 ps | route-3, 1167afb |
-| Hold, lane, func and shift FF | >= 0 | +14.8 ps | route-3, 1167afb |
-| RF-DAC outputs of the lane, against the lclk pin | 280 ps budget met | +63.9 ps | route-3, 1167afb |
-| RF-DAC samples per 1,000 lclk cycles | 2000 | 2000 (lane bench and top bench) | bench, 1167afb |
-| Last half-band to RF-DAC pins | <= 20 lclk cycles | 16 | `scripts/latency.sh`, 1167afb |
+| Hold, lane, func and shift, FF | >= 0 | +14.8 ps | route-3, 1167afb |
+| Setup, top, func SS (worst: dac2 outputs) | >= 0 | +30.2 ps | signoff-dtx_top-2, e0e5c04 |
+| Hold, top, func and shift, FF | >= 0 | +11.3 ps | signoff-dtx_top-2, e0e5c04 |
+| RF-DAC outputs, 270 ps against the lclkN pin, top | met | +30.2 ps worst over the four lanes | signoff-dtx_top-2, e0e5c04 |
+| RF-DAC outputs of the lane, 280 ps against the lclk pin | met | +63.9 ps | route-3, 1167afb |
+| RF-DAC samples per 1,000 lclk cycles | 2000 | 2000 (lane bench and top bench) | bench, e0e5c04 |
+| Last half-band to RF-DAC pins | <= 20 lclk cycles | 16 | `scripts/latency.sh`, e0e5c04 |
 | Skew across a lane's lclk, lclk_div2, lclk_div4 flops | <= 60 ps | 11.3 ps | checks-dtx_lane-1, 1167afb |
 | Insertion, lane lclk / lclk_div2 / lclk_div4 | <= 650 / 765 / 765 ps | 198.4 / 195.3 / 200.0 ps | checks-dtx_lane-1, 1167afb |
-| Insertion, lane bbclk | <= 650 ps | 110.7 ps | checks-dtx_lane-1, 1167afb |
-| Skew across all bbclk flops, top and lanes | <= 120 ps | pending (flat run after the top routes) | |
-| Idle standard-cell power, lane | <= 15% of full load | 3.93% (estimate, typical-only RAM views) | checks-dtx_lane-1, 1167afb |
-| SLVT share of cells, lane | <= 32% | 15.1% | checks-dtx_lane-1, 1167afb |
-| Static IR drop, lane share | <= 0.5% | 0.26% | signoff-dtx_lane-1, 1167afb |
-| Static IR drop, top share | <= 2.5% | pending | |
-| Outline | about 2.4:1 | 371.0 x 153.4 um, 2.42:1 | place-2, f0ee5b5 |
+| Skew across all bbclk flops, top and lanes, flat | <= 120 ps | 42.7 ps | checks-dtx_top-1, e0e5c04 |
+| Insertion, bbclk, top and lanes, flat | <= 650 ps | 280.9 ps | checks-dtx_top-1, e0e5c04 |
+| Flat timing across the hierarchy, both modes, SS and FF | no negative slack | see Status | checks-dtx_top-1 |
+| Idle standard-cell power, all chains idle, against full load | <= 15% | 5.98% at the top, 3.93% for a lane alone (estimates) | checks-dtx_top-1, checks-dtx_lane-1 |
+| SLVT share of cells | <= 32% | lane 15.1%, top 3.3% | checks-dtx_lane-1, checks-dtx_top-1 |
+| Static IR drop, lane / top / together | <= 0.5% / 2.5% / 3.0% | 0.26% / 2.19% / 2.45% | signoff-dtx_lane-1, signoff-dtx_top-2 |
+| Outline | about 2.4:1 | 371.0 x 153.4 um, 2.42:1 | top-route-5, e0e5c04 |
 | Lane utilization at the floorplan | 64% | 64% (74% after the tree and repair) | place-2, route-3 |
-| Channels between lanes | <= 12 um | 10.0 um | place-2, f0ee5b5 |
-| Routing layers | lane M6, top M7 | lane M6 | route-3 |
-| Lane cells (first synthesis) | 70,000 estimated | 30,670 | synthesis-1, f0ee5b5 |
+| Channels between lanes | <= 12 um | 10.0 um | top-route-5, e0e5c04 |
+| Routing layers | lane M6, top M7 | lane M6, top M7 | route-3, top-route-5 |
+| Scan chains flushed | every chain | lane 16 of 16, top 72 of 72 | checks-dtx_lane-1, checks-dtx_top-1 |
+| Control outputs known after reset, four states | none unknown | none, on RTL and routed netlists | checks-dtx_lane-1, checks-dtx_top-1 |
+| Cells, all levels | 310,000 estimated | 140,490 (lane 30,650, top 18,142, from synthesis) | signoff-dtx_top-2 |
 
 ## Status
 
-The lane is signed off. The top is routed and in sign-off. Open items stand in `signoff/pending` and
-`tb/pending` with their figures. Figures that rest on the fakeram macros' single typical view are
-estimates.
+Both levels give SIGNOFF PASS in their whole runs (lane at 1167afb, top at e0e5c04 on that lane).
+The project's own checks pass on both routed levels except where the Status list below says
+otherwise. Figures that rest on the fakeram macros' single typical view (paths through the RAMs,
+power and drop) are estimates. `signoff/pending` is empty.
+
+RTL freeze: the RTL is frozen at commit 755d3f7, the last RTL change, which registers the engine's
+busy and fill decodes before they cross to pclk (reason: the top's crossings check, run
+signoff-dtx_top-1). The die outline that the lanes' 64% utilization and the top band give is derived
+in the specification, section 10.
+
+Open points:
+
+* Flat timing across the hierarchy (`scripts/flat_timing.tcl`) reported hold misses at SS and FF
+  that neither level's own whole run shows. Their cause is being separated into the check's own
+  corner and reading order and real paths; see `runs/` for the outcome.
+* The mutant draw leaves 6 survivors in the lane and 5 in the top that no input of the
+  specification shows at the ports (`runs/mutants-1.rst`).
+* The fractional-lag estimate is biased toward whole samples, so on a full-band signal the
+  adaptation error stalls near -11 dB (specification, section 12).
 
 ## Using the repository
 
