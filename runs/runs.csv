@@ -14,3 +14,4 @@ top-route-2,8baff6f,dtx_top,route,-0.145,-,0.001,2,0,-,-,lanes on the M5 tracks 
 top-route-3,516ba07,dtx_top,route,0.042,0.000,0.009,4,0,3245,22939,lanes' routed views; drop 2.67% VDD and 3.18% VSS with RAM power alone
 top-route-4,9640711,dtx_top,route,0.030,0.000,0.010,34,0,-,-,dense M8 straps; drop 1.39% and 1.88%; overflow is derated and no gcell edge is short
 top-route-5,8439784,dtx_top,route,0.030,0.000,0.010,34,0,3277,23668,dense M9 straps; drop 2.05% and 2.19% with the lanes' own power; whole sign-off open on one crossing
+top-route-6,e0e5c04,dtx_top,final,0.030,0.000,0.011,34,0,3192,22571,bridge status decodes registered before pclk; whole sign-off PASS (signoff-dtx_top-2)
