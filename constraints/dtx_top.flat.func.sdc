@@ -5,7 +5,17 @@
 # and crossings that live inside each lane, which the top's own constraints
 # leave to the lane's timing views.
 
+# ------------------------------------------------------------------------------
+# Top constraints
+# ------------------------------------------------------------------------------
+# The top's own timing sees each lane as a cell, so its port budgets count
+# from the mean arrival at the top's own registers, and from the lclk pin where
+# the top has none. The lanes' clock pins are cut while the top's constraints
+# are read, so that the flat run measures from the same points.
+set lane_clock_pins [get_pins {u_lane*/lclk u_lane*/bbclk}]
+set_disable_timing $lane_clock_pins
 source constraints/dtx_top.func.sdc
+unset_disable_timing $lane_clock_pins
 
 # The lanes' table macros have only a typical view.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]

@@ -5,7 +5,28 @@
 # and crossings that live inside each lane, which the top's own constraints
 # leave to the lane's timing views.
 
+# ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+# With its test enable held at 1, the kit's clock gate passes only the falling
+# edge in the timer, which leaves every register behind a gate untimed. The
+# test enables are held at 0 here instead, ahead of the top's constraints, so
+# the gates pass both edges as they do in shift, and the divided trees keep
+# their insertion up to the gate.
+set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] \
+    -filter "lib_pin_name == SE"]
+
+# ------------------------------------------------------------------------------
+# Top constraints
+# ------------------------------------------------------------------------------
+# The top's own timing sees each lane as a cell, so its port budgets count
+# from the mean arrival at the top's own registers, and from the lclk pin where
+# the top has none. The lanes' clock pins are cut while the top's constraints
+# are read, so that the flat run measures from the same points.
+set lane_clock_pins [get_pins {u_lane*/lclk u_lane*/bbclk}]
+set_disable_timing $lane_clock_pins
 source constraints/dtx_top.shift.sdc
+unset_disable_timing $lane_clock_pins
 
 # The lanes' table macros have only a typical view.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
