@@ -36,7 +36,7 @@ Runs are recorded in `runs/` (`runs/runs.csv` and a record per run).
 | Insertion, lane lclk / lclk_div2 / lclk_div4 | <= 650 / 765 / 765 ps | 198.4 / 195.3 / 200.0 ps | checks-dtx_lane-1, 1167afb |
 | Skew across all bbclk flops, top and lanes, flat | <= 120 ps | 42.7 ps | checks-dtx_top-1, e0e5c04 |
 | Insertion, bbclk, top and lanes, flat | <= 650 ps | 280.9 ps | checks-dtx_top-1, e0e5c04 |
-| Flat timing across the hierarchy, both modes, SS and FF | no negative slack | see Status | checks-dtx_top-1 |
+| Flat timing across the hierarchy, both modes, SS and FF | no negative slack | setup +23.4 ps, hold +11.5 ps at FF (176 figures pass) | flat-1, 01695ba |
 | Idle standard-cell power, all chains idle, against full load | <= 15% | 5.98% at the top, 3.93% for a lane alone (estimates) | checks-dtx_top-1, checks-dtx_lane-1 |
 | SLVT share of cells | <= 32% | lane 15.1%, top 3.3% | checks-dtx_lane-1, checks-dtx_top-1 |
 | Static IR drop, lane / top / together | <= 0.5% / 2.5% / 3.0% | 0.26% / 2.19% / 2.45% | signoff-dtx_lane-1, signoff-dtx_top-2 |
@@ -51,8 +51,7 @@ Runs are recorded in `runs/` (`runs/runs.csv` and a record per run).
 ## Status
 
 Both levels give SIGNOFF PASS in their whole runs (lane at 1167afb, top at e0e5c04 on that lane).
-The project's own checks pass on both routed levels except where the Status list below says
-otherwise. Figures that rest on the fakeram macros' single typical view (paths through the RAMs,
+The project's own checks pass on both routed levels. Figures that rest on the fakeram macros' single typical view (paths through the RAMs,
 power and drop) are estimates. `signoff/pending` is empty.
 
 RTL freeze: the RTL is frozen at commit 755d3f7, the last RTL change, which registers the engine's
@@ -62,9 +61,9 @@ in the specification, section 10.
 
 Open points:
 
-* Flat timing across the hierarchy (`scripts/flat_timing.tcl`) reported hold misses at SS and FF
-  that neither level's own whole run shows. Their cause is being separated into the check's own
-  corner and reading order and real paths; see `runs/` for the outcome.
+* Flat timing reads the flow's parasitics, not the sign-off command's fresh extraction, so its
+  figures differ from sign-off's by a few ps; its first run's hold misses were all the check's own
+  (`runs/flat-1.rst`).
 * The mutant draw leaves 6 survivors in the lane and 5 in the top that no input of the
   specification shows at the ports (`runs/mutants-1.rst`).
 * The fractional-lag estimate is biased toward whole samples, so on a full-band signal the
