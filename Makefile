@@ -119,14 +119,15 @@ latency:
 # which is the view that the RF-DAC integration times against. Each corner is
 # written in a session of its own, from constraints without a driving cell.
 TOP_VIEW_DIR := $(FLOW_BUILD)/dtx_top/views
-TOP_VIEWS    := $(TOP_VIEW_DIR)/dtx_top.lef $(foreach corner,$(LANE_CORNERS),$(TOP_VIEW_DIR)/dtx_top_$(corner).lib)
+TOP_CORNERS  := slow fast
+TOP_VIEWS    := $(TOP_VIEW_DIR)/dtx_top.lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEW_DIR)/dtx_top_$(corner).lib)
 
 $(TOP_VIEWS) &: $(FLOW_BUILD)/dtx_top/6_final.odb
 	cp $(FLOW_BUILD)/dtx_top/6_final.odb $(FLOW_BUILD)/dtx_top/6_final_views.odb
 	cp $(FLOW_BUILD)/dtx_top/6_final.spef $(FLOW_BUILD)/dtx_top/6_final_views.spef
 	grep -v '^set_driving_cell' $(FLOW_BUILD)/dtx_top/6_final.sdc > $(FLOW_BUILD)/dtx_top/6_final_views.sdc
 	mkdir -p $(TOP_VIEW_DIR)
-	for corner in $(LANE_CORNERS); do \
+	for corner in $(TOP_CORNERS); do \
 	  $(call orfs,dtx_top) do-generate_abstract ABSTRACT_SOURCE=6_final_views CORNERS=$$corner || exit 1; \
 	  mv $(FLOW_BUILD)/dtx_top/dtx_top_$$corner.lib $(TOP_VIEW_DIR)/; \
 	done
