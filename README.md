@@ -87,6 +87,7 @@ Other targets:
 | `make final-dtx_lane`, `make abstract-dtx_lane`, `make final-dtx_top` | the flow of each level to GDS, and the lane's views for the top |
 | `make signoff` | rebuilds every level to GDS and runs the sign-off command and the own checks on both |
 | `make final-checks-dtx_lane`, `make final-checks-dtx_top` | the own checks on a routed level |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF, DEF and both modes' SDC of each level; the top's Liberty carries the RF-DAC outputs against each lclkN pin |
 | `make function-dtx_lane`, `make early-dtx_top`, ... | single groups of checks |
 
 The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts with its ASAP7
