@@ -49,3 +49,8 @@ uncertainty_ns = [0.008, 0.300]
 [[goal]]
 figure = "bench_dac_samples_per_kcycle"
 min = 2000
+
+# Outline at RTL freeze: 64% utilization of the first synthesis, 84.2 x 96.6 um
+[[goal]]
+figure = "die_area_um2"
+max = 8150

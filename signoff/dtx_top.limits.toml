@@ -70,3 +70,9 @@ against = "pin"
 [[goal]]
 figure = "bench_dac_samples_per_kcycle"
 min = 2000
+
+# Outline at RTL freeze: four lanes at 64% utilization in a row with 10 um
+# channels, under the top's band, 371.0 x 153.4 um (about 2.4:1)
+[[goal]]
+figure = "die_area_um2"
+max = 57000
