@@ -16,3 +16,4 @@ top-route-4,9640711,dtx_top,route,0.030,0.000,0.010,34,0,-,-,dense M8 straps; dr
 top-route-5,8439784,dtx_top,route,0.030,0.000,0.010,34,0,3277,23668,dense M9 straps; drop 2.05% and 2.19% with the lanes' own power; whole sign-off open on one crossing
 top-route-6,e0e5c04,dtx_top,final,0.030,0.000,0.011,34,0,3192,22571,bridge status decodes registered before pclk; whole sign-off PASS (signoff-dtx_top-2)
 flat-1,01695ba,dtx_top,flat,0.023,0.000,0.0115,-,-,-,-,flat timing of top and four lanes, one session per mode and corner; every figure passes
+flat-2,e0e5c04,dtx_top,flat,0.028,0.000,0.0102,-,-,-,-,flat timing on sign-off's SPEF of top-full-3 and lane-10; against the flow's SPEF the 20 worst paths per group move -2.5 to +29.8 ps in setup and -2.6 to +0.9 ps in hold at FF
