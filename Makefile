@@ -12,7 +12,7 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 
-.PHONY: all model vectors function early floorplan-checks checks ci signoff handoff \
+.PHONY: all model vectors function early floorplan-checks checks ci signoff handoff check-views \
         final-checks-dtx_lane final-checks-dtx_top latency
 all: final-dtx_lane abstract-dtx_lane final-dtx_top
 
@@ -118,24 +118,60 @@ latency:
 # The top's own timing views carry the RF-DAC outputs against each lclkN pin,
 # which is the view that the RF-DAC integration times against. Each corner is
 # written in a session of its own, from constraints without a driving cell.
-TOP_VIEW_DIR := $(FLOW_BUILD)/dtx_top/views
-TOP_CORNERS  := slow fast
-TOP_VIEWS    := $(TOP_VIEW_DIR)/dtx_top.lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEW_DIR)/dtx_top_$(corner).lib)
+# The layout never times the top at typical, so its libraries are named here
+# for the typical view alone, which is for reference only.
+TOP_VIEW_DIR    := $(FLOW_BUILD)/dtx_top/views
+TOP_CORNERS     := slow fast typical
+TOP_VIEWS       := $(TOP_VIEW_DIR)/dtx_top.lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEW_DIR)/dtx_top_$(corner).lib)
+TOP_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(LANE_VIEW_DIR)/dtx_lane_typical.lib
 
-$(TOP_VIEWS) &: $(FLOW_BUILD)/dtx_top/6_final.odb
+$(TOP_VIEWS) &: $(FLOW_BUILD)/dtx_top/6_final.odb $(LANE_VIEW_DIR)/dtx_lane_typical.lib
 	cp $(FLOW_BUILD)/dtx_top/6_final.odb $(FLOW_BUILD)/dtx_top/6_final_views.odb
 	cp $(FLOW_BUILD)/dtx_top/6_final.spef $(FLOW_BUILD)/dtx_top/6_final_views.spef
 	grep -v '^set_driving_cell' $(FLOW_BUILD)/dtx_top/6_final.sdc > $(FLOW_BUILD)/dtx_top/6_final_views.sdc
 	mkdir -p $(TOP_VIEW_DIR)
 	for corner in $(TOP_CORNERS); do \
-	  $(call orfs,dtx_top) do-generate_abstract ABSTRACT_SOURCE=6_final_views CORNERS=$$corner || exit 1; \
+	  $(call orfs,dtx_top) do-generate_abstract ABSTRACT_SOURCE=6_final_views CORNERS=$$corner \
+	    TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)' || exit 1; \
 	  mv $(FLOW_BUILD)/dtx_top/dtx_top_$$corner.lib $(TOP_VIEW_DIR)/; \
 	done
 	mv $(FLOW_BUILD)/dtx_top/dtx_top.lef $(TOP_VIEW_DIR)/
 
+# ------------------------------------------------------------------------------
+# RF-DAC timing view
+# ------------------------------------------------------------------------------
+
+# The RF-DAC outputs are timed flat from each lclkN pin, one corner a session,
+# and the view carries the arrivals that the routed block delivers. The typical
+# view is for reference only.
+RFDAC_CORNERS := slow fast typical
+RFDAC_VIEWS   := $(foreach corner,$(RFDAC_CORNERS),$(TOP_VIEW_DIR)/dtx_top_rfdac_$(corner).lib)
+COMMIT        ?= $(shell git rev-parse --short HEAD)
+
+$(TOP_VIEW_DIR)/dtx_top_rfdac_%.lib: $(FLOW_BUILD)/dtx_lane/final/dtx_lane.gds \
+  $(FLOW_BUILD)/dtx_top/final/dtx_top.gds scripts/rfdac_view.tcl scripts/spef_join.tcl \
+  constraints/dtx_top.flat.func.sdc constraints/dtx_top.func.sdc
+	mkdir -p $(TOP_VIEW_DIR)
+	CORNER=$* VIEW_DIR=$(TOP_VIEW_DIR) REPORT_DIR=$(FLOW_BUILD)/rfdac COMMIT=$(COMMIT) \
+	  $(STA) scripts/rfdac_view.tcl
+
+.PHONY: rfdac-view rfdac-doc
+rfdac-view: $(RFDAC_VIEWS)
+
+# RUN names the sign-off run whose databases the document records
+rfdac-doc: rfdac-view
+	$(if $(RUN),,$(error RUN names the run that the document records))
+	python3 scripts/rfdac_table.py \
+	  $(foreach corner,$(RFDAC_CORNERS),--$(corner) $(TOP_VIEW_DIR)/dtx_top_rfdac_$(corner).csv) \
+	  --run $(RUN) --commit $(COMMIT) --out doc/rfdac_timing.rst
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+
 HANDOFF := $(FLOW_BUILD)/handoff
 
-handoff: final-dtx_lane abstract-dtx_lane final-dtx_top $(TOP_VIEWS)
+handoff: final-dtx_lane abstract-dtx_lane final-dtx_top $(TOP_VIEWS) $(RFDAC_VIEWS)
 	for level in $(LEVELS); do \
 	  mkdir -p $(HANDOFF)/$$level || exit 1; \
 	  for kind in gds v spef def; do \
@@ -146,6 +182,24 @@ handoff: final-dtx_lane abstract-dtx_lane final-dtx_top $(TOP_VIEWS)
 	cp $(LANE_VIEW_DIR)/dtx_lane.lef $(LANE_VIEW_DIR)/dtx_lane_*.lib $(HANDOFF)/dtx_lane/
 	cp $(TOP_VIEW_DIR)/dtx_top.lef $(TOP_VIEW_DIR)/dtx_top_*.lib $(HANDOFF)/dtx_top/
 	ls -l $(HANDOFF)/*
+
+# Every view is loaded in the tool that reads it, and the results are written
+# to doc/handoff_views.rst under the commit that the views were built from
+check-views: handoff
+	scripts/check_views.py --handoff $(HANDOFF) --work $(FLOW_BUILD)/check_views \
+	  --report doc/handoff_views.rst --jobs $(THREADS) \
+	  --commit $$(git describe --always --dirty --abbrev=12)
+
+# Scan chains, outline, lane origins and pin groups, read from the routed
+# netlists and the hand-off LEFs
+.PHONY: integration-tables
+integration-tables: handoff
+	python3 scripts/integration_tables.py $(COMMIT)
+
+# Unit pictures of both levels into the documents
+.PHONY: images
+images: units-image-dtx_lane units-image-dtx_top
+	cp $(FLOW_BUILD)/dtx_lane/final/dtx_lane_units.png $(FLOW_BUILD)/dtx_top/final/dtx_top_units.png doc/images/
 
 # ------------------------------------------------------------------------------
 # Continuous integration

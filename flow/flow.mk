@@ -266,3 +266,27 @@ check-floorplan-$1: $(FLOW_BUILD)/$1/3_place.odb
 endef
 
 $(foreach level,dtx_lane dtx_top,$(eval $(call check_rules,$(level))))
+# ------------------------------------------------------------------------------
+# Unit pictures
+# ------------------------------------------------------------------------------
+
+# The top is drawn with the lane's own cells inside each lane
+dtx_lane_UNIT_LEFS   := $(dtx_lane_LEFS)
+dtx_top_UNIT_LEFS    := $(sort $(dtx_top_LEFS) $(dtx_lane_LEFS))
+dtx_top_BLOCK_DEFS   := $(FLOW_BUILD)/dtx_lane/final/dtx_lane.def
+dtx_lane_UNIT_PIXELS := 600
+dtx_top_UNIT_PIXELS  := 1200
+
+# The final DEFs are copied beside the GDS, which is the target that makes them
+define unit_image_rules
+$(FLOW_BUILD)/$1/final/$1_units.png: $(FLOW_BUILD)/$1/final/$1.gds $($1_BLOCK_DEFS:.def=.gds) \
+  $(FLOW_DIR)/scripts/unit_image.py
+	klayout -zz -rd def_file=$(FLOW_BUILD)/$1/final/$1.def -rd lefs='$($1_UNIT_LEFS)' \
+	  -rd block_defs='$($1_BLOCK_DEFS)' -rd image=$$@ -rd pixels=$($1_UNIT_PIXELS) \
+	  -r $(FLOW_DIR)/scripts/unit_image.py
+
+.PHONY: units-image-$1
+units-image-$1: $(FLOW_BUILD)/$1/final/$1_units.png
+endef
+
+$(foreach level,dtx_lane dtx_top,$(eval $(call unit_image_rules,$(level))))
