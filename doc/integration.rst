@@ -12,10 +12,13 @@ Biella-DTX Integration Notes
 
 ``dtx_top`` is delivered as one hard block containing four placed ``dtx_lane`` instances, the APB
 registers and the adaptation engine. It is placed with its south edge against the four RF-DAC
-arrays, lane N above chain N's RF-DAC from west to east, and its north edge toward the baseband. The
-first estimate of its outline is 466 x 194 um. The outline of the signed-off block is given in the
-README's table of targets and results. The block uses metal up to M9, with signals on M7 and below
-and its supply grid on M7 to M9.
+arrays, lane N above chain N's RF-DAC from west to east, and its north edge toward the baseband.
+
+The signed-off block is 371.034 x 153.360 um. The four lanes, each 84.223 x 96.556 um, are placed
+unrotated (orientation N) 5.4 um above the south edge, from x = 2.064 um on a pitch of 94.224 um,
+which leaves channels of 10.0 um between them. The exact origins and the pin positions of both
+levels are given in section 10. The block uses metal up to M9, with signals on M7 and below and its
+supply grid on M7 to M9. Every signal pin of the block and of the lane is on M5.
 
 2. Clocks
 =========
@@ -23,13 +26,14 @@ and its supply grid on M7 to M9.
 The block takes six clocks, all asynchronous to each other. Every crossing between them is inside
 the block, so no clock needs a phase relation to any other.
 
-============  ======================  ========================  ===========  ========
-Port          Source                  Edge                        Frequency     Shift
-============  ======================  ========================  ===========  ========
-lclk0..lclk3  LO divider of chain N   south, centre of lane N   1.47456 GHz   100 MHz
-bbclk         baseband PLL            north, centre              491.52 MHz   100 MHz
-pclk          APB clock of the host   north                         100 MHz   100 MHz
-============  ======================  ========================  ===========  ========
+============  ======================  ===============================  ===========  ========
+Port          Source                  Edge                               Frequency     Shift
+============  ======================  ===============================  ===========  ========
+lclk0..lclk3  LO divider of chain N   south, 1.9 um east of lane N's   1.47456 GHz   100 MHz
+                                      centre
+bbclk         baseband PLL            north, centre                     491.52 MHz   100 MHz
+pclk          APB clock of the host   north, x = 133.7 um                  100 MHz   100 MHz
+============  ======================  ===============================  ===========  ========
 
 lclkN must be taken from the same LO divider output that clocks chain N's RF-DAC retiming flops,
 because the RF-DAC outputs are timed against the lclkN pin (section 6). Every clock must run while
@@ -79,40 +83,56 @@ hold zero weights.
 =======
 
 The pin groups of ``dtx_top`` and their sides are listed below. Inside the block each lane has its
-``dac_``, ``lclk`` and ``lrst_n`` pins on its south edge and all others on its north edge.
+``dac_``, ``lclk`` and ``lrst_n`` pins on its south edge and all others on its north edge. The
+positions of every group at both levels are given in section 10.2.
 
-=====================================================  =====  ======================================
-Pins                                                   Edge   Position
-=====================================================  =====  ======================================
-``bbin0_`` to ``bbin3_``, ``fbin_``                    north  spread along the edge
-``apb_``, ``pclk``, ``presetn``                        north  spread along the edge
-``bbclk``, ``bbrst_n``                                 north  centre, where the bbclk trunk starts
-``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``  north  spread along the edge
-``lclkN``, ``lrstN_n``                                 south  centre of lane N
-``dacN_``                                              south  under lane N, on either side of lclkN
-=====================================================  =====  ======================================
+=========================================  =====  ===============================================
+Pins                                       Edge   Position
+=========================================  =====  ===============================================
+``bbin0_`` to ``bbin3_``, ``fbin_tvalid``  north  west of centre, x = 108 to 131 um
+``fbin_tdata``                             north  over lane 3, x = 285 to 298 um
+``apb_``, ``pclk``, ``presetn``            north  west of centre, x = 117 to 148 um
+``bbclk``, ``bbrst_n``                     north  centre, where the bbclk trunk starts
+``scan_en``, ``test_mode``                 north  centre
+``scan_in``, ``scan_out``                  north  spread along the edge
+``lclkN``, ``lrstN_n``                     south  near the centre of lane N
+``dacN_``                                  south  under lane N, 6 to 12 um east of lclkN
+=========================================  =====  ===============================================
+
+The APB inputs that no register reads (``apb_paddr[1:0]`` and ``apb_pwdata[31:16]``) were placed at
+the two ends of the north edge. Each lane's 16 chains have their scan pins over that lane, and the
+top's own eight chains have theirs between x = 71 and 260 um.
 
 6. Timing at the Pins
 =====================
 
-The budgets below hold at SS in the functional mode. Minimum delays are 0 on every port. No budget
-binds in the shift mode.
+The budgets below hold at SS in the functional mode. Minimum delays are 0 on every port. The scan
+ports keep a budget in this mode because the chain ends toggle with the functional logic. The scan
+bits of each clock are given in section 8.
 
-======================  ======  ===========  ============  ==============
-Pins                    Clock   Input delay  Output delay  Against
-======================  ======  ===========  ============  ==============
-``bbinN_``, ``fbin_``   bbclk        1.0 ns        0.9 ns  clock edge
-``apb_``                pclk         5.0 ns        5.0 ns  clock edge
-``dacN_``               lclkN                      270 ps  the lclkN pin
-======================  ======  ===========  ============  ==============
+==============================  ======  ===========  ============  ==============
+Pins                            Clock   Input delay  Output delay  Against
+==============================  ======  ===========  ============  ==============
+``bbinN_``, ``fbin_``           bbclk        1.0 ns        0.9 ns  clock edge
+``apb_``                        pclk         5.0 ns        5.0 ns  clock edge
+``dacN_``                       lclkN                      270 ps  the lclkN pin
+scan bits of the bbclk chains   bbclk        1.0 ns        1.0 ns  clock edge
+scan bit of the pclk chain      pclk         5.0 ns        5.0 ns  clock edge
+scan bits of the lclkN chains   lclkN        300 ps        100 ps  clock edge
+==============================  ======  ===========  ============  ==============
 
 The stream budgets leave most of the bbclk period to the DFE, which lies across the die. Each
 ``dacN_`` output is stable from 270 ps before the next lclkN edge at the pin and changes no earlier
 than the edge itself. The wire to the abutting retiming flops, their setup and hold, and the arrival
 of their clock relative to the lclkN pin must fit inside these figures. The lane's clock tree counts
-against the same window, which the specification derives in section 9.3. The raw reset inputs have
-no timing beyond the pulse rule of section 3. The format and order of the RF-DAC samples are given
-in Ports and Registers, section 1.5.
+against the same window, which the specification derives in section 9.3. The format and order of the
+RF-DAC samples are given in Ports and Registers, section 1.5.
+
+The raw reset inputs carry no input delay, and only the pulse rule of section 3 binds them. Inside
+the block the path from each reset pin to its synchronizer is held to 678 ps in the functional mode.
+
+In the shift mode no budget binds. Every data and scan port keeps a loose bound of 2.0 ns against
+its shift clock, which runs at 10 ns.
 
 7. Supplies and Bumps
 =====================
@@ -125,32 +145,36 @@ between lanes, where two lanes' tables stand back to back.
 Static IR drop is held to 3% per rail inside the block, measured from the bumps, of which the lanes
 take 0.5% and the top 2.5%. Drop in the bumps and package is outside this figure. The analysis takes
 the macro currents of the specification, section 6, which rest on typical-only models and are
-estimates. The full-load and idle power are given in the README's table of targets and results.
+estimates. The measured drop, full-load and idle power are given in section 11.
 
 8. Scan and Test
 ================
 
-The block has 72 scan chains. Each stays inside one clock domain and shifts on that domain's clock
-port. Their allocation is given below.
+The block has 72 scan chains, eight of the top's own and 16 in each lane. Each stays inside one
+clock domain and shifts on that domain's clock port, and inside a lane the divided clocks shift as
+lclkN because ``test_mode`` holds every clock gate open. The allocation below is traced in the
+routed netlists.
 
 ======================  ======  ===================  ===========
 scan_in, scan_out bits  Level   Chains               Shift clock
 ======================  ======  ===================  ===========
-                     0  top     top chain 0          pclk
-                1 to 7  top     top chains 1 to 7    bbclk
-               8 to 22  lane 0  lane chains 0 to 14  lclk0
-                    23  lane 0  lane chain 15        bbclk
-              24 to 38  lane 1  lane chains 0 to 14  lclk1
-                    39  lane 1  lane chain 15        bbclk
-              40 to 54  lane 2  lane chains 0 to 14  lclk2
-                    55  lane 2  lane chain 15        bbclk
-              56 to 70  lane 3  lane chains 0 to 14  lclk3
-                    71  lane 3  lane chain 15        bbclk
+                0 to 6  top     top chains 0 to 6    bbclk
+                     7  top     top chain 7          pclk
+                8 to 9  lane 0  lane chains 0 to 1   bbclk
+              10 to 23  lane 0  lane chains 2 to 15  lclk0
+              24 to 25  lane 1  lane chains 0 to 1   bbclk
+              26 to 39  lane 1  lane chains 2 to 15  lclk1
+              40 to 41  lane 2  lane chains 0 to 1   bbclk
+              42 to 55  lane 2  lane chains 2 to 15  lclk2
+              56 to 57  lane 3  lane chains 0 to 1   bbclk
+              58 to 71  lane 3  lane chains 2 to 15  lclk3
 ======================  ======  ===================  ===========
 
-Lane N's chains come out on bits 8+16N to 8+16N+15. The chains are stitched after placement, and
-their lengths are given in the README's table of targets and results. The two constrained modes are
-listed below.
+Lane N's chain k comes out on bit 8+16N+k. The scan flops are swapped in after the floorplan and the
+chains are stitched by location after global placement, through the inverted output of each flop. A
+chain with an odd number of flops therefore inverts the data it shifts. The length and polarity of
+every chain are given in section 10.3, and no chain holds a lockup latch. The two constrained modes
+are listed below.
 
 ======  =======  =========  ==================================================
 Mode    scan_en  test_mode  Clocks
@@ -170,11 +194,88 @@ View      Content
 ========  ================================================================
 GDS       merged layout
 LEF       abstract with pins, obstructions and supply pins
-Liberty   timing at SS, FF and typical, from the placed and routed block
+Liberty   SS and FF timing of the routed block, and typical for the lane
 Netlist   Verilog netlist of the routed block
+DEF       routed layout
 SPEF      extracted parasitics
 SDC       constraints of the func and shift modes
 ========  ================================================================
 
 Timing in the Liberty views that rests on the fakeram macros is an estimate, because those macros
 have a typical view only.
+
+10. Layout and Scan Tables
+==========================
+
+The tables of this section are generated from the routed top and lane (their netlists, the top's
+DEF and the abstracts of both levels) by ``scripts/integration_tables.py``, which stops without
+writing on any chain, clock or pin group that it cannot trace. They must be generated again whenever
+either level is routed again.
+
+.. include:: integration_tables.rst
+
+11. Measured Figures
+====================
+
+The figures below were measured on the release candidate, the top database of commit e0e5c04 with
+the lane database of commit 1167afb. Each names its run, and a run whose check was made at a later
+commit than its database says so. Power and IR drop rest on the fakeram macros' single typical view
+and are estimates.
+
+11.1 Clocks
+-----------
+
+The clock figures below are measured flat, with the lanes' trees inside the top, except where the
+lane is named alone.
+
+=================================================  ======  ========  ===================  ========
+Figure                                             Limit   Measured  Run                  Database
+=================================================  ======  ========  ===================  ========
+Skew across lane N's lclk trees, each lane         60 ps    11.2 ps  checks-dtx_top-1     e0e5c04
+Skew across the lclk trees, lane alone             60 ps    11.3 ps  checks-dtx_lane-1    1167afb
+Skew across all bbclk flops, top and lanes         120 ps   42.7 ps  checks-dtx_top-1     e0e5c04
+Insertion, lclk0 to lclk3                          650 ps  174.8 ps  checks-dtx_top-1     e0e5c04
+Insertion, lclk, lane alone                        650 ps  198.4 ps  checks-dtx_lane-1    1167afb
+Insertion, lclk_div2, lane alone                   765 ps  195.3 ps  checks-dtx_lane-1    1167afb
+Insertion, lclk_div4, lane alone                   765 ps  200.0 ps  checks-dtx_lane-1    1167afb
+Insertion, bbclk, top and lanes                    650 ps  280.9 ps  checks-dtx_top-1     e0e5c04
+=================================================  ======  ========  ===================  ========
+
+The lane's own checks (checks-dtx_lane-1) were run at commit 8439784 on the lane database of
+1167afb.
+
+11.2 Power and IR Drop
+----------------------
+
+Full-load power is taken over the steady part of each level's testbench run, and the top counts
+each lane with the power of its own run. Idle power is the standard-cell power with every chain idle
+and the clocks running, as a share of full load.
+
+=================================================  ======  ========  ===================  ========
+Figure                                             Limit   Measured  Run                  Database
+=================================================  ======  ========  ===================  ========
+Full-load power, dtx_top with four lanes                   191.0 mW  signoff-dtx_top-2    e0e5c04
+Full-load power, dtx_lane alone                             42.0 mW  signoff-dtx_lane-1   1167afb
+Idle power, dtx_top, share of full load            15%        5.98%  checks-dtx_top-1     e0e5c04
+Idle power, dtx_lane alone, share of full load     15%        3.93%  checks-dtx_lane-1    1167afb
+Static IR drop, dtx_top, worse rail                2.5%       2.19%  signoff-dtx_top-2    e0e5c04
+Static IR drop, dtx_lane, worse rail               0.5%       0.26%  signoff-dtx_lane-1   1167afb
+Static IR drop, both levels added                  3.0%       2.45%  the two above
+=================================================  ======  ========  ===================  ========
+
+11.3 Port Slacks
+----------------
+
+The worst slacks at the block's ports are given below, at SS in the functional mode for setup and
+at FF for hold. A port group that the runs did not report separately is marked as not reported.
+
+==========================================  ===========  ============  ==================  ========
+Ports                                       Check        Slack         Run                 Database
+==========================================  ===========  ============  ==================  ========
+``dacN_`` against lclkN, worst lane         setup, SS    +30.2 ps      signoff-dtx_top-2   e0e5c04
+``dac_`` of the lane alone against lclk     setup, SS    +63.9 ps      route-3             1167afb
+Every path of dtx_top, ports included       hold, FF     +11.3 ps      signoff-dtx_top-2   e0e5c04
+Skew at the port registers of dtx_top                    10.4 ps       signoff-dtx_top-2   e0e5c04
+``bbinN_``, ``fbin_``                       setup, SS    not reported
+``apb_``                                    setup, SS    not reported
+==========================================  ===========  ============  ==================  ========
