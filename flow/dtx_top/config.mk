@@ -38,6 +38,7 @@ export TOP_BAND_CLEARANCE  = 7
 export TOP_MARGIN          = 2
 
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export LANE_FEED_DEPTH     = 6
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 1
 export MACRO_PLACE_HALO    = 2 2

@@ -72,6 +72,13 @@ for {set index 0} {$index < 3} {incr index} {
   create_blockage -region [list $x0 $lane_y $x1 [expr {$lane_y + $lane_h}]]
 }
 
+# The band's lowest rows carry the feeds to every lane pin and the buses
+# that run along the lanes from one to the next, so cells there are kept
+# sparse to leave their horizontal tracks to those wires
+set feed_y0 [expr {$lane_y + $lane_h}]
+set feed_y1 [expr {$feed_y0 + $::env(LANE_FEED_DEPTH)}]
+create_blockage -region [list $core_llx $feed_y0 $core_urx $feed_y1] -soft
+
 # ------------------------------------------------------------------------------
 # RAMs
 # ------------------------------------------------------------------------------

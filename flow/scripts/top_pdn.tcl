@@ -37,7 +37,11 @@ set channel_mid [expr {double([lindex $lane_boxes 0 1] + [lindex $lane_boxes 1 0
 define_pdn_grid -name top_grid -voltage_domains CORE
 add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top_grid -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+# Each M5 strap drops a via stack onto every rail, which takes M2 to M4
+# tracks in its column. At a 5.4 um pitch global routing ran over on those
+# columns where the lane feeds run east-west, so M5 stands at every other M6
+# pitch.
+add_pdn_stripe -grid top_grid -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -pitch 10.8 -offset 1.0
 
