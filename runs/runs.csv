@@ -17,3 +17,6 @@ top-route-5,8439784,dtx_top,route,0.030,0.000,0.010,34,0,3277,23668,dense M9 str
 top-route-6,e0e5c04,dtx_top,final,0.030,0.000,0.011,34,0,3192,22571,bridge status decodes registered before pclk; whole sign-off PASS (signoff-dtx_top-2)
 flat-1,01695ba,dtx_top,flat,0.023,0.000,0.0115,-,-,-,-,flat timing of top and four lanes, one session per mode and corner; every figure passes
 flat-2,e0e5c04,dtx_top,flat,0.028,0.000,0.0102,-,-,-,-,flat timing on sign-off's SPEF of top-full-3 and lane-10; against the flow's SPEF the 20 worst paths per group move -2.5 to +29.8 ps in setup and -2.6 to +0.9 ps in hold at FF
+top-route-7a,e0e5c04,dtx_top,route,0.030,0.000,0.010,14,0,3192,22571,rebuilt from a clean checkout and identical; 22 edges over derated capacity at global route and 14 after its repairs; all on M5 strap columns over lanes 1 and 2
+top-route-7b,scratch,dtx_top,route,0.0297,0.000,-,5,0,-,-,soft blockage over the band's lowest 6 um
+top-route-7c,11de665,dtx_top,route,0.030,0.000,0.010,1,0,3286,-,soft blockage 6 um and M5 straps every 10.8 um; one edge left with free tracks; drop 1.53% and 1.54%
