@@ -144,3 +144,38 @@ S4   The configuration sent again after a      medium    The pclk register file 
      lane 1 stopped while LANE_CTRL still
      read enable 1.
 ===  ========================================  ========  ==================================  ========================
+
+3. Closure Findings
+===================
+
+Closing both levels at one commit brought out the faults below. They are listed with their fix
+and the run that covers it.
+
+===  ========================================  ========  ==================================  ========================
+No.  Failing case                              Severity  Fix                                 Covered by
+===  ========================================  ========  ==================================  ========================
+C1   CI linked ``build`` to one cache folder   high      Every CI run builds in a fresh      CI from an empty folder
+     kept from run to run, so a run could                folder of its own, which is         in a fresh clone
+     pass on databases, views or stamps of               removed at the end.                 (1026 s, 19 passed)
+     an earlier commit whose inputs the
+     Makefile does not list.
+
+C2   Global routing of the top ended 14 to     low       A soft blockage keeps cells out     top-route-7
+     22 tracks over the derated capacity on              of the band's lowest 6 um, and the
+     the M5 strap columns above lanes 1 and              top's M5 straps stand every
+     2. Each strap's via stacks onto the                 10.8 um. One edge is left, with
+     rails take M2 to M4 tracks where the                free tracks.
+     table-write and stream feeds run
+     east-west.
+
+C3   The integration notes gave top scan bit   medium    The scan, outline and pin tables    integration tables of
+     0 to pclk and lane chain 15 to bbclk.               are generated from the routed       run signoff-1
+     The routed netlists put top chains 0 to             netlists and the LEFs.
+     6 on bbclk and 7 on pclk, and lane
+     chains 0 and 1 on bbclk.
+===  ========================================  ========  ==================================  ========================
+
+The flat timing check reads the flow's parasitics. Against sign-off's extraction its worst paths
+move by -2.6 to +29.8 ps, and by at most 3 ps in the direction that costs slack (run flat-2), so
+this is not a fault. A flat figure within 3 ps of zero is to be timed again on sign-off's
+parasitics.
