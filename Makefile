@@ -12,7 +12,7 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 
-.PHONY: all model vectors function early floorplan-checks checks ci signoff handoff check-views \
+.PHONY: all model vectors function early floorplan-checks checks ci signoff handoff check-views generated-docs \
         final-checks-dtx_lane final-checks-dtx_top latency
 all: final-dtx_lane abstract-dtx_lane final-dtx_top
 
@@ -166,6 +166,38 @@ rfdac-doc: rfdac-view
 	  --run $(RUN) --commit $(COMMIT) --out doc/rfdac_timing.rst
 
 # ------------------------------------------------------------------------------
+# Port slacks
+# ------------------------------------------------------------------------------
+
+# Every port of the top is timed flat and reported by pin group, setup at the
+# slow corner and hold at the fast one, each mode and corner in a session of
+# its own.
+PORT_SLACK_DIR      ?= $(FLOW_BUILD)/port_slacks
+PORT_SLACK_SESSIONS := func_slow func_fast shift_slow shift_fast
+PORT_SLACK_TABLES   := $(foreach session,$(PORT_SLACK_SESSIONS),$(PORT_SLACK_DIR)/dtx_top_port_slacks_$(session).csv)
+
+$(PORT_SLACK_DIR)/dtx_top_port_slacks_%.csv: $(FLOW_BUILD)/dtx_lane/final/dtx_lane.gds \
+  $(FLOW_BUILD)/dtx_top/final/dtx_top.gds scripts/port_slacks.tcl scripts/spef_join.tcl \
+  constraints/dtx_top.flat.func.sdc constraints/dtx_top.func.sdc \
+  constraints/dtx_top.flat.shift.sdc constraints/dtx_top.shift.sdc
+	mkdir -p $(PORT_SLACK_DIR)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) THREADS=1 \
+	  REPORT_DIR=$(PORT_SLACK_DIR) COMMIT=$(COMMIT) $(STA) scripts/port_slacks.tcl
+
+.PHONY: port-slacks port-slacks-doc
+port-slacks: $(PORT_SLACK_TABLES)
+
+# RUN names the sign-off run whose databases the document records
+port-slacks-doc: port-slacks
+	$(if $(RUN),,$(error RUN names the run that the document records))
+	python3 scripts/port_slacks.py \
+	  --slow $(PORT_SLACK_DIR)/dtx_top_port_slacks_func_slow.csv \
+	  --fast $(PORT_SLACK_DIR)/dtx_top_port_slacks_func_fast.csv \
+	  --shift-slow $(PORT_SLACK_DIR)/dtx_top_port_slacks_shift_slow.csv \
+	  --shift-fast $(PORT_SLACK_DIR)/dtx_top_port_slacks_shift_fast.csv \
+	  --run $(RUN) --commit $(COMMIT) --out doc/port_slacks.rst
+
+# ------------------------------------------------------------------------------
 # Hand-off
 # ------------------------------------------------------------------------------
 
@@ -200,6 +232,11 @@ integration-tables: handoff
 .PHONY: images
 images: units-image-dtx_lane units-image-dtx_top
 	cp $(FLOW_BUILD)/dtx_lane/final/dtx_lane_units.png $(FLOW_BUILD)/dtx_top/final/dtx_top_units.png doc/images/
+
+# Every document that is generated from the routed levels, named after the
+# sign-off run whose databases it records
+.PHONY: generated-docs
+generated-docs: check-views rfdac-doc port-slacks-doc integration-tables images
 
 # ------------------------------------------------------------------------------
 # Continuous integration
