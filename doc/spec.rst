@@ -668,6 +668,8 @@ lie in a band along the north edge whose depth is set by the 42 um height of the
 their rows, about 51 um. The die is therefore 371.0 x 153.4 um, a ratio of 2.42 to 1. The top's own
 18,144 cells need about 2,530 um2 of cell area beside 4,128 um2 of RAMs, which leaves the band's spare
 area for the bbclk trunk, the stream slices and the routes from the north pins down to the lanes.
+The band's lowest 6 um above the lanes is kept free of cells for the feeds that run east-west to
+the lane pins.
 
 10.3 Inside a Lane
 ------------------
@@ -676,8 +678,8 @@ The north strip of a lane holds the bbclk logic (FIFO write side, table writer, 
 status), then comes the interpolator, then the two sample paths side by side. Path 0's table is
 flush with the west edge and path 1's with the east edge, each with its pins facing the logic. The
 sequencer and output registers sit at the centre of the south edge beside the lclk root, with the
-``dac_`` pins on either side of lclk. The ``dac_`` pins of each lane lie on its south edge, directly
-above the top's own ``dacN_`` pins.
+``dac_`` pins in one group 6 to 12 um east of lclk. The ``dac_`` pins of each lane lie on its south
+edge, directly above the top's own ``dacN_`` pins.
 
 10.4 Routing Layers
 -------------------
