@@ -20,3 +20,5 @@ flat-2,e0e5c04,dtx_top,flat,0.028,0.000,0.0102,-,-,-,-,flat timing on sign-off's
 top-route-7a,e0e5c04,dtx_top,route,0.030,0.000,0.010,14,0,3192,22571,rebuilt from a clean checkout and identical; 22 edges over derated capacity at global route and 14 after its repairs; all on M5 strap columns over lanes 1 and 2
 top-route-7b,scratch,dtx_top,route,0.0297,0.000,-,5,0,-,-,soft blockage over the band's lowest 6 um
 top-route-7c,11de665,dtx_top,route,0.030,0.000,0.010,1,0,3286,-,soft blockage 6 um and M5 straps every 10.8 um; one edge left with free tracks; drop 1.53% and 1.54%
+signoff-1,59b0e6f,dtx_lane,signoff,0.0276,0.000,0.0148,0,0,5141,34412,whole make signoff from a clean checkout with THREADS=8; SIGNOFF PASS (29 checks); own checks pass
+signoff-1,59b0e6f,dtx_top,signoff,0.0302,0.000,0.0096,1,0,3248,23281,same run; SIGNOFF PASS (30 checks with levels); flat timing setup +23.4 ps and hold +9.8 ps at FF; 3361 s for both levels

@@ -75,6 +75,8 @@ feed of ``u_slice2``, with no strap below M8. Its capacity is 17 tracks, one few
 The 25% derating is a reserve for pin access, and the global router reports free tracks at this
 edge. Detailed routing ends with no violation, so the edge is left as it is.
 
-With the M5 straps halved, the sign-off command's drop check on the scratch build read 1.53% on
-VDD and 1.54% on VSS, worst at accumulator 2, against the top's share of 2.5%. Setup at the end of
-the flow is +29.8 ps and hold +10.1 ps. The whole sign-off of this layout is run signoff-1.
+With the M5 straps halved, the drop check alone on the scratch build read 1.53% on VDD and 1.54%
+on VSS, worst at accumulator 2. That run left out the power check, so it took no lane currents, and
+the figure is not the design's. The whole sign-off of this layout (run signoff-1) reads 2.05% and
+2.19%, worst over lanes 3 and 1 as before, because the lanes hang from the M7 to M9 straps and not
+from M5. Setup at the end of the flow is +29.8 ps and hold +10.1 ps.
