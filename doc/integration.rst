@@ -187,22 +187,30 @@ shift         1          1  every clock port at 10 ns, every clock gate open,
 9. Hand-off Views
 =================
 
-The build produces the views below for ``dtx_top`` and for ``dtx_lane``.
+``make handoff`` builds the views below for ``dtx_top`` and for ``dtx_lane`` from a clean checkout,
+and ``make check-views`` loads each of them in the tool that reads it.
 
-========  ================================================================
-View      Content
-========  ================================================================
-GDS       merged layout
-LEF       abstract with pins, obstructions and supply pins
-Liberty   SS and FF timing of the routed block, and typical for the lane
-Netlist   Verilog netlist of the routed block
-DEF       routed layout
-SPEF      extracted parasitics
-SDC       constraints of the func and shift modes
-========  ================================================================
+==============  ================================================================
+View            Content
+==============  ================================================================
+GDS             merged layout, the lanes' GDS included in the top's
+LEF             abstract with pins, obstructions and supply pins
+Liberty         timing of the routed block at SS and FF, and at typical for reference
+RF-DAC Liberty  the ``dacN_`` outputs of ``dtx_top`` against their own lclkN pin, at SS, FF and
+                typical, written from the routed levels timed flat
+Netlist         Verilog netlist of the routed block
+DEF             routed layout
+SPEF            extracted parasitics
+SDC             constraints of the func and shift modes
+==============  ================================================================
 
 Timing in the Liberty views that rests on the fakeram macros is an estimate, because those macros
-have a typical view only.
+have a typical view only. No ``dacN_`` path passes through a RAM, so the RF-DAC view holds no such
+estimate. The window that it describes, and what the retiming flops must meet, are given in RF-DAC
+Output Timing, sections 1 to 3. The views of release run signoff-1, with their sizes and the result
+of the load check, are listed below.
+
+.. include:: handoff_views.rst
 
 10. Layout and Scan Tables
 ==========================
@@ -217,65 +225,58 @@ either level is routed again.
 11. Measured Figures
 ====================
 
-The figures below were measured on the release candidate, the top database of commit e0e5c04 with
-the lane database of commit 1167afb. Each names its run, and a run whose check was made at a later
-commit than its database says so. Power and IR drop rest on the fakeram macros' single typical view
-and are estimates.
+The figures below were measured in the release run signoff-1, one ``make signoff`` of both levels
+from a clean checkout at commit 59b0e6f. Power and IR drop rest on the fakeram macros' single typical
+view and are estimates.
 
 11.1 Clocks
 -----------
 
 The clock figures below are measured flat, with the lanes' trees inside the top, except where the
-lane is named alone.
+lane is named alone. Insertion counts from the clock pin of the level.
 
-=================================================  ======  ========  ===================  ========
-Figure                                             Limit   Measured  Run                  Database
-=================================================  ======  ========  ===================  ========
-Skew across lane N's lclk trees, each lane         60 ps    11.2 ps  checks-dtx_top-1     e0e5c04
-Skew across the lclk trees, lane alone             60 ps    11.3 ps  checks-dtx_lane-1    1167afb
-Skew across all bbclk flops, top and lanes         120 ps   42.7 ps  checks-dtx_top-1     e0e5c04
-Insertion, lclk0 to lclk3                          650 ps  174.8 ps  checks-dtx_top-1     e0e5c04
-Insertion, lclk, lane alone                        650 ps  198.4 ps  checks-dtx_lane-1    1167afb
-Insertion, lclk_div2, lane alone                   765 ps  195.3 ps  checks-dtx_lane-1    1167afb
-Insertion, lclk_div4, lane alone                   765 ps  200.0 ps  checks-dtx_lane-1    1167afb
-Insertion, bbclk, top and lanes                    650 ps  280.9 ps  checks-dtx_top-1     e0e5c04
-=================================================  ======  ========  ===================  ========
+=================================================  ======  ========
+Figure                                             Limit   Measured
+=================================================  ======  ========
+Skew across lane N's lclk trees, each lane         60 ps    11.2 ps
+Skew across the lclk trees, lane alone             60 ps    11.3 ps
+Skew across all bbclk flops, top and lanes         120 ps   27.8 ps
+Insertion, lclk0 to lclk3                          650 ps  174.8 ps
+Insertion, lclk, lane alone                        650 ps  198.4 ps
+Insertion, lclk_div2, lane alone                   765 ps  195.3 ps
+Insertion, lclk_div4, lane alone                   765 ps  200.0 ps
+Insertion, bbclk, top and lanes                    650 ps  279.9 ps
+=================================================  ======  ========
 
-The lane's own checks (checks-dtx_lane-1) were run at commit 8439784 on the lane database of
-1167afb.
+The lane alone is timed from its own lclk pin, and inside the top from the lclkN port. The two
+insertion figures differ by about 24 ps, and that difference has not been traced to its cause.
 
 11.2 Power and IR Drop
 ----------------------
 
-Full-load power is taken over the steady part of each level's testbench run, and the top counts
-each lane with the power of its own run. Idle power is the standard-cell power with every chain idle
-and the clocks running, as a share of full load.
+Full-load power is taken at TT over the steady part of each level's testbench run, and the top
+counts each lane with the power of its own run. Idle power is the standard-cell power with every
+chain idle and the clocks running, as a share of full load. The drop is static, from the bumps.
 
-=================================================  ======  ========  ===================  ========
-Figure                                             Limit   Measured  Run                  Database
-=================================================  ======  ========  ===================  ========
-Full-load power, dtx_top with four lanes                   191.0 mW  signoff-dtx_top-2    e0e5c04
-Full-load power, dtx_lane alone                             42.0 mW  signoff-dtx_lane-1   1167afb
-Idle power, dtx_top, share of full load            15%        5.98%  checks-dtx_top-1     e0e5c04
-Idle power, dtx_lane alone, share of full load     15%        3.93%  checks-dtx_lane-1    1167afb
-Static IR drop, dtx_top, worse rail                2.5%       2.19%  signoff-dtx_top-2    e0e5c04
-Static IR drop, dtx_lane, worse rail               0.5%       0.26%  signoff-dtx_lane-1   1167afb
-Static IR drop, both levels added                  3.0%       2.45%  the two above
-=================================================  ======  ========  ===================  ========
+===============================================  ======  ============
+Figure                                           Limit       Measured
+===============================================  ======  ============
+Full-load power, dtx_top with four lanes                     191.0 mW
+Full-load power, dtx_lane alone                               42.0 mW
+Idle power, dtx_top, share of full load          15%            5.93%
+Idle power, dtx_lane alone, share of full load   15%            3.93%
+Static IR drop, dtx_top, VDD and VSS             2.5%    2.05%, 2.19%
+Static IR drop, dtx_lane, VDD and VSS            0.5%    0.26%, 0.25%
+Static IR drop, both levels added, worse rail    3.0%           2.45%
+===============================================  ======  ============
 
 11.3 Port Slacks
 ----------------
 
-The worst slacks at the block's ports are given below, at SS in the functional mode for setup and
-at FF for hold. A port group that the runs did not report separately is marked as not reported.
+The worst port of every pin group is given in Port Slacks, sections 1 and 2, timed flat on the
+routed levels of run signoff-1. In the functional mode the worst setup slack at a port is +32.0 ps
+(``dac0_phase_a[4]`` against lclk0) and the worst hold slack +9.8 ps (``scan_in[3]``). The sign-off
+command reads +30.2 ps and +9.6 ps for the same ports on its own extraction. Port skew at the
+top's port registers is 7.9 ps on bbclk and 15.3 ps on pclk.
 
-==========================================  ===========  ============  ==================  ========
-Ports                                       Check        Slack         Run                 Database
-==========================================  ===========  ============  ==================  ========
-``dacN_`` against lclkN, worst lane         setup, SS    +30.2 ps      signoff-dtx_top-2   e0e5c04
-``dac_`` of the lane alone against lclk     setup, SS    +63.9 ps      route-3             1167afb
-Every path of dtx_top, ports included       hold, FF     +11.3 ps      signoff-dtx_top-2   e0e5c04
-Skew at the port registers of dtx_top                    10.4 ps       signoff-dtx_top-2   e0e5c04
-``bbinN_``, ``fbin_``                       setup, SS    not reported
-``apb_``                                    setup, SS    not reported
-==========================================  ===========  ============  ==================  ========
+.. include:: port_slacks.rst
