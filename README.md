@@ -9,65 +9,92 @@ table, interpolates between bins, multiplies, and maps the result onto the two a
 phases with two amplitude weights. The top (`dtx_top`) holds the four lanes, the APB registers and the
 adaptation engine (captures, time alignment, loop-gain estimate, per-bin LMS and table update).
 
-<img src="doc/images/dtx_top.png" width="480" alt="Routed dtx_top">
+<img src="doc/images/dtx_top_units.png" width="600" alt="dtx_top by unit">
 
-The routed top (371.0 x 153.4 um, run top-route-5): four lanes along the south edge, the band with the
-adaptation engine and its eight RAMs along the north edge, under the M8 and M9 supply straps. The lane
-alone is in `doc/images/dtx_lane.png`.
+The routed top (371.0 x 153.4 um, run signoff-1), its cells coloured by unit: the four lanes along the
+south edge in chain order, each with its two sample paths beside their tables, and the top's band
+along the north edge with the capture RAMs and LMS accumulators at both ends. The lane alone is in
+`doc/images/dtx_lane_units.png`, and the routed layers in `doc/images/dtx_top.png` and
+`doc/images/dtx_lane.png`.
+
+## Release 1.0
+
+Release 1.0 is the design of commit 59b0e6f, signed off in run signoff-1: one `make signoff` from a
+clean checkout with an empty build folder and THREADS=8, which took 56 minutes (3,361 s) and gave
+SIGNOFF PASS at both levels with every own check passing (`runs/signoff-1.rst`). Later commits
+change documents and run records only. `make generated-docs RUN=signoff-1` then built every hand-off
+view of both levels from the same checkout and loaded each in the tool that reads it (23 of 23 pass,
+`doc/handoff_views.rst`).
+
+Signed off: `dtx_lane` and `dtx_top` against every limit and goal of the specification, both modes,
+SS and FF, with the RF-DAC timing view (`doc/rfdac_timing.rst`), the constraints of both modes, and the
+measured skew, insertion, power, drop and port slacks in the integration notes, section 11.
+
+Open, with figure and cause:
+
+* Full-band adaptation stalls near -11 dB, because the fractional-lag estimate is biased toward whole
+  samples (specification, section 12). A narrow-band signal converges by 15 dB.
+* Figures through the fakeram macros (paths into the RAMs, power and drop) rest on their single
+  typical view and are estimates.
+* Mutant survivors: 6 in the lane and 5 in the top that no input of the specification shows at the
+  ports (`runs/mutants-1.rst`). Both bars are met (93.3% and 90.0%).
+* The sign-off command's RTL-to-netlist comparison is not a full proof at either level: in run
+  signoff-1, 1,210 of 16,796 compare points of the lane (products of the sample paths) and 56 of 12,057
+  of the top (products in `u_adapt`) rest on 20,000 random cycles in 64 runs, with no difference. The
+  project's own equivalence step proves the final netlist of each level equal to the RTL, with
+  `scan_en` and `test_mode` at 0 and the RAMs and lanes compared at their pins (CI steps `equiv-lane`
+  and `equiv-top`, and a proof seen to fail on a changed gate, `equiv-fault`).
+* Global routing of the top ends with one gcell edge one track over the derated capacity, with free
+  tracks, and detailed routing has no violation (`runs/top-route-7.rst`).
+* `signoff/pending` is empty, and no limit was found to misstate the requirements.
 
 ## Targets and results
 
-Each figure names the run that made it and the commit of the database or sources it was measured on.
+Every figure comes from run signoff-1 at commit 59b0e6f unless the last column names another run.
 Runs are recorded in `runs/` (`runs/runs.csv` and a record per run).
 
-| Target | Limit | Result | Run, commit |
+| Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off, dtx_lane | SIGNOFF PASS | **SIGNOFF PASS** (28 checks) | signoff-dtx_lane-1, 1167afb |
-| Sign-off, dtx_top | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, levels included) | signoff-dtx_top-2, e0e5c04 |
-| Setup, lane lclk / lclk_div2 / lclk_div4 / bbclk, func SS | >= 0 | +27.6 / +169.9 / +113.4 / +538.1 ps | route-3, 1167afb |
-| Hold, lane, func and shift, FF | >= 0 | +14.8 ps | route-3, 1167afb |
-| Setup, top, func SS (worst: dac2 outputs) | >= 0 | +30.2 ps | signoff-dtx_top-2, e0e5c04 |
-| Hold, top, func and shift, FF | >= 0 | +11.3 ps | signoff-dtx_top-2, e0e5c04 |
-| RF-DAC outputs, 270 ps against the lclkN pin, top | met | +30.2 ps worst over the four lanes | signoff-dtx_top-2, e0e5c04 |
-| RF-DAC outputs of the lane, 280 ps against the lclk pin | met | +63.9 ps | route-3, 1167afb |
-| RF-DAC samples per 1,000 lclk cycles | 2000 | 2000 (lane bench and top bench) | bench, e0e5c04 |
-| Last half-band to RF-DAC pins | <= 20 lclk cycles | 16 | `scripts/latency.sh`, e0e5c04 |
-| Skew across a lane's lclk, lclk_div2, lclk_div4 flops | <= 60 ps | 11.3 ps | checks-dtx_lane-1, 1167afb |
-| Insertion, lane lclk / lclk_div2 / lclk_div4 | <= 650 / 765 / 765 ps | 198.4 / 195.3 / 200.0 ps | checks-dtx_lane-1, 1167afb |
-| Skew across all bbclk flops, top and lanes, flat | <= 120 ps | 42.7 ps | checks-dtx_top-1, e0e5c04 |
-| Insertion, bbclk, top and lanes, flat | <= 650 ps | 280.9 ps | checks-dtx_top-1, e0e5c04 |
-| Flat timing across the hierarchy, both modes, SS and FF | no negative slack | setup +23.4 ps, hold +11.5 ps at FF (176 figures pass) | flat-1, 01695ba |
-| Idle standard-cell power, all chains idle, against full load | <= 15% | 5.98% at the top, 3.93% for a lane alone (estimates) | checks-dtx_top-1, checks-dtx_lane-1 |
-| SLVT share of cells | <= 32% | lane 15.1%, top 3.3% | checks-dtx_lane-1, checks-dtx_top-1 |
-| Static IR drop, lane / top / together | <= 0.5% / 2.5% / 3.0% | 0.26% / 2.19% / 2.45% | signoff-dtx_lane-1, signoff-dtx_top-2 |
-| Outline | about 2.4:1 | 371.0 x 153.4 um, 2.42:1 | top-route-5, e0e5c04 |
-| Lane utilization at the floorplan | 64% | 64% (74% after the tree and repair) | place-2, route-3 |
-| Channels between lanes | <= 12 um | 10.0 um | top-route-5, e0e5c04 |
-| Routing layers | lane M6, top M7 | lane M6, top M7 | route-3, top-route-5 |
-| Scan chains flushed | every chain | lane 16 of 16, top 72 of 72 | checks-dtx_lane-1, checks-dtx_top-1 |
-| Control outputs known after reset, four states | none unknown | none, on RTL and routed netlists | checks-dtx_lane-1, checks-dtx_top-1 |
-| Cells, all levels | 310,000 estimated | 140,490 (lane 30,650, top 18,142, from synthesis) | signoff-dtx_top-2 |
+| Sign-off, dtx_lane | SIGNOFF PASS | **SIGNOFF PASS** (29 checks) | signoff-1 |
+| Sign-off, dtx_top | SIGNOFF PASS | **SIGNOFF PASS** (30 checks, levels included) | signoff-1 |
+| Setup, lane, func SS | >= 0 | +27.6 ps | signoff-1 |
+| Hold, lane, func and shift, FF | >= 0 | +14.8 ps | signoff-1 |
+| Setup, top, func SS (worst: dac0 outputs) | >= 0 | +30.2 ps | signoff-1 |
+| Hold, top, func and shift, FF | >= 0 | +9.6 ps | signoff-1 |
+| RF-DAC outputs, 270 ps against the lclkN pin | met | setup +32.0 ps at SS, hold +153.8 ps at FF, flat (`doc/rfdac_timing.rst`) | signoff-1 |
+| Flat timing across the hierarchy, both modes, SS and FF | no negative slack | setup +23.4 ps, hold +9.8 ps at FF | signoff-1 |
+| Flat figures against sign-off's extraction | | within 3 ps where it costs slack | flat-2, e0e5c04 |
+| RF-DAC samples per 1,000 lclk cycles | 2000 | 2000 (lane bench and top bench) | signoff-1 |
+| Last half-band to RF-DAC pins | <= 20 lclk cycles | 16 | signoff-1 (`make checks`) |
+| Skew across a lane's lclk, lclk_div2, lclk_div4 flops | <= 60 ps | 11.2 ps in the top, 11.3 ps alone | signoff-1 |
+| Insertion, lclk (in the top) / lane alone lclk, lclk_div2, lclk_div4 | <= 650 / 765 ps | 174.8 / 198.4, 195.3, 200.0 ps | signoff-1 |
+| Skew across all bbclk flops, top and lanes, flat | <= 120 ps | 27.8 ps | signoff-1 |
+| Insertion, bbclk, top and lanes, flat | <= 650 ps | 279.9 ps | signoff-1 |
+| Idle standard-cell power against full load | <= 15% | 5.93% at the top, 3.93% for a lane alone (estimates) | signoff-1 |
+| Full-load power at TT | | 191.0 mW top with lanes, 42.0 mW a lane (estimates) | signoff-1 |
+| SLVT share of cells | <= 32% | lane 15.1%, top 3.2% | signoff-1 |
+| Static IR drop, lane / top / together | <= 0.5% / 2.5% / 3.0% | 0.26% / 2.19% / 2.45% (estimates) | signoff-1 |
+| Die area, lane / top | <= 8,150 / 57,000 um2 | 8,132 / 56,902 um2 | signoff-1 |
+| Outline | about 2.4:1 | 371.0 x 153.4 um, 2.42:1 | signoff-1 |
+| Lane utilization at the floorplan | 64% | 64% (74% after the tree and repair) | place-2, signoff-1 |
+| Channels between lanes | <= 12 um | 10.0 um | signoff-1 |
+| Routing layers | lane M6, top M7 | lane M6, top M7 | signoff-1 |
+| Router and DRC deck violations | 0 | 0 at both levels | signoff-1 |
+| Global-route overflow of the top | 0 edges short of tracks | 1 edge over the derated capacity, with free tracks | top-route-7c, 11de665 |
+| Scan chains flushed | every chain | lane 16 of 16, top 72 of 72 | signoff-1 |
+| Control outputs known after reset, four states | none unknown | none, on RTL and routed netlists | signoff-1 |
+| Cells, all levels | 310,000 estimated | 140,490 after synthesis (lane 30,650 x 4, top 17,890 logic cells) | signoff-1 |
+| CI from an empty build folder in a fresh clone | about 30 minutes | 17 minutes (1,026 s, 19 passed) | ee93c9c |
 
 ## Status
 
-Both levels give SIGNOFF PASS in their whole runs (lane at 1167afb, top at e0e5c04 on that lane).
-The project's own checks pass on both routed levels. Figures that rest on the fakeram macros' single typical view (paths through the RAMs,
-power and drop) are estimates. `signoff/pending` is empty.
+Both levels are signed off at one commit (release 1.0 above). RTL freeze: the RTL is frozen at commit
+755d3f7. The die outline that the lanes' 64% utilization and the top band give is derived in the
+specification, section 10, and stands in the limits as a goal on die area.
 
-RTL freeze: the RTL is frozen at commit 755d3f7, the last RTL change, which registers the engine's
-busy and fill decodes before they cross to pclk (reason: the top's crossings check, run
-signoff-dtx_top-1). The die outline that the lanes' 64% utilization and the top band give is derived
-in the specification, section 10.
-
-Open points:
-
-* Flat timing reads the flow's parasitics, not the sign-off command's fresh extraction, so its
-  figures differ from sign-off's by a few ps; its first run's hold misses were all the check's own
-  (`runs/flat-1.rst`).
-* The mutant draw leaves 6 survivors in the lane and 5 in the top that no input of the
-  specification shows at the ports (`runs/mutants-1.rst`).
-* The fractional-lag estimate is biased toward whole samples, so on a full-band signal the
-  adaptation error stalls near -11 dB (specification, section 12).
+CI starts from an empty build folder that it removes at the end. In a fresh clone it took 1,026 s,
+most of it in the top's mutant draw (682 s) beside the flow of both levels; no check or stage is
+repeated.
 
 ## Using the repository
 
@@ -87,7 +114,9 @@ Other targets:
 | `make final-dtx_lane`, `make abstract-dtx_lane`, `make final-dtx_top` | the flow of each level to GDS, and the lane's views for the top |
 | `make signoff` | rebuilds every level to GDS and runs the sign-off command and the own checks on both |
 | `make final-checks-dtx_lane`, `make final-checks-dtx_top` | the own checks on a routed level |
-| `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF, DEF and both modes' SDC of each level; the top's Liberty carries the RF-DAC outputs against each lclkN pin |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty at SS, FF and typical, netlist, SPEF, DEF and both modes' SDC of each level, and the top's RF-DAC timing view |
+| `make check-views` | loads every hand-off view in the tool that reads it and writes `doc/handoff_views.rst` |
+| `make generated-docs RUN=run` | the load check, RF-DAC timing, port slacks, layout and scan tables, and unit pictures, from the routed levels |
 | `make function-dtx_lane`, `make early-dtx_top`, ... | single groups of checks |
 
 The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts with its ASAP7
