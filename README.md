@@ -43,7 +43,8 @@ Open, with figure and cause:
   of the top (products in `u_adapt`) rest on 20,000 random cycles in 64 runs, with no difference. The
   project's own equivalence step proves the final netlist of each level equal to the RTL, with
   `scan_en` and `test_mode` at 0 and the RAMs and lanes compared at their pins (CI steps `equiv-lane`
-  and `equiv-top`, and a proof seen to fail on a changed gate, `equiv-fault`).
+  and `equiv-top` of the CI run at 45d1477, on the same layout as signoff-1, and a proof seen to fail
+  on a changed gate, `equiv-fault`).
 * Global routing of the top ends with one gcell edge one track over the derated capacity, with free
   tracks, and detailed routing has no violation (`runs/top-route-7.rst`).
 * `signoff/pending` is empty, and no limit was found to misstate the requirements.
@@ -84,7 +85,7 @@ Runs are recorded in `runs/` (`runs/runs.csv` and a record per run).
 | Scan chains flushed | every chain | lane 16 of 16, top 72 of 72 | signoff-1 |
 | Control outputs known after reset, four states | none unknown | none, on RTL and routed netlists | signoff-1 |
 | Cells, all levels | 310,000 estimated | 140,490 after synthesis (lane 30,650 x 4, top 17,890 logic cells) | signoff-1 |
-| CI from an empty build folder in a fresh clone | about 30 minutes | 17 minutes (1,026 s, 19 passed) | ee93c9c |
+| CI from an empty build folder in a fresh clone | about 30 minutes | 12 minutes (694 s, 19 passed) | CI run at 45d1477 |
 
 ## Status
 
@@ -92,9 +93,10 @@ Both levels are signed off at one commit (release 1.0 above). RTL freeze: the RT
 755d3f7. The die outline that the lanes' 64% utilization and the top band give is derived in the
 specification, section 10, and stands in the limits as a goal on die area.
 
-CI starts from an empty build folder that it removes at the end. In a fresh clone it took 1,026 s,
-most of it in the top's mutant draw (682 s) beside the flow of both levels; no check or stage is
-repeated.
+CI starts from an empty build folder that it removes at the end. In a fresh clone at commit 45d1477
+it took 694 s with 19 steps passing (1,026 s at ee93c9c, beside other runs). Most of it is the top's
+function checks with the mutant draw (481 s), which run beside the flow of both levels, and no check
+or stage is repeated.
 
 ## Using the repository
 
