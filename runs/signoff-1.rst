@@ -179,7 +179,18 @@ Full-load power at TT                        42.0 mW         191.0 mW
 Static IR drop, worse rail                   0.26%           2.19%
 ===========================================  ==============  ==============
 
-5. What Was Not Run
+5. Release Bars
+===============
+
+The sign-off command was then run with ``--release`` on both levels of the same checkout, each into
+a folder of its own, without rebuilding. Both end as below.
+
+::
+
+   SIGNOFF PASS dtx_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dtx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+6. What Was Not Run
 ===================
 
 The sign-off command's early checks and the floorplan check run in CI and were not part of this
