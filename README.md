@@ -22,10 +22,10 @@ along the north edge with the capture RAMs and LMS accumulators at both ends. Th
 Release 1.0 is the design of commit 59b0e6f, signed off in run signoff-1: one `make signoff` from a
 clean checkout with an empty build folder and THREADS=8, which took 56 minutes (3,361 s) and gave
 SIGNOFF PASS at both levels with every own check passing (`runs/signoff-1.rst`). Later commits
-change documents and run records only. The sign-off command's release bars (`--release`) pass at both levels
-on the same databases. `make generated-docs RUN=signoff-1` then built every hand-off
-view of both levels from the same checkout and loaded each in the tool that reads it (23 of 23 pass,
-`doc/handoff_views.rst`).
+change documents and run records only. The sign-off command's release bars (`--release`) pass at
+both levels on the same databases. `make generated-docs RUN=signoff-1` then built every hand-off
+view of both levels from the same checkout and loaded each in the tool that reads it (23 of 23
+pass, `doc/handoff_views.rst`).
 
 Signed off: `dtx_lane` and `dtx_top` against every limit and goal of the specification, both modes,
 SS and FF, with the RF-DAC timing view (`doc/rfdac_timing.rst`), the constraints of both modes, and the
