@@ -173,6 +173,16 @@ C3   The integration notes gave top scan bit   medium    The scan, outline and p
      The routed netlists put top chains 0 to             netlists and the LEFs.
      6 on bbclk and 7 on pclk, and lane
      chains 0 and 1 on bbclk.
+
+C4   The insertion script gave lane N's lclk   low       The script joins the nets across    lclk-insertion-1
+     insertion in the top as 174.8 ps against            a lane's edge as flat timing does
+     198.4 ps alone. It read each level's                and reads the flat constraints, so
+     SPEF apart, so the lane's 68 um lclk                each lane tree gets its own
+     feed to its root buffer (7.3 fF) had no             figure: lclkN 200.1 ps, div2
+     wire, and with the top's constraints the            197.0, div4 201.7, bbclk skew
+     figure was the latest of all three                  16.9 ps (was 27.8). The RF-DAC
+     trees.                                              window already had the wire and
+                                                         stands.
 ===  ========================================  ========  ==================================  ========================
 
 The flat timing check reads the flow's parasitics. Against sign-off's extraction its worst paths

@@ -22,3 +22,4 @@ top-route-7b,scratch,dtx_top,route,0.0297,0.000,-,5,0,-,-,soft blockage over the
 top-route-7c,11de665,dtx_top,route,0.030,0.000,0.010,1,0,3286,-,soft blockage 6 um and M5 straps every 10.8 um; one edge left with free tracks; drop 1.53% and 1.54%
 signoff-1,59b0e6f,dtx_lane,signoff,0.0276,0.000,0.0148,0,0,5141,34412,whole make signoff from a clean checkout with THREADS=8; SIGNOFF PASS (29 checks); own checks pass
 signoff-1,59b0e6f,dtx_top,signoff,0.0302,0.000,0.0096,1,0,3248,23281,same run; SIGNOFF PASS (30 checks with levels); flat timing setup +23.4 ps and hold +9.8 ps at FF; 3361 s for both levels
+lclk-insertion-1,59b0e6f,dtx_top,clocks,-,-,-,-,-,-,-,insertion script re-run on the release databases; the flat run timed the lanes' lclk and bbclk feeds without wire and all three lane trees as lclkN; fixed script gives lclkN 200.1 ps (div2 197.0 and div4 201.7) against 174.8 and bbclk skew 16.9 ps against 27.8; lane alone unchanged at 198.4

@@ -48,17 +48,20 @@ proc cannot_run {message} {
 # Design
 # ------------------------------------------------------------------------------
 
+# The flat run takes the flat constraints, which define each lane's divided
+# clocks, so that every tree gets its own figure as in the lane alone.
 if {$flat} {
   set netlists [setting NETLISTS "build/dtx_lane/final/dtx_lane.v build/dtx_top/final/dtx_top.v"]
   set macros   {fakeregfile_128x64 fakeram_256x64 fakeram7_128x64}
+  set sdc      [setting SDC constraints/$level.flat.func.sdc]
 } else {
   set netlists [setting NETLISTS "build/$level/final/$level.v"]
   set macros   {fakeregfile_128x64}
+  set sdc      [setting SDC constraints/$level.func.sdc]
 }
 set top       [setting TOP $level]
 set spef      [setting SPEF build/$level/final/$level.spef]
 set lane_spef [setting LANE_SPEF build/dtx_lane/final/dtx_lane.spef]
-set sdc       [setting SDC constraints/$level.func.sdc]
 set database  [setting ODB ""]
 
 set liberty [setting LIBERTY ""]
@@ -88,6 +91,20 @@ foreach file $inputs {
   }
 }
 
+# The timer annotates neither part of a net that crosses a lane's pin, so the
+# lane's lclk and bbclk feeds from its pins to its root buffers would be timed
+# without their wire. They are joined into one net each, as in flat timing.
+if {$flat} {
+  set reports [setting REPORT_DIR build/clock_tree]
+  file mkdir $reports
+  set joined_spef $reports/[file rootname [file tail $spef]].joined.spef
+  set inner_spef  $reports/[file rootname [file tail $lane_spef]].inner.spef
+  source [file join [file dirname [info script]] spef_join.tcl]
+  if {[catch join_boundary_nets message]} {
+    cannot_run "joining the nets across the lane boundary: $message"
+  }
+}
+
 set ::clock_tree_built 1
 if {[catch {
   foreach file $liberty {
@@ -103,10 +120,12 @@ if {[catch {
   }
   if {$flat} {
     foreach lane $lanes {
-      read_spef -path $lane $lane_spef
+      read_spef -path $lane $inner_spef
     }
+    read_spef $joined_spef
+  } else {
+    read_spef $spef
   }
-  read_spef $spef
   read_sdc $sdc
   set_propagated_clock [all_clocks]
 } message]} {
