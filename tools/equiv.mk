@@ -64,6 +64,31 @@ endef
 $(foreach level,dtx_lane dtx_top,$(eval $(call equiv_rules,$(level))))
 
 # ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# The ECO's routed top against the patched copy of the RTL. Its netlist mixes
+# two syntheses, so no stage hints are given.
+.PHONY: equiv-eco1
+equiv-eco1: $(call equiv_build)/eco1/final/dtx_top.v $(call equiv_build)/eco1/tree.stamp
+	EQUIV_LEVEL=dtx_top \
+	EQUIV_NETLIST=$(call equiv_build)/eco1/final/dtx_top.v \
+	EQUIV_WORK=$(call equiv_build)/equiv/eco1 \
+	EQUIV_SOURCES='$(ECO1_SOURCES)' \
+	EQUIV_LIBS='$(SLOW_CELL_LIBS) $(foreach macro,$(dtx_top_MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)' \
+	EQUIV_BLOCK_LIBS='$(dtx_top_BLOCK_LIBS)' \
+	EQUIV_BLACKBOXES='$(dtx_top_BLACKBOXES)' \
+	EQUIV_CLOCKS='$(dtx_top_EQUIV_CLOCKS)' \
+	EQUIV_REMOVE_PORTS='$(EQUIV_SCAN_OUTPUTS)' \
+	EQUIV_CONSTANTS='$(EQUIV_SCAN_CONSTANTS)' \
+	EQUIV_THREADS=$(EQUIV_THREADS) \
+	EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	EQUIV_EXE=$(EQUIV_EXE) \
+	SYNTH_EXE=$(SYNTH_EXE) \
+	PNR_EXE=$(PNR_EXE) \
+	$(TOOLS_DIR)/equiv/prove.sh
+
+# ------------------------------------------------------------------------------
 # Check of the check
 # ------------------------------------------------------------------------------
 

@@ -18,6 +18,11 @@ synthesize    = $(SYNTH_EXE) --run-record $1/synth.run.json $(TOOLS_DIR)/synth.t
                   > $1/synth.log 2>&1 || { tail -20 $1/synth.log; exit 1; }; \
                 grep -E 'FLOW-04[0-2]' $1/synth.log || true
 
+# The same, also writing the netlist with its kept units as modules
+synthesize_units = $(SYNTH_EXE) --run-record $1/synth.run.json $(TOOLS_DIR)/eco_synth.tcl \
+                     > $1/synth.log 2>&1 || { tail -20 $1/synth.log; exit 1; }; \
+                   grep -E 'FLOW-04[0-2]' $1/synth.log || true
+
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
