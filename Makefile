@@ -11,9 +11,10 @@ SIGNOFF ?= signoff
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
+include eco/eco1.mk
 
 .PHONY: all model vectors function early floorplan-checks checks ci signoff handoff check-views generated-docs \
-        final-checks-dtx_lane final-checks-dtx_top latency
+        final-checks-dtx_lane final-checks-dtx_top final-checks-eco1 latency
 all: final-dtx_lane abstract-dtx_lane final-dtx_top
 
 # ------------------------------------------------------------------------------
@@ -30,6 +31,31 @@ vectors:
 	python3 tests/cases/gen_top.py --out build/vectors/top
 	diff -r tests/cases/lane build/vectors/lane
 	diff -r tests/cases/top build/vectors/top
+
+# ------------------------------------------------------------------------------
+# Fractional-lag sweep
+# ------------------------------------------------------------------------------
+
+# Release 1.0's model and the ECO's, on true delays 20 to 20.9375 samples in
+# sixteenths and the full-band case at 20.3, each with every fixed d8 too
+SWEEP_DIR    := build/lag_sweep
+SWEEP_DELAYS := $(shell python3 -c "print(','.join(str(20 + k / 16) for k in range(16)) + ',20.3')")
+SWEEP        := python3 model/lag_sweep.py --fixed --jobs $(THREADS) --delays $(SWEEP_DELAYS)
+
+.PHONY: lag-sweep full-band-release full-band-eco1
+lag-sweep: eco1-tree
+	mkdir -p $(SWEEP_DIR)
+	$(SWEEP) --csv $(SWEEP_DIR)/release.csv > $(SWEEP_DIR)/release.txt
+	$(SWEEP) --model $(ECO1_TREE)/model --csv $(SWEEP_DIR)/eco1.csv > $(SWEEP_DIR)/eco1.txt
+	python3 model/sweep_compare.py --release $(SWEEP_DIR)/release.csv --changed $(SWEEP_DIR)/eco1.csv \
+	  --rst $(SWEEP_DIR)/lag_sweep.rst
+
+# The full-band case alone: release 1.0 misses it, the ECO must pass it
+full-band-release:
+	python3 model/lag_sweep.py --bands 0.4 --delays 20.3 --require-db -19 --jobs 1
+
+full-band-eco1: eco1-tree
+	python3 model/lag_sweep.py --model $(ECO1_TREE)/model --bands 0.4 --delays 20.3 --require-db -19 --jobs 1
 
 # ------------------------------------------------------------------------------
 # Function: design, bench, coverage and mutants
@@ -72,6 +98,17 @@ routed-$1:
 endef
 $(foreach level,$(LEVELS),$(eval $(call routed_rules,$(level))))
 
+# The ECO's top: its function on the patched copy, and its routed checks with
+# the frozen comparison
+.PHONY: function-eco1 routed-eco1
+function-eco1: eco1-tree
+	$(SIGNOFF) run signoff/dtx_top_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out build/signoff/eco1-function
+
+routed-eco1: eco1
+	$(SIGNOFF) run signoff/dtx_top_eco1.toml --only $(ROUTED_CHECKS),frozen -j $(THREADS) \
+	  --out build/signoff/eco1-routed
+
 # ------------------------------------------------------------------------------
 # Own checks
 # ------------------------------------------------------------------------------
@@ -106,6 +143,23 @@ final-checks-dtx_top:
 	  $(STA) scripts/flat_timing.tcl || status=1; \
 	scripts/scan_flush.sh build/dtx_top/final/dtx_top.v 72 build/dtx_lane/final/dtx_lane.v || status=1; \
 	scripts/idle_power.sh dtx_top || status=1; \
+	exit $$status
+
+# On the ECO's routed top, with release 1.0's lane
+ECO1_FINAL    := build/eco1/final
+ECO1_NETLISTS := build/dtx_lane/final/dtx_lane.v $(ECO1_FINAL)/dtx_top.v
+
+final-checks-eco1:
+	status=0; \
+	scripts/four_state.sh dtx_top $(ECO1_NETLISTS) || status=1; \
+	scripts/slvt_share.py --level dtx_top $(ECO1_FINAL)/dtx_top.def || status=1; \
+	LEVEL=dtx_top NETLISTS="$(ECO1_NETLISTS)" SPEF=$(ECO1_FINAL)/dtx_top.spef REPORT_DIR=build/eco1/clock_tree \
+	  $(STA) scripts/clock_tree.tcl || status=1; \
+	NETLISTS="$(ECO1_NETLISTS)" SPEF=$(ECO1_FINAL)/dtx_top.spef REPORT_DIR=build/eco1/flat \
+	  SDC_FUNC=constraints/dtx_top.flat.func.sdc SDC_SHIFT=constraints/dtx_top.flat.shift.sdc \
+	  $(STA) scripts/flat_timing.tcl || status=1; \
+	scripts/scan_flush.sh $(ECO1_FINAL)/dtx_top.v 72 build/dtx_lane/final/dtx_lane.v || status=1; \
+	NETLISTS="$(ECO1_NETLISTS)" SPEF=$(ECO1_FINAL)/dtx_top.spef scripts/idle_power.sh dtx_top || status=1; \
 	exit $$status
 
 latency:
@@ -249,8 +303,10 @@ ci:
 # Sign-off of every level, lane first
 # ------------------------------------------------------------------------------
 
-signoff: final-dtx_lane abstract-dtx_lane final-dtx_top
+# Release 1.0's top is rebuilt as the ECO's start, and the ECO'd top is the
+# one signed off
+signoff: final-dtx_lane abstract-dtx_lane final-dtx_top eco1
 	$(SIGNOFF) run signoff/dtx_lane.toml -j $(THREADS)
 	$(MAKE) final-checks-dtx_lane
-	$(SIGNOFF) run signoff/dtx_top.toml -j $(THREADS)
-	$(MAKE) final-checks-dtx_top
+	$(SIGNOFF) run signoff/dtx_top_eco1.toml -j $(THREADS)
+	$(MAKE) final-checks-eco1

@@ -22,6 +22,21 @@ step() {
     fi
 }
 
+# miss NAME COMMAND...: runs a listed miss, which must still fail, and shows
+# its figure. A pass fails the step, because the list would then be wrong.
+miss() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    if "$@" >"$log" 2>&1; then
+        echo "FAIL  $name  ($((SECONDS - start)) s), a listed miss now passes" | tee build/ci/$name.verdict
+    else
+        echo "MISS  $name  ($((SECONDS - start)) s), listed:" | tee build/ci/$name.verdict
+        grep -E 'MISS|failed' "$log" | sed 's/^/      /' | tee -a build/ci/$name.verdict
+    fi
+}
+
 # ------------------------------------------------------------------------------
 # Function, beside the flow
 # ------------------------------------------------------------------------------
@@ -30,11 +45,18 @@ step() {
 (
     step function-lane make function-dtx_lane THREADS=4
     step function-top  make function-dtx_top THREADS=4
+    step function-eco1 make function-eco1 THREADS=4
 ) &
 function_job=$!
 
 step model            make model
 step vectors          make vectors
+
+# Release 1.0's fractional-lag estimate stalls on a full-band signal. The ECO's
+# model must pass that case and hold the sweep's targets.
+miss full-band-release make full-band-release
+step full-band-eco1   make full-band-eco1
+step lag-sweep        make lag-sweep
 
 # ------------------------------------------------------------------------------
 # Flow at full size through detailed routing
@@ -43,6 +65,7 @@ step vectors          make vectors
 step flow-lane        make final-dtx_lane
 step views-lane       make abstract-dtx_lane
 step flow-top         make final-dtx_top
+step eco1             make eco1
 step floorplan-lane   make check-floorplan-dtx_lane
 step floorplan-top    make check-floorplan-dtx_top
 
@@ -51,6 +74,7 @@ step floorplan-top    make check-floorplan-dtx_top
 # slack that signoff/pending does not list.
 step routed-lane      make routed-dtx_lane
 step routed-top       make routed-dtx_top
+step routed-eco1      make routed-eco1
 step early-lane       make early-dtx_lane
 step early-top        make early-dtx_top
 
@@ -60,6 +84,7 @@ step early-top        make early-dtx_top
 
 step equiv-lane       make equiv-dtx_lane NETLIST=$PWD/build/dtx_lane/final/dtx_lane.v
 step equiv-top        make equiv-dtx_top NETLIST=$PWD/build/dtx_top/final/dtx_top.v
+step equiv-eco1       make equiv-eco1
 step equiv-fault      make equiv-fault
 
 # ------------------------------------------------------------------------------
@@ -78,9 +103,10 @@ wait $function_job
 
 passed=$(cat build/ci/*.verdict | grep -c '^PASS')
 failed=$(cat build/ci/*.verdict | grep -c '^FAIL')
+missed=$(cat build/ci/*.verdict | grep -c '^MISS')
 echo
 if ((failed)); then
     echo "failed: $(grep -l '^FAIL' build/ci/*.verdict | xargs -n1 basename | sed 's/\.verdict$//' | tr '\n' ' ')"
 fi
-echo "ci: $passed passed, $failed failed"
+echo "ci: $passed passed, $failed failed, $missed listed misses"
 ((failed == 0))
