@@ -189,3 +189,72 @@ The flat timing check reads the flow's parasitics. Against sign-off's extraction
 move by -2.6 to +29.8 ps, and by at most 3 ps in the direction that costs slack (run flat-2), so
 this is not a fault. A flat figure within 3 ps of zero is to be timed again on sign-off's
 parasitics.
+
+4. ECO 1: Fractional-Lag Estimate
+=================================
+
+Release 1.0's fractional-lag estimate fitted a parabola to the envelope correlation and stalled the
+adaptation near -11 dB on a full-band signal. Before the ECO's RTL was written, its change to the
+specification (section 5.3) and to the model was reviewed against the requirements and the
+specification alone, with concrete cases worked through the model and the widths worked by hand.
+The findings are listed below. R1 and R2 come from the release 1.0 read that started the ECO, the
+rest from that review.
+
+===  ========================================  ========  ==================================  ========================
+No.  Failing case                              Severity  Fix                                 Covered by
+===  ========================================  ========  ==================================  ========================
+R1   Full band (+-0.4 Fs0) at 20.3 samples:    high      The fraction is searched over nine  CI step full-band-eco1,
+     the parabola gave d8 = 1 in every run               candidates for the largest          sweep lag-sweep-1, top
+     and the error stayed at -10.5 to                    squared correlation coefficient     bench full-band case
+     -11.0 dB, while a fixed d8 = 2 reached              rho of the delayed reference with
+     -20.5 dB.                                           the feedback.
+
+R2   The full-band limitation was a            medium    The case runs in CI against         CI steps
+     paragraph, not a failing test.                      release 1.0's model as a listed     full-band-release
+                                                         miss that prints its figure, and    (listed miss) and
+                                                         against the ECO's model as a        full-band-eco1
+                                                         required pass.
+
+E1   A weak reference against a strong         medium    Pr and Pf are normalized apart to   model test
+     feedback (rms 0.0078, loop gain 40,                 20 bits each, and Z is shifted by   test_match_keeps_both_
+     narrow band at 20.75): one shared 20-bit            half of both shifts. The clamp is   powers, top bench
+     shift left Pr with 8.5 bits, the clamp              gone. The case now ends at
+     made good candidates equal, and d8 = -1             -30.70 dB with d8 = -2, the best
+     ended at -26.18 dB against -30.01 dB for            fixed d8.
+     the best fixed d8.
+
+E2   The negative rows of FD delayed by        medium    A negative d8 runs the row of its   model test
+     -0.420 and -0.569 samples for -3 and -4,            size backwards, so every row is     test_negative_fraction_
+     since the taps k = -3 to 4 are one-sided            centred in its taps. Narrow-band    runs_row_backwards,
+     for them. Narrow-band cases with a                  cases with a negative fraction      sweep lag-sweep-1
+     negative fraction ended 3.5 to 6.3 dB               gain 1.9 to 6.3 dB over release
+     worse than those with a positive one,               1.0, and no case loses more than
+     and at 20.75 samples the search lost                0.15 dB.
+     0.63 dB against release 1.0.
+
+E3   With one shared shift, a feedback         low       The separate shifts keep each       model test
+     below 2^-9.4 of the reference gave an               shifted power at 2^18 or more, so   test_match_widths,
+     unclamped quotient of 1.69 x 2^20, and              rho stays below 2^20 + 2^13 and     specification section
+     below 2^-10.2 it gave M = 0 and rho = 0             fits 21 bits. The loop gain is      5.3 width table
+     for every candidate.                                0.5 or more anyway, because ginv
+                                                         is limited to 2.
+
+E4   Zi >>> sz and Zq >>> sz reach -2^20 and   low       The specification gives them as     specification section
+     need 21 bits signed, not 20.                        21 bits signed and N as 42 bits.    5.3 width table
+
+E5   The specification used one set of names   low       The search's sums are Zi, Zq, Pr    specification sections
+     for the sums of the search and of the               and Pf with shifts sr, sf and sz.   5.3 and 12
+     loop gain, defined r[m] only for the LMS            r[m] is defined for both windows.
+     window, left open when ALIGN changes,               ALIGN keeps the previous result
+     and section 12 still gave the parabola.             until the search ends. Section 12
+     The model's convergence check judges a              gives the new figures. The
+     10 dB fall, which the full-band case                full-band case is judged on its
+     (-16.1 to -20.5 dB) fails while meeting             final error (model/lag_sweep.py).
+     its -19 dB target.
+===  ========================================  ========  ==================================  ========================
+
+Cases that did not break the change include loop phases from -150 to 300 degrees, loop gains of 1.5
+and 3, signal levels down to rms 0.02, a one-sided band, near-Nyquist content, DC, the lag at either
+end of the window with lag_min from 0 to 245, a constant reference (every rho equal, so d8 = 0),
+all-zero data (no signal, d8 = 0), and zero feedback. A true delay outside the lag window or a
+signal below rms 0.003 fails in both models, because the envelope's whole lag is wrong there.

@@ -396,29 +396,74 @@ samples 0 to 511 in the first. The run aborts, with the abort interrupt, ``busy`
 nothing else changed, if either stream has no accepted beat for 64 bbclk cycles, or lane c raises
 ``sts_underflow``, before both captures hold 1,024 samples.
 
-**Alignment.** With env[n] = (i*i + q*q) >> 16 for both captures, the run computes the correlation
-over the lag window and refines its peak to eighths of a sample.
+**Alignment.** With env[n] = (i*i + q*q) >> 16 for both captures, the run finds the whole lag L*
+from the envelope correlation over the lag window.
 
 ::
 
    C[L] = sum for n = 0..511 of env_r[n] * env_f[n + L],   L = lag_min .. lag_min + 15
    L*   = the first L with the largest C[L]
-   d8   = 0  if L* is lag_min or lag_min + 15
-   a = C[L*-1], b = C[L*], c = C[L*+1], den = 2b - a - c, num = c - a
-   d8   = 0  if den = 0
-   d8   = sign(num) * k, k = number of t in {1, 3, 5, 7} with 8*|num| >= t*den
 
-**Fractional delay.** For m = 512 to 1019 and p = m - L*, the delayed reference is r[m] = sat16((sum
-for k = -3..4 of FD[d8][k] * ref[p - k] + 8192) >>> 14), for I and Q alike. The rows of FD are given
-below, each summing to 16384.
+**Fractional lag.** The run then delays the reference by L* and each eighth of a sample d8 in the
+order 0, -1, 1, -2, 2, -3, 3, -4, 4, and keeps the d8 whose delayed reference best matches the
+feedback over m = 260 to 1019. For each candidate the sums and the match rho, in units of 2^-20, are
+as follows.
+
+::
+
+   r[m]    = the delayed reference below, with d8 the candidate and m = 260 .. 1019
+   Zi      = sum(fb_i*r_i + fb_q*r_q)     Zq = sum(fb_q*r_i - fb_i*r_q)
+   Pr      = sum(r_i*r_i + r_q*r_q)       Pf = sum(fb_i*fb_i + fb_q*fb_q)
+   sr      = max(0, bitlen(Pr) - 20)      sf = max(0, bitlen(Pf) - 20)
+   if sr + sf is odd:  sf = sf + 1 if sf > 0, else sr = sr + 1
+   sz      = (sr + sf) / 2
+   N       = (Zi >>> sz)^2 + (Zq >>> sz)^2          M = (Pr >> sr) * (Pf >> sf)
+   rho     = 0  if M = 0,  else (N * 2^20) div M
+   d8      = the first candidate with the largest rho (0 if every rho is 0)
+
+rho is the squared correlation coefficient |Z|^2 / (Pr Pf) of the feedback with the delayed
+reference. After the loop-gain normalization below, fbn is close to fb Pr / Z, so the error that the
+LMS starts from is Pr (1/rho - 1). The largest rho therefore gives the smallest starting error,
+whatever the loop phase and gain. The whole lag still comes from the envelope, because the loop
+phase is unknown there, but the envelope is not used for the fraction. Its bandwidth is twice the
+signal's, so for a signal wider than +-0.25 Fs0 it is aliased at Fs0 and its correlation peak can't
+be interpolated.
+
+The search window starts at m = 260 so that every tap of every candidate lies inside the capture for
+L* up to 255, and it is longer than the LMS window to lower the noise of the estimate. Pr and Pf are
+normalized apart, so that a weak reference against a strong feedback keeps 20 bits of each. These
+sums, shifts and widths are the search's own, apart from those of the loop gain below. The widths
+follow from 760 samples of at most 2^31 each.
+
+========================  ===========  ==========================================
+Quantity                  Width        Bound
+========================  ===========  ==========================================
+Zi, Zq                    42, signed   below 2^41 in magnitude
+Pr, Pf                    41           below 2^41
+Zi >>> sz, Zq >>> sz      21, signed   at most 2^20 in magnitude
+Pr >> sr, Pf >> sf        20           below 2^20
+N                         42           at most 2^41
+M                         40           below 2^40
+rho                       21           below 2^20 + 2^13, from truncation alone
+========================  ===========  ==========================================
+
+``ALIGN`` keeps the previous run's L* and d8 until the search ends, and both change in the same
+cycle. A run that finds no signal still writes L* and d8.
+
+**Fractional delay.** For m = 512 to 1019 (and for m = 260 to 1019 in the search) and p = m - L*,
+the delayed reference is as follows, for I and Q alike. A negative d8 runs the row of its size
+backwards, so that every row is centred inside its eight taps.
+
+::
+
+   d8 >= 0:  r[m] = sat16((sum for k = -3..4 of FD[d8][k]  * ref[p - k] + 8192) >>> 14)
+   d8 <  0:  r[m] = sat16((sum for k = -3..4 of FD[-d8][k] * ref[p + k] + 8192) >>> 14)
+
+The rows of FD are given below, each summing to 16384.
 
 ===  ======  ======  ======  ======  ======  ======  ======  ======
  d8  k = -3      -2      -1       0       1       2       3       4
 ===  ======  ======  ======  ======  ======  ======  ======  ======
- -4    1359   -2939    9969    9969   -2939    1359    -624     230
- -3    1148   -2455    7335   12409   -3041    1382    -642     248
- -2     806   -1711    4663   14418   -2632    1169    -548     219
- -1     401    -847    2156   15794   -1627     701    -331     137
   0       0       0       0   16384       0       0       0       0
   1    -337     714   -1658   16100    2198    -864     409    -178
   2    -568    1212   -2728   14944    4834   -1774     836    -372
@@ -460,6 +505,18 @@ gain_q, slope_i, slope_q} go to lane c's ``tw_`` port in address order 0 to 127.
 
 **End.** ``busy`` is cleared and the done interrupt is raised. ``ALIGN`` and ``LOOP_GAIN`` hold the
 run's results until the alignment and loop-gain steps of the next run.
+
+**Length.** The steps share one pair of multipliers and run one after another. The table below
+gives their length in bbclk cycles for the testbench's adaptation run. The search is nine passes of
+760 samples at 14 cycles a sample, and about 115 cycles of match arithmetic a candidate.
+
+========================================  ==============  ==========
+Step                                      Release 1.0     Release 1.1
+========================================  ==============  ==========
+Alignment start to ``lag_done``           about 6,880     103,638 to 103,665
+Whole run, start command to done          27,451          124,222
+Whole run at 491.52 MHz                   55.9 us         252.7 us
+========================================  ==============  ==========
 
 The fractional lag and the loop-gain normalization are needed because alignment to a whole sample
 leaves up to half a sample of delay, and a loop phase beyond 90 degrees makes the per-bin update
@@ -711,21 +768,31 @@ loads, and one bump of each rail stands over every channel between lanes.
 12. Known Limitations
 =====================
 
-The fractional-lag estimate fits a parabola to the envelope correlation. On a wide-band signal the
-peak spans few samples and is not parabolic, so the estimate is biased toward the nearest whole
-sample. In the model's convergence check (model/convergence.py) with a delay of 20.3 input samples,
-a loop phase of 120 degrees and 12 runs, the results are as given below.
+The fractional lag is searched in eighths of a sample, and the whole lag still comes from the
+envelope correlation. The table below gives the model's convergence on a delay of 20.3 input
+samples, a loop phase of 120 degrees and 12 runs (model/lag_sweep.py), for release 1.0's parabola
+fitted to the envelope correlation and for the search of section 5.3.
 
-===========  ========  ================  =============  =======
-Signal band  d8 found  Error, first run  Error, run 12   Change
-===========  ========  ================  =============  =======
-+-0.1 Fs0      2 to 3          -15.2 dB       -30.2 dB  15.0 dB
-+-0.4 Fs0           1          -10.5 dB       -11.0 dB   0.5 dB
-===========  ========  ================  =============  =======
+===========  ========  ========  ================  =============
+Signal band  Estimate  d8 found  Error, first run  Error, run 12
+===========  ========  ========  ================  =============
++-0.1 Fs0    parabola    2 to 3          -15.2 dB       -30.2 dB
++-0.1 Fs0    search           2          -15.2 dB       -30.4 dB
++-0.4 Fs0    parabola         1          -10.5 dB       -11.0 dB
++-0.4 Fs0    search           2          -16.1 dB       -20.5 dB
+===========  ========  ========  ================  =============
 
-A narrow-band signal converges, while on a full-band signal the adaptation error stalls near -11 dB,
-because the residual fraction of a sample dominates it. The adaptation is therefore effective on
-narrow-band signals and not on full-band ones.
+On true delays from 20.0 to 20.9375 samples in sixteenths, on both bands, the run-12 error with
+the d8 that the search finds is within 0.41 dB of the best fixed d8 of each case, and no narrow-band
+case is more than 0.15 dB worse than with release 1.0's estimate (run lag-sweep-1). The resolution
+stays one eighth of a sample, so a full-band delay that falls between two eighths ends 4 to 7 dB
+above one that falls on an eighth (1 to 4 dB on the narrow band). The search takes 96,771 bbclk
+cycles more than the parabola, so the testbench's adaptation run lasts 124,222 cycles (252.7 us)
+against 27,451 cycles (55.9 us) in release 1.0.
+
+The whole lag fails for a true delay outside the lag window and for a signal so weak that its
+envelope rounds to zero (below about rms 0.003 of full scale). The fraction then follows a wrong
+whole lag, in release 1.0 as in the search.
 
 The loop gain is estimated again in every run, and a scale shared by the table and the loop gain
 cannot be seen in the error. The table's overall scale may therefore drift from run to run while the
