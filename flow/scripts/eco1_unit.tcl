@@ -79,7 +79,9 @@ proc location {inst} {
 
 # The unit's own cells, and every cell the flow added whose whole fan-in and
 # fan-out lie in the unit. Clock tree cells stay, since their fan-in is the
-# tree. The set is the largest one closed under that rule.
+# tree. A gate that the flow's logic repair made goes with the unit when its
+# whole fan-out does, even if an input comes from outside, because it is the
+# unit's logic. The set is the largest one closed under that rule.
 set removed [dict create]
 set candidates [dict create]
 foreach inst [$block getInsts] {
@@ -114,7 +116,7 @@ while {$changed} {
             break
           }
         }
-      } else {
+      } elseif {[is_buffer $inst]} {
         set driver [driver_of $net]
         if {$driver eq "NULL" || ![inside [$driver getInst]]} {
           set keep 1
@@ -406,6 +408,37 @@ foreach entry $borders {
     utl::error FLW 1004 "eco1: border net $name (out) not found in the layout: [join $tried {; }]"
   }
   dict set border_net $name $found
+}
+
+# Repair may also have moved an outside cell's input onto a net inside the
+# unit that carries the same value. That net's driver and its fan-in stay,
+# as for merged gates. Border outputs are driven by the new unit instead.
+set border_names [dict create]
+dict for {name net} $border_net {
+  dict set border_names [$net getName] 1
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $removed $inst] || [physical_only $inst]} {
+    continue
+  }
+  foreach iterm [signal_iterms $inst] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] || [$net getSigType] eq "CLOCK" || [dict exists $border_names [$net getName]]} {
+      continue
+    }
+
+    # Scan links are stitched again below
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      continue
+    }
+    # A removed flop reaches outside cells only along a scan chain
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && [dict exists $removed [$driver getInst]]
+        && [[$driver getInst] findITerm CLK] eq "NULL"} {
+      utl::info FLW 1040 "eco1: [$inst getName] reads [$net getName] inside the unit, whose driver stays"
+      keep_cone [$driver getInst]
+    }
+  }
 }
 
 # Scan enable nets of the removed flops
@@ -994,6 +1027,26 @@ close $touched_file
 
 utl::info FLW 1015 "eco1: [dict size $new_insts] cells added, $removed_count removed,\
   [dict size $touched] nets touched"
+
+# Every net with a load must have a driver or an input port
+set undriven {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 0 && [driver_of $net] eq "NULL"} {
+    lappend undriven [$net getName]
+  }
+}
+if {[llength $undriven] > 0} {
+  utl::error FLW 1041 "eco1: [llength $undriven] nets without a driver: [lrange $undriven 0 9]"
+}
 
 orfs_write_db $::env(RESULTS_DIR)/eco1_1_place.odb
 orfs_write_sdc $::env(RESULTS_DIR)/eco1_1_place.sdc
