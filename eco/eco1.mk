@@ -138,7 +138,8 @@ $(ECO1_DIR)/eco1_patch.sums: $(ECO1_DIR)/synth/dtx_top.v eco1-force
 $(ECO1_DIR)/eco1_patch.txt: $(ECO1_DIR)/eco1_patch.sums
 	python3 $(ECO1_SCRIPTS)/eco_unit.py --release $(ECO1_RELEASE)/synth/dtx_top.v \
 	  --new $(ECO1_DIR)/synth/dtx_top.v --unit $(ECO1_UNIT) --report $(ECO1_DIR)/eco1_outside.txt \
-	  --patch $@.new --names $(ECO1_DIR)/eco1_release_cells.txt
+	  --patch $@.new --names $(ECO1_DIR)/eco1_release_cells.txt \
+	  --drivers $(ECO1_DIR)/eco1_release_drivers.txt --pins $(ECO1_DIR)/eco1_release_pins.txt
 	$(call eco1_keep,$@)
 
 eco1-synth: $(ECO1_DIR)/eco1_patch.txt
@@ -152,7 +153,9 @@ ECO1_SETUP_MARGIN  ?= 30
 
 # Unit swap, placement of the new cells, clock, scan and border nets
 $(ECO1_DIR)/eco1_1_place.sums: $(ECO1_DIR)/eco1_patch.txt eco1-force
-	$(call eco1_sums,$@,$(ECO1_DIR)/eco1_patch.txt $(ECO1_DIR)/release.stamp $(ECO1_SCRIPTS)/eco1_unit.tcl \
+	$(call eco1_sums,$@,$(ECO1_DIR)/eco1_patch.txt $(ECO1_DIR)/eco1_release_drivers.txt \
+	  $(ECO1_DIR)/eco1_release_pins.txt $(ECO1_DIR)/release.stamp \
+	  $(ECO1_SCRIPTS)/eco1_unit.tcl \
 	  $(FLOW_DIR)/dtx_top/config.mk,$(ECO1_PLACE_DENSITY))
 
 $(ECO1_DIR)/eco1_1_place.odb: $(ECO1_DIR)/eco1_1_place.sums
@@ -160,7 +163,9 @@ $(ECO1_DIR)/eco1_1_place.odb: $(ECO1_DIR)/eco1_1_place.sums
 	$(call eco1_orfs) run RUN_SCRIPT=$(ECO1_SCRIPTS)/eco1_unit.tcl RUN_LOG_NAME_STEM=eco1_1_place \
 	  ECO_START_ODB=../dtx_top/6_final.odb ECO_START_SDC=../dtx_top/6_final.sdc \
 	  ECO_UNIT=$(ECO1_UNIT) ECO_DIR=$(ECO1_DIR) ECO_PATCH=$(ECO1_DIR)/eco1_patch.txt \
-	  ECO_NAMES=$(ECO1_DIR)/eco1_release_cells.txt ECO_PLACE_DENSITY=$(ECO1_PLACE_DENSITY)
+	  ECO_NAMES=$(ECO1_DIR)/eco1_release_cells.txt ECO_DRIVERS=$(ECO1_DIR)/eco1_release_drivers.txt \
+	  ECO_PINS=$(ECO1_DIR)/eco1_release_pins.txt \
+	  ECO_PLACE_DENSITY=$(ECO1_PLACE_DENSITY)
 	test -f $@
 
 # Repair of the touched logic, legalization of new cells and routing of the

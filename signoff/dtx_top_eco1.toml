@@ -176,7 +176,7 @@ reason = "raw bbclk and lclk resets sampled in pclk for the STATUS register and 
 # lanes (k = 1, 3, 5). A bump is given as five points, 3.6 um apart, on each
 # M9 strap of its rail under its 16 um pad.
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=top"
 from_ns = "load_from_ns"
 to_ns = "load_to_ns"
 sources.VDD = [

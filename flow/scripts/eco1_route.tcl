@@ -105,6 +105,10 @@ utl::info FLW 1022 "eco1: [llength $held] of [llength $old_cells] old cells held
 # Repair on placement parasitics
 # ------------------------------------------------------------------------------
 
+# The layout's cells to avoid are not kept in the database, so they are
+# named again before any repair
+set_dont_use $::env(DONT_USE_CELLS)
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
@@ -126,9 +130,12 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# Hold buffers on long nets can break the slew limit, so slew and load are
+# repaired once more after them
 global_route -start_incremental
 repair_timing_helper -setup -skip_cell_moves
 repair_timing_helper -hold -skip_cell_moves
+repair_design_helper
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco1_congestion_repair.rpt

@@ -28,6 +28,17 @@ foreach name [read_lines $::env(ECO_NAMES)] {
   dict set synthesized $name 1
 }
 
+# The release's own driver of each net that the unit drives, and the net of
+# each input pin outside the unit
+set release_driver [dict create]
+foreach line [read_lines $::env(ECO_DRIVERS)] {
+  dict set release_driver [lindex $line 0] [lindex $line 1]
+}
+set release_pin [dict create]
+foreach line [read_lines $::env(ECO_PINS)] {
+  dict set release_pin "[lindex $line 0]/[lindex $line 1]" [lindex $line 2]
+}
+
 proc physical_only {inst} {
   return [regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]
 }
@@ -289,8 +300,46 @@ proc keep_cone {inst} {
 # made again from the netlist.
 set border_net  [dict create]
 set border_sink [dict create]
+set restore_queue {}
 set detached    {}
 set restored    [dict create]
+
+# A driver outside the unit still gives its synthesized net when it is a
+# register or a block, or a gate whose inputs all lie on their synthesized
+# nets behind drivers of that kind. Repair may have moved a gate's input
+# onto a net of the other polarity and flipped the gate's loads to match.
+proc driver_trusted {inst depth} {
+  global outside_cell
+  if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} {
+    return 1
+  }
+  set cell [$inst getName]
+  if {$depth > 16 || ![dict exists $outside_cell $cell]} {
+    return 0
+  }
+  lassign [dict get $outside_cell $cell] master_name connections
+  foreach {pin net_name} $connections {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      return 0
+    }
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [lindex [walk_back [$iterm getNet]] end] root parity
+    if {$parity != 0 || [$root getName] ne $net_name} {
+      return 0
+    }
+    if {[llength [$root getBTerms]] > 0} {
+      continue
+    }
+    set driver [driver_of $root]
+    if {$driver eq "NULL" || ![driver_trusted [$driver getInst] [expr {$depth + 1}]]} {
+      return 0
+    }
+  }
+  return 1
+}
 
 proc resolve_in {name depth} {
   global block border_net outside_pins outside_driver outside_cell removed restored db touched
@@ -304,7 +353,21 @@ proc resolve_in {name depth} {
   if {[dict exists $outside_pins $name]} {
     lappend anchors {*}[dict get $outside_pins $name]
   }
+  # Only the port or the synthesized driver tells the net for sure, because
+  # repair may have moved a load onto a net of the other polarity and
+  # changed the load to match
   foreach anchor $anchors {
+    if {![string match port:* $anchor]} {
+      set split  [string last / $anchor]
+      set anchor_inst [$block findInst [string range $anchor 0 [expr {$split - 1}]]]
+      if {$anchor_inst eq "NULL"} {
+        continue
+      }
+      set anchor_iterm [$anchor_inst findITerm [string range $anchor [expr {$split + 1}] end]]
+      if {$anchor_iterm eq "NULL" || ![$anchor_iterm isOutputSignal] || ![driver_trusted $anchor_inst 0]} {
+        continue
+      }
+    }
     set net [anchor_net $anchor]
     if {$net eq "NULL"} {
       continue
@@ -326,7 +389,30 @@ proc resolve_in {name depth} {
   }
   set cell [dict get $outside_driver $name]
   lassign [dict get $outside_cell $cell] master_name connections
-  set inst [odb::dbInst_create $block [$db findMaster $master_name] $cell]
+
+  # A cell made again already for its other output gives this one too
+  if {[dict exists $restored $cell]} {
+    set inst [dict get $restored $cell]
+    foreach {pin net_name} $connections {
+      if {$net_name eq $name} {
+        set output_net [odb::dbNet_create $block $net_name]
+        if {$output_net eq "NULL"} {
+          set output_net [odb::dbNet_create $block ${net_name}_eco1]
+        }
+        [$inst findITerm $pin] connect $output_net
+        dict set touched [$output_net getName] 1
+        dict set border_net $name $output_net
+        return $output_net
+      }
+    }
+  }
+  # A gate that is still there under its name, with its inputs moved, is
+  # made again beside it
+  set made_name $cell
+  if {[$block findInst $cell] ne "NULL"} {
+    set made_name ${cell}_eco1
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] $made_name]
   if {$inst eq "NULL"} {
     utl::error FLW 1018 "eco1: cannot make $cell again"
   }
@@ -374,9 +460,12 @@ foreach entry $borders {
   }
 
   # An output is taken on the last net of its own polarity before the unit.
-  # An inverter that the flow put behind that net goes with the unit.
+  # An inverter that the flow put behind that net goes with the unit. A pin
+  # that repair moved off the release's driver (onto a net of the other
+  # polarity or of another cell) is taken back onto that net, as synthesized.
   set found NULL
   set tried {}
+  set moved_pins {}
   foreach anchor $anchors {
     set net [anchor_net $anchor]
     if {$net eq "NULL"} {
@@ -387,7 +476,12 @@ foreach entry $borders {
     set driver [driver_of $root]
     lappend tried "$anchor: [$root getName] parity $parity driver\
       [expr {$driver eq "NULL" ? "none" : [[$driver getInst] getName]}]"
-    if {$driver eq "NULL" || ![dict exists $removed [$driver getInst]]} {
+    set own [expr {$driver ne "NULL" && [dict exists $release_driver $name]
+                   && [[$driver getInst] getName] eq [dict get $release_driver $name]}]
+    if {!$own && ![string match port:* $anchor]} {
+      lappend moved_pins $anchor
+    }
+    if {!$own || ![dict exists $removed [$driver getInst]]} {
       continue
     }
     for {set index [expr {[llength $path] - 1}]} {$index >= 0} {incr index -1} {
@@ -405,14 +499,183 @@ foreach entry $borders {
     break
   }
   if {$found eq "NULL"} {
-    utl::error FLW 1004 "eco1: border net $name (out) not found in the layout: [join $tried {; }]"
+    set found [odb::dbNet_create $block $name]
+    if {$found eq "NULL"} {
+      set found [odb::dbNet_create $block ${name}_eco1]
+    }
+    utl::info FLW 1042 "eco1: output $name gets a net of its own ([join $tried {; }])"
+  }
+  foreach anchor $moved_pins {
+    lappend restore_queue [string range $anchor 0 [expr {[string last / $anchor] - 1}]]
   }
   dict set border_net $name $found
 }
 
+# ------------------------------------------------------------------------------
+# Outside cells that the release's repair joined to the unit
+# ------------------------------------------------------------------------------
+
+# A cell whose pins repair moved across the border gets every input back on
+# the net that synthesis gave it. Repair may have flipped the polarity of the
+# cell's output to match, so each load behind it that no longer reads the
+# synthesized net, or reads it through an inverter, is taken back in turn.
+set restored_cells [dict create]
+
+proc loads_behind {net parity} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[added_by_flow $inst] && [is_buffer $inst]} {
+      set next [expr {[is_inverter $inst] ? 1 - $parity : $parity}]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend loads {*}[loads_behind [$output getNet] $next]
+        }
+      }
+    } else {
+      lappend loads [list $iterm $parity]
+    }
+  }
+  return $loads
+}
+
+# True when every input of a synthesized cell still lies on its synthesized
+# net, behind the flow's buffers only
+proc as_synthesized {inst} {
+  global outside_cell
+  set cell [$inst getName]
+  if {![dict exists $outside_cell $cell]} {
+    return 1
+  }
+  lassign [dict get $outside_cell $cell] master_name connections
+  foreach {pin net_name} $connections {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$iterm isOutputSignal] || $pin eq "CLK"} {
+      continue
+    }
+    lassign [lindex [walk_back [$iterm getNet]] end] root parity
+    if {$parity || [$root getName] ne $net_name} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc restore_cell {cell} {
+  global block border_net outside_cell outside_driver release_pin restored_cells removed touched restore_queue
+  set inst [$block findInst $cell]
+  if {$inst eq "NULL" || [dict exists $restored_cells $cell] || [dict exists $removed $inst]
+      || ![dict exists $outside_cell $cell]} {
+    return
+  }
+  dict set restored_cells $cell 1
+  lassign [dict get $outside_cell $cell] master_name connections
+  set changed 0
+  foreach {pin net_name} $connections {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || $pin eq "CLK" || [$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [lindex [walk_back [$iterm getNet]] end] root parity
+    if {[dict exists $border_net $net_name]} {
+      set target [dict get $border_net $net_name]
+    } elseif {!$parity && [$root getName] eq $net_name} {
+      set target $root
+    } else {
+      set target [$block findNet $net_name]
+      set source [expr {$target eq "NULL" ? "NULL" : [driver_of $target]}]
+      if {$target eq "NULL" || $source eq "NULL" || [dict exists $removed [$source getInst]]
+          || ![dict exists $outside_driver $net_name]
+          || [[$source getInst] getName] ne [dict get $outside_driver $net_name]} {
+        set target [resolve_in $net_name 0]
+      }
+    }
+
+    # The whole fan-in back to registers, ports and blocks is taken back as
+    # well, because repair may have flipped a net further up and changed its
+    # loads to match
+    set source [driver_of $target]
+    if {$source ne "NULL" && [$source getInst] ni [list $inst]
+        && [[$source getInst] findITerm CLK] eq "NULL" && ![[[$source getInst] getMaster] isBlock]} {
+      lappend restore_queue [[$source getInst] getName]
+    }
+    if {$root ne $target || $parity} {
+      dict set touched [[$iterm getNet] getName] 1
+      dict set touched [$target getName] 1
+      $iterm disconnect
+      $iterm connect $target
+      set changed 1
+      utl::info FLW 1043 "eco1: $cell/$pin taken back onto [$target getName]"
+    }
+  }
+  if {!$changed} {
+    return
+  }
+
+  # Loads that read the output as repair had changed it
+  foreach {pin net_name} $connections {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach entry [loads_behind [$iterm getNet] 0] {
+      lassign $entry load parity
+      set key "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      if {[[$load getMTerm] getName] in {SI SE}} {
+        continue
+      }
+      if {[added_by_flow [$load getInst]]} {
+        foreach name [synthesized_loads [$load getInst] 0] {
+          lappend restore_queue $name
+        }
+      } elseif {$parity || ![dict exists $release_pin $key] || [dict get $release_pin $key] ne $net_name} {
+        lappend restore_queue [[$load getInst] getName]
+      }
+    }
+  }
+}
+
+# A gate that the flow's repair made has no synthesized inputs to go back
+# to, so the synthesized cells behind it are taken back instead
+proc synthesized_loads {inst depth} {
+  set names {}
+  if {$depth > 8} {
+    return $names
+  }
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[added_by_flow $load]} {
+        lappend names {*}[synthesized_loads $load [expr {$depth + 1}]]
+      } else {
+        lappend names [$load getName]
+      }
+    }
+  }
+  return $names
+}
+
+while {[llength $restore_queue] > 0} {
+  set cell [lindex $restore_queue 0]
+  set restore_queue [lrange $restore_queue 1 end]
+  restore_cell $cell
+}
+utl::info FLW 1045 "eco1: [dict size $restored_cells] outside cells taken back to their synthesized inputs"
+
 # Repair may also have moved an outside cell's input onto a net inside the
-# unit that carries the same value. That net's driver and its fan-in stay,
-# as for merged gates. Border outputs are driven by the new unit instead.
+# unit that carries the same value. Such a pin goes back onto the net that
+# synthesis gave it, where that net is still driven outside the unit or is
+# one of the unit's outputs. Otherwise the net's driver and its fan-in stay,
+# as for merged gates. Scan links are stitched again below.
 set border_names [dict create]
 dict for {name net} $border_net {
   dict set border_names [$net getName] 1
@@ -423,23 +686,54 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [signal_iterms $inst] {
     set net [$iterm getNet]
-    if {[$iterm isOutputSignal] || [$net getSigType] eq "CLOCK" || [dict exists $border_names [$net getName]]} {
+    if {[$iterm isOutputSignal] || [$net getSigType] eq "CLOCK" || [dict exists $border_names [$net getName]]
+        || [[$iterm getMTerm] getName] eq "SI"} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![dict exists $removed [$driver getInst]]} {
       continue
     }
 
-    # Scan links are stitched again below
-    if {[[$iterm getMTerm] getName] eq "SI"} {
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[dict exists $outside_cell [$inst getName]]} {
+      lappend restore_queue [$inst getName]
       continue
     }
-    # A removed flop reaches outside cells only along a scan chain
-    set driver [driver_of $net]
-    if {$driver ne "NULL" && [dict exists $removed [$driver getInst]]
-        && [[$driver getInst] findITerm CLK] eq "NULL"} {
-      utl::info FLW 1040 "eco1: [$inst getName] reads [$net getName] inside the unit, whose driver stays"
+    set target NULL
+    if {[dict exists $release_pin $pin]} {
+      set synthesized_net [dict get $release_pin $pin]
+      if {[dict exists $border_net $synthesized_net]} {
+        set target [dict get $border_net $synthesized_net]
+      } else {
+        set candidate [$block findNet $synthesized_net]
+        if {$candidate ne "NULL"} {
+          set source [driver_of $candidate]
+          if {[llength [$candidate getBTerms]] > 0
+              || ($source ne "NULL" && ![dict exists $removed [$source getInst]])} {
+            set target $candidate
+          }
+        }
+      }
+    }
+    if {$target ne "NULL"} {
+      dict set touched [$net getName] 1
+      dict set touched [$target getName] 1
+      $iterm disconnect
+      $iterm connect $target
+      utl::info FLW 1040 "eco1: $pin goes back from [$net getName] onto [$target getName]"
+    } elseif {[[$driver getInst] findITerm CLK] eq "NULL"} {
+      utl::info FLW 1044 "eco1: $pin reads [$net getName] inside the unit, whose driver stays"
       keep_cone [$driver getInst]
     }
   }
 }
+while {[llength $restore_queue] > 0} {
+  set cell [lindex $restore_queue 0]
+  set restore_queue [lrange $restore_queue 1 end]
+  restore_cell $cell
+}
+utl::info FLW 1045 "eco1: [dict size $restored_cells] outside cells taken back to their synthesized inputs"
 
 # Scan enable nets of the removed flops
 set enable_sinks [dict create]
@@ -630,7 +924,7 @@ foreach name $new_cells {
 }
 
 dict for {name inst} $restored {
-  dict set new_insts $name $inst
+  dict set new_insts [$inst getName] $inst
 }
 
 # Registers keep their names through synthesis, so a new flop of the same

@@ -181,6 +181,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--patch")
     parser.add_argument("--names", help="file for the release netlist's cell names")
+    parser.add_argument("--drivers", help="file for the release's driver of each net that the unit drives")
+    parser.add_argument("--pins", help="file for the release's net on each input pin outside the unit")
     args = parser.parse_args()
 
     prefix = args.unit + "."
@@ -215,6 +217,26 @@ def main():
         inputs = sum(1 for d in border.values() if d == "in")
         print(f"eco_unit: {count} cells of {args.unit}, {len(border)} border nets"
               f" ({inputs} in, {len(border) - inputs} out)")
+    # The release's own driver of each unit output, so that layout can tell
+    # the pins that still read it from those that repair moved elsewhere
+    if args.drivers:
+        drivers = {}
+        for name, (master, pins) in release.cells.items():
+            if name.startswith(prefix):
+                for pin, net in pins.items():
+                    if pin in OUTPUT_PINS and not net.startswith(prefix):
+                        drivers[net] = name
+        with open(args.drivers, "w") as out:
+            for net in sorted(drivers):
+                out.write(f"{tcl_word(net)} {tcl_word(drivers[net])}\n")
+    if args.pins:
+        with open(args.pins, "w") as out:
+            for name, (master, pins) in sorted(release.cells.items()):
+                if name.startswith(prefix):
+                    continue
+                for pin, net in sorted(pins.items()):
+                    if pin not in OUTPUT_PINS:
+                        out.write(f"{tcl_word(name)} {pin} {tcl_word(net)}\n")
     if args.names:
         with open(args.names, "w") as out:
             for name in sorted(release.cells):
