@@ -166,6 +166,23 @@ latency:
 	scripts/latency.sh
 
 # ------------------------------------------------------------------------------
+# Released top
+# ------------------------------------------------------------------------------
+
+# Release 1.1 hands off the ECO'd top with release 1.0's lane. TOP_RESULTS is
+# the results folder of the top that is handed off, with its copies in final/,
+# and TOP_RESULTS=build/dtx_top gives release 1.0's top again.
+TOP_RESULTS ?= $(ECO1_DIR)
+override TOP_RESULTS := $(abspath $(TOP_RESULTS))
+TOP_FINAL    := $(TOP_RESULTS)/final
+TOP_NETLISTS := $(FLOW_BUILD)/dtx_lane/final/dtx_lane.v $(TOP_FINAL)/dtx_top.v
+DOC_DIR      ?= doc
+
+# The stock flow on the top's settings, in the released top's folders
+top_orfs = $(call orfs,dtx_top) RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP_RESULTS)/logs \
+           REPORTS_DIR=$(TOP_RESULTS)/reports OBJECTS_DIR=$(TOP_RESULTS)/objects
+
+# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
@@ -174,22 +191,36 @@ latency:
 # written in a session of its own, from constraints without a driving cell.
 # The layout never times the top at typical, so its libraries are named here
 # for the typical view alone, which is for reference only.
-TOP_VIEW_DIR    := $(FLOW_BUILD)/dtx_top/views
-TOP_CORNERS     := slow fast typical
-TOP_VIEWS       := $(TOP_VIEW_DIR)/dtx_top.lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEW_DIR)/dtx_top_$(corner).lib)
-TOP_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(LANE_VIEW_DIR)/dtx_lane_typical.lib
+TOP_VIEW_DIR     := $(TOP_RESULTS)/views
+TOP_CORNERS      := slow fast typical
+TOP_VIEWS        := $(TOP_VIEW_DIR)/dtx_top.lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEW_DIR)/dtx_top_$(corner).lib)
+TOP_VIEW_INPUTS  := $(addprefix $(TOP_RESULTS)/6_final.,odb spef sdc) $(LANE_VIEW_DIR)/dtx_lane_typical.lib \
+                    $(FLOW_DIR)/dtx_top/config.mk
+TOP_TYPICAL_LIBS  = $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(LANE_VIEW_DIR)/dtx_lane_typical.lib
 
-$(TOP_VIEWS) &: $(FLOW_BUILD)/dtx_top/6_final.odb $(LANE_VIEW_DIR)/dtx_lane_typical.lib
-	cp $(FLOW_BUILD)/dtx_top/6_final.odb $(FLOW_BUILD)/dtx_top/6_final_views.odb
-	cp $(FLOW_BUILD)/dtx_top/6_final.spef $(FLOW_BUILD)/dtx_top/6_final_views.spef
-	grep -v '^set_driving_cell' $(FLOW_BUILD)/dtx_top/6_final.sdc > $(FLOW_BUILD)/dtx_top/6_final_views.sdc
+.PHONY: views-force
+views-force: ;
+
+# Checksums of the views' inputs, kept while they stay the same, so that the
+# three sessions run again when an input's content changes, not its date
+$(TOP_VIEW_DIR)/inputs.sums: $(TOP_RESULTS)/6_final.odb $(LANE_VIEW_DIR)/dtx_lane_typical.lib views-force
 	mkdir -p $(TOP_VIEW_DIR)
+	{ sha256sum $(TOP_VIEW_INPUTS) && echo '$(TOP_CORNERS)'; } > $@.new || { rm -f $@.new; exit 1; }
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(TOP_VIEWS) &: $(TOP_VIEW_DIR)/inputs.sums
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final_views.odb
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final_views.spef
+	grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(TOP_RESULTS)/6_final_views.sdc
 	for corner in $(TOP_CORNERS); do \
-	  $(call orfs,dtx_top) do-generate_abstract ABSTRACT_SOURCE=6_final_views CORNERS=$$corner \
+	  $(top_orfs) do-generate_abstract ABSTRACT_SOURCE=6_final_views CORNERS=$$corner \
 	    TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)' || exit 1; \
-	  mv $(FLOW_BUILD)/dtx_top/dtx_top_$$corner.lib $(TOP_VIEW_DIR)/; \
+	  mv $(TOP_RESULTS)/dtx_top_$$corner.lib $(TOP_VIEW_DIR)/; \
 	done
-	mv $(FLOW_BUILD)/dtx_top/dtx_top.lef $(TOP_VIEW_DIR)/
+	mv $(TOP_RESULTS)/dtx_top.lef $(TOP_VIEW_DIR)/
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS)
 
 # ------------------------------------------------------------------------------
 # RF-DAC timing view
@@ -202,12 +233,11 @@ RFDAC_CORNERS := slow fast typical
 RFDAC_VIEWS   := $(foreach corner,$(RFDAC_CORNERS),$(TOP_VIEW_DIR)/dtx_top_rfdac_$(corner).lib)
 COMMIT        ?= $(shell git rev-parse --short HEAD)
 
-$(TOP_VIEW_DIR)/dtx_top_rfdac_%.lib: $(FLOW_BUILD)/dtx_lane/final/dtx_lane.gds \
-  $(FLOW_BUILD)/dtx_top/final/dtx_top.gds scripts/rfdac_view.tcl scripts/spef_join.tcl \
-  constraints/dtx_top.flat.func.sdc constraints/dtx_top.func.sdc
+$(TOP_VIEW_DIR)/dtx_top_rfdac_%.lib: $(FLOW_BUILD)/dtx_lane/final/dtx_lane.gds $(TOP_FINAL)/dtx_top.gds \
+  scripts/rfdac_view.tcl scripts/spef_join.tcl constraints/dtx_top.flat.func.sdc constraints/dtx_top.func.sdc
 	mkdir -p $(TOP_VIEW_DIR)
-	CORNER=$* VIEW_DIR=$(TOP_VIEW_DIR) REPORT_DIR=$(FLOW_BUILD)/rfdac COMMIT=$(COMMIT) \
-	  $(STA) scripts/rfdac_view.tcl
+	CORNER=$* NETLISTS="$(TOP_NETLISTS)" SPEF=$(TOP_FINAL)/dtx_top.spef VIEW_DIR=$(TOP_VIEW_DIR) \
+	  REPORT_DIR=$(TOP_RESULTS)/rfdac COMMIT=$(COMMIT) $(STA) scripts/rfdac_view.tcl
 
 .PHONY: rfdac-view rfdac-doc
 rfdac-view: $(RFDAC_VIEWS)
@@ -217,7 +247,7 @@ rfdac-doc: rfdac-view
 	$(if $(RUN),,$(error RUN names the run that the document records))
 	python3 scripts/rfdac_table.py \
 	  $(foreach corner,$(RFDAC_CORNERS),--$(corner) $(TOP_VIEW_DIR)/dtx_top_rfdac_$(corner).csv) \
-	  --run $(RUN) --commit $(COMMIT) --out doc/rfdac_timing.rst
+	  --run $(RUN) --commit $(COMMIT) --out $(DOC_DIR)/rfdac_timing.rst
 
 # ------------------------------------------------------------------------------
 # Port slacks
@@ -226,16 +256,17 @@ rfdac-doc: rfdac-view
 # Every port of the top is timed flat and reported by pin group, setup at the
 # slow corner and hold at the fast one, each mode and corner in a session of
 # its own.
-PORT_SLACK_DIR      ?= $(FLOW_BUILD)/port_slacks
+PORT_SLACK_DIR      ?= $(TOP_RESULTS)/port_slacks
 PORT_SLACK_SESSIONS := func_slow func_fast shift_slow shift_fast
 PORT_SLACK_TABLES   := $(foreach session,$(PORT_SLACK_SESSIONS),$(PORT_SLACK_DIR)/dtx_top_port_slacks_$(session).csv)
 
-$(PORT_SLACK_DIR)/dtx_top_port_slacks_%.csv: $(FLOW_BUILD)/dtx_lane/final/dtx_lane.gds \
-  $(FLOW_BUILD)/dtx_top/final/dtx_top.gds scripts/port_slacks.tcl scripts/spef_join.tcl \
+$(PORT_SLACK_DIR)/dtx_top_port_slacks_%.csv: $(FLOW_BUILD)/dtx_lane/final/dtx_lane.gds $(TOP_FINAL)/dtx_top.gds \
+  scripts/port_slacks.tcl scripts/spef_join.tcl \
   constraints/dtx_top.flat.func.sdc constraints/dtx_top.func.sdc \
   constraints/dtx_top.flat.shift.sdc constraints/dtx_top.shift.sdc
 	mkdir -p $(PORT_SLACK_DIR)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) THREADS=1 \
+	  NETLISTS="$(TOP_NETLISTS)" SPEF=$(TOP_FINAL)/dtx_top.spef \
 	  REPORT_DIR=$(PORT_SLACK_DIR) COMMIT=$(COMMIT) $(STA) scripts/port_slacks.tcl
 
 .PHONY: port-slacks port-slacks-doc
@@ -249,20 +280,19 @@ port-slacks-doc: port-slacks
 	  --fast $(PORT_SLACK_DIR)/dtx_top_port_slacks_func_fast.csv \
 	  --shift-slow $(PORT_SLACK_DIR)/dtx_top_port_slacks_shift_slow.csv \
 	  --shift-fast $(PORT_SLACK_DIR)/dtx_top_port_slacks_shift_fast.csv \
-	  --run $(RUN) --commit $(COMMIT) --out doc/port_slacks.rst
+	  --run $(RUN) --commit $(COMMIT) --out $(DOC_DIR)/port_slacks.rst
 
 # ------------------------------------------------------------------------------
 # Hand-off
 # ------------------------------------------------------------------------------
 
-HANDOFF := $(FLOW_BUILD)/handoff
+HANDOFF ?= $(FLOW_BUILD)/handoff
 
-handoff: final-dtx_lane abstract-dtx_lane final-dtx_top $(TOP_VIEWS) $(RFDAC_VIEWS)
+handoff: final-dtx_lane abstract-dtx_lane $(TOP_FINAL)/dtx_top.gds $(TOP_VIEWS) $(RFDAC_VIEWS)
+	mkdir -p $(addprefix $(HANDOFF)/,$(LEVELS))
+	cp $(addprefix $(FLOW_BUILD)/dtx_lane/final/dtx_lane.,gds v spef def) $(HANDOFF)/dtx_lane/
+	cp $(addprefix $(TOP_FINAL)/dtx_top.,gds v spef def) $(HANDOFF)/dtx_top/
 	for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level || exit 1; \
-	  for kind in gds v spef def; do \
-	    cp $(FLOW_BUILD)/$$level/final/$$level.$$kind $(HANDOFF)/$$level/ || exit 1; \
-	  done; \
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
 	done
 	cp $(LANE_VIEW_DIR)/dtx_lane.lef $(LANE_VIEW_DIR)/dtx_lane_*.lib $(HANDOFF)/dtx_lane/
@@ -270,22 +300,33 @@ handoff: final-dtx_lane abstract-dtx_lane final-dtx_top $(TOP_VIEWS) $(RFDAC_VIE
 	ls -l $(HANDOFF)/*
 
 # Every view is loaded in the tool that reads it, and the results are written
-# to doc/handoff_views.rst under the commit that the views were built from
+# under the commit that the views were built from
 check-views: handoff
 	scripts/check_views.py --handoff $(HANDOFF) --work $(FLOW_BUILD)/check_views \
-	  --report doc/handoff_views.rst --jobs $(THREADS) \
+	  --report $(DOC_DIR)/handoff_views.rst --jobs $(THREADS) \
 	  --commit $$(git describe --always --dirty --abbrev=12)
 
 # Scan chains, outline, lane origins and pin groups, read from the routed
 # netlists and the hand-off LEFs
 .PHONY: integration-tables
 integration-tables: handoff
-	python3 scripts/integration_tables.py $(COMMIT)
+	python3 scripts/integration_tables.py $(COMMIT) --top $(patsubst $(ROOT)/%,%,$(TOP_RESULTS)) \
+	  --out $(DOC_DIR)/integration_tables.rst
 
-# Unit pictures of both levels into the documents
+# Unit pictures of both levels into the documents. The ECO'd top is drawn
+# from its own final folder.
+ifneq ($(TOP_RESULTS),$(FLOW_BUILD)/dtx_top)
+$(TOP_FINAL)/dtx_top_units.png: $(TOP_FINAL)/dtx_top.gds $(dtx_top_BLOCK_DEFS:.def=.gds) \
+  $(FLOW_DIR)/scripts/unit_image.py
+	klayout -zz -rd def_file=$(TOP_FINAL)/dtx_top.def -rd lefs='$(dtx_top_UNIT_LEFS)' \
+	  -rd block_defs='$(dtx_top_BLOCK_DEFS)' -rd image=$@ -rd pixels=$(dtx_top_UNIT_PIXELS) \
+	  -r $(FLOW_DIR)/scripts/unit_image.py
+endif
+
 .PHONY: images
-images: units-image-dtx_lane units-image-dtx_top
-	cp $(FLOW_BUILD)/dtx_lane/final/dtx_lane_units.png $(FLOW_BUILD)/dtx_top/final/dtx_top_units.png doc/images/
+images: units-image-dtx_lane $(TOP_FINAL)/dtx_top_units.png
+	mkdir -p $(DOC_DIR)/images
+	cp $(FLOW_BUILD)/dtx_lane/final/dtx_lane_units.png $(TOP_FINAL)/dtx_top_units.png $(DOC_DIR)/images/
 
 # Every document that is generated from the routed levels, named after the
 # sign-off run whose databases it records

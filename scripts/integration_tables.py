@@ -543,14 +543,17 @@ def main():
     parser.add_argument("commit", help="commit of the databases read")
     parser.add_argument("--lane-commit", help="commit of the lane database, if not the same")
     parser.add_argument("--build", default="build", help="folder of the routed levels")
+    parser.add_argument("--top", help="results folder of the top, with final and views (default: dtx_top "
+                                      "in the build folder)")
     parser.add_argument("--out", default="doc/integration_tables.rst")
     args = parser.parse_args()
 
     build = Path(args.build)
-    top_netlist = build / "dtx_top/final/dtx_top.v"
+    top = Path(args.top) if args.top else build / "dtx_top"
+    top_netlist = top / "final/dtx_top.v"
     lane_netlist = build / "dtx_lane/final/dtx_lane.v"
-    top_def = build / "dtx_top/final/dtx_top.def"
-    top_lef = build / "dtx_top/views/dtx_top.lef"
+    top_def = top / "final/dtx_top.def"
+    top_lef = top / "views/dtx_top.lef"
     lane_lef = build / "dtx_lane/views/dtx_lane.lef"
     inputs = [top_netlist, lane_netlist, top_def, top_lef, lane_lef]
 
