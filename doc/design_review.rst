@@ -197,8 +197,8 @@ Release 1.0's fractional-lag estimate fitted a parabola to the envelope correlat
 adaptation near -11 dB on a full-band signal. Before the ECO's RTL was written, its change to the
 specification (section 5.3) and to the model was reviewed against the requirements and the
 specification alone, with concrete cases worked through the model and the widths worked by hand.
-The findings are listed below. R1 and R2 come from the release 1.0 read that started the ECO, the
-rest from that review.
+The findings are listed below. R1 and R2 come from the release 1.0 read that started the ECO, E1
+to E5 from that review, and P1 from the ECO's own checks on the routed top.
 
 ===  ========================================  ========  ==================================  ========================
 No.  Failing case                              Severity  Fix                                 Covered by
@@ -251,6 +251,14 @@ E5   The specification used one set of names   low       The search's sums are Z
      10 dB fall, which the full-band case                full-band case is judged on its
      (-16.1 to -20.5 dB) fails while meeting             final error (model/lag_sweep.py).
      its -19 dB target.
+
+P1   Release 1.0's logic repair had moved      high      Border nets are taken from ports    sign-off equivalence
+     outside pins onto equal nets inside the             and checked synthesized drivers,    check, run eco1-2
+     unit, removed inverter pairs across its             and outside cells that repair
+     border and joined unit logic to outside             changed get their synthesized
+     inputs. The first ECO left one input                inputs back. Open: 55 registers
+     without a driver, and sign-off found                of u_lms still differ, on the
+     1,194 registers that differed.                      identity ECO too.
 ===  ========================================  ========  ==================================  ========================
 
 Cases that did not break the change include loop phases from -150 to 300 degrees, loop gains of 1.5

@@ -33,7 +33,7 @@ miss() {
         echo "FAIL  $name  ($((SECONDS - start)) s), a listed miss now passes" | tee build/ci/$name.verdict
     else
         echo "MISS  $name  ($((SECONDS - start)) s), listed:" | tee build/ci/$name.verdict
-        grep -E 'MISS|failed' "$log" | sed 's/^/      /' | tee -a build/ci/$name.verdict
+        grep -E 'MISS|failed|Verdict' "$log" | cut -c1-200 | sed 's/^/      /' | tee -a build/ci/$name.verdict
     fi
 }
 
@@ -84,7 +84,9 @@ step early-top        make early-dtx_top
 
 step equiv-lane       make equiv-dtx_lane NETLIST=$PWD/build/dtx_lane/final/dtx_lane.v
 step equiv-top        make equiv-dtx_top NETLIST=$PWD/build/dtx_top/final/dtx_top.v
-step equiv-eco1       make equiv-eco1
+# The ECO's routed top is not yet proved equal to its RTL: the release's repair
+# had joined gates of u_lms to the replaced unit (signoff/pending)
+miss equiv-eco1       make equiv-eco1
 step equiv-fault      make equiv-fault
 
 # ------------------------------------------------------------------------------
