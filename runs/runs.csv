@@ -26,3 +26,5 @@ lclk-insertion-1,59b0e6f,dtx_top,clocks,-,-,-,-,-,-,-,insertion script re-run on
 lag-sweep-1,e392eba,model,sweep,-,-,-,-,-,-,-,fractional-lag sweep of release 1.0 and the ECO model; 34 cases 0 misses; full band at 20.3 samples -20.49 dB against -10.98; narrow band at most 0.15 dB worse than release 1.0
 eco1-1,scratch,dtx_top,eco,0.0302,0.000,0.0079,0,0,-,-,ECO of u_adapt.u_align with the real change on the release top; routed checks lock frozen placement routing slack pass; repair on global-route parasitics; bbclk skew 21.0 ps; 8414 cells by swap and 2200 by repair; 9389 removed; 9903 nets routed again
 handoff-eco1,scratch,dtx_top,handoff,0.0320,0.000,0.0114,-,-,-,-,hand-off of the ECO'd top from build/eco1 at a4ff2e5; RF-DAC view equal to release 1.0 in every bit and corner; dacN port slacks unchanged; bbin0 setup 485.0 to 215.6 ps through an ECO hold buffer in u_slice0; 23 of 23 views load
+signoff-2,e8565e4,dtx_lane,signoff,0.0276,0.000,0.0148,0,0,5141,34412,whole make signoff THREADS=8 from a fresh clone; SIGNOFF PASS (29 checks)
+signoff-2,e8565e4,dtx_top_eco1,signoff,0.0302,0.000,0.0104,-,0,3170,22930,same run (2377 s); SIGNOFF FAIL: equiv 55 and rtl 48 registers of u_lms; gatesim adaptation runs fail by a few LSB in the accumulator words; clock slew at TT 70.6 ps on 15 new flops; record row missing
