@@ -69,7 +69,16 @@ cells_resized / cells_moved            5,259 / 5,969 (all of the unit)
 nets_rerouted                          11,740
 =====================================  ============================
 
-4. Not Run
+4. Own Checks of the ECO'd Top
+==============================
+
+``make final-checks-eco1 THREADS=8`` in the same clone after the run passed every check: no control
+output unknown after reset (four states, routed netlists), SLVT 4.47%, bbclk skew 19.8 ps, flat
+timing in both modes at SS and FF with no negative slack (worst hold 10.4 ps), 72 of 72 scan chains
+flushed, and idle power 5.93% of full load. These checks do not see the u_lms fault: the four-state,
+scan and idle runs do not compare accumulator words.
+
+5. Not Run
 ==========
 
 The sign-off command's release bars were not run on this database.
