@@ -85,6 +85,36 @@ proc location {inst} {
 }
 
 # ------------------------------------------------------------------------------
+# The release's connections, before any change
+# ------------------------------------------------------------------------------
+
+# Each cell's master and input nets, and each net's driver, as the release
+# left them. The ECO's edits are checked against this below, so that logic
+# that stays as the release built it keeps reading the values it was built on.
+set release_inputs [dict create]
+set release_master [dict create]
+set release_source [dict create]
+set release_outputs [dict create]
+foreach inst [$block getInsts] {
+  if {[physical_only $inst]} {
+    continue
+  }
+  set name [$inst getName]
+  dict set release_master $name [[$inst getMaster] getName]
+  set inputs {}
+  foreach iterm [signal_iterms $inst] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      dict set release_source [[$iterm getNet] getName] [list $name $pin]
+      dict lappend release_outputs $name $pin [[$iterm getNet] getName]
+    } else {
+      lappend inputs $pin [[$iterm getNet] getName]
+    }
+  }
+  dict set release_inputs $name $inputs
+}
+
+# ------------------------------------------------------------------------------
 # Cells to remove
 # ------------------------------------------------------------------------------
 
@@ -516,31 +546,11 @@ foreach entry $borders {
 # ------------------------------------------------------------------------------
 
 # A cell whose pins repair moved across the border gets every input back on
-# the net that synthesis gave it. Repair may have flipped the polarity of the
-# cell's output to match, so each load behind it that no longer reads the
-# synthesized net, or reads it through an inverter, is taken back in turn.
+# the net that synthesis gave it, and so does its fan-in, since repair may
+# have flipped a net further up. Its output then carries the synthesized
+# value again; loads that repair had built on the release's value are put
+# back on that value further below.
 set restored_cells [dict create]
-
-proc loads_behind {net parity} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[added_by_flow $inst] && [is_buffer $inst]} {
-      set next [expr {[is_inverter $inst] ? 1 - $parity : $parity}]
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend loads {*}[loads_behind [$output getNet] $next]
-        }
-      }
-    } else {
-      lappend loads [list $iterm $parity]
-    }
-  }
-  return $loads
-}
 
 # True when every input of a synthesized cell still lies on its synthesized
 # net, behind the flow's buffers only
@@ -611,57 +621,6 @@ proc restore_cell {cell} {
       utl::info FLW 1043 "eco1: $cell/$pin taken back onto [$target getName]"
     }
   }
-  if {!$changed} {
-    return
-  }
-
-  # Loads that read the output as repair had changed it
-  foreach {pin net_name} $connections {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach entry [loads_behind [$iterm getNet] 0] {
-      lassign $entry load parity
-      set key "[[$load getInst] getName]/[[$load getMTerm] getName]"
-      if {[[$load getMTerm] getName] in {SI SE}} {
-        continue
-      }
-      if {[added_by_flow [$load getInst]]} {
-        foreach name [synthesized_loads [$load getInst] 0] {
-          lappend restore_queue $name
-        }
-      } elseif {$parity || ![dict exists $release_pin $key] || [dict get $release_pin $key] ne $net_name} {
-        lappend restore_queue [[$load getInst] getName]
-      }
-    }
-  }
-}
-
-# A gate that the flow's repair made has no synthesized inputs to go back
-# to, so the synthesized cells behind it are taken back instead
-proc synthesized_loads {inst depth} {
-  set names {}
-  if {$depth > 8} {
-    return $names
-  }
-  foreach output [$inst getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-      continue
-    }
-    foreach iterm [[$output getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set load [$iterm getInst]
-      if {[added_by_flow $load]} {
-        lappend names {*}[synthesized_loads $load [expr {$depth + 1}]]
-      } else {
-        lappend names [$load getName]
-      }
-    }
-  }
-  return $names
 }
 
 while {[llength $restore_queue] > 0} {
@@ -734,6 +693,149 @@ while {[llength $restore_queue] > 0} {
   restore_cell $cell
 }
 utl::info FLW 1045 "eco1: [dict size $restored_cells] outside cells taken back to their synthesized inputs"
+
+# ------------------------------------------------------------------------------
+# Logic that stays as the release built it
+# ------------------------------------------------------------------------------
+
+# Taking outside cells back to their synthesized inputs changes the value on
+# their output nets back to the synthesized one. Logic that the release's
+# repair built (its remapped gates), the unit's cells kept for outside loads,
+# and outside cells that are not on their synthesized nets were built on the
+# release's values. Where such a cell reads a net whose value changed, it
+# reads instead a copy of the release's fan-in of that net, made from the
+# release's own cells and connections, back to where the values agree.
+set meaning_changed [dict create]
+proc release_changed {net_name} {
+  global meaning_changed release_source release_inputs block removed
+  if {[dict exists $meaning_changed $net_name]} {
+    return [dict get $meaning_changed $net_name]
+  }
+  dict set meaning_changed $net_name 0
+  if {![dict exists $release_source $net_name]} {
+    return 0
+  }
+  lassign [dict get $release_source $net_name] cell pin
+  set inst [$block findInst $cell]
+  if {$inst eq "NULL" || [dict exists $removed $inst]
+      || [$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  set changed 0
+  set output [$inst findITerm $pin]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getName] ne $net_name} {
+    set changed 1
+  } elseif {[release_reader $inst]} {
+    # Its inputs are put back on the release's values below
+    return 0
+  }
+  foreach {input input_net} [dict get $release_inputs $cell] {
+    set iterm [$inst findITerm $input]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $input_net} {
+      set changed 1
+      break
+    }
+  }
+  if {!$changed} {
+    foreach {input input_net} [dict get $release_inputs $cell] {
+      if {[release_changed $input_net]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  dict set meaning_changed $net_name $changed
+  return $changed
+}
+
+set release_copies [dict create]
+set copy_count 0
+proc release_net {net_name} {
+  global removed border_names release_copies release_source release_inputs release_outputs release_master block db restored touched copy_count
+  if {![release_changed $net_name]} {
+    return [$block findNet $net_name]
+  }
+  if {[dict exists $release_copies $net_name]} {
+    return [dict get $release_copies $net_name]
+  }
+  lassign [dict get $release_source $net_name] cell pin
+  set inst [odb::dbInst_create $block [$db findMaster [dict get $release_master $cell]] ${cell}_rel]
+  if {$inst eq "NULL"} {
+    utl::error FLW 1046 "eco1: cannot copy $cell"
+  }
+  dict set restored ${cell}_rel $inst
+  incr copy_count
+  foreach {output out_name} [dict get $release_outputs $cell] {
+    set copy_net [odb::dbNet_create $block ${out_name}_rel]
+    [$inst findITerm $output] connect $copy_net
+    dict set touched [$copy_net getName] 1
+    dict set release_copies $out_name $copy_net
+  }
+  foreach {input input_net} [dict get $release_inputs $cell] {
+    set source_net [release_net $input_net]
+    set driver [driver_of $source_net]
+    if {$driver ne "NULL" && [dict exists $removed [$driver getInst]]
+        && ![dict exists $border_names [$source_net getName]]} {
+      keep_cone [$driver getInst]
+    }
+    [$inst findITerm $input] connect $source_net
+    dict set touched [$source_net getName] 1
+  }
+  utl::info FLW 1047 "eco1: $cell copied as the release built it, for $net_name"
+  return [dict get $release_copies $net_name]
+}
+
+proc release_reader {inst} {
+  global removed restored_cells release_inputs kept
+  if {[dict exists $removed $inst] || [physical_only $inst] || [$inst findITerm CLK] ne "NULL"
+      || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  set name [$inst getName]
+  if {[dict exists $restored_cells $name] || ![dict exists $release_inputs $name]} {
+    return 0
+  }
+  return [expr {$inst in $kept || ([added_by_flow $inst] && ![is_buffer $inst]) || ![as_synthesized $inst]}]
+}
+
+set release_readers {}
+foreach inst [$block getInsts] {
+  if {[release_reader $inst]} {
+    lappend release_readers $inst
+  }
+}
+set moved_readers 0
+set checked [dict create]
+while {[llength $release_readers] > 0} {
+  set release_readers [lassign $release_readers inst]
+  if {[dict exists $checked $inst]} {
+    continue
+  }
+  dict set checked $inst 1
+  foreach {input input_net} [dict get $release_inputs [$inst getName]] {
+    set iterm [$inst findITerm $input]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $input_net} {
+      continue
+    }
+    if {![release_changed $input_net]} {
+      continue
+    }
+    set target [release_net $input_net]
+    dict set touched $input_net 1
+    $iterm disconnect
+    $iterm connect $target
+    incr moved_readers
+    utl::info FLW 1048 "eco1: [$inst getName]/$input reads [$target getName], the release's value of $input_net"
+  }
+  # Unit cells that the copies read stay, and are checked in turn
+  foreach kept_inst $kept {
+    if {![dict exists $checked $kept_inst]} {
+      lappend release_readers $kept_inst
+    }
+  }
+}
+utl::info FLW 1049 "eco1: [dict size $checked] cells built on the release's values,\
+  $moved_readers of their pins moved onto $copy_count copied cells"
 
 # Scan enable nets of the removed flops
 set enable_sinks [dict create]
@@ -1090,6 +1192,59 @@ dict for {name iterms} $pending {
   }
   distribute $iterms $sinks
 }
+
+# A clock leaf's slew grows with its wire. Sharing the leaves out by the
+# counts that the unit had can leave a new flop far from its leaf's buffer,
+# where the unit's flops now sit elsewhere. Such a clock pin moves to the
+# nearest leaf of the same clock whose buffer has room, since the leaves of
+# one clock stand at the same depth of the tree.
+set leaf_reach [expr {30 * $dbu}]
+set leaf_room  50
+set leaf_moves 0
+dict for {name iterms} $pending {
+  set leaves {}
+  foreach sink [dict get $border_sink $name] {
+    lassign $sink net count x y
+    if {[$net getSigType] eq "CLOCK" && [driver_of $net] ne "NULL"} {
+      lappend leaves [list $net $x $y]
+    }
+  }
+  if {[llength $leaves] < 2} {
+    continue
+  }
+  foreach iterm $iterms {
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    lassign [location [$iterm getInst]] px py
+    set net [$iterm getNet]
+    set here [lsearch -index 0 -inline $leaves $net]
+    if {$here eq ""} {
+      continue
+    }
+    set distance [expr {abs($px - [lindex $here 1]) + abs($py - [lindex $here 2])}]
+    if {$distance <= $leaf_reach} {
+      continue
+    }
+    set best NULL
+    set best_distance [expr {$distance - 10 * $dbu}]
+    foreach leaf $leaves {
+      lassign $leaf other x y
+      set other_distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$other ne $net && $other_distance < $best_distance && [llength [$other getITerms]] <= $leaf_room} {
+        set best $other
+        set best_distance $other_distance
+      }
+    }
+    if {$best ne "NULL"} {
+      $iterm disconnect
+      $iterm connect $best
+      dict set touched [$best getName] 1
+      incr leaf_moves
+    }
+  }
+}
+utl::info FLW 1050 "eco1: $leaf_moves clock pins moved to a nearer leaf"
 
 set enable_pins {}
 dict for {name inst} $new_insts {
