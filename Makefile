@@ -160,7 +160,28 @@ final-checks-eco1:
 	  $(STA) scripts/flat_timing.tcl || status=1; \
 	scripts/scan_flush.sh $(ECO1_FINAL)/dtx_top.v 72 build/dtx_lane/final/dtx_lane.v || status=1; \
 	NETLISTS="$(ECO1_NETLISTS)" SPEF=$(ECO1_FINAL)/dtx_top.spef scripts/idle_power.sh dtx_top || status=1; \
+	$(MAKE) --no-print-directory miter-eco1 || status=1; \
 	exit $$status
+
+# The ECO'd top against the ECO's synthesized netlist, cut at the registers
+# and macros and compared as one combinational miter (scan held off)
+MITER_LIBS = CELL_LIBS='$(SLOW_CELL_LIBS)' \
+  BLOCK_LIBS='$(foreach macro,$(dtx_top_MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib) $(dtx_top_BLOCK_LIBS)'
+
+.PHONY: miter-eco1 miter-fault
+miter-eco1: eco1
+	$(MITER_LIBS) scripts/netlist_miter.sh build/eco1/synth/dtx_top.v $(ECO1_FINAL)/dtx_top.v build/miter/eco1
+
+# The comparison must find one gate of the synthesized netlist changed from
+# AND to OR; a pass or an error fails here
+miter-fault: eco1
+	mkdir -p build/miter
+	sed -E '0,/ AND2x2_ASAP7_75t_(R|L|SL) /s// OR2x2_ASAP7_75t_\1 /' $(ECO1_FINAL)/dtx_top.v > build/miter/changed.v
+	! cmp -s $(ECO1_FINAL)/dtx_top.v build/miter/changed.v
+	$(MITER_LIBS) scripts/netlist_miter.sh build/eco1/synth/dtx_top.v build/miter/changed.v build/miter/fault; \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then echo "miter-fault: the changed gate was found"; \
+	else echo "miter-fault: the comparison ended with exit $$status, not 1"; exit 1; fi
 
 latency:
 	scripts/latency.sh
