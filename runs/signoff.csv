@@ -35,3 +35,21 @@ dtx_top,setup_slack_ns,0.030155
 dtx_top,synth_cells,17899
 dtx_top,timed_endpoints,17070
 dtx_top,wire_length_um,299497
+dtx_top_eco1,bench_dac_samples_per_kcycle,2000
+dtx_top_eco1,bench_idle_from_ns,452
+dtx_top_eco1,bench_idle_to_ns,1992
+dtx_top_eco1,bench_load_from_ns,452
+dtx_top_eco1,bench_load_to_ns,5793
+dtx_top_eco1,cell_area_um2,3190.16
+dtx_top_eco1,core_area_um2,54687.2
+dtx_top_eco1,die_area_um2,56901.8
+dtx_top_eco1,excepted_endpoints,488
+dtx_top_eco1,exceptions,16
+dtx_top_eco1,hold_slack_ns,0.009183
+dtx_top_eco1,max_delays_ns,12.712
+dtx_top_eco1,period_ns,0.678168
+dtx_top_eco1,power_mw,22.8128
+dtx_top_eco1,setup_slack_ns,0.03021
+dtx_top_eco1,synth_cells,17362
+dtx_top_eco1,timed_endpoints,16590
+dtx_top_eco1,wire_length_um,314706
