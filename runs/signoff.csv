@@ -48,7 +48,7 @@ dtx_top_eco1,exceptions,16
 dtx_top_eco1,hold_slack_ns,0.009183
 dtx_top_eco1,max_delays_ns,12.712
 dtx_top_eco1,period_ns,0.678168
-dtx_top_eco1,power_mw,22.8128
+dtx_top_eco1,power_mw,190.991
 dtx_top_eco1,setup_slack_ns,0.03021
 dtx_top_eco1,synth_cells,17362
 dtx_top_eco1,timed_endpoints,16590
