@@ -198,7 +198,7 @@ adaptation near -11 dB on a full-band signal. Before the ECO's RTL was written, 
 specification (section 5.3) and to the model was reviewed against the requirements and the
 specification alone, with concrete cases worked through the model and the widths worked by hand.
 The findings are listed below. R1 and R2 come from the release 1.0 read that started the ECO, E1
-to E5 from that review, and P1 from the ECO's own checks on the routed top.
+to E5 from that review, and P1 and P2 from the ECO's own checks on the routed top.
 
 ===  ========================================  ========  ==================================  ========================
 No.  Failing case                              Severity  Fix                                 Covered by
@@ -256,9 +256,19 @@ P1   Release 1.0's logic repair had moved      high      Border nets are taken f
      outside pins onto equal nets inside the             and checked synthesized drivers,    check, run eco1-2
      unit, removed inverter pairs across its             and outside cells that repair
      border and joined unit logic to outside             changed get their synthesized
-     inputs. The first ECO left one input                inputs back. Open: 55 registers
-     without a driver, and sign-off found                of u_lms still differ, on the
-     1,194 registers that differed.                      identity ECO too.
+     inputs. The first ECO left one input                inputs back.
+     without a driver, and sign-off found
+     1,194 registers that differed.
+
+P2   Taking outside cells back to their        high      A cell that the release built on    own check miter-eco1
+     synthesized inputs changed the value on             the release's values reads a copy   (and miter-fault),
+     their output nets, and gates that the               of the release's fan-in of each     sign-off equiv, rtl
+     release's repair had built on the old               net whose value changed (274        and gatesim, runs
+     value then computed another function                copies). Found by a combinational   eco1-3 and signoff-3
+     (remap7448 on u_lms._0894_): 55                     miter of the two netlists.
+     registers of u_lms differed, and the
+     gate-level adaptation runs wrote
+     accumulator words a few units off.
 ===  ========================================  ========  ==================================  ========================
 
 Cases that did not break the change include loop phases from -150 to 300 degrees, loop gains of 1.5

@@ -61,7 +61,7 @@ of those registers reaches ``scan_en`` through an even number of inverters. The 
 with two drivers and no net with a load and no driver. The sign-off command's counterexample was not
 decoded to a register state, and the project's own equivalence step ends inconclusive on the ECO'd
 top (a difference under a register pairing that names do not give). The cause of the 55 differences
-is therefore not known.
+was therefore not known at this run; run eco1-3 found and fixed it (``runs/eco1-3.rst``).
 
 4. Repair and Cells to Avoid
 ============================
