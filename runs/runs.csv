@@ -28,3 +28,8 @@ eco1-1,scratch,dtx_top,eco,0.0302,0.000,0.0079,0,0,-,-,ECO of u_adapt.u_align wi
 handoff-eco1,scratch,dtx_top,handoff,0.0320,0.000,0.0114,-,-,-,-,hand-off of the ECO'd top from build/eco1 at a4ff2e5; RF-DAC view equal to release 1.0 in every bit and corner; dacN port slacks unchanged; bbin0 setup 485.0 to 215.6 ps through an ECO hold buffer in u_slice0; 23 of 23 views load
 signoff-2,e8565e4,dtx_lane,signoff,0.0276,0.000,0.0148,0,0,5141,34412,whole make signoff THREADS=8 from a fresh clone; SIGNOFF PASS (29 checks)
 signoff-2,e8565e4,dtx_top_eco1,signoff,0.0302,0.000,0.0104,-,0,3170,22930,same run (2377 s); SIGNOFF FAIL: equiv 55 and rtl 48 registers of u_lms; gatesim adaptation runs fail by a few LSB in the accumulator words; clock slew at TT 70.6 ps on 15 new flops; record row missing
+eco1-3,51f7c14,dtx_top_eco1,eco,0.0302,0.000,0.0092,-,-,-,-,u_lms fault found by a combinational miter (remap7448 read a net whose value the ECO had changed); release-value copies (274 cells) and nearer clock leaves (96 pins); partial sign-off equiv rtl frozen structure clocks goals pass; clock slew 35.4 ps
+signoff-3,3bd15be,dtx_lane,signoff,0.0276,0.000,0.0148,0,0,5141,-,whole make signoff THREADS=8 from a fresh clone (2252 s); SIGNOFF PASS (29 checks)
+signoff-3,3bd15be,dtx_top_eco1,signoff,0.0302,0.000,0.0092,-,0,3190,-,same run; SIGNOFF FAIL on record only: power 190.99 mW against 22.8 recorded from a build folder without the lane's run; every other check passed
+signoff-4,4e0a522,dtx_lane,signoff,0.0276,0.000,0.0148,0,0,5141,-,whole make signoff THREADS=8 from a fresh clone; SIGNOFF PASS (29 checks); own checks pass
+signoff-4,4e0a522,dtx_top_eco1,signoff,0.0302,0.000,0.0092,-,0,3190,-,same run; SIGNOFF PASS (31 checks incl. levels frozen goals record); frozen figures 1886 added 2095 removed 5263 resized 5978 moved 12154 nets; own checks pass incl. miter-eco1
