@@ -207,8 +207,8 @@ SDC             constraints of the func and shift modes
 Timing in the Liberty views that rests on the fakeram macros is an estimate, because those macros
 have a typical view only. No ``dacN_`` path passes through a RAM, so the RF-DAC view holds no such
 estimate. The window that it describes, and what the retiming flops must meet, are given in RF-DAC
-Output Timing, sections 1 to 3. The views of release run signoff-1, with their sizes and the result
-of the load check, are listed below.
+Output Timing, sections 1 to 3. The views of release run signoff-4 (release 1.1, with the ECO'd
+top), with their sizes and the result of the load check, are listed below.
 
 .. include:: handoff_views.rst
 
@@ -225,9 +225,9 @@ either level is routed again.
 11. Measured Figures
 ====================
 
-The figures below were measured in the release run signoff-1, one ``make signoff`` of both levels
-from a clean checkout at commit 59b0e6f. Power and IR drop rest on the fakeram macros' single typical
-view and are estimates.
+The figures below were measured in the release run signoff-4 (release 1.1), one ``make signoff`` of
+the lane and the ECO'd top from a clean checkout at commit 4e0a522. Power and IR drop rest on the
+fakeram macros' single typical view and are estimates.
 
 11.1 Clocks
 -----------
@@ -238,18 +238,19 @@ lane is named alone. Insertion counts from the clock pin of the level.
 =================================================  ======  ========
 Figure                                             Limit   Measured
 =================================================  ======  ========
-Skew across lane N's lclk trees, each lane         60 ps    11.2 ps
+Skew across lane N's lclk trees, each lane         60 ps    11.3 ps
 Skew across the lclk trees, lane alone             60 ps    11.3 ps
-Skew across all bbclk flops, top and lanes         120 ps   27.8 ps
-Insertion, lclk0 to lclk3                          650 ps  174.8 ps
+Skew across all bbclk flops, top and lanes         120 ps   27.2 ps
+Insertion, lclk0 to lclk3                          650 ps  200.2 ps
 Insertion, lclk, lane alone                        650 ps  198.4 ps
 Insertion, lclk_div2, lane alone                   765 ps  195.3 ps
 Insertion, lclk_div4, lane alone                   765 ps  200.0 ps
-Insertion, bbclk, top and lanes                    650 ps  279.9 ps
+Insertion, bbclk, top and lanes                    650 ps  279.7 ps
 =================================================  ======  ========
 
-The lane alone is timed from its own lclk pin, and inside the top from the lclkN port. The two
-insertion figures differ by about 24 ps, and that difference has not been traced to its cause.
+The lane alone is timed from its own lclk pin, and inside the top from the lclkN port, with the wire
+from the port to the lane's pin (``runs/lclk-insertion-1.rst``: release 1.0's figure of 174.8 ps
+left that wire out).
 
 11.2 Power and IR Drop
 ----------------------
@@ -263,7 +264,7 @@ Figure                                           Limit       Measured
 ===============================================  ======  ============
 Full-load power, dtx_top with four lanes                     191.0 mW
 Full-load power, dtx_lane alone                               42.0 mW
-Idle power, dtx_top, share of full load          15%            5.93%
+Idle power, dtx_top, share of full load          15%            5.94%
 Idle power, dtx_lane alone, share of full load   15%            3.93%
 Static IR drop, dtx_top, VDD and VSS             2.5%    2.05%, 2.19%
 Static IR drop, dtx_lane, VDD and VSS            0.5%    0.26%, 0.25%
@@ -274,9 +275,9 @@ Static IR drop, both levels added, worse rail    3.0%           2.45%
 ----------------
 
 The worst port of every pin group is given in Port Slacks, sections 1 and 2, timed flat on the
-routed levels of run signoff-1. In the functional mode the worst setup slack at a port is +32.0 ps
-(``dac0_phase_a[4]`` against lclk0) and the worst hold slack +9.8 ps (``scan_in[3]``). The sign-off
-command reads +30.2 ps and +9.6 ps for the same ports on its own extraction. Port skew at the
-top's port registers is 7.9 ps on bbclk and 15.3 ps on pclk.
+routed levels of run signoff-4. In the functional mode the worst setup slack at a port is +32.0 ps
+(``dac0_phase_a[4]`` against lclk0) and the worst hold slack +11.4 ps (``apb_pwdata[2]``). The
+sign-off command reads +30.2 ps for the dac0 port on its own extraction. Port skew at the top's port
+registers is 16.2 ps on bbclk and 15.3 ps on pclk at SS.
 
 .. include:: port_slacks.rst

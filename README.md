@@ -11,13 +11,20 @@ adaptation engine (captures, time alignment, loop-gain estimate, per-bin LMS and
 
 <img src="doc/images/dtx_top_units.png" width="600" alt="dtx_top by unit">
 
-The routed top (371.0 x 153.4 um, run signoff-1), its cells coloured by unit: the four lanes along the
-south edge in chain order, each with its two sample paths beside their tables, and the top's band
-along the north edge with the capture RAMs and LMS accumulators at both ends. The lane alone is in
-`doc/images/dtx_lane_units.png`, and the routed layers in `doc/images/dtx_top.png` and
-`doc/images/dtx_lane.png`.
+The routed top of release 1.1 (371.0 x 153.4 um, the ECO'd top of run signoff-4), its cells coloured
+by unit: the four lanes along the south edge in chain order, each with its two sample paths beside
+their tables, and the top's band along the north edge with the capture RAMs and LMS accumulators at
+both ends. The lane alone is in `doc/images/dtx_lane_units.png`, and the routed layers in
+`doc/images/dtx_top.png` (release 1.0's top, run signoff-1) and `doc/images/dtx_lane.png`.
 
-## Release 1.1 (candidate, not signed off)
+## Release 1.1
+
+Release 1.1 is the design of commit 4e0a522, signed off in run signoff-4: one `make signoff
+THREADS=8` from a fresh clone with an empty build folder, which took 62 minutes
+(3,717 s, own checks included) and gave SIGNOFF PASS for `dtx_lane` (29 checks) and for the ECO'd top,
+`dtx_top_eco1` (31 checks, levels and the frozen comparison with release 1.0 included), with every
+own check of the ECO'd top passing (`runs/signoff-4.rst`). Later commits change documents and run
+records only.
 
 Release 1.1 changes the top by a functional ECO on release 1.0's routed database and leaves the lanes
 as they were. Release 1.0's fractional-lag estimate fitted a parabola to the envelope correlation,
@@ -40,36 +47,43 @@ gives the worst case of each band over true delays 20.0 to 20.9375 samples in si
 | Narrow band against release 1.0 | | at most 0.15 dB worse, up to 6.3 dB better |
 | Adaptation run, start to done | 27,451 bbclk cycles | 124,222 bbclk cycles |
 
-Run signoff-2 was one `make signoff THREADS=8` from a fresh clone at commit e8565e4 (2,377 s,
-`runs/signoff-2.rst`). The lane passes (SIGNOFF PASS, 29 checks). The ECO'd top does not: SIGNOFF
-FAIL with 26 checks passing and gatesim, equiv, rtl, clocks and record failing. Its RTL passes the
-testbench (10 runs, including full- and narrow-band captures, both ends of the lag window, no signal,
-and a bbclk reset and ALIGN reads during the estimate), coverage and mutants, and the frozen
-comparison with release 1.0 (ports, pins, pin order, outline, placement), slack, drop, DRC and LVS
-pass. The ECO moved no cell outside the unit.
+The ECO is a scripted stage on release 1.0's routed top (`flow/scripts/eco1_*.tcl`): it takes out
+the unit's cells and the flow's buffers that served it alone, places the new cells in the band's free
+rows near what they connect to, legalizes only those, repairs and reroutes the touched nets, and
+writes the final database, GDS and views. Sign-off's frozen comparison with release 1.0 (run
+signoff-4) passes on ports, pins, pin order, outline and placement, with no cell outside the unit
+moved or resized, and gives cells added 1,886, removed 2,095, resized 5,263 and moved 5,978 (all of
+the unit) and nets rerouted 12,154, each within the ECO's goal. Release 1.0's logic repair had moved
+logic across the unit's border; the stage takes the cells that it joined to the unit back to their
+synthesized inputs, and gives each gate that repair had built on the release's values a copy of the
+release's fan-in where such a value changed (274 cells). The first whole sign-off of the ECO (run
+signoff-2) found 55 registers of `u_lms` computed wrongly because that copy was missing; the cause
+and fix are in `runs/eco1-3.rst` and review row P2. Run signoff-3 (commit 3bd15be) then passed
+every check at both levels but the record check, whose power figure had been written from a build
+folder without the lane's run; the figure was renewed and signoff-4 run again from a fresh clone.
 
-Open, with figure and cause. Do not hand off the ECO'd top: release 1.0 stays the signed-off release.
+Own checks of the ECO'd top in signoff-4: the ECO'd netlist is equal to the ECO's synthesized
+netlist as one combinational miter cut at the registers and macros (`make miter-eco1`, seen to fail
+on one changed gate, `make miter-fault`); flat timing in both modes at SS and FF has no negative
+slack (setup +23.4 ps, hold +10.1 ps at FF); bbclk skew 27.2 ps and insertion 279.7 ps, lclk
+insertion 200.1 ps in the top; 72 of 72 scan chains flush; no control output is unknown after reset
+on the routed netlists; idle power 5.94% of full load; SLVT 4.72% of the top's cells. The RF-DAC
+view and the dacN port slacks of the ECO'd top equal release 1.0's (`runs/handoff-eco1.rst`).
 
-* The ECO'd netlist computes part of the LMS update in `u_lms` wrongly: 55 registers differ from
-  the ECO's synthesized netlist (equiv) and 48 from the RTL (rtl), and the adaptation runs of the
-  testbench on the netlist write accumulator words a few units off (0x3fd7d228 for 0x3fd7d240).
-  The identity ECO shows the same 55 registers, so the fault lies in how the ECO stage undoes
-  release 1.0's logic repair across the unit's border, not in the change. Five attempts brought the
-  count from 1,194 to 55 (`runs/eco1-2.rst`). The ECO's synthesized netlist itself is proved equal
-  to the patched RTL.
-* Clock slew at TT is 70.6 ps against 60 ps on 15 new flops of the unit that hang on an old clock
-  leaf far from its buffer.
-* The sign-off command's record check needs a row that `signoff run --record` writes.
-* The ECO's testbench runs take 52 s, over the 40 s that the sign-off command asks for, because an
-  adaptation run is 4.5 times longer.
-* These items stand in `signoff/pending`. CI lists the project's own proof of the ECO'd top and
-  release 1.0's full-band case as misses that print their figures.
+Open, with figure and cause:
 
-The closure findings of this work: the lclk insertion of a lane in the top read 174.8 ps because the
-insertion script timed the lane's lclk feed without its wire. The script is fixed, and the figure is
-200.1 ps against 198.4 ps alone, with bbclk skew 16.9 ps (`runs/lclk-insertion-1.rst`). The RF-DAC
-window did not rest on that figure and stands. The ECO does not change the RF-DAC view or the dacN
-port slacks (`runs/handoff-eco1.rst`).
+* The testbench's runs of the ECO'd top take 49 s in all, over the 40 s that the sign-off command
+  asks for to keep gatesim and mutants short, because an adaptation run is 4.5 times longer.
+* The project's own proof (`make equiv-eco1`) of the ECO'd top against the patched RTL ends without
+  a verdict: for a netlist that mixes two syntheses and has no stage hints, it finds no relation
+  between the registers. CI lists it as a miss. The sign-off command's equiv check (routed netlist
+  against the ECO's synthesized netlist) and rtl check (against the patched RTL) pass, and the
+  combinational miter above proves the routed netlist equal to the ECO's synthesized netlist.
+* Sign-off's RTL comparison of the ECO'd top is not a full proof: 56 of 11,697 compare points
+  (products in `u_adapt`) rest on 20,000 random cycles, with no difference.
+* The open items of release 1.0 below stand, except the full-band stall, which the ECO fixes, and
+  the lclk insertion gap, which is traced (`runs/lclk-insertion-1.rst`).
+* `signoff/pending` is empty, and no limit was found to misstate the requirements.
 
 ## Release 1.0
 
@@ -88,8 +102,7 @@ measured skew, insertion, power, drop and port slacks in the integration notes, 
 Open, with figure and cause:
 
 * Full-band adaptation stalls near -11 dB, because the fractional-lag estimate is biased toward whole
-  samples. A narrow-band signal converges by 15 dB. The ECO of release 1.1 fixes it in the RTL and
-  model, but its layout is not yet signed off.
+  samples. A narrow-band signal converges by 15 dB. Release 1.1 fixes it.
 * Figures through the fakeram macros (paths into the RAMs, power and drop) rest on their single
   typical view and are estimates.
 * Mutant survivors: 6 in the lane and 5 in the top that no input of the specification shows at the
@@ -107,48 +120,54 @@ Open, with figure and cause:
 
 ## Targets and results
 
-The table gives release 1.0, the signed-off release. Every figure comes from run signoff-1 at commit
-59b0e6f unless the last column names another run. The ECO'd top's figures are in
-`runs/signoff-2.rst`.
+The table gives release 1.1, the signed-off release: the lane and the ECO'd top. Every figure comes
+from run signoff-4 at commit 4e0a522 (its sign-off commands and the own checks that `make signoff`
+runs) unless the last column names another run. Release 1.0's figures are in `runs/signoff-1.rst`.
 Runs are recorded in `runs/` (`runs/runs.csv` and a record per run).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off, dtx_lane | SIGNOFF PASS | **SIGNOFF PASS** (29 checks) | signoff-1 |
-| Sign-off, dtx_top | SIGNOFF PASS | **SIGNOFF PASS** (30 checks, levels included) | signoff-1 |
-| Setup, lane, func SS | >= 0 | +27.6 ps | signoff-1 |
-| Hold, lane, func and shift, FF | >= 0 | +14.8 ps | signoff-1 |
-| Setup, top, func SS (worst: dac0 outputs) | >= 0 | +30.2 ps | signoff-1 |
-| Hold, top, func and shift, FF | >= 0 | +9.6 ps | signoff-1 |
-| RF-DAC outputs, 270 ps against the lclkN pin | met | setup +32.0 ps at SS, hold +153.8 ps at FF, flat (`doc/rfdac_timing.rst`) | signoff-1 |
-| Flat timing across the hierarchy, both modes, SS and FF | no negative slack | setup +23.4 ps, hold +9.8 ps at FF | signoff-1 |
-| Flat figures against sign-off's extraction | | within 3 ps where it costs slack | flat-2, e0e5c04 |
-| RF-DAC samples per 1,000 lclk cycles | 2000 | 2000 (lane bench and top bench) | signoff-1 |
-| Last half-band to RF-DAC pins | <= 20 lclk cycles | 16 | signoff-1 (`make checks`) |
-| Skew across a lane's lclk, lclk_div2, lclk_div4 flops | <= 60 ps | 11.2 ps in the top, 11.3 ps alone | signoff-1 |
-| Insertion, lclk (in the top) / lane alone lclk, lclk_div2, lclk_div4 | <= 650 / 765 ps | 200.1 (174.8 read by the unfixed script) / 198.4, 195.3, 200.0 ps | lclk-insertion-1, signoff-1 |
-| Skew across all bbclk flops, top and lanes, flat | <= 120 ps | 16.9 ps (27.8 ps by the unfixed script) | lclk-insertion-1, signoff-1 |
-| Insertion, bbclk, top and lanes, flat | <= 650 ps | 279.9 ps | signoff-1 |
-| Idle standard-cell power against full load | <= 15% | 5.93% at the top, 3.93% for a lane alone (estimates) | signoff-1 |
-| Full-load power at TT | | 191.0 mW top with lanes, 42.0 mW a lane (estimates) | signoff-1 |
-| SLVT share of cells | <= 32% | lane 15.1%, top 3.2% | signoff-1 |
-| Static IR drop, lane / top / together | <= 0.5% / 2.5% / 3.0% | 0.26% / 2.19% / 2.45% (estimates) | signoff-1 |
-| Die area, lane / top | <= 8,150 / 57,000 um2 | 8,132 / 56,902 um2 | signoff-1 |
-| Outline | about 2.4:1 | 371.0 x 153.4 um, 2.42:1 | signoff-1 |
+| Sign-off, dtx_lane | SIGNOFF PASS | **SIGNOFF PASS** (29 checks) | signoff-4 |
+| Sign-off, dtx_top (the ECO'd top, `signoff/dtx_top_eco1.toml`) | SIGNOFF PASS | **SIGNOFF PASS** (31 checks, levels and the frozen comparison included) | signoff-4 |
+| ECO: ports, pins, pin order, outline, placement outside the unit | unchanged | unchanged | signoff-4 |
+| ECO: cells added / removed / resized / moved, nets rerouted | at most 2,000 / 2,500 / 6,500 / 6,500, 12,500 | 1,886 / 2,095 / 5,263 / 5,978 (all of the unit), 12,154 | signoff-4 |
+| Full-band adaptation (+-0.4 Fs0, 20.3 samples), run 12, model | -19 dB or better | -20.49 dB | lag-sweep-1 |
+| Setup, lane, func SS | >= 0 | +27.6 ps | signoff-4 |
+| Hold, lane, func and shift, FF | >= 0 | +14.8 ps | signoff-4 |
+| Setup, top, func SS (worst: dac0 outputs) | >= 0 | +30.2 ps | signoff-4 |
+| Hold, top, func and shift | >= 0 | +9.2 ps | signoff-4 |
+| RF-DAC outputs, 270 ps against the lclkN pin | met | setup +32.0 ps at SS, hold +153.8 ps at FF, flat (`doc/rfdac_timing.rst`) | signoff-4 |
+| Flat timing across the hierarchy, both modes, SS and FF | no negative slack | setup +23.4 ps, hold +10.1 ps at FF | signoff-4 |
+| Flat figures against sign-off's extraction | | within 3 ps where it costs slack | flat-2, e0e5c04 (release 1.0) |
+| RF-DAC samples per 1,000 lclk cycles | 2000 | 2000 (lane bench and top bench) | signoff-4 |
+| Last half-band to RF-DAC pins | <= 20 lclk cycles | 16 | signoff-1 (`make checks`; lanes unchanged) |
+| Skew across a lane's lclk, lclk_div2, lclk_div4 flops | <= 60 ps | 11.3 ps in the top and alone | signoff-4 |
+| Insertion, lclk (in the top) / lane alone lclk, lclk_div2, lclk_div4 | <= 650 / 765 ps | 200.1 / 198.4, 195.3, 200.0 ps | signoff-4 |
+| Skew across all bbclk flops, top and lanes, flat | <= 120 ps | 27.2 ps | signoff-4 |
+| Insertion, bbclk, top and lanes, flat | <= 650 ps | 279.7 ps | signoff-4 |
+| Clock slew, top | <= 60 ps at TT | 35.4 ps | signoff-4 |
+| Idle standard-cell power against full load | <= 15% | 5.94% at the top, 3.93% for a lane alone (estimates) | signoff-4 |
+| Full-load power at TT | | 191.0 mW top with lanes, 42.0 mW a lane (estimates) | signoff-4 |
+| SLVT share of cells | <= 32% | lane 15.1%, top 4.7% | signoff-4 |
+| Static IR drop, lane / top | <= 0.5% / 2.5% | 0.26% / 2.19% (estimates) | signoff-4 |
+| Static IR drop, lane and top together | <= 3.0% | 2.45% (estimate) | signoff-1 (release 1.0) |
+| Die area, lane / top | <= 8,150 / 57,000 um2 | 8,132 / 56,902 um2 | signoff-4 |
+| Outline | about 2.4:1 | 371.0 x 153.4 um, 2.42:1 | signoff-4 |
 | Lane utilization at the floorplan | 64% | 64% (74% after the tree and repair) | place-2, signoff-1 |
-| Channels between lanes | <= 12 um | 10.0 um | signoff-1 |
-| Routing layers | lane M6, top M7 | lane M6, top M7 | signoff-1 |
-| Router and DRC deck violations | 0 | 0 at both levels | signoff-1 |
-| Global-route overflow of the top | 0 edges short of tracks | 1 edge over the derated capacity, with free tracks | top-route-7c, 11de665 |
-| Scan chains flushed | every chain | lane 16 of 16, top 72 of 72 | signoff-1 |
-| Control outputs known after reset, four states | none unknown | none, on RTL and routed netlists | signoff-1 |
-| Cells, all levels | 310,000 estimated | 140,490 after synthesis (lane 30,650 x 4, top 17,890 logic cells) | signoff-1 |
-| CI from an empty build folder in a fresh clone | about 30 minutes | 27 minutes (1,617 s, 24 passed, 2 listed misses) | CI run at 4497291 |
+| Channels between lanes | <= 12 um | 10.0 um | signoff-1 (placement unchanged) |
+| Routing layers | lane M6, top M7 | lane M6, top M7 | signoff-4 |
+| Router and DRC deck violations | 0 | 0 at both levels | signoff-4 |
+| Global-route overflow of the top | 0 edges short of tracks | 1 edge over the derated capacity, with free tracks | top-route-7c, 11de665 (release 1.0) |
+| Scan chains flushed | every chain | lane 16 of 16, top 72 of 72 | signoff-4 |
+| Control outputs known after reset, four states | none unknown | none, on RTL and routed netlists | signoff-4 |
+| Cells, all levels | 310,000 estimated | 140,034 after synthesis (lane 30,668 x 4, top 17,362 synthesized cells) | signoff-4 |
+| CI from an empty build folder in a fresh clone | about 30 minutes | CI4 | CI run at CICOMMIT |
 
 ## Status
 
-Both levels are signed off at one commit (release 1.0 above). RTL freeze: the RTL is frozen at commit
-755d3f7. The die outline that the lanes' 64% utilization and the top band give is derived in the
+Both levels are signed off at one commit (release 1.1 above, and release 1.0 before it). RTL freeze:
+release 1.0's RTL is frozen at commit 755d3f7; release 1.1 changes it only by the patches in
+`eco/eco1/`. The die outline that the lanes' 64% utilization and the top band give is derived in the
 specification, section 10, and stands in the limits as a goal on die area.
 
 CI starts from an empty build folder that it removes at the end. In a fresh clone at commit 4497291
@@ -174,6 +193,7 @@ Other targets:
 | `make final-dtx_lane`, `make abstract-dtx_lane`, `make final-dtx_top` | the flow of each level to GDS, and the lane's views for the top |
 | `make signoff` | rebuilds the lane, release 1.0's top and the ECO on it, and runs the sign-off command and the own checks on the lane and the ECO'd top |
 | `make eco1`, `make final-checks-eco1` | the ECO on release 1.0's routed top, and the own checks on its result |
+| `make miter-eco1`, `make miter-fault` | the ECO'd top against the ECO's synthesized netlist as one combinational miter (Yosys and ABC), and the same comparison on one changed gate, which must fail |
 | `make lag-sweep` | the delay sweep of release 1.0's model and the ECO's, held to the ECO's targets |
 | `make final-checks-dtx_lane`, `make final-checks-dtx_top` | the own checks on a routed level |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty at SS, FF and typical, netlist, SPEF, DEF and both modes' SDC of each level, and the top's RF-DAC timing view |
@@ -182,7 +202,7 @@ Other targets:
 | `make function-dtx_lane`, `make early-dtx_top`, ... | single groups of checks |
 
 The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts with its ASAP7
-platform (`$FLOW_HOME`), OpenROAD and OpenSTA, Verilator, KLayout, Python 3 with NumPy, and the
+platform (`$FLOW_HOME`), OpenROAD and OpenSTA, Yosys with ABC, Verilator, KLayout, Python 3 with NumPy, and the
 synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, which also says which
 tool runs each step.
 
