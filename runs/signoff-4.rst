@@ -81,7 +81,17 @@ Wire length                            314,706 um
   +10.1 ps); 72 of 72 scan chains flushed; idle power 5.94% of full load; and the ECO'd netlist equal
   to the ECO's synthesized netlist as one combinational miter (``make miter-eco1``).
 
-6. Not Run
+6. Mutant Survivors
+===================
+
+The lane's draw left 6 survivors and the ECO'd top's 4; both bars are met. The top's survivors 6
+(an operand bit forced in a sign test of ``u_lms``) and 7 (a configuration hold bit of a lane) are
+release 1.0's, with their reasons in ``runs/mutants-1.rst``. Survivors 95 (the live bit of lane 1's
+sample path 1 forced on) and 110 (the test of the bridge's request inverted in the logic of
+``u_cfg_bridge.chain_b``) were not drawn for release 1.0 and were not analysed, and no better test
+was written for them in this run.
+
+7. Not Run
 ==========
 
 The sign-off command's release bars (``--release``) were not run on these databases.

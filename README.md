@@ -23,8 +23,8 @@ Release 1.1 is the design of commit 4e0a522, signed off in run signoff-4: one `m
 THREADS=8` from a fresh clone with an empty build folder, which took 62 minutes
 (3,717 s, own checks included) and gave SIGNOFF PASS for `dtx_lane` (29 checks) and for the ECO'd top,
 `dtx_top_eco1` (31 checks, levels and the frozen comparison with release 1.0 included), with every
-own check of the ECO'd top passing (`runs/signoff-4.rst`). Later commits change documents and run
-records only.
+own check of the ECO'd top passing (`runs/signoff-4.rst`). Later commits change documents, run
+records and CI's check for ABC's binary only.
 
 Release 1.1 changes the top by a functional ECO on release 1.0's routed database and leaves the lanes
 as they were. Release 1.0's fractional-lag estimate fitted a parabola to the envelope correlation,
@@ -72,8 +72,14 @@ view and the dacN port slacks of the ECO'd top equal release 1.0's (`runs/handof
 
 Open, with figure and cause:
 
-* The testbench's runs of the ECO'd top take 49 s in all, over the 40 s that the sign-off command
-  asks for to keep gatesim and mutants short, because an adaptation run is 4.5 times longer.
+* The testbench's runs of the ECO'd top took 43 s in all in signoff-4 (49 s in an earlier run of the
+  same bench), over the 40 s that the sign-off command asks for to keep gatesim and mutants short,
+  because an adaptation run is 4.5 times longer.
+* The mutant draw of the ECO'd top in signoff-4 left 4 survivors and met both bars. Two are release
+  1.0's top survivors 6 and 7 (`runs/mutants-1.rst`). Two were not drawn for release 1.0 and are not
+  yet analysed: 95 (the live bit of lane 1's sample path 1 forced on, like the lane's survivor 94)
+  and 110 (the test of the bridge's request inverted in the logic of `u_cfg_bridge.chain_b`, the
+  adaptation chain). No better test was written for them in this release.
 * The project's own proof (`make equiv-eco1`) of the ECO'd top against the patched RTL ends without
   a verdict: for a netlist that mixes two syntheses and has no stage hints, it finds no relation
   between the registers. CI lists it as a miss. The sign-off command's equiv check (routed netlist
@@ -81,8 +87,8 @@ Open, with figure and cause:
   combinational miter above proves the routed netlist equal to the ECO's synthesized netlist.
 * Sign-off's RTL comparison of the ECO'd top is not a full proof: 56 of 11,697 compare points
   (products in `u_adapt`) rest on 20,000 random cycles, with no difference.
-* The open items of release 1.0 below stand, except the full-band stall, which the ECO fixes, and
-  the lclk insertion gap, which is traced (`runs/lclk-insertion-1.rst`).
+* The open items of release 1.0 below stand (fakeram estimates, the lane's mutant survivors, the
+  derated global-route edge), except the full-band stall, which the ECO fixes.
 * `signoff/pending` is empty, and no limit was found to misstate the requirements.
 
 ## Release 1.0
