@@ -167,7 +167,7 @@ Runs are recorded in `runs/` (`runs/runs.csv` and a record per run).
 | Scan chains flushed | every chain | lane 16 of 16, top 72 of 72 | signoff-4 |
 | Control outputs known after reset, four states | none unknown | none, on RTL and routed netlists | signoff-4 |
 | Cells, all levels | 310,000 estimated | 140,034 after synthesis (lane 30,668 x 4, top 17,362 synthesized cells) | signoff-4 |
-| CI from an empty build folder in a fresh clone | about 30 minutes | CI4 | CI run at CICOMMIT |
+| CI from an empty build folder in a fresh clone | about 30 minutes | 27 minutes (1,628 s, 26 passed, 2 listed misses) | CI run at 718540a |
 
 ## Status
 
@@ -176,9 +176,10 @@ release 1.0's RTL is frozen at commit 755d3f7; release 1.1 changes it only by th
 `eco/eco1/`. The die outline that the lanes' 64% utilization and the top band give is derived in the
 specification, section 10, and stands in the limits as a goal on die area.
 
-CI starts from an empty build folder that it removes at the end. In a fresh clone at commit 4497291
-it took 1,617 s with 24 steps passing and 2 listed misses (release 1.0's full-band case and the
-proof of the ECO'd top). Most of it is the function checks of the lane, the top and the ECO'd top
+CI starts from an empty build folder that it removes at the end. In a fresh clone at commit 718540a,
+with an empty HOME, it took 1,628 s with 26 steps passing and 2 listed misses (release 1.0's
+full-band case and the project's own proof of the ECO'd top); the steps include the ECO'd top's
+combinational miter and its check on a changed gate. Most of it is the function checks of the lane, the top and the ECO'd top
 with their mutant draws, which run beside the flow.
 
 ## Using the repository
