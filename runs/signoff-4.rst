@@ -88,8 +88,10 @@ The lane's draw left 6 survivors and the ECO'd top's 4; both bars are met. The t
 (an operand bit forced in a sign test of ``u_lms``) and 7 (a configuration hold bit of a lane) are
 release 1.0's, with their reasons in ``runs/mutants-1.rst``. Survivors 95 (the live bit of lane 1's
 sample path 1 forced on) and 110 (the test of the bridge's request inverted in the logic of
-``u_cfg_bridge.chain_b``) were not drawn for release 1.0 and were not analysed, and no better test
-was written for them in this run.
+``u_cfg_bridge.chain_b``) were not drawn for release 1.0. One probe was made: the run's compiled
+mutant bench, run with ``+test=adapt +signoff_mutant=110``, passes the adaptation run on chain 2,
+so under that mutant the chain still reaches the engine. Neither was analysed further, and no better
+test was written for them in this run.
 
 7. Not Run
 ==========

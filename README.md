@@ -79,7 +79,9 @@ Open, with figure and cause:
   1.0's top survivors 6 and 7 (`runs/mutants-1.rst`). Two were not drawn for release 1.0 and are not
   yet analysed: 95 (the live bit of lane 1's sample path 1 forced on, like the lane's survivor 94)
   and 110 (the test of the bridge's request inverted in the logic of `u_cfg_bridge.chain_b`, the
-  adaptation chain). No better test was written for them in this release.
+  adaptation chain). With 110 in place, the bench's adaptation run on chain 2 still passes, so the
+  chain still reaches the engine; whether it is equivalent was not shown. No better test was
+  written for either in this release.
 * The project's own proof (`make equiv-eco1`) of the ECO'd top against the patched RTL ends without
   a verdict: for a netlist that mixes two syntheses and has no stage hints, it finds no relation
   between the registers. CI lists it as a miss. The sign-off command's equiv check (routed netlist
