@@ -94,3 +94,15 @@ layout's dont-use pattern ``*xp*_ASAP7*``, so the ECO's repair did not keep to t
 check passed 23 of 23 views. The documents under ``doc/`` still record run signoff-1. They will be
 written again from the databases of the next sign-off run, because the ECO database can change
 before then.
+
+5. Release 1.1
+==============
+
+``make generated-docs RUN=signoff-4`` wrote the documents under ``doc/`` again from the databases of
+run signoff-4 (commit 4e0a522), after the ECO stage had gained the release-value copies and the
+nearer clock leaves (``runs/eco1-3.rst``). The RF-DAC Output Timing figures equal release 1.0's in
+every row, and so do the ``dacN`` rows of Port Slacks in both modes (worst setup +32.0 ps at
+``dac0_phase_a[4]``, hold +153.8 ps). Other groups moved within their budgets, the most
+``bbin0`` input setup from 485.0 to 298.8 ps (``bbin0_tvalid``); the worst hold slack at a port is
+11.4 ps (``apb_pwdata[2]``), and the view check passed 23 of 23 views. The ECO's repair now names the
+layout's cells to avoid before every repair round (``runs/eco1-2.rst``, section 4).
