@@ -53,7 +53,8 @@ rows near what they connect to, legalizes only those, repairs and reroutes the t
 writes the final database, GDS and views. Sign-off's frozen comparison with release 1.0 (run
 signoff-4) passes on ports, pins, pin order, outline and placement, with no cell outside the unit
 moved or resized, and gives cells added 1,886, removed 2,095, resized 5,263 and moved 5,978 (all of
-the unit) and nets rerouted 12,154, each within the ECO's goal. Release 1.0's logic repair had moved
+the unit) and nets rerouted 12,154, each within the ECO's goal. The constraints are release 1.0's:
+16 timing exceptions covering 488 endpoints, as in release 1.0. Release 1.0's logic repair had moved
 logic across the unit's border; the stage takes the cells that it joined to the unit back to their
 synthesized inputs, and gives each gate that repair had built on the release's values a copy of the
 release's fan-in where such a value changed (274 cells). The first whole sign-off of the ECO (run
