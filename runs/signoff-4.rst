@@ -93,7 +93,10 @@ mutant bench, run with ``+test=adapt +signoff_mutant=110``, passes the adaptatio
 so under that mutant the chain still reaches the engine. Neither was analysed further, and no better
 test was written for them in this run.
 
-7. Not Run
-==========
+7. Release Bars
+===============
 
-The sign-off command's release bars (``--release``) were not run on these databases.
+After the run, ``signoff run signoff/dtx_top_eco1.toml --release -j 8 --out
+build/signoff/eco1-release`` in the same clone, on the same databases, gave ``SIGNOFF PASS
+dtx_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults`` (25 minutes). The lane's
+release bars were not run again in this run; they passed on the same lane in run signoff-1.

@@ -23,7 +23,8 @@ Release 1.1 is the design of commit 4e0a522, signed off in run signoff-4: one `m
 THREADS=8` from a fresh clone with an empty build folder, which took 62 minutes
 (3,717 s, own checks included) and gave SIGNOFF PASS for `dtx_lane` (29 checks) and for the ECO'd top,
 `dtx_top_eco1` (31 checks, levels and the frozen comparison with release 1.0 included), with every
-own check of the ECO'd top passing (`runs/signoff-4.rst`). Later commits change documents, run
+own check of the ECO'd top passing (`runs/signoff-4.rst`). The sign-off command's release bars
+(`--release`) pass on the ECO'd top's databases of that run. Later commits change documents, run
 records and CI's check for ABC's binary only.
 
 Release 1.1 changes the top by a functional ECO on release 1.0's routed database and leaves the lanes
