@@ -98,5 +98,5 @@ test was written for them in this run.
 
 After the run, ``signoff run signoff/dtx_top_eco1.toml --release -j 8 --out
 build/signoff/eco1-release`` in the same clone, on the same databases, gave ``SIGNOFF PASS
-dtx_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults`` (25 minutes). The lane's
+dtx_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults`` (23 minutes). The lane's
 release bars were not run again in this run; they passed on the same lane in run signoff-1.
