@@ -67,26 +67,40 @@ $(foreach level,dtx_lane dtx_top,$(eval $(call equiv_rules,$(level))))
 # ECO
 # ------------------------------------------------------------------------------
 
-# The ECO's routed top against the patched copy of the RTL. Its netlist mixes
-# two syntheses, so no stage hints are given.
+# The ECO's netlists against the patched copy of the RTL. The stage hints
+# come from the whole synthesis of the copy, whose unit the ECO grafted onto
+# the release's netlist; without them the search ends with no verdict.
+ECO1_EQUIV_HINTS = $(call equiv_build)/eco1/units-changed/1_2_stages
+
+# $(call eco1_prove,netlist,work folder)
+eco1_prove = \
+  EQUIV_LEVEL=dtx_top \
+  EQUIV_NETLIST=$1 \
+  EQUIV_WORK=$2 \
+  EQUIV_SOURCES='$(ECO1_SOURCES)' \
+  EQUIV_LIBS='$(SLOW_CELL_LIBS) $(foreach macro,$(dtx_top_MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)' \
+  EQUIV_BLOCK_LIBS='$(dtx_top_BLOCK_LIBS)' \
+  EQUIV_BLACKBOXES='$(dtx_top_BLACKBOXES)' \
+  EQUIV_CLOCKS='$(dtx_top_EQUIV_CLOCKS)' \
+  EQUIV_HINTS=$(ECO1_EQUIV_HINTS) \
+  EQUIV_REMOVE_PORTS='$(EQUIV_SCAN_OUTPUTS)' \
+  EQUIV_CONSTANTS='$(EQUIV_SCAN_CONSTANTS)' \
+  EQUIV_THREADS=$(EQUIV_THREADS) \
+  EQUIV_WALL_S=$(EQUIV_WALL_S) \
+  EQUIV_EXE=$(EQUIV_EXE) \
+  SYNTH_EXE=$(SYNTH_EXE) \
+  PNR_EXE=$(PNR_EXE) \
+  $(TOOLS_DIR)/equiv/prove.sh
+
+# The ECO's synthesized netlist, which layout started from
+.PHONY: equiv-eco1-synth
+equiv-eco1-synth: $(call equiv_build)/eco1/synth.stamp $(call equiv_build)/eco1/tree.stamp
+	$(call eco1_prove,$(call equiv_build)/eco1/synth/dtx_top.v,$(call equiv_build)/equiv/eco1/synth)
+
+# The ECO's routed netlist
 .PHONY: equiv-eco1
-equiv-eco1: $(call equiv_build)/eco1/final/dtx_top.v $(call equiv_build)/eco1/tree.stamp
-	EQUIV_LEVEL=dtx_top \
-	EQUIV_NETLIST=$(call equiv_build)/eco1/final/dtx_top.v \
-	EQUIV_WORK=$(call equiv_build)/equiv/eco1 \
-	EQUIV_SOURCES='$(ECO1_SOURCES)' \
-	EQUIV_LIBS='$(SLOW_CELL_LIBS) $(foreach macro,$(dtx_top_MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)' \
-	EQUIV_BLOCK_LIBS='$(dtx_top_BLOCK_LIBS)' \
-	EQUIV_BLACKBOXES='$(dtx_top_BLACKBOXES)' \
-	EQUIV_CLOCKS='$(dtx_top_EQUIV_CLOCKS)' \
-	EQUIV_REMOVE_PORTS='$(EQUIV_SCAN_OUTPUTS)' \
-	EQUIV_CONSTANTS='$(EQUIV_SCAN_CONSTANTS)' \
-	EQUIV_THREADS=$(EQUIV_THREADS) \
-	EQUIV_WALL_S=$(EQUIV_WALL_S) \
-	EQUIV_EXE=$(EQUIV_EXE) \
-	SYNTH_EXE=$(SYNTH_EXE) \
-	PNR_EXE=$(PNR_EXE) \
-	$(TOOLS_DIR)/equiv/prove.sh
+equiv-eco1: $(call equiv_build)/eco1/final/dtx_top.v $(call equiv_build)/eco1/synth.stamp $(call equiv_build)/eco1/tree.stamp
+	$(call eco1_prove,$(call equiv_build)/eco1/final/dtx_top.v,$(call equiv_build)/equiv/eco1/final)
 
 # ------------------------------------------------------------------------------
 # Check of the check
@@ -105,3 +119,19 @@ equiv-fault: $(call equiv_build)/dtx_lane/1_2_yosys.v
 	status=$$?; \
 	if [ $$status -eq 1 ]; then echo "equiv-fault: the changed gate was found"; \
 	else echo "equiv-fault: the proof ended with exit $$status, not 1"; exit 1; fi
+
+# One gate of the routed ECO'd top changes from AND to OR, and the proof with
+# the ECO's hints must end with exit 1. A changed gate deep in the unit's
+# datapath ended with exit 2 instead: no counterexample reaches a port within
+# the search, so the proof does not pass, but gives no verdict either.
+EQUIV_ECO1_FAULT_DIR = $(call equiv_build)/equiv/eco1/fault
+
+.PHONY: equiv-eco1-fault
+equiv-eco1-fault: $(call equiv_build)/eco1/final/dtx_top.v $(call equiv_build)/eco1/synth.stamp $(call equiv_build)/eco1/tree.stamp
+	mkdir -p $(EQUIV_ECO1_FAULT_DIR)
+	sed -E '0,/ AND2x2_ASAP7_75t_(R|L|SL) /s// OR2x2_ASAP7_75t_\1 /' $< > $(EQUIV_ECO1_FAULT_DIR)/changed.v
+	! cmp -s $< $(EQUIV_ECO1_FAULT_DIR)/changed.v
+	$(call eco1_prove,$(EQUIV_ECO1_FAULT_DIR)/changed.v,$(EQUIV_ECO1_FAULT_DIR)/proof); \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then echo "equiv-eco1-fault: the changed gate was found"; \
+	else echo "equiv-eco1-fault: the proof ended with exit $$status, not 1"; exit 1; fi
