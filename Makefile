@@ -161,6 +161,8 @@ final-checks-eco1:
 	scripts/scan_flush.sh $(ECO1_FINAL)/dtx_top.v 72 build/dtx_lane/final/dtx_lane.v || status=1; \
 	NETLISTS="$(ECO1_NETLISTS)" SPEF=$(ECO1_FINAL)/dtx_top.spef scripts/idle_power.sh dtx_top || status=1; \
 	$(MAKE) --no-print-directory miter-eco1 || status=1; \
+	$(MAKE) --no-print-directory equiv-eco1-synth || status=1; \
+	$(MAKE) --no-print-directory equiv-eco1 || status=1; \
 	exit $$status
 
 # The ECO'd top against the ECO's synthesized netlist, cut at the registers

@@ -84,11 +84,9 @@ step early-top        make early-dtx_top
 
 step equiv-lane       make equiv-dtx_lane NETLIST=$PWD/build/dtx_lane/final/dtx_lane.v
 step equiv-top        make equiv-dtx_top NETLIST=$PWD/build/dtx_top/final/dtx_top.v
-# The ECO's routed top is not yet proved equal to its RTL by the project's
-# proof, which finds no relation between the registers of a netlist that mixes
-# two syntheses. The combinational comparison with the ECO's synthesized
-# netlist stands in, and is seen to find one changed gate.
-miss equiv-eco1       make equiv-eco1
+step equiv-eco1-synth make equiv-eco1-synth
+step equiv-eco1       make equiv-eco1
+step equiv-eco1-fault make equiv-eco1-fault
 step equiv-fault      make equiv-fault
 step miter-eco1       make miter-eco1
 step miter-fault      make miter-fault
