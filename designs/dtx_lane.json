@@ -49,7 +49,9 @@
       "+test=idle_reset",
       "+test=fifo",
       "+test=levels",
-      "+test=full_scale"
+      "+test=full_scale",
+      "+test=starts",
+      "+test=cfg_race"
     ]
   },
   "spec": "doc/spec.rst",

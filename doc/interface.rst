@@ -97,10 +97,12 @@ either domain until the next configuration word arrives.
  15:8  reserved     written 0
 =====  ===========  ================================================================
 
-``cfg_ready`` is low while a word is crossing to the lclk side and while either domain is in reset,
-as seen in bbclk. ``sts_cfg_pending`` rises on any reset of either domain and falls when a
-configuration word has been acknowledged by the lclk side out of reset. While it is 1, ``bb_tready``
-is low and the weights are zero.
+The fields of one word take effect in the lclk domain together, at one lclk edge, so a word with
+``enable`` = 0 never starts the lane, whatever its ``start_level``. ``cfg_ready`` is low while a
+word is crossing to the lclk side and while either domain is in reset, as seen in bbclk.
+``sts_cfg_pending`` rises on any reset of either domain and falls when a configuration word has been
+acknowledged by the lclk side out of reset. While it is 1, ``bb_tready`` is low and the weights are
+zero.
 
 1.4 Status
 ----------
@@ -126,6 +128,40 @@ specification describes in sections 4.3 and 4.4. A sample that is not live, and 
 the lane is muted, disabled, idle, in reset of either domain or waiting for its configuration, shows
 zero weights. Samples that are not live, and every sample in reset or idle, show phase 0 on group A
 and phase 1 on group B.
+
+1.6 Latency
+-----------
+
+Latencies are counted in lclk cycles from the rising lclk edge at which an event is sampled to the
+rising edge at which the RF-DAC retiming flops take a sample from the ``dac_`` pins, which is one
+edge after the lane launches it. The release edge of an lclk reset is the second rising edge at
+which ``lrst_n`` is high (section 5). A transfer on bbclk counts from the last lclk edge at or before
+its bbclk edge. The first sample of a burst is always sample 0 of its lclk cycle. The relations are
+given in the table below.
+
+==============================  ===================================  ===========
+From                            To                                   lclk cycles
+==============================  ===================================  ===========
+release edge                    first sample of every later burst    4k + 3
+release edge, lane ready early  first sample after that release      315 or 319
+release edge, otherwise         first sample after that release      at least 315
+word that allows a start        first sample of that start           43 to 55
+beat that meets the level       first sample of that start           51 to 63
+table read of a sample          that sample                          13
+==============================  ===================================  ===========
+
+The lane is ready early when a word with ``enable`` = 1 and the max(``start_level``, 2)-th beat
+after the release edge have both been transferred within 240 cycles of that edge. The lclk domain
+then leaves reset 20 cycles after the release edge, or 24 cycles when the acknowledge from bbclk
+arrives late in its period, and the first start comes 256 cycles later, at the end of the drain
+(specification, section 4.8). The rows for a word and a beat apply when that transfer is the last
+start condition of section 1.1 to be met, with the lane drained. The word is one that sets
+``enable`` or lowers ``start_level``.
+
+Within the two windows the latency is free. A start waits for a frame boundary of the 3x stage,
+which comes every 12 cycles and whose counter pauses while the lane is idle, and the crossing from
+bbclk moves by up to four cycles with the phase of bbclk. Frames always begin on lclk_div4 edges,
+which keep their phase to the release edge, so the grid of the first row holds for every start.
 
 2. Top Ports
 ============
@@ -287,11 +323,11 @@ section, or the order is stated to be free.
 -------------------------------
 
 A table write to the address that samples are reading gives every such sample exactly the old or the
-new word, never a mix and never another address's word. Samples read before the ``tw_`` transfer get
-the old word, and samples read after ``tw_ready`` rises again get the new one. Between the two,
-which samples get which word is free, but once a sample of a path has the new word no later sample
-of that path gets the old one. The two paths of a lane may switch at different samples within that
-window.
+new word, never a mix and never another address's word. The cycle in which a sample is read is given
+in section 1.6. Samples read before the ``tw_`` transfer get the old word, and samples read after
+``tw_ready`` rises again get the new one. Between the two, which samples get which word is free, but
+once a sample of a path has the new word no later sample of that path gets the old one. The two
+paths of a lane may switch at different samples within that window.
 
 4.2 Register Writes and Hardware Copies
 ---------------------------------------

@@ -58,6 +58,25 @@ module dtx_lane_tb;
   localparam int    PAUSE           = 12;     // source pause before a reset
   localparam int    SLOW_SPACING    = 20;     // idle cycles between beats, more than the start takes
   localparam int    IDLE_HOLD       = 2000;
+  localparam int    TAIL_LIMIT      = 400;    // lclk cycles for the stream to come to rest after a cut
+
+  // Latency at the RF-DAC pins, lclk edges (Ports and Registers, section 1.6)
+  localparam int    READ_TO_PINS    = 13;
+  localparam int    SLOT_GRID       = 4;
+  localparam int    SLOT_OFFSET     = 3;
+  localparam int    RESTART_EARLY   = 315;
+  localparam int    RESTART_LATE    = 319;
+  localparam int    RESTART_READY   = 240;
+  localparam int    CFG_START_MIN   = 43;
+  localparam int    CFG_START_MAX   = 55;
+  localparam int    BEAT_START_MIN  = 51;
+  localparam int    BEAT_START_MAX  = 63;
+
+  localparam int    RESTARTS        = 10;
+  localparam int    RACES           = 48;
+  localparam int    RACE_SETTLE     = 40;
+  localparam string RACE_BURST      = "levels_1";
+  localparam int    EDGE_RING       = 64;
   localparam real   WATCHDOG_NS     = 100000.0;
   localparam real   SKEW_NS         = 0.05;
 
@@ -273,6 +292,22 @@ module dtx_lane_tb;
   int             history_count = 0;
   logic [29:0]    previous      = IDLE_SAMPLE;
   bit             dac_watch     = 1'b0;
+  bit             tail_cut      = 1'b0;
+  int             tail_edges    = 0;
+
+  // Edge times, the lclk release and the transfers that a start is timed from
+  real            edge_ns [EDGE_RING];
+  real            version_from_ns [MAX_WRITES + 1];
+  longint         release_cycle   = 0;
+  int             lrst_high       = 0;
+  bit             release_start   = 1'b0;
+  int             release_beats   = 0;
+  longint         release_cfg     = -1;
+  longint         beat_cycle [int];
+  int             stream_beats    = 0;
+  bit             beat_window     = 1'b0;
+  longint         start_cfg       = -1;
+  bit             start_window    = 1'b0;
 
   initial begin
     for (int n = 0; n < 2; n++) begin
@@ -287,10 +322,59 @@ module dtx_lane_tb;
       cmp_version[path]  = 0;
     end
     for (int n = 0; n < HISTORY; n++) history[n] = IDLE_SAMPLE;
+    for (int n = 0; n < EDGE_RING; n++) edge_ns[n] = 0.0;
+    for (int n = 0; n <= MAX_WRITES; n++) version_from_ns[n] = 1.0e30;
   end
 
   function automatic logic [29:0] expect_at(int index, int version);
     return expected[2 + index * exp_versions + version][29:0];
+  endfunction
+
+  // A bbclk process can run before the lclk one at a shared edge, which
+  // then counts as at or before the transfer
+  function automatic longint edges_so_far();
+    if (lclk === 1'b1 && $realtime - edge_ns[lclk_cycle % EDGE_RING] > lclk_period_ns / 2.0) return lclk_cycle + 1;
+    return lclk_cycle;
+  endfunction
+
+  // Sample 0 of a burst is taken at edge s0, counted like the release edge
+  function automatic void check_start(longint s0);
+    longint offset;
+    int     least;
+    offset = s0 - release_cycle;
+    least  = cfg_bb[7:4] < 2 ? 2 : int'(cfg_bb[7:4]);
+    if (offset % SLOT_GRID != SLOT_OFFSET)
+      fail($sformatf("%s: first sample taken %0d edges after the lclk release, off its slot grid",
+                     cmp_name, offset));
+
+    if (release_start) begin
+      longint ready;
+      release_start = 1'b0;
+      ready = release_cfg;
+      if (beat_cycle.exists(release_beats + least - 1) && beat_cycle[release_beats + least - 1] > ready)
+        ready = beat_cycle[release_beats + least - 1];
+      if (offset < RESTART_EARLY)
+        fail($sformatf("%s: first sample %0d edges after the lclk release", cmp_name, offset));
+      else if (release_cfg >= 0 && beat_cycle.exists(release_beats + least - 1) && ready <= release_cycle + RESTART_READY
+               && offset != RESTART_EARLY && offset != RESTART_LATE)
+        fail($sformatf("%s: first sample %0d edges after the lclk release, ready at %0d", cmp_name, offset,
+                       ready - release_cycle));
+    end
+
+    if (beat_window) begin
+      longint after;
+      after = s0 - beat_cycle[stream_beats + least - 1];
+      if (after < BEAT_START_MIN || after > BEAT_START_MAX)
+        fail($sformatf("%s: first sample %0d edges after the beat that met start level %0d", cmp_name, after, least));
+    end
+
+    if (start_window) begin
+      longint after;
+      start_window = 1'b0;
+      after = s0 - start_cfg;
+      if (after < CFG_START_MIN || after > CFG_START_MAX)
+        fail($sformatf("%s: first sample %0d edges after the configuration word that allowed the start", cmp_name, after));
+    end
   endfunction
 
   function automatic void try_lock(logic [29:0] sample, int path);
@@ -314,6 +398,7 @@ module dtx_lane_tb;
     end
     cmp_index = exp_first + 1;
     cmp_state = CMP_LOCKED;
+    check_start(lclk_cycle - exp_first / NUM_PATHS);
   endfunction
 
   function automatic void compare(logic [29:0] sample);
@@ -325,6 +410,9 @@ module dtx_lane_tb;
     found = -1;
     first = (cmp_version[path] > cmp_floor) ? cmp_version[path] : cmp_floor;
     last  = (cmp_issued < exp_versions - 1) ? cmp_issued : exp_versions - 1;
+
+    // A sample read from the table before a write's transfer keeps the old word
+    while (last > 0 && version_from_ns[last] > edge_ns[(lclk_cycle - READ_TO_PINS) % EDGE_RING]) last--;
 
     // A table write moves each path from one version to a later one, never back
     for (int version = first; version <= last && found < 0; version++) begin
@@ -391,7 +479,7 @@ module dtx_lane_tb;
 
     case (cmp_state)
       CMP_ZERO:
-        if (has_weight(sample)) fail($sformatf("path %0d: weight %s while the lane must send zero weights", path, show(sample)));
+        if (sample !== IDLE_SAMPLE) fail($sformatf("path %0d: %s while the lane must be at rest", path, show(sample)));
       CMP_ARMED:
         if (has_weight(sample)) try_lock(sample, path);
       CMP_LOCKED: begin
@@ -399,9 +487,18 @@ module dtx_lane_tb;
         if (switch_a && switch_b) double_moves[path]++;
         compare(sample);
       end
+      // Samples still live go on with the stream, weighted or not, and the
+      // first one at rest ends it
       CMP_TAIL: begin
-        if (has_weight(sample) && !(cmp_index < exp_count && sample === expect_at(cmp_index, cmp_version[path])))
-          fail($sformatf("%s: weighted sample %s after the reset", cmp_name, show(sample)));
+        logic [29:0] want;
+        want = (cmp_index < exp_count) ? expect_at(cmp_index, cmp_version[path]) : IDLE_SAMPLE;
+        if (!tail_cut && (cmp_index >= exp_count || (sample !== want && sample !== muted(want)))) begin
+          if (sample === IDLE_SAMPLE) tail_cut = 1'b1;
+          else fail($sformatf("%s sample %0d: %s after the stream was cut, expected %s or rest",
+                              cmp_name, cmp_index, show(sample), show(muted(want))));
+        end else if (tail_cut && sample !== IDLE_SAMPLE) begin
+          fail($sformatf("%s sample %0d: %s after the stream came to rest", cmp_name, cmp_index, show(sample)));
+        end
         cmp_index++;
       end
       CMP_QUIET, CMP_DONE:
@@ -414,13 +511,27 @@ module dtx_lane_tb;
     previous = sample;
   endfunction
 
+  // The release edge is the second rising edge at which lrst_n is high
   always @(posedge lclk) begin
     lclk_cycle++;
+    edge_ns[lclk_cycle % EDGE_RING] = $realtime;
+    lrst_high = (lrst_n === 1'b1) ? lrst_high + 1 : 0;
+    if (lrst_high == 2) begin
+      release_cycle = lclk_cycle;
+      release_start = 1'b1;
+      release_beats = beats_accepted;
+      release_cfg   = -1;
+    end
     if (dac_watch) begin
       for (int path = 0; path < NUM_PATHS; path++) check_sample(dac_sample(path), path);
       if (cmp_state == CMP_TAIL) begin
         tail_left--;
-        if (tail_left <= 0) cmp_state = CMP_ZERO;
+        tail_edges++;
+        if (tail_left <= 0 && tail_cut) cmp_state = CMP_ZERO;
+        else if (tail_edges > TAIL_LIMIT) begin
+          fail($sformatf("%s: the stream did not come to rest after the cut", cmp_name));
+          cmp_state = CMP_ZERO;
+        end
       end
       if (errors > 60) abort("too many errors");
     end
@@ -455,6 +566,7 @@ module dtx_lane_tb;
     transfer = bb_tvalid === 1'b1 && bb_tready === 1'b1;
     present  = !bb_tvalid || transfer;
     if (transfer) begin
+      beat_cycle[beats_accepted] = edges_so_far();
       src_index++;
       beats_accepted++;
       if (src_index == src_count) src_exhausted = 1'b1;
@@ -508,6 +620,7 @@ module dtx_lane_tb;
   bit          uf_window         = 1'b0;
   bit          uf_forbid         = 1'b0;
   bit          uf_flushed        = 1'b0;
+  bit          live_forbidden    = 1'b0;
 
   function automatic void start_reset_window(int from);
     if (!cfg_needed || block_from - reset_edges > from) begin
@@ -549,6 +662,8 @@ module dtx_lane_tb;
 
       // Configuration handshake
       if (cfg_valid && cfg_ready) begin
+        if (cfg_data[0]) release_cfg = edges_so_far();
+        start_cfg        = edges_so_far();
         cfg_bb           = cfg_data;
         cfg_phase        = 1;
         cfg_edges        = 0;
@@ -592,6 +707,9 @@ module dtx_lane_tb;
       if (tw_ready && fill_due && bb_low_edges != 1) fail("tw_ready high after a bbclk reset before the table fill ended");
       cfg_accept_edges++;
       if (bb_tready && !cfg_needed && !cfg_bb[0] && cfg_accept_edges > 2) fail("bb_tready high with the lane disabled");
+
+      if (tw_valid && tw_ready && cmp_issued > 0) version_from_ns[cmp_issued] = $realtime;
+      if (live_forbidden && sts_live) fail("sts_live set although no start was allowed");
 
       // Underflow pulses only once the source has stopped or around a reset
       if (sts_underflow) begin
@@ -682,11 +800,13 @@ module dtx_lane_tb;
       double_moves[path] = 0;
       cmp_version[path]  = 0;
     end
+    for (int n = 0; n <= MAX_WRITES; n++) version_from_ns[n] = 1.0e30;
     cmp_state    = CMP_ARMED;
   endtask
 
   task automatic start_source(string name, int limit = -1, bit gaps = 1'b0);
-    next_count = load_beats(name);
+    stream_beats = beats_accepted;
+    next_count   = load_beats(name);
     next_limit = limit < 0 ? next_count : limit;
     next_gaps  = gaps;
     src_switch = 1'b1;
@@ -722,8 +842,10 @@ module dtx_lane_tb;
   endtask
 
   task automatic start_tail();
-    tail_left = ZERO_LCLK;
-    cmp_state = CMP_TAIL;
+    tail_left  = ZERO_LCLK;
+    tail_cut   = 1'b0;
+    tail_edges = 0;
+    cmp_state  = CMP_TAIL;
   endtask
 
   // ===========================================================================
@@ -1100,6 +1222,7 @@ module dtx_lane_tb;
     // the beat that met the start level. The spacing changes from burst to
     // burst, so the level is met in every cycle of the 3x stage's frame. Each
     // burst then runs dry.
+    beat_window = 1'b1;
     for (int n = 0; n < $size(START_LEVELS); n++) begin
       int least;
       int taken;
@@ -1115,6 +1238,7 @@ module dtx_lane_tb;
       wait_done();
       disable_lane();
     end
+    beat_window = 1'b0;
     src_spacing = 0;
   endtask
 
@@ -1125,6 +1249,122 @@ module dtx_lane_tb;
     configure(cfg_word(1, 0, 0, 4));
     stream("full_scale_0");
     wait_done();
+  endtask
+
+  // A burst cut by enable going to 0 ends with its live samples, weighted or
+  // not, and then rests. The source stops first, so no beat is left on offer
+  // for the next burst, and the FIFO still holds beats when the word lands.
+  task automatic cut_stream(int at);
+    wait_matched(at);
+    src_limit = src_index + 1;
+    `WAIT_BB(bb_tvalid === 1'b0, 20, "the last beat before the cut was not taken")
+    start_tail();
+    cfg_write(cfg_word(0, 0, 0, 4));
+    wait_idle();
+    uf_forbid = 1'b1;
+  endtask
+
+  task automatic run_starts();
+    power_up();
+    configure(cfg_word(1, 0, 0, 4));
+    stream("idle_reset_0");
+    wait_done();
+
+    // lclk resets of several lengths and phases, in mid-traffic and after a
+    // burst, each followed at once by the configuration and the next burst
+    for (int n = 0; n < RESTARTS; n++) begin
+      string next;
+      int    length;
+      next   = $sformatf("idle_reset_%0d", (n + 1) % 3);
+      length = (n % 3 == 0) ? 2 : 9 + 5 * n;
+      next_count = load_beats(next);
+      next_limit = next_count;
+      next_gaps  = 1'b0;
+      repeat (1 + n % 4) step_l();
+      lrst_n = 1'b0;
+      lrst_events++;
+      uf_window = 1'b1;
+      start_tail();
+      fork
+        begin
+          repeat (length) step_l();
+          lrst_n = 1'b1;
+        end
+        begin
+          `WAIT_BB(sts_lrst === 1'b1, LRST_SEEN, "sts_lrst did not rise")
+          src_switch = 1'b1;
+        end
+      join
+      `WAIT_BB(sts_lrst === 1'b0, HANDSHAKE, "sts_lrst did not fall")
+      fork
+        configure(cfg_word(1, 0, 0, 4), 1'b1);
+        arm(next);
+      join
+      wait_matched(exp_first + 1);
+      uf_window = 1'b0;
+      if (n % 2 == 0) wait_matched(600);
+      else wait_done();
+    end
+    wait_done();
+
+    // Bursts cut in mid-stream
+    for (int n = 0; n < 3; n++) begin
+      disable_lane();
+      configure(cfg_word(1, 0, 0, 4));
+      uf_forbid = 1'b0;
+      stream($sformatf("idle_reset_%0d", n));
+      cut_stream(300 + 250 * n);
+    end
+    configure(cfg_word(1, 0, 0, 4));
+    uf_forbid = 1'b0;
+    stream("fifo_2");
+    wait_done();
+  endtask
+
+  // The lane waits below its start level when a word that lowers the level
+  // arrives. With enable cleared in the same word it must not start, and with
+  // enable kept it starts within the window after the transfer. The bbclk
+  // phase moves on from attempt to attempt.
+  task automatic run_cfg_race();
+    power_up();
+    for (int n = 0; n < RACES; n++) begin
+      bit allow;
+      int taken;
+      allow = n % 2 == 1;
+
+      // Two words back to back, then the burst below the level
+      cfg_write(cfg_word(1, 0, 0, 14));
+      configure(cfg_word(1, 0, 0, 15));
+      uf_forbid = 1'b0;
+      taken     = beats_accepted;
+      if (allow) begin
+        stream(RACE_BURST);
+      end else begin
+        cmp_state = CMP_QUIET;
+        start_source(RACE_BURST);
+      end
+      `WAIT_BB(beats_accepted - taken == next_count, 400, "the burst was not taken below the start level")
+
+      // cfg_data is free while cfg_valid is low
+      repeat (RACE_SETTLE + n) begin
+        step_bb();
+        cfg_data = 16'($urandom);
+      end
+      if (sts_live !== 1'b0) fail("sts_live set below the start level");
+      if (allow) begin
+        start_window = 1'b1;
+        cfg_write(cfg_word(1, 0, 0, 2));
+        wait_done();
+        disable_lane();
+      end else begin
+        live_forbidden = 1'b1;
+        cfg_write(cfg_word(0, 0, 0, 2));
+        wait_idle();
+        repeat (20) step_bb();
+        live_forbidden = 1'b0;
+        uf_forbid      = 1'b1;
+      end
+    end
   endtask
 
   // ===========================================================================
@@ -1146,6 +1386,8 @@ module dtx_lane_tb;
       "fifo":       run_fifo();
       "levels":     run_levels();
       "full_scale": run_full_scale();
+      "starts":     run_starts();
+      "cfg_race":   run_cfg_race();
       default:      abort({"unknown run ", test});
     endcase
     repeat (20) step_bb();
