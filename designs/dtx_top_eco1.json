@@ -88,6 +88,7 @@
       "+test=capture_abort +cases=build/eco1/tree/tests/cases/top",
       "+test=apb_resets +cases=build/eco1/tree/tests/cases/top",
       "+test=streams +cases=build/eco1/tree/tests/cases/top",
+      "+test=requests +cases=build/eco1/tree/tests/cases/top",
       "+test=adapt_gain +cases=build/eco1/tree/tests/cases/top",
       "+test=align_band +cases=build/eco1/tree/tests/cases/top",
       "+test=align_no_signal +cases=build/eco1/tree/tests/cases/top",

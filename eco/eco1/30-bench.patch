@@ -1,7 +1,7 @@
 diff -ruN a/tb/dtx_top_tb.sv b/tb/dtx_top_tb.sv
 --- a/tb/dtx_top_tb.sv
 +++ b/tb/dtx_top_tb.sv
-@@ -10,10 +10,10 @@
+@@ -10,10 +10,11 @@
    // Settings
    // ===========================================================================
  
@@ -10,10 +10,39 @@ diff -ruN a/tb/dtx_top_tb.sv b/tb/dtx_top_tb.sv
    localparam int    EXPECT_DEPTH  = 16384;
    localparam int    WINDOW_CYCLES = 6000;
 +  localparam real   RUN_LIMIT_NS  = 400000.0;
++  localparam int    RESTART_LEAD  = 4096;
  
    // Register offsets
    localparam logic [11:0] ID         = 12'h000;
-@@ -84,13 +84,17 @@
+@@ -60,11 +61,20 @@
+   localparam int FEEDBACK_AHEAD = 2;
+   localparam int CAPTURE_LENGTH = 1024;
+ 
++  // RF-DAC sample of a slot that is not live: phase 0 and phase 1, no weight
++  localparam logic [29:0] NOT_LIVE = 30'h0000_1000;
++
+   // Checker modes
+   localparam int CHECK_OFF   = 0;
+   localparam int CHECK_ZERO  = 1;
+   localparam int CHECK_MATCH = 2;
+   localparam int CHECK_IDLE  = 3;
++  localparam int CHECK_DRAIN = 4;
++
++  // Steps of a stream cut short
++  localparam int DRAIN_WEIGHTED = 0;
++  localparam int DRAIN_ZEROED   = 1;
++  localparam int DRAIN_NOT_LIVE = 2;
+ 
+   // ===========================================================================
+   // Clocks and resets
+@@ -78,19 +88,24 @@
+   logic pclk  = 1'b0;
+   logic bbclk = 1'b0;
+   logic lclk [4] = '{default: 1'b0};
++  bit   lclk_stopped [4] = '{default: 1'b0};
+ 
+   logic presetn = 1'b0;
+   logic bbrst_n = 1'b0;
    logic lrst_n [4] = '{default: 1'b0};
  
    string test_name = "workload";
@@ -31,7 +60,27 @@ diff -ruN a/tb/dtx_top_tb.sv b/tb/dtx_top_tb.sv
    end
  
    // Each edge time is accumulated in real time, so the rounding of every
-@@ -262,11 +266,11 @@
+@@ -115,6 +130,8 @@
+     end
+   end
+ 
++  // A stopped LO halts after a falling edge and starts again with a whole
++  // low phase, so no pulse is shortened
+   for (genvar n = 0; n < 4; n++) begin : g_lclk
+     initial begin
+       realtime edge_time;
+@@ -123,6 +140,10 @@
+         #(edge_time - $realtime);
+         lclk[n] = ~lclk[n];
+         edge_time = edge_time + lclk_period / 2.0;
++        if (!lclk[n] && lclk_stopped[n]) begin
++          wait (!lclk_stopped[n]);
++          edge_time = $realtime + lclk_period / 2.0;
++        end
+       end
+     end
+   end
+@@ -262,11 +283,11 @@
      int count = 0;
      for (int i = 0; i < EXPECT_DEPTH; i++)
        load_buffer[i] = '0;
@@ -45,7 +94,7 @@ diff -ruN a/tb/dtx_top_tb.sv b/tb/dtx_top_tb.sv
      return count;
    endfunction
  
-@@ -295,6 +299,19 @@
+@@ -295,6 +316,19 @@
    int feedback_timing  = FEEDBACK_WITH;
    bit feedback_due     = 1'b0;
  
@@ -65,7 +114,7 @@ diff -ruN a/tb/dtx_top_tb.sv b/tb/dtx_top_tb.sv
    // tready is read half a bbclk period before the edge that uses it, and
    // the bench changes its own drive half a period after that edge. This
    // keeps every handshake clear of the clock gates in front of the flops.
-@@ -336,6 +353,13 @@
+@@ -336,6 +370,13 @@
      fbin_tvalid = feedback_on && feedback_mem[feedback_index][32] && feedback_due;
      fbin_tdata = fbin_tvalid ? feedback_mem[feedback_index][31:0] : 32'h0;
      feedback_taken = fbin_tvalid && fbin_tready;
@@ -79,7 +128,202 @@ diff -ruN a/tb/dtx_top_tb.sv b/tb/dtx_top_tb.sv
    end
  
    task automatic source_load(int lane, string name, bit hold);
-@@ -729,6 +753,17 @@
+@@ -374,6 +415,7 @@
+   string   check_name    [4];
+   bit      check_locked  [4] = '{default: 1'b0};
+   int      check_first   [4] = '{default: 0};
++  int      check_shown   [4] = '{default: 0};
+   int      check_index   [4] = '{default: 0};
+   int      check_length  [4] = '{default: 0};
+   int      check_seen    [4] = '{default: 0};
+@@ -383,13 +425,14 @@
+   int      window_count  [4] = '{default: 0};
+   realtime lock_time     [4] = '{default: 0.0};
+   realtime end_time      [4] = '{default: 0.0};
++  int      drain_step    [4] = '{default: DRAIN_WEIGHTED};
+ 
+   function automatic void check_sample(int lane, logic [29:0] seen);
+     bit weighted = seen[26:15] != 12'd0 || seen[11:0] != 12'd0;
+     logic [29:0] expected;
+     if (check_mode[lane] == CHECK_IDLE) begin
+       check_seen[lane] = check_seen[lane] + 1;
+-      if (seen !== 30'h0000_1000) begin
++      if (seen !== NOT_LIVE) begin
+         fail($sformatf("lane %0d: idle lane shows %s", lane, sample_text(seen)));
+         check_failed[lane] = 1'b1;
+         check_mode[lane] = CHECK_OFF;
+@@ -406,20 +449,51 @@
+       end
+       return;
+     end
++    // A stream cut by a disable, a mute or a reset goes on as expected until
++    // its weights turn zero, keeps its phases while its samples stay live and
++    // then shows slots that are not live only. A slot that fits two steps
++    // is taken as the earlier one.
++    if (check_mode[lane] == CHECK_DRAIN) begin
++      logic [29:0] zeroed;
++      expected = check_index[lane] < check_length[lane] ? expect_mem[lane][check_index[lane]] : NOT_LIVE;
++      zeroed = {expected[29:27], 12'd0, expected[14:12], 12'd0};
++      check_seen[lane] = check_seen[lane] + 1;
++      if (drain_step[lane] == DRAIN_WEIGHTED && seen === expected) begin
++        check_index[lane] = check_index[lane] + 1;
++      end
++      else if (drain_step[lane] != DRAIN_NOT_LIVE && seen === zeroed) begin
++        drain_step[lane] = DRAIN_ZEROED;
++        check_index[lane] = check_index[lane] + 1;
++      end
++      else if (seen === NOT_LIVE) begin
++        drain_step[lane] = DRAIN_NOT_LIVE;
++      end
++      else begin
++        fail($sformatf("lane %0d, %s cut at sample %0d: expected %s, its weights zeroed or a slot not live, seen %s",
++                       lane, check_name[lane], check_index[lane], sample_text(expected), sample_text(seen)));
++        check_failed[lane] = 1'b1;
++        check_mode[lane] = CHECK_OFF;
++      end
++      return;
++    end
+     if (check_mode[lane] != CHECK_MATCH)
+       return;
+ 
+-    // alignment on the first weighted sample of the stream
++    // Until the stream shows, every slot must be a sample that is not live,
++    // at zero weight on phases 0 and 1. The comparison starts at the first
++    // other sample, and the load window at the first weighted one.
+     if (!check_locked[lane]) begin
+-      if (!weighted)
++      if (seen === NOT_LIVE)
+         return;
+       check_locked[lane] = 1'b1;
+-      check_index[lane] = check_first[lane];
+-      lock_sample[lane] = lane_sample[lane];
+-      lock_time[lane] = $realtime;
++      check_index[lane] = check_shown[lane];
+     end
+     if (check_index[lane] >= check_length[lane])
+       return;
++    if (check_index[lane] == check_first[lane]) begin
++      lock_sample[lane] = lane_sample[lane];
++      lock_time[lane] = $realtime;
++    end
+ 
+     expected = expect_mem[lane][check_index[lane]];
+     if (seen !== expected) begin
+@@ -429,7 +503,8 @@
+       check_mode[lane] = CHECK_OFF;
+       return;
+     end
+-    if (lane_sample[lane] - lock_sample[lane] < longint'(2 * WINDOW_CYCLES))
++    if (check_index[lane] >= check_first[lane] &&
++        lane_sample[lane] - lock_sample[lane] < longint'(2 * WINDOW_CYCLES))
+       window_count[lane] = window_count[lane] + 1;
+     check_index[lane] = check_index[lane] + 1;
+     check_seen[lane] = check_seen[lane] + 1;
+@@ -449,14 +524,18 @@
+   task automatic check_match(int lane, string name);
+     int count = load_vectors(name);
+     int first = 0;
++    int shown = 0;
+     for (int i = 0; i < EXPECT_DEPTH; i++)
+       expect_mem[lane][i] = load_buffer[i][29:0];
+     while (first < count && expect_mem[lane][first][26:15] == 0 && expect_mem[lane][first][11:0] == 0)
+       first++;
++    while (shown < first && expect_mem[lane][shown] === NOT_LIVE)
++      shown++;
+     if (first == count)
+       fail($sformatf("%s has no weighted sample", name));
+     check_name[lane] = name;
+     check_first[lane] = first;
++    check_shown[lane] = shown;
+     check_length[lane] = count;
+     check_index[lane] = first;
+     check_seen[lane] = 0;
+@@ -493,6 +572,19 @@
+     check_mode[lane] = CHECK_OFF;
+   endtask
+ 
++  // A stream about to be cut goes on under the drain check
++  task automatic check_drain(int lane);
++    if (check_mode[lane] == CHECK_MATCH && !check_failed[lane]) begin
++      if (!check_locked[lane])
++        fail($sformatf("lane %0d: %s never started", lane, check_name[lane]));
++      drain_step[lane] = DRAIN_WEIGHTED;
++      check_mode[lane] = CHECK_DRAIN;
++    end
++    else begin
++      check_mode[lane] = CHECK_OFF;
++    end
++  endtask
++
+   function automatic bit check_complete(int lane);
+     return check_failed[lane] || check_mode[lane] != CHECK_MATCH ||
+            (check_locked[lane] && check_index[lane] >= check_length[lane]);
+@@ -511,7 +603,7 @@
+           if (lanes[n] && !check_complete(n))
+             fail($sformatf("lane %0d: %s at sample %0d of %0d after %0.0f ns (%s)", n,
+                            check_name[n], check_index[n], check_length[n], limit_ns,
+-                           check_locked[n] ? "running" : "no weighted sample yet"));
++                           check_locked[n] ? "running" : "not shown yet"));
+         return;
+       end
+       #20;
+@@ -709,6 +801,55 @@
+       fail($sformatf("LANE_CTRL reads 0x%08h, 0x%08h expected", control, expected));
+   endtask
+ 
++  // ===========================================================================
++  // Lanes parked during the estimate
++  // ===========================================================================
++
++  // No lane output is observed while the engine works on a capture. The lanes
++  // are disabled then, and once idle their LO is stopped, which Integration
++  // Notes, sections 2 and 3 allow outside a reset. Each LO runs again before
++  // a table update, a reset or a stream needs it.
++  task automatic lo_stop(logic [3:0] lanes);
++    for (int n = 0; n < 4; n++)
++      if (lanes[n])
++        lclk_stopped[n] = 1'b1;
++  endtask
++
++  task automatic lo_start(logic [3:0] lanes);
++    for (int n = 0; n < 4; n++)
++      if (lanes[n])
++        lclk_stopped[n] = 1'b0;
++  endtask
++
++  task automatic lanes_park(logic [31:0] control);
++    apb_write(LANE_CTRL, control & ~32'hF);
++    poll_status(LANE_IDLE | LANE_LIVE, LANE_IDLE, 3000.0, "lanes idle before their LO stops");
++    lo_stop(4'hF);
++  endtask
++
++  task automatic lanes_unpark(logic [31:0] control);
++    lo_start(4'hF);
++    apb_write(LANE_CTRL, control);
++  endtask
++
++  // The lanes run again from the LMS step on, so that the table update meets
++  // them as it would without the stop. A run without signal ends before it.
++  task automatic wait_lms(logic [31:0] control, string what);
++    realtime start = $realtime;
++    logic [31:0] data;
++    forever begin
++      apb_read(STATUS, data);
++      if (!data[0] || data[3:1] >= 3'd5)
++        break;
++      if ($realtime - start > RUN_LIMIT_NS) begin
++        fail($sformatf("%s: no LMS step after %0.0f ns", what, RUN_LIMIT_NS));
++        break;
++      end
++      #1000;
++    end
++    lanes_unpark(control);
++  endtask
++
+   // Feed zero beats for a few transfers before a reset in mid-traffic, so
+   // that the register slice holds no beat of the stream when it starts.
+   task automatic zero_before_reset(logic [3:0] lanes);
+@@ -729,6 +870,17 @@
    endtask
  
    // ===========================================================================
@@ -97,7 +341,7 @@ diff -ruN a/tb/dtx_top_tb.sv b/tb/dtx_top_tb.sv
    // Workload
    // ===========================================================================
  
-@@ -838,6 +873,7 @@
+@@ -838,6 +990,7 @@
  
      // capture from the first accepted beat after the start
      apb_write(ADAPT_CMD, 32'h1);
@@ -105,7 +349,7 @@ diff -ruN a/tb/dtx_top_tb.sv b/tb/dtx_top_tb.sv
      poll_status(BUSY | STATE, BUSY | 32'h4, 200.0, "capture waiting for its first beat");
  
      // requests while the run waits for its first beat
-@@ -852,6 +888,7 @@
+@@ -852,6 +1005,7 @@
      source_load(chain, "adapt_ref", 1'b1);
      feedback_load(chain, "adapt_fb");
      check_match(chain, "adapt_ref.c0.hex");
@@ -113,7 +357,24 @@ diff -ruN a/tb/dtx_top_tb.sv b/tb/dtx_top_tb.sv
  
      // the table update then goes to an idle lane
      while (check_index[chain] < 12 * (source_length[chain] + 4) && !check_failed[chain])
-@@ -879,14 +916,15 @@
+@@ -862,6 +1016,7 @@
+     feedback_on = 1'b0;
+     poll_status(LANE_IDLE, LANE_IDLE, 3000.0, "adapted lane idle");
+     check_zero(chain);
++    lo_stop(4'hF);
+ 
+     // alignment, loop gain, LMS and the table update follow in order, and
+     // the update starts on an idle lane
+@@ -871,6 +1026,8 @@
+       apb_read(STATUS, data);
+       if (!data[0])
+         break;
++      if (data[3:1] >= 3'd5)
++        lo_start(4'(1 << chain));
+       if (data[3:1] != state) begin
+         note($sformatf("engine state %0d, lane %0d idle %0b", data[3:1], chain, data[8 + chain]));
+         if (data[3:1] < state || data[3:1] > 3'd6)
+@@ -879,14 +1036,16 @@
            fail($sformatf("table update started with lane %0d awake", chain));
          state = data[3:1];
        end
@@ -124,6 +385,7 @@ diff -ruN a/tb/dtx_top_tb.sv b/tb/dtx_top_tb.sv
          break;
        end
      end
++    lo_start(4'hF);
      if (state != 3'd6)
        fail($sformatf("adaptation run ended in engine state %0d", state));
      wait_irq(200.0, "adaptation run");
@@ -131,16 +393,22 @@ diff -ruN a/tb/dtx_top_tb.sv b/tb/dtx_top_tb.sv
      poll_status(BUSY | STATE, '0, 200.0, "engine idle after done");
      apb_expect(IRQ_STATUS, '1, IRQ_DONE, "done alone");
  
-@@ -967,7 +1005,7 @@
+@@ -966,8 +1125,13 @@
+       source_load(chain, $sformatf("gain_ref%0d", adapt_words[at + 1]), 1'b1);
        feedback_load(chain, $sformatf("gain_fb%0d", run));
        check_match(chain, $sformatf("gain_ref%0d.c0.hex", adapt_words[at + 1]));
++      capture_armed = 1'b1;
++      align_capture($sformatf("gain run %0d", run));
++      wait_checks(4'(1 << chain), 5000.0);
++      lanes_park(adapt_words[0]);
  
 -      wait_irq(80000.0, $sformatf("gain run %0d", run));
++      wait_lms(adapt_words[0], $sformatf("gain run %0d", run));
 +      wait_irq(RUN_LIMIT_NS, $sformatf("gain run %0d", run));
        poll_status(BUSY | STATE, '0, 200.0, "engine idle after the gain run");
        apb_expect(IRQ_STATUS, '1, adapt_words[at + 2], $sformatf("interrupts of gain run %0d", run));
        apb_write(IRQ_STATUS, '1);
-@@ -1005,6 +1043,226 @@
+@@ -1005,6 +1169,247 @@
    endtask
  
    // ===========================================================================
@@ -220,7 +488,13 @@ diff -ruN a/tb/dtx_top_tb.sv b/tb/dtx_top_tb.sv
 +    end
 +  endtask
 +
++  task automatic align_park(int chain);
++    wait_checks(4'(1 << chain), 5000.0);
++    lanes_park(align_words[0]);
++  endtask
++
 +  task automatic align_finish(int at, int chain, string name);
++    wait_lms(align_words[0], name);
 +    wait_irq(RUN_LIMIT_NS, name);
 +    report_run_length(name);
 +    poll_status(BUSY | STATE, '0, 200.0, $sformatf("%s: engine idle after done", name));
@@ -254,6 +528,7 @@ diff -ruN a/tb/dtx_top_tb.sv b/tb/dtx_top_tb.sv
 +      name = $sformatf("%s%0d", test, run);
 +      align_start(at, chain, name);
 +      align_capture(name);
++      align_park(chain);
 +      align_finish(at, chain, name);
 +    end
 +  endtask
@@ -288,6 +563,7 @@ diff -ruN a/tb/dtx_top_tb.sv b/tb/dtx_top_tb.sv
 +    logic [31:0] previous;
 +    logic [31:0] changed;
 +    logic [31:0] data;
++    logic [31:0] streaming;
 +    realtime begin_time;
 +
 +    align_load("align_reset");
@@ -301,12 +577,14 @@ diff -ruN a/tb/dtx_top_tb.sv b/tb/dtx_top_tb.sv
 +
 +    align_start(first, 0, "align_reset0");
 +    align_capture("align_reset0");
++    align_park(0);
 +    align_finish(first, 0, "align_reset0");
 +
 +    // ALIGN during the estimate shows run A's value, then run B's at once
 +    apb_read(ALIGN, previous);
 +    align_start(second, 1, "align_reset1");
 +    align_capture("align_reset1");
++    align_park(1);
 +    begin_time = $realtime;
 +    forever begin
 +      issued = bb_cycle;
@@ -333,6 +611,16 @@ diff -ruN a/tb/dtx_top_tb.sv b/tb/dtx_top_tb.sv
 +    // the same capture, cut by bbrst_n
 +    align_start(second, 2, "align_reset1");
 +    align_capture("align_reset1");
++    align_park(2);
++    while (bb_cycle < capture_end_cycle + reset_offset - RESTART_LEAD)
++      @(negedge bbclk);
++
++    // the streams run again before the reset, as they would without the stop
++    lanes_unpark(align_words[0]);
++    streaming = '0;
++    for (int n = 0; n < 4; n++)
++      streaming[24 + n] = source_on[n];
++    poll_status(LANE_LIVE, streaming, 4000.0, "streams live again before bbrst_n");
 +    while (bb_cycle < capture_end_cycle + reset_offset)
 +      @(negedge bbclk);
 +    lanes_hold_zero();
@@ -360,6 +648,7 @@ diff -ruN a/tb/dtx_top_tb.sv b/tb/dtx_top_tb.sv
 +    // run C from the reset state
 +    align_start(third, 3, "align_reset2");
 +    align_capture("align_reset2");
++    align_park(3);
 +    align_finish(third, 3, "align_reset2");
 +  endtask
 +
@@ -367,7 +656,165 @@ diff -ruN a/tb/dtx_top_tb.sv b/tb/dtx_top_tb.sv
    // Captures cut short
    // ===========================================================================
  
-@@ -1330,13 +1588,16 @@
+@@ -1256,7 +1661,7 @@
+     zero_before_reset(lanes);
+     for (int n = 0; n < 4; n++)
+       if (lanes[n])
+-        check_stop(n, 0);
++        check_drain(n);
+     #0.29;
+     if (baseband)
+       bbrst_n = 1'b0;
+@@ -1324,19 +1729,166 @@
+   endtask
+ 
+   // ===========================================================================
++  // Requests that meet
++  // ===========================================================================
++
++  // A run takes its chain when it starts and waits for that chain's first
++  // beat without a time limit. Beats of the other chains leave it waiting,
++  // and the capture that its own chain starts is aborted by the silent
++  // feedback stream. The chain's lane must be enabled and without a stream.
++  task automatic expect_run_chain(int chain, string what);
++    apb_write(ADAPT_CMD, 32'h1);
++    #1000;
++    apb_expect(STATUS, BUSY | STATE, BUSY | 32'h4, $sformatf("%s: run waiting for chain %0d", what, chain));
++    apb_expect(IRQ_STATUS, IRQ_DONE | IRQ_ABORT, '0, $sformatf("%s: no event from other chains", what));
++    source_load(chain, "short05", 1'b1);
++    check_match(chain, "short05.c0.hex");
++    wait_irq(2000.0, $sformatf("%s: capture on chain %0d", what, chain));
++    poll_status(BUSY | STATE, '0, 200.0, $sformatf("%s: engine idle after the abort", what));
++    apb_expect(IRQ_STATUS, IRQ_DONE | IRQ_ABORT, IRQ_ABORT, $sformatf("%s: abort alone", what));
++    apb_write(IRQ_STATUS, '1);
++  endtask
++
++  // Lane 1's stream, cut a little later at each step by a disable or by an
++  // lclk reset, which then also falls on another phase of the lane
++  task automatic cut_stream(int step, bit reset);
++    source_load(1, "traffic1", 1'b1);
++    check_match(1, "traffic1.c0.hex");
++    while (check_index[1] < 3000 + 97 * step && !check_failed[1])
++      @(negedge lclk[1]);
++    zero_before_reset(4'b0010);
++    check_drain(1);
++    if (reset) begin
++      repeat (step)
++        @(posedge lclk[1]);
++      #0.1;
++      lrst_n[1] = 1'b0;
++      #40;
++      lrst_n[1] = 1'b1;
++      poll_status(SETTLED, '0, 3000.0, $sformatf("settled after lrst1_n at step %0d", step));
++    end
++    else begin
++      #(1.3 * step);
++      apb_write(LANE_CTRL, 32'h0000_400D);
++      poll_status(LANE_IDLE, 32'h0000_0200, 3000.0, $sformatf("lane 1 idle after its cut at step %0d", step));
++    end
++    if (check_mode[1] != CHECK_DRAIN || drain_step[1] != DRAIN_NOT_LIVE)
++      fail($sformatf("lane 1: stream cut at step %0d never reached slots that are not live", step));
++    check_idle(1);
++    #200;
++    check_mode[1] = CHECK_OFF;
++    apb_write(LANE_CTRL, 32'h0000_400F);
++  endtask
++
++  task automatic test_requests();
++    logic [31:0] control;
++    logic [31:0] readback;
++    power_on();
++    apb_write(IRQ_ENABLE, IRQ_ABORT);
++
++    // a quick series of writes, the last read back at once and sent to every lane
++    apb_write(LANE_CTRL, 32'h0000_80F3);
++    apb_write(LANE_CTRL, 32'h0000_1A05);
++    apb_write(LANE_CTRL, 32'h0000_4247);
++    readback_control(32'h0000_4247, readback);
++    lanes_follow(readback, 3000.0);
++
++    // each configuration register written during the other's replay, then a start
++    apb_write(ADAPT_CFG, 32'h0000_0061);
++    apb_write(LANE_CTRL, 32'h0000_400F);
++    apb_write(ADAPT_CFG, 32'h0000_F263);
++    apb_expect(ADAPT_CFG, '1, 32'h0000_F263, "ADAPT_CFG read right after its write");
++    expect_run_chain(3, "start after writes during a replay");
++
++    // a bbclk reset after one chain's replay, another chain written in the reset
++    apb_write(LANE_CTRL, 32'h0000_400B);
++    poll_status(LANE_IDLE, 32'h0000_0400, 3000.0, "lane 2 idle");
++    source_stop(2);
++    apb_write(ADAPT_CFG, 32'h0000_0061);
++    lanes_hold_zero();
++    @(negedge bbclk);
++    #0.29;
++    bbrst_n = 1'b0;
++    access_in_reset("ADAPT_CFG write during bbrst_n", 1'b1, ADAPT_CFG, 32'h0000_0062, 1'b0, '0, '0);
++    access_in_reset("ADAPT_CFG read during bbrst_n", 1'b0, ADAPT_CFG, '0, 1'b0, '1, 32'h0000_0062);
++    #3.3;
++    bbrst_n = 1'b1;
++    poll_status(SETTLED, '0, 3000.0, "settled after bbrst_n");
++    apb_write(LANE_CTRL, 32'h0000_400F);
++    expect_run_chain(2, "start after bbrst_n");
++
++    // pclk resets at each point of a replay
++    for (int step = 0; step < 8; step++) begin
++      apb_write(ADAPT_CFG, 32'h0000_0063);
++      #(5.0 * step + 0.4);
++      presetn = 1'b0;
++      #25;
++      presetn = 1'b1;
++      repeat (3)
++        @(posedge pclk);
++      poll_status(SETTLED, '0, 3000.0, $sformatf("settled after presetn at step %0d", step));
++      apb_expect(ADAPT_CFG, '1, ADAPT_CFG_RESET, $sformatf("ADAPT_CFG after presetn at step %0d", step));
++      apb_expect(LANE_CTRL, '1, LANE_CTRL_RESET, $sformatf("LANE_CTRL after presetn at step %0d", step));
++    end
++    poll_status(LANE_IDLE, LANE_IDLE, 3000.0, "lanes disabled by the replay after presetn");
++    source_stop(0);
++    apb_write(IRQ_ENABLE, IRQ_ABORT);
++    apb_write(IRQ_STATUS, '1);
++    apb_write(LANE_CTRL, 32'h0000_400F);
++    expect_run_chain(0, "start after presetn in a replay");
++
++    // bbclk resets at each point of the crossing of lane 1's word
++    for (int step = 0; step < 10; step++) begin
++      control = step[0] ? 32'h0000_420F : 32'h0000_400F;
++      lanes_hold_zero();
++      apb_write(LANE_CTRL, control);
++      #(3.0 * step + 0.3);
++      bbrst_n = 1'b0;
++      #(2.0 * bbclk_period);
++      bbrst_n = 1'b1;
++      poll_status(SETTLED, '0, 3000.0, $sformatf("settled after bbrst_n at step %0d", step));
++      readback_control(control, readback);
++      lanes_follow(readback, 3000.0);
++    end
++
++    // streams cut by a disable and by lclk resets at each phase
++    apb_write(LANE_CTRL, 32'h0000_400F);
++    for (int step = 0; step < 4; step++)
++      cut_stream(step, 1'b0);
++    for (int step = 0; step < 4; step++)
++      cut_stream(step, 1'b1);
++
++    // a mute in mid-stream keeps the phases and zeroes the weights
++    source_load(2, "traffic2", 1'b1);
++    check_match(2, "traffic2.c0.hex");
++    while (check_index[2] < 4000 && !check_failed[2])
++      @(negedge lclk[2]);
++    check_drain(2);
++    apb_write(LANE_CTRL, 32'h0000_404F);
++    while (check_index[2] < 7000 && check_mode[2] == CHECK_DRAIN)
++      @(negedge lclk[2]);
++    if (check_mode[2] != CHECK_DRAIN || drain_step[2] != DRAIN_ZEROED)
++      fail("lane 2: muted stream not live at zero weight");
++  endtask
++
++  // ===========================================================================
+   // Run
+   // ===========================================================================
+ 
    initial begin : run
      #0;
      case (test_name)
@@ -385,13 +832,14 @@ diff -ruN a/tb/dtx_top_tb.sv b/tb/dtx_top_tb.sv
 +      "capture_abort":   watchdog_ns = 20000.0;
 +      "apb_resets":      watchdog_ns = 30000.0;
 +      "streams":         watchdog_ns = 20000.0;
++      "requests":        watchdog_ns = 60000.0;
 +      "align_band":      watchdog_ns = 800000.0;
 +      "align_no_signal": watchdog_ns = 1000000.0;
 +      "align_reset":     watchdog_ns = 1200000.0;
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_run();
-@@ -1344,14 +1605,17 @@
+@@ -1344,14 +1896,18 @@
      endcase
      note($sformatf("test %s, lclk period %0.6f ns", test_name, lclk_period));
      case (test_name)
@@ -410,6 +858,7 @@ diff -ruN a/tb/dtx_top_tb.sv b/tb/dtx_top_tb.sv
 +      "capture_abort":   test_capture_abort();
 +      "apb_resets":      test_apb_resets();
 +      "streams":         test_streams();
++      "requests":        test_requests();
 +      "align_band":      align_sequence("align_band");
 +      "align_no_signal": test_align_no_signal();
 +      "align_reset":     test_align_reset();
