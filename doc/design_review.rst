@@ -216,7 +216,7 @@ R2   The full-band limitation was a            medium    The case runs in CI aga
                                                          required pass.
 
 E1   A weak reference against a strong         medium    Pr and Pf are normalized apart to   model test
-     feedback (rms 0.0078, loop gain 40,                 20 bits each, and Z is shifted by   test_match_keeps_both_
+     feedback (rms 0.0078, loop gain 40,                 20 bits each, and Z is shifted by   test_match_keeps_both\_
      narrow band at 20.75): one shared 20-bit            half of both shifts. The clamp is   powers, top bench
      shift left Pr with 8.5 bits, the clamp              gone. The case now ends at
      made good candidates equal, and d8 = -1             -30.70 dB with d8 = -2, the best
@@ -224,7 +224,7 @@ E1   A weak reference against a strong         medium    Pr and Pf are normalize
      the best fixed d8.
 
 E2   The negative rows of FD delayed by        medium    A negative d8 runs the row of its   model test
-     -0.420 and -0.569 samples for -3 and -4,            size backwards, so every row is     test_negative_fraction_
+     -0.420 and -0.569 samples for -3 and -4,            size backwards, so every row is     test_negative_fraction\_
      since the taps k = -3 to 4 are one-sided            centred in its taps. Narrow-band    runs_row_backwards,
      for them. Narrow-band cases with a                  cases with a negative fraction      sweep lag-sweep-1
      negative fraction ended 3.5 to 6.3 dB               gain 1.9 to 6.3 dB over release
@@ -276,3 +276,59 @@ and 3, signal levels down to rms 0.02, a one-sided band, near-Nyquist content, D
 end of the window with lag_min from 0 to 245, a constant reference (every rho equal, so d8 = 0),
 all-zero data (no signal, d8 = 0), and zero feedback. A true delay outside the lag window or a
 signal below rms 0.003 fails in both models, because the envelope's whole lag is wrong there.
+
+5. Release 1.2: Verification Findings
+=====================================
+
+Release 1.1's open verification items were taken again: the mutant survivors of both levels, the
+time of the top's testbench, and the project's own proof of the ECO'd top. The findings are listed
+below. V1 to V5 come from the survivors (run mutants-2), V6 from the bench time and V7 from the
+proof. The layout did not change.
+
+===  ========================================  ========  ==================================  ========================
+No.  Failing case                              Severity  Fix                                 Covered by
+===  ========================================  ========  ==================================  ========================
+V1   A lane stream that starts 6 cycles late   medium    Ports and Registers, section 1.6    lane bench, every run
+     (frame start forced, lane mutant 102) or            gives the latency from the lclk     with a start; runs
+     an lclk reset released up to 3 cycles               reset release and from the word     starts and idle_reset;
+     off (mutant 90) passed both benches,                and beat that allow a start. The    run mutants-2
+     because no document fixed the latency at            lane bench times every start on
+     the RF-DAC pins.                                    the release's slot grid.
+
+V2   A word with ``enable`` = 0 that meets a   low       Section 1.3 states that the fields  lane run cfg_race,
+     start could still start the lane when               of a word act together. The run     run mutants-2
+     ``start_level`` was loaded ahead of the             cfg_race races 48 words against a
+     rest of the word (lane mutant 96). The              waiting start at moving bbclk
+     interface did not say that this is                  phase.
+     wrong.
+
+V3   A sample whose table read came before     low       Table versions are checked against  lane run table,
+     the ``tw_`` transfer could take the new             the read cycle, 13 cycles before    run mutants-2
+     word (path 0's guard match forced, lane             the pins, which section 4.1 now
+     mutant 30), and the bench accepted it.              refers to.
+
+V4   Slots before a stream and samples after   low       Both benches hold such slots to     lane runs starts and
+     a cut were not compared, so a live bit              phase 0 and 1 at zero weight and    cfg_race, top runs
+     or a weight there went unseen.                      follow a cut stream to rest.        streams and requests
+
+V5   Requests that meet on the bridge's        low       The top run requests drives them    top run requests,
+     handshake (top mutant 110) were not                 and checks the chain that a run     run mutants-2
+     driven: writes back to back, writes in              takes. The mutant differs only
+     each other's replay, resets in a replay.            inside a replay's handshake and
+                                                         stays, with its argument.
+
+V6   The top's bench took 43 s in release      medium    The bench parks the lanes and       sign-off bench check,
+     1.1's sign-off, over the 40 s that the              stops their LOs while the engine    run signoff-5
+     sign-off command asks for, because the              works on a capture, and restarts
+     four lclk trees ran through every                   them at the LMS step. Every case
+     alignment search.                                   and comparison stays.
+
+V7   The project's own proof of the ECO'd top  medium    The proof takes the stage hints     CI steps
+     ended without a verdict: with no stage              of the patched copy's synthesis     equiv-eco1-synth,
+     hints it found no relation between the              and ends equivalent in about 5 s,   equiv-eco1 and
+     registers of a netlist that mixes two               for the ECO's synthesized and       equiv-eco1-fault
+     syntheses.                                          routed netlists.
+===  ========================================  ========  ==================================  ========================
+
+Lane survivors 9 and 94 and top survivors 6, 7, 95 and 110 are not faults that an allowed input
+can show. Each is kept in the mutant record (run mutants-2, section 4) with its argument.

@@ -421,7 +421,7 @@ as follows.
    rho     = 0  if M = 0,  else (N * 2^20) div M
    d8      = the first candidate with the largest rho (0 if every rho is 0)
 
-rho is the squared correlation coefficient |Z|^2 / (Pr Pf) of the feedback with the delayed
+rho is the squared correlation coefficient ``|Z|^2 / (Pr Pf)`` of the feedback with the delayed
 reference. After the loop-gain normalization below, fbn is close to fb Pr / Z, so the error that the
 LMS starts from is Pr (1/rho - 1). The largest rho therefore gives the smallest starting error,
 whatever the loop phase and gain. The whole lag still comes from the envelope, because the loop

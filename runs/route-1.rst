@@ -1,6 +1,6 @@
-========================================================
+=========================================================
 Runs cts-1 to route-3: clock tree and routing of the lane
-========================================================
+=========================================================
 
 1. Run
 ======

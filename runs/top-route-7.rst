@@ -10,13 +10,13 @@ run table gave 34 tracks for top-route-4 to top-route-6. The database of commit 
 again from a clean checkout, is identical to the routed one and gives the figures below from its
 global-route log.
 
-========================================  ==========  ======
+========================================  ===========  ======
 Report of the global-route stage          Gcell edges  Tracks
-========================================  ==========  ======
-After global routing                              22      22
-After the design repair                           17      17
-After timing repair (last report)                 14      14
-========================================  ==========  ======
+========================================  ===========  ======
+After global routing                               22      22
+After the design repair                            17      17
+After timing repair (last report)                  14      14
+========================================  ===========  ======
 
 Every report adds that all of these edges have free tracks, so no edge is short of real tracks,
 and detailed routing has always ended with no violation. The gcells are 0.57 um square, and the
