@@ -282,8 +282,8 @@ signal below rms 0.003 fails in both models, because the envelope's whole lag is
 
 Release 1.1's open verification items were taken again: the mutant survivors of both levels, the
 time of the top's testbench, and the project's own proof of the ECO'd top. The findings are listed
-below. V1 to V5 come from the survivors (run mutants-2), V6 from the bench time and V7 from the
-proof. The layout did not change.
+below. V1 to V5 and V8 come from the survivors (run mutants-2), V6 from the bench time and V7 from
+the proof. The layout did not change.
 
 ===  ========================================  ========  ==================================  ========================
 No.  Failing case                              Severity  Fix                                 Covered by
@@ -328,6 +328,14 @@ V7   The project's own proof of the ECO'd top  medium    The proof takes the sta
      hints it found no relation between the              and ends equivalent in about 5 s,   equiv-eco1 and
      registers of a netlist that mixes two               for the ECO's synthesized and       equiv-eco1-fault
      syntheses.                                          routed netlists.
+
+V8   Configuration words that meet a lane's    low       The run requests makes lane 2 wait  top run requests,
+     start were driven at the lane only. At              below its start level and sends a   run mutants-2
+     the top, the first such sequence failed             word for another lane, a word that
+     because the bench disabled a lane with              lowers the level and a word that
+     two beats of a stream in the slice,                 clears enable. Zero beats clear
+     which Ports and Registers, section 2.1              the slice first. No RTL change.
+     delivers at the next start.
 ===  ========================================  ========  ==================================  ========================
 
 Lane survivors 9 and 94 and top survivors 6, 7, 95 and 110 are not faults that an allowed input

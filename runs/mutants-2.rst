@@ -64,10 +64,24 @@ back read back at once, ``ADAPT_CFG`` and ``LANE_CTRL`` each written during the 
 with a start right after, ``ADAPT_CFG`` written during a bbclk reset that follows another chain's
 replay, pclk resets at eight points of a replay, bbclk resets at ten points of a lane word's
 crossing, lane 1's stream cut by a disable and by an lclk reset at four points each, and a mute in
-mid-stream. The chain that a run takes is checked exactly: beats on every other chain must leave
+mid-stream, and configuration words that meet lane 2's start. The chain that a run takes is
+checked exactly: beats on every other chain must leave
 the run waiting in state 2 with no interrupt for 1 us, and the first beat of the chain last written
 must start a capture that the silent feedback stream aborts. The stream checker now also holds
 every slot before a stream to phase 0 and 1 at zero weight, and follows a cut stream to rest.
+
+The words that meet a start (sections 1.1, 1.3 and 4.2) find lane 2 waiting with six beats below
+start level 15. A word that changes only lane 3's ``conj`` must leave it waiting, with ``live`` and
+``idle`` at 0 and the write read back at once. A word that lowers the level to 2 must start it with
+the held beats first, the stream compared sample by sample. A word that clears ``enable`` while it
+waits must take it to rest with no slot other than phase 0 and 1 at zero weight, and the next start
+must carry only the new stream, which shows that the held beats were flushed. The first try of this
+sequence failed on its first stream: the slice between ``bbin2_`` and the lane still held two beats
+of the previous stream, cut by the disable, and delivered them at the start. Ports and Registers,
+section 2.1 gives that behaviour, so the bench, not the design, was wrong; it now clears the slice
+with zero beats, which show only as slots that are not live, before it disables the lane. The lane's
+own race of words against a waiting start is the run ``cfg_race`` above. With these words the top's
+draw gives the same four survivors.
 
 3. Survivors Caught
 ===================

@@ -1,4 +1,3 @@
-diff -ruN a/tb/dtx_top_tb.sv b/tb/dtx_top_tb.sv
 --- a/tb/dtx_top_tb.sv
 +++ b/tb/dtx_top_tb.sv
 @@ -10,10 +10,11 @@
@@ -665,7 +664,7 @@ diff -ruN a/tb/dtx_top_tb.sv b/tb/dtx_top_tb.sv
      #0.29;
      if (baseband)
        bbrst_n = 1'b0;
-@@ -1324,19 +1729,166 @@
+@@ -1324,19 +1729,258 @@
    endtask
  
    // ===========================================================================
@@ -809,6 +808,98 @@ diff -ruN a/tb/dtx_top_tb.sv b/tb/dtx_top_tb.sv
 +      @(negedge lclk[2]);
 +    if (check_mode[2] != CHECK_DRAIN || drain_step[2] != DRAIN_ZEROED)
 +      fail("lane 2: muted stream not live at zero weight");
++
++    // configuration words that meet lane 2's start
++    lane_start_words();
++  endtask
++
++  // A source that stops after a number of beats, as a waiting stream would,
++  // and goes on with the rest of its vectors when resumed
++  logic [32:0] paused_beat [4];
++  int          paused_at   [4] = '{default: -1};
++
++  task automatic source_pause(int lane, string name, int beats);
++    source_load(lane, name, 1'b0);
++    paused_at[lane] = beats;
++    paused_beat[lane] = source_mem[lane][beats];
++    source_mem[lane][beats] = '0;
++  endtask
++
++  task automatic source_resume(int lane);
++    source_mem[lane][paused_at[lane]] = paused_beat[lane];
++    source_hold[lane] = 1'b1;
++  endtask
++
++  task automatic wait_accepted(int lane, int beats, string what);
++    realtime start = $realtime;
++    while (source_accepted[lane] < beats) begin
++      if ($realtime - start > 2000.0) begin
++        fail($sformatf("%s: lane %0d took %0d beats of %0d", what, lane, source_accepted[lane], beats));
++        return;
++      end
++      @(negedge bbclk);
++    end
++  endtask
++
++  // Lane 2 holds six beats, below a start level of 15, and waits (Ports and
++  // Registers, sections 1.1 and 4.2). A word that changes only another lane's
++  // field leaves it waiting, and reads back at once. A word that lowers the
++  // level starts it, and the stream carries the held beats first. A word that
++  // clears enable while it waits sends it to rest without a live slot and
++  // flushes the held beats, so the next start carries only the new stream.
++  // The slice is first cleared with zero beats: up to two beats that it holds
++  // when the lane stops are delivered at the next start (section 2.1), and
++  // zero beats show only as slots that are not live.
++  task automatic lane_start_words();
++    logic [31:0] readback;
++    check_mode[2] = CHECK_OFF;
++    zero_before_reset(4'b0100);
++    apb_write(LANE_CTRL, 32'h0000_400B);
++    poll_status(LANE_IDLE, 32'h0000_0400, 3000.0, "lane 2 idle before its start words");
++    source_stop(2);
++
++    source_pause(2, "short06", 6);
++    check_match(2, "short06.c0.hex");
++    apb_write(LANE_CTRL, 32'h0000_F00F);
++    wait_accepted(2, 6, "start level 15");
++    #400;
++    apb_expect(STATUS, 32'h0400_0400, '0, "lane 2 waiting below its start level");
++    apb_write(LANE_CTRL, 32'h0000_F80F);
++    readback_control(32'h0000_F80F, readback);
++    #400;
++    apb_expect(STATUS, 32'h0400_0400, '0, "lane 2 still waiting after a word for lane 3");
++    if (check_locked[2] || source_accepted[2] != 6)
++      fail($sformatf("lane 2 started below its start level, %0d beats taken", source_accepted[2]));
++    apb_write(LANE_CTRL, 32'h0000_200F);
++    readback_control(32'h0000_200F, readback);
++    source_resume(2);
++    wait_checks(4'b0100, 3000.0);
++    if (!check_locked[2])
++      fail("lane 2 did not start once its level was lowered");
++    apb_expect(STATUS, 32'h0400_0400, 32'h0400_0000, "lane 2 live after its level was lowered");
++
++    apb_write(LANE_CTRL, 32'h0000_200B);
++    poll_status(LANE_IDLE, 32'h0000_0400, 3000.0, "lane 2 idle after its stream");
++    source_stop(2);
++    source_pause(2, "short07", 6);
++    check_idle(2);
++    apb_write(LANE_CTRL, 32'h0000_F00F);
++    wait_accepted(2, 6, "start level 15 before a disable");
++    #400;
++    apb_write(LANE_CTRL, 32'h0000_F00B);
++    readback_control(32'h0000_F00B, readback);
++    poll_status(LANE_IDLE | 32'h0400_0000, 32'h0000_0400, 3000.0, "lane 2 at rest after a disable while waiting");
++    #200;
++    if (check_failed[2] || check_seen[2] == 0)
++      fail("lane 2 showed a live slot between its wait and its rest");
++    check_mode[2] = CHECK_OFF;
++    source_stop(2);
++    source_load(2, "short04", 1'b1);
++    check_match(2, "short04.c0.hex");
++    apb_write(LANE_CTRL, 32'h0000_200F);
++    wait_checks(4'b0100, 3000.0);
++    if (!check_locked[2])
++      fail("lane 2 did not start after its rest");
 +  endtask
 +
 +  // ===========================================================================
@@ -839,7 +930,7 @@ diff -ruN a/tb/dtx_top_tb.sv b/tb/dtx_top_tb.sv
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_run();
-@@ -1344,14 +1896,18 @@
+@@ -1344,14 +1988,18 @@
      endcase
      note($sformatf("test %s, lclk period %0.6f ns", test_name, lclk_period));
      case (test_name)
@@ -866,7 +957,6 @@ diff -ruN a/tb/dtx_top_tb.sv b/tb/dtx_top_tb.sv
      endcase
      for (int n = 0; n < 4; n++)
        if (check_failed[n])
-diff -ruN a/tests/cases/gen_top.py b/tests/cases/gen_top.py
 --- a/tests/cases/gen_top.py
 +++ b/tests/cases/gen_top.py
 @@ -295,6 +295,180 @@
