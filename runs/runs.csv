@@ -33,3 +33,5 @@ signoff-3,3bd15be,dtx_lane,signoff,0.0276,0.000,0.0148,0,0,5141,-,whole make sig
 signoff-3,3bd15be,dtx_top_eco1,signoff,0.0302,0.000,0.0092,-,0,3190,-,same run; SIGNOFF FAIL on record only: power 190.99 mW against 22.8 recorded from a build folder without the lane's run; every other check passed
 signoff-4,4e0a522,dtx_lane,signoff,0.0276,0.000,0.0148,0,0,5141,-,whole make signoff THREADS=8 from a fresh clone; SIGNOFF PASS (29 checks); own checks pass
 signoff-4,4e0a522,dtx_top_eco1,signoff,0.0302,0.000,0.0092,-,0,3190,-,same run; SIGNOFF PASS (31 checks incl. levels frozen goals record); frozen figures 1886 added 2095 removed 5263 resized 5978 moved 12154 nets; own checks pass incl. miter-eco1
+signoff-5,80f300e,dtx_lane,signoff,0.0276,0.000,0.0148,0,0,5141,-,whole make signoff THREADS=8 from a fresh clone; SIGNOFF PASS (29 checks); own checks pass; bench 11 runs 0.36 s; mutants 29/30 all 19/20 control (survivors 9 94)
+signoff-5,80f300e,dtx_top_eco1,signoff,0.0302,0.000,0.0092,-,0,3190,-,same run; SIGNOFF PASS (31 checks incl. levels frozen goals record); layout figures equal signoff-4; bench 11 runs 11.0 s; mutants 28/30 all 18/20 control (survivors 6 7 95 110); own checks pass incl. miter-eco1 equiv-eco1-synth equiv-eco1

@@ -11,11 +11,73 @@ adaptation engine (captures, time alignment, loop-gain estimate, per-bin LMS and
 
 <img src="doc/images/dtx_top_units.png" width="600" alt="dtx_top by unit">
 
-The routed top of release 1.1 (371.0 x 153.4 um, the ECO'd top of run signoff-4), its cells coloured
+The routed top of releases 1.1 and 1.2 (371.0 x 153.4 um, the ECO'd top of run signoff-4, whose
+layout signoff-5 rebuilt unchanged), its cells coloured
 by unit: the four lanes along the south edge in chain order, each with its two sample paths beside
 their tables, and the top's band along the north edge with the capture RAMs and LMS accumulators at
 both ends. The lane alone is in `doc/images/dtx_lane_units.png`, and the routed layers in
 `doc/images/dtx_top.png` (release 1.0's top, run signoff-1) and `doc/images/dtx_lane.png`.
+
+## Release 1.2
+
+Release 1.2 is the design of commit 80f300e, signed off in run signoff-5: one `make signoff
+THREADS=8` from a fresh clone with an empty build folder, which took 69 minutes (4,142 s, own checks
+included) and gave SIGNOFF PASS for `dtx_lane` (29 checks) and for the ECO'd top, `dtx_top_eco1` (31
+checks, levels, the frozen comparison with release 1.0, goals and record included), with every own
+check of both levels passing, the project's own equivalence proofs of the ECO'd top among them
+(`runs/signoff-5.rst`). The sign-off command's release bars (`--release`) pass on the ECO'd top's
+databases of that run, and `make generated-docs RUN=signoff-5` rebuilt the hand-off views (23 of 23
+load, the same sizes as release 1.1's). Later commits change documents and run records only.
+
+Release 1.2 leaves the layout of release 1.1 as it was: its RTL, constraints, flow scripts and
+databases are unchanged, `make signoff` rebuilt them, and every figure of the frozen comparison,
+timing, power, drop and area equals run signoff-4's. It closes release 1.1's verification items:
+
+* Mutant survivors. Every survivor was taken again with one question: can an input sequence that
+  Ports and Registers allows show it at a port, in a register read or in the cycle in which an output
+  changes? Ports and Registers gained the latency at the RF-DAC pins (section 1.6: from the lclk
+  reset release, from the word and from the beat that allow a start) and the rule that the fields of
+  one configuration word act together (section 1.3). The lane's bench times every start against the
+  release's slot grid and two new runs, `starts` and `cfg_race`, drive resets at moving phases and
+  words that race a waiting start. The top's new run `requests` drives back-to-back writes, a write
+  and a read of one register, writes in each other's replay, resets at each point of a replay and of
+  a lane word's crossing, cut streams, and words that meet a lane's start. The lane's draw went from
+  6 survivors to 2 (30, 90, 96 and 102 caught; 29 of 30 and 19 of 20 control), and the top's keeps
+  its 4 (28 of 30, 18 of 20). The six that stay (lane 9 and 94, top 6, 7, 95 and 110) are kept in
+  `runs/mutants-2.rst` with a cycle-by-cycle argument each: none was found to show at a port or in a
+  register. The draws were not changed.
+* Bench time. The ECO'd top's runs took 43 s together in signoff-4. The bench now disables the
+  lanes and stops their LOs while the engine works on a capture and runs them again from the LMS
+  step, so the four full-rate trees no longer run through the alignment search. Every case and
+  comparison stays, the full-band and narrow-band adaptation runs still bit-exact against the model.
+  In signoff-5 the top's 11 runs took 11.0 s together, beside the other checks at `-j 8` (7.2 s on
+  an idle machine), and the lane's 11 runs 0.36 s.
+* Own proof. `make equiv-eco1` now ends equivalent: the proof takes the stage hints of the patched
+  copy's synthesis, with `scan_en` and `test_mode` at 0 and the RAMs and lanes compared at their
+  pins, for the ECO's synthesized netlist (`equiv-eco1-synth`) and its routed netlist
+  (`equiv-eco1`), about 6 s each, and fails with exit 1 on a changed gate (`equiv-eco1-fault`). It
+  runs in CI and in the ECO'd top's own checks, and is no longer a listed miss.
+* Review rows V1 to V8 (`doc/design_review.rst`, section 5) record the findings. V8 records a
+  bench fault found on the way: the top's first sequence of words against a lane's start disabled
+  the lane with two beats of a stream in the top's register slice, which Ports and Registers,
+  section 2.1 delivers at the next start; the bench now clears the slice with zero beats first.
+
+Open, with figure and cause:
+
+* Six mutant survivors stay, with their arguments (lane 9 and 94, top 6, 7, 95 and 110). The
+  arguments rest on reading the RTL and the mutated netlists and on simulation, not on a proof; top 6
+  is equivalent, and the sign-off command's prover does not finish it within its time limit.
+* The lane's first start at R + 319 lclk cycles after an lclk reset release (Ports and Registers,
+  section 1.6) was not seen in simulation: all 13 timed restarts gave R + 315.
+* Sign-off's RTL comparison of the ECO'd top is not a full proof: 56 of 11,697 compare points
+  (products in `u_adapt`) rest on 20,000 random cycles, with no difference. The own proofs above
+  prove the netlists of the ECO'd top equal to the patched RTL.
+* Release 1.0's full-band case stays a listed miss in CI, by design: it shows the stall that release
+  1.1 fixed.
+* Figures through the fakeram macros (paths into the RAMs, power and drop) rest on their single
+  typical view and are estimates, and the top's global route keeps one derated edge one track over,
+  with free tracks (release 1.0).
+* `signoff/pending` is empty, and no limit was found to misstate the requirements.
 
 ## Release 1.1
 
@@ -24,8 +86,8 @@ THREADS=8` from a fresh clone with an empty build folder, which took 62 minutes
 (3,717 s, own checks included) and gave SIGNOFF PASS for `dtx_lane` (29 checks) and for the ECO'd top,
 `dtx_top_eco1` (31 checks, levels and the frozen comparison with release 1.0 included), with every
 own check of the ECO'd top passing (`runs/signoff-4.rst`). The sign-off command's release bars
-(`--release`) pass on the ECO'd top's databases of that run. Later commits change documents, run
-records and CI's check for ABC's binary only.
+(`--release`) pass on the ECO'd top's databases of that run. Until release 1.2, later commits
+changed documents, run records and CI's check for ABC's binary only.
 
 Release 1.1 changes the top by a functional ECO on release 1.0's routed database and leaves the lanes
 as they were. Release 1.0's fractional-lag estimate fitted a parabola to the envelope correlation,
@@ -72,7 +134,8 @@ insertion 200.1 ps in the top; 72 of 72 scan chains flush; no control output is 
 on the routed netlists; idle power 5.94% of full load; SLVT 4.72% of the top's cells. The RF-DAC
 view and the dacN port slacks of the ECO'd top equal release 1.0's (`runs/handoff-eco1.rst`).
 
-Open, with figure and cause:
+Open at release 1.1, with figure and cause (release 1.2 closes the first three: the bench time,
+the survivors' analysis and the own proof):
 
 * The testbench's runs of the ECO'd top took 43 s in all in signoff-4 (49 s in an earlier run of the
   same bench), over the 40 s that the sign-off command asks for to keep gatesim and mutants short,
@@ -130,61 +193,69 @@ Open, with figure and cause:
 
 ## Targets and results
 
-The table gives release 1.1, the signed-off release: the lane and the ECO'd top. Every figure comes
-from run signoff-4 at commit 4e0a522 (its sign-off commands and the own checks that `make signoff`
-runs) unless the last column names another run. Release 1.0's figures are in `runs/signoff-1.rst`.
+The table gives release 1.2, the signed-off release: the lane and the ECO'd top. Every figure comes
+from run signoff-5 at commit 80f300e (its sign-off commands and the own checks that `make signoff`
+runs) unless the last column names another run. The layout is release 1.1's, and every layout figure
+of signoff-5 equals signoff-4's (`runs/signoff-4.rst`). Release 1.0's figures are in
+`runs/signoff-1.rst`.
 Runs are recorded in `runs/` (`runs/runs.csv` and a record per run).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off, dtx_lane | SIGNOFF PASS | **SIGNOFF PASS** (29 checks) | signoff-4 |
-| Sign-off, dtx_top (the ECO'd top, `signoff/dtx_top_eco1.toml`) | SIGNOFF PASS | **SIGNOFF PASS** (31 checks, levels and the frozen comparison included) | signoff-4 |
-| ECO: ports, pins, pin order, outline, placement outside the unit | unchanged | unchanged | signoff-4 |
-| ECO: cells added / removed / resized / moved, nets rerouted | at most 2,000 / 2,500 / 6,500 / 6,500, 12,500 | 1,886 / 2,095 / 5,263 / 5,978 (all of the unit), 12,154 | signoff-4 |
+| Sign-off, dtx_lane | SIGNOFF PASS | **SIGNOFF PASS** (29 checks) | signoff-5 |
+| Sign-off, dtx_top (the ECO'd top, `signoff/dtx_top_eco1.toml`) | SIGNOFF PASS | **SIGNOFF PASS** (31 checks, levels and the frozen comparison included) | signoff-5 |
+| ECO: ports, pins, pin order, outline, placement outside the unit | unchanged | unchanged | signoff-5 |
+| ECO: cells added / removed / resized / moved, nets rerouted | at most 2,000 / 2,500 / 6,500 / 6,500, 12,500 | 1,886 / 2,095 / 5,263 / 5,978 (all of the unit), 12,154 | signoff-5 |
 | Full-band adaptation (+-0.4 Fs0, 20.3 samples), run 12, model | -19 dB or better | -20.49 dB | lag-sweep-1 |
-| Setup, lane, func SS | >= 0 | +27.6 ps | signoff-4 |
-| Hold, lane, func and shift, FF | >= 0 | +14.8 ps | signoff-4 |
-| Setup, top, func SS (worst: dac0 outputs) | >= 0 | +30.2 ps | signoff-4 |
-| Hold, top, func and shift | >= 0 | +9.2 ps | signoff-4 |
-| RF-DAC outputs, 270 ps against the lclkN pin | met | setup +32.0 ps at SS, hold +153.8 ps at FF, flat (`doc/rfdac_timing.rst`) | signoff-4 |
-| Flat timing across the hierarchy, both modes, SS and FF | no negative slack | setup +23.4 ps, hold +10.1 ps at FF | signoff-4 |
+| Setup, lane, func SS | >= 0 | +27.6 ps | signoff-5 |
+| Hold, lane, func and shift, FF | >= 0 | +14.8 ps | signoff-5 |
+| Setup, top, func SS (worst: dac0 outputs) | >= 0 | +30.2 ps | signoff-5 |
+| Hold, top, func and shift | >= 0 | +9.2 ps | signoff-5 |
+| RF-DAC outputs, 270 ps against the lclkN pin | met | setup +32.0 ps at SS, hold +153.8 ps at FF, flat (`doc/rfdac_timing.rst`) | signoff-5 |
+| Flat timing across the hierarchy, both modes, SS and FF | no negative slack | setup +23.4 ps, hold +10.1 ps at FF | signoff-5 |
 | Flat figures against sign-off's extraction | | within 3 ps where it costs slack | flat-2, e0e5c04 (release 1.0) |
-| RF-DAC samples per 1,000 lclk cycles | 2000 | 2000 (lane bench and top bench) | signoff-4 |
+| RF-DAC samples per 1,000 lclk cycles | 2000 | 2000 (lane bench and top bench) | signoff-5 |
+| Bench runs together, lane / ECO'd top | under 40 s (about 35 s asked) | 0.36 s (11 runs) / 11.0 s (11 runs) | signoff-5 |
+| Coverage, lane / ECO'd top | >= 90% lines and branches | 515 of 515 and 164 of 166 / 1,605 of 1,637 and 686 of 707 | signoff-5 |
+| Mutants caught, all / control, lane | >= 85% / 70% | 29 of 30 / 19 of 20 (survivors 9, 94, argued in mutants-2) | signoff-5 |
+| Mutants caught, all / control, ECO'd top | >= 85% / 70% | 28 of 30 / 18 of 20 (survivors 6, 7, 95, 110, argued in mutants-2) | signoff-5 |
+| Own proof, ECO'd top's synthesized and routed netlists against the patched RTL | equivalent | equivalent, and exit 1 on a changed gate | signoff-5, CI run at 80f300e |
 | Last half-band to RF-DAC pins | <= 20 lclk cycles | 16 | signoff-1 (`make checks`; lanes unchanged) |
-| Skew across a lane's lclk, lclk_div2, lclk_div4 flops | <= 60 ps | 11.3 ps in the top and alone | signoff-4 |
-| Insertion, lclk (in the top) / lane alone lclk, lclk_div2, lclk_div4 | <= 650 / 765 ps | 200.1 / 198.4, 195.3, 200.0 ps | signoff-4 |
-| Skew across all bbclk flops, top and lanes, flat | <= 120 ps | 27.2 ps | signoff-4 |
-| Insertion, bbclk, top and lanes, flat | <= 650 ps | 279.7 ps | signoff-4 |
-| Clock slew, top | <= 60 ps at TT | 35.4 ps | signoff-4 |
-| Idle standard-cell power against full load | <= 15% | 5.94% at the top, 3.93% for a lane alone (estimates) | signoff-4 |
-| Full-load power at TT | | 191.0 mW top with lanes, 42.0 mW a lane (estimates) | signoff-4 |
-| SLVT share of cells | <= 32% | lane 15.1%, top 4.7% | signoff-4 |
-| Static IR drop, lane / top | <= 0.5% / 2.5% | 0.26% / 2.19% (estimates) | signoff-4 |
+| Skew across a lane's lclk, lclk_div2, lclk_div4 flops | <= 60 ps | 11.3 ps in the top and alone | signoff-5 |
+| Insertion, lclk (in the top) / lane alone lclk, lclk_div2, lclk_div4 | <= 650 / 765 ps | 200.1 / 198.4, 195.3, 200.0 ps | signoff-5 |
+| Skew across all bbclk flops, top and lanes, flat | <= 120 ps | 27.2 ps | signoff-5 |
+| Insertion, bbclk, top and lanes, flat | <= 650 ps | 279.7 ps | signoff-5 |
+| Clock slew, top | <= 60 ps at TT | 35.4 ps | signoff-5 |
+| Idle standard-cell power against full load | <= 15% | 5.94% at the top, 3.93% for a lane alone (estimates) | signoff-5 |
+| Full-load power at TT | | 191.0 mW top with lanes, 42.0 mW a lane (estimates) | signoff-5 |
+| SLVT share of cells | <= 32% | lane 15.1%, top 4.7% | signoff-5 |
+| Static IR drop, lane / top | <= 0.5% / 2.5% | 0.26% / 2.19% (estimates) | signoff-5 |
 | Static IR drop, lane and top together | <= 3.0% | 2.45% (estimate) | signoff-1 (release 1.0) |
-| Die area, lane / top | <= 8,150 / 57,000 um2 | 8,132 / 56,902 um2 | signoff-4 |
-| Outline | about 2.4:1 | 371.0 x 153.4 um, 2.42:1 | signoff-4 |
+| Die area, lane / top | <= 8,150 / 57,000 um2 | 8,132 / 56,902 um2 | signoff-5 |
+| Outline | about 2.4:1 | 371.0 x 153.4 um, 2.42:1 | signoff-5 |
 | Lane utilization at the floorplan | 64% | 64% (74% after the tree and repair) | place-2, signoff-1 |
 | Channels between lanes | <= 12 um | 10.0 um | signoff-1 (placement unchanged) |
-| Routing layers | lane M6, top M7 | lane M6, top M7 | signoff-4 |
-| Router and DRC deck violations | 0 | 0 at both levels | signoff-4 |
+| Routing layers | lane M6, top M7 | lane M6, top M7 | signoff-5 |
+| Router and DRC deck violations | 0 | 0 at both levels | signoff-5 |
 | Global-route overflow of the top | 0 edges short of tracks | 1 edge over the derated capacity, with free tracks | top-route-7c, 11de665 (release 1.0) |
-| Scan chains flushed | every chain | lane 16 of 16, top 72 of 72 | signoff-4 |
-| Control outputs known after reset, four states | none unknown | none, on RTL and routed netlists | signoff-4 |
-| Cells, all levels | 310,000 estimated | 140,034 after synthesis (lane 30,668 x 4, top 17,362 synthesized cells) | signoff-4 |
-| CI from an empty build folder in a fresh clone | about 30 minutes | 27 minutes (1,628 s, 26 passed, 2 listed misses) | CI run at 718540a |
+| Scan chains flushed | every chain | lane 16 of 16, top 72 of 72 | signoff-5 |
+| Control outputs known after reset, four states | none unknown | none, on RTL and routed netlists | signoff-5 |
+| Cells, all levels | 310,000 estimated | 140,034 after synthesis (lane 30,668 x 4, top 17,362 synthesized cells) | signoff-5 |
+| CI from an empty build folder in a fresh clone | about 30 minutes | 26 minutes (1,565 s, 29 passed, 1 listed miss) | CI run at 80f300e |
 
 ## Status
 
-Both levels are signed off at one commit (release 1.1 above, and release 1.0 before it). RTL freeze:
+Both levels are signed off at one commit (release 1.2 above, and releases 1.1 and 1.0 before it). RTL freeze:
 release 1.0's RTL is frozen at commit 755d3f7; release 1.1 changes it only by the patches in
-`eco/eco1/`. The die outline that the lanes' 64% utilization and the top band give is derived in the
+`eco/eco1/`, and release 1.2 changes no RTL. The die outline that the lanes' 64% utilization and the top band give is derived in the
 specification, section 10, and stands in the limits as a goal on die area.
 
-CI starts from an empty build folder that it removes at the end. In a fresh clone at commit 718540a,
-with an empty HOME, it took 1,628 s with 26 steps passing and 2 listed misses (release 1.0's
-full-band case and the project's own proof of the ECO'd top); the steps include the ECO'd top's
-combinational miter and its check on a changed gate. Most of it is the function checks of the lane, the top and the ECO'd top
-with their mutant draws, which run beside the flow.
+CI starts from an empty build folder that it removes at the end. In a fresh clone at commit 80f300e,
+with an empty HOME, it took 1,565 s with 29 steps passing and 1 listed miss (release 1.0's full-band
+case, kept to show the stall that release 1.1 fixed). The steps include the ECO'd top's combinational
+miter and the project's own proofs of its synthesized and routed netlists, each with its check on a
+changed gate. Most of the time is the function checks of the lane, the top and the ECO'd top with
+their mutant draws, which run beside the flow.
 
 ## Using the repository
 
@@ -204,6 +275,7 @@ Other targets:
 | `make final-dtx_lane`, `make abstract-dtx_lane`, `make final-dtx_top` | the flow of each level to GDS, and the lane's views for the top |
 | `make signoff` | rebuilds the lane, release 1.0's top and the ECO on it, and runs the sign-off command and the own checks on the lane and the ECO'd top |
 | `make eco1`, `make final-checks-eco1` | the ECO on release 1.0's routed top, and the own checks on its result |
+| `make equiv-eco1-synth`, `make equiv-eco1`, `make equiv-eco1-fault` | the project's own proof of the ECO's synthesized and routed netlists against the patched RTL, and the same proof on one changed gate, which must fail |
 | `make miter-eco1`, `make miter-fault` | the ECO'd top against the ECO's synthesized netlist as one combinational miter (Yosys and ABC), and the same comparison on one changed gate, which must fail |
 | `make lag-sweep` | the delay sweep of release 1.0's model and the ECO's, held to the ECO's targets |
 | `make final-checks-dtx_lane`, `make final-checks-dtx_top` | the own checks on a routed level |
