@@ -91,7 +91,8 @@ bench now disables the lanes while the engine works on a capture, stops each idl
 Integration Notes, sections 2 and 3 allow, and runs them again from the LMS step, before the table
 update. Every case and comparison stays: the full-band and narrow-band adaptation runs are still
 compared bit by bit with the model's words (``ALIGN``, ``LOOP_GAIN`` and every table word). The new
-run ``requests`` adds 0.8 s. On an idle machine the same runs took 7.2 s together.
+run ``requests`` takes 0.8 s. Before its words that meet a lane's start were added, the top's runs
+took 7.2 s together on an otherwise idle machine.
 
 6. Mutant Survivors, Before and After
 =====================================

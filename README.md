@@ -50,8 +50,8 @@ timing, power, drop and area equals run signoff-4's. It closes release 1.1's ver
   lanes and stops their LOs while the engine works on a capture and runs them again from the LMS
   step, so the four full-rate trees no longer run through the alignment search. Every case and
   comparison stays, the full-band and narrow-band adaptation runs still bit-exact against the model.
-  In signoff-5 the top's 11 runs took 11.0 s together, beside the other checks at `-j 8` (7.2 s on
-  an idle machine), and the lane's 11 runs 0.36 s.
+  In signoff-5 the top's 11 runs took 11.0 s together, beside the other checks at `-j 8`, and the
+  lane's 11 runs 0.36 s.
 * Own proof. `make equiv-eco1` now ends equivalent: the proof takes the stage hints of the patched
   copy's synthesis, with `scan_en` and `test_mode` at 0 and the RAMs and lanes compared at their
   pins, for the ECO's synthesized netlist (`equiv-eco1-synth`) and its routed netlist
@@ -65,8 +65,8 @@ timing, power, drop and area equals run signoff-4's. It closes release 1.1's ver
 Open, with figure and cause:
 
 * Six mutant survivors stay, with their arguments (lane 9 and 94, top 6, 7, 95 and 110). The
-  arguments rest on reading the RTL and the mutated netlists and on simulation, not on a proof; top 6
-  is equivalent, and the sign-off command's prover does not finish it within its time limit.
+  arguments rest on reading the RTL and the mutated netlists and on simulation, not on a proof. By its
+  argument top 6 is equivalent, but the sign-off command's prover does not finish it in its time.
 * The lane's first start at R + 319 lclk cycles after an lclk reset release (Ports and Registers,
   section 1.6) was not seen in simulation: all 13 timed restarts gave R + 315.
 * Sign-off's RTL comparison of the ECO'd top is not a full proof: 56 of 11,697 compare points
