@@ -136,32 +136,48 @@ Latencies are counted in lclk cycles from the rising lclk edge at which an event
 rising edge at which the RF-DAC retiming flops take a sample from the ``dac_`` pins, which is one
 edge after the lane launches it. The release edge of an lclk reset is the second rising edge at
 which ``lrst_n`` is high (section 5). A transfer on bbclk counts from the last lclk edge at or before
-its bbclk edge. The first sample of a burst is always sample 0 of its lclk cycle. The relations are
-given in the table below.
+its bbclk edge. The first sample of a burst is always sample 0 of its lclk cycle.
 
-==============================  ===================================  ===========
-From                            To                                   lclk cycles
-==============================  ===================================  ===========
-release edge                    first sample of every later burst    4k + 3
-release edge, lane ready early  first sample after that release      315 or 319
-release edge, otherwise         first sample after that release      at least 315
-word that allows a start        first sample of that start           43 to 55
-beat that meets the level       first sample of that start           51 to 63
-table read of a sample          that sample                          13
-==============================  ===================================  ===========
+The relations hold for lclk from 1.47456 to 1.6 GHz with bbclk at 491.52 MHz, where the ratio r of
+the bbclk period to the lclk period runs from 3.0 to 3.26. The table below gives each relation as a
+formula where it depends on r, and its value over the whole range.
+
+==============================  =================================  ======================  ===========
+From                            To                                 Formula                 Over range
+==============================  =================================  ======================  ===========
+release edge                    first sample of every later burst  4k + 3                  4k + 3
+release edge, lane ready early  first sample after that release    295 + D, D below        315 or 319
+release edge, otherwise         first sample after that release    at least 295 + D        at least 315
+word that allows a start        first sample of that start         43 to 55                43 to 55
+beat that meets the level       first sample of that start         48 + floor(r) to        51 to 63
+                                                                   59 + ceil(r)
+table read of a sample          that sample                        13                      13
+==============================  =================================  ======================  ===========
 
 The lane is ready early when a word with ``enable`` = 1 and the max(``start_level``, 2)-th beat
-after the release edge have both been transferred within 240 cycles of that edge. The lclk domain
-then leaves reset 20 cycles after the release edge, or 24 cycles when the acknowledge from bbclk
-arrives late in its period, and the first start comes 256 cycles later, at the end of the drain
-(specification, section 4.8). The rows for a word and a beat apply when that transfer is the last
-start condition of section 1.1 to be met, with the lane drained. The word is one that sets
-``enable`` or lowers ``start_level``.
+after the release edge have both been transferred within 240 cycles of that edge. The first start
+then comes 256 cycles after the lclk domain leaves reset, at the end of the drain (specification,
+section 4.8). The rows for a word and a beat apply when that transfer is the last start condition
+of section 1.1 to be met, with the lane drained. The word is one that sets ``enable`` or lowers
+``start_level``.
 
-Within the two windows the latency is free. A start waits for a frame boundary of the 3x stage,
-which comes every 12 cycles and whose counter pauses while the lane is idle, and the crossing from
-bbclk moves by up to four cycles with the phase of bbclk. Frames always begin on lclk_div4 edges,
-which keep their phase to the release edge, so the grid of the first row holds for every start.
+The lclk domain leaves reset D cycles after the release edge. It holds its gates open for eight
+cycles, then sends the end of the reset to bbclk through two bbclk flops and a bbclk register, and
+takes the acknowledge back through two lclk flops. The earliest cycle at which it can leave reset
+therefore lies between 12 + floor(2r) and 12 + floor(3r), and D is the first multiple of 4 at or
+after it. For r from 2.5 to 4.3 that gives D = 20 or 24. Over the range the earliest cycle is 18
+to 21, and D = 24 when it is 21. That case occurs when the first bbclk edge after cycle 9 falls in the last (3r - 9) lclk periods
+of its bbclk period, a share (3r - 9) / r of the phases between the two clocks. That share is 0 at
+r = 3.0 exactly, 0.3% at r = 3.003, 12.5% at 1.538 GHz (r = 3.13) and 23.5% at 1.6 GHz.
+
+Within the two windows of a word and a beat the latency is free. A start waits for a frame boundary
+of the 3x stage, which comes every 12 cycles and whose counter pauses while the lane is idle.
+Frames always begin on lclk_div4 edges, which keep their phase to the release edge, so the grid of
+the first row holds for every start. A word reaches the lclk copy through two lclk flops with no
+bbclk cycle on the way, so its window does not depend on r. A beat is written to the FIFO one
+bbclk cycle after its transfer, and its write pointer reaches the read side through two lclk_div4
+flops, so its window moves with r. For every r from 3.0 to just under 4.0 it lies within 51 to 63
+(51 to 62 at r = 3.0 exactly).
 
 2. Top Ports
 ============
@@ -221,6 +237,30 @@ The APB slave has no ``pstrb`` or ``pprot``, and ``apb_paddr[1:0]`` are ignored.
 answer with no wait state. An access marked through bbclk in section 3 holds ``apb_pready`` low
 until the bbclk side has answered through the bridge. ``apb_prdata`` is defined only for a read that
 ends with ``apb_pslverr`` = 0.
+
+2.3 LO Rate
+-----------
+
+The relations of the top hold over the lclk range of section 1.6, with bbclk at 491.52 MHz and pclk
+at 100 MHz. Those that involve only pclk and bbclk do not depend on lclk: the APB handshake through
+bbclk, the replay of the master copy into the bbclk shadow, the start command, the capture and its
+abort after 64 bbclk cycles, and the alignment, loop-gain and LMS steps. The transfers that pass
+through a lane's lclk side are given below for a lane that is awake. Each goes into lclk through two
+lclk flops and is answered after at most three lclk edges, which fit in one bbclk period over the
+whole range, and comes back through two bbclk flops.
+
+=================================  ===================================  ========================
+Transfer                           From one transfer to the next         Over the range
+=================================  ===================================  ========================
+configuration word to lane N       with ``cfg_valid`` held at 1          8 bbclk cycles
+table word to lane c               with ``tw_valid`` held at 1           10 bbclk cycles
+=================================  ===================================  ========================
+
+The table update of a run therefore takes the same number of bbclk cycles at every rate of the
+range, and so does the whole run for the same streams. A lane that is idle when the first word
+arrives wakes first, which adds a few lclk cycles to that word alone. The lane status bits of
+``STATUS`` follow the lane's own events through two pclk flops, and the lane's events keep the
+timing of section 1.6.
 
 3. Registers
 ============
@@ -420,6 +460,9 @@ cfg_ready  bbclk  0                         1 once both sides are out of reset, 
                                             after release
 cfg_ready  lclk   0                         1 once both sides are out of reset
 =========  =====  ========================  ========================================================
+
+The bound of 110 bbclk cycles holds over the whole lclk range of section 1.6, because most of it is
+the drain of 255 lclk cycles, which takes 85 bbclk cycles at 1.47456 GHz and 78 at 1.6 GHz.
 
 At the top, ``bbinN_tready`` and ``fbin_tready`` are 0 while the bbclk domain is in reset, and
 ``bbinN_tready`` is 0 while lane N's lclk domain is in reset and until its configuration and fill

@@ -74,7 +74,18 @@ pclk          top    port pclk, north edge                10.0                  
 
 lclk runs at 1.47456 GHz, bbclk at 491.52 MHz and pclk at 100 MHz. Setup uncertainty is 3% of each
 period and hold uncertainty is 8 ps on every clock. Setup and hold close at SS (0.63 V, 100 C) and
-hold also closes at FF, with 5% OCV derates in both. The two modes are given in the following table.
+hold also closes at FF, with 5% OCV derates in both.
+
+lclk comes from the LO divider, so its rate follows the carrier while bbclk and pclk stay fixed. The
+function is specified for lclk from 1.47456 to 1.6 GHz, a bbclk to lclk period ratio from 3.0 to
+3.26, and every port relation that depends on the ratio is given over that range in Ports and
+Registers. Timing is signed off at 1.47456 GHz, the period in the table above. The lower end of the
+range is where three lclk periods equal one bbclk period. Several handshakes from bbclk into lclk
+and back (configuration, table guard, reset status) then complete within a fixed number of bbclk
+cycles, so those relations hold at every rate of the range. The upper end is the faster speed grade,
+whose timing is sized in the record of the lane's placed trial at 1.6 GHz.
+
+The two modes are given in the following table.
 
 ======  =======  =========  ================================================  ============
 Mode    scan_en  test_mode  Clocks                                            Port budgets
@@ -90,9 +101,11 @@ clock domain.
 3. Sample Flow and Rates
 ========================
 
-Each stage of a lane produces ``NUM_PATHS`` samples per cycle of its own clock. The baseband rate
-Fs0 is 245.76 MS/s at ``NUM_PATHS`` = 2, one beat per two bbclk cycles on average. The rates at
-``NUM_PATHS`` = 2 are listed below. At ``NUM_PATHS`` = 1 every rate from the input on halves (Fs0 =
+Each stage of a lane produces ``NUM_PATHS`` samples per cycle of its own clock, so every rate
+follows lclk. The baseband rate Fs0 is lclk x ``NUM_PATHS`` / 12, which is 245.76 MS/s at
+``NUM_PATHS`` = 2 and 1.47456 GHz (one beat per two bbclk cycles on average) and 266.67 MS/s at
+1.6 GHz (0.54 beats per bbclk cycle). The rates at ``NUM_PATHS`` = 2 and 1.47456 GHz are listed
+below. At ``NUM_PATHS`` = 1 every rate from the input on halves (Fs0 =
 122.88 MS/s).
 
 ===============  ==========  ================  =================  =============
