@@ -357,6 +357,26 @@ images: units-image-dtx_lane $(TOP_FINAL)/dtx_top_units.png
 generated-docs: check-views rfdac-doc port-slacks-doc integration-tables images
 
 # ------------------------------------------------------------------------------
+# Lane at another lclk period
+# ------------------------------------------------------------------------------
+
+# The lane's flow through global route with lclk at LCLK_PS, in a build folder
+# of its own. The release constraints are never edited: the flow reads a copy
+# with the period and the one-period crossing and reset bounds changed, and the
+# divided clocks follow lclk.
+TRIAL_BUILD = $(ROOT)/build/trial-lclk$(LCLK_PS)
+TRIAL_SDC   = $(TRIAL_BUILD)/dtx_lane.func.sdc
+
+.PHONY: trial-lane
+trial-lane:
+	$(if $(LCLK_PS),,$(error LCLK_PS gives the lclk period in ps))
+	mkdir -p $(TRIAL_BUILD)
+	python3 scripts/lclk_grade_sdc.py --lclk-ps $(LCLK_PS) --out $(TRIAL_SDC).new constraints/dtx_lane.func.sdc
+	cmp -s $(TRIAL_SDC).new $(TRIAL_SDC) && rm $(TRIAL_SDC).new || mv $(TRIAL_SDC).new $(TRIAL_SDC)
+	$(MAKE) --no-print-directory grt-dtx_lane FLOW_BUILD=$(TRIAL_BUILD) dtx_lane_SDC=$(TRIAL_SDC) \
+	  LANE_SDC=$(TRIAL_SDC)
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
