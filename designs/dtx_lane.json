@@ -51,7 +51,8 @@
       "+test=levels",
       "+test=full_scale",
       "+test=starts",
-      "+test=cfg_race"
+      "+test=cfg_race",
+      "+test=range +lclk_end=other"
     ]
   },
   "spec": "doc/spec.rst",

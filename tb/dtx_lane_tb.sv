@@ -88,18 +88,28 @@ module dtx_lane_tb;
   // ===========================================================================
   //  Clocks
   // ===========================================================================
+  localparam real   LCLK_FAST_NS    = 0.625;      // 1.6 GHz, fast end of the LO range
+  localparam real   LCLK_SLOW_NS    = 0.678168;   // 1.47456 GHz, slow end
+  localparam real   BBCLK_NS        = 2.034505;   // 491.52 MHz at every LO rate
+  localparam real   BBCLK_SLIP      = 1.001;
+
   logic lclk  = 1'b0;
   logic bbclk = 1'b0;
-  real  lclk_period_ns  = 0.678168;
-  real  bbclk_period_ns = 2.034505;
+  real  lclk_period_ns  = LCLK_SLOW_NS;
+  real  bbclk_period_ns = BBCLK_NS * BBCLK_SLIP;
 
-  // bbclk runs 0.1% slow of three lclk periods, so the phase between the two
-  // sweeps a whole lclk period about every 340 bbclk cycles.
+  // bbclk runs 0.1% slow, so at the slow end, where three lclk periods
+  // equal one bbclk period, the phase between the two still sweeps a whole
+  // lclk period about every 330 bbclk cycles. +lclk_end=other runs lclk at
+  // the end of the range away from +period_ns.
   initial begin : clocks
-    real period_ns;
-    period_ns = 0.678168;
+    real   period_ns;
+    string lclk_end;
     if ($value$plusargs("period_ns=%f", period_ns)) lclk_period_ns = period_ns;
-    bbclk_period_ns = 3.0 * lclk_period_ns * 1.001;
+    if ($value$plusargs("lclk_end=%s", lclk_end)) begin
+      if (lclk_end != "other") abort({"unknown lclk_end ", lclk_end});
+      lclk_period_ns = (lclk_period_ns - LCLK_FAST_NS < LCLK_SLOW_NS - lclk_period_ns) ? LCLK_SLOW_NS : LCLK_FAST_NS;
+    end
     fork
       forever #(lclk_period_ns / 2.0) lclk = ~lclk;
       begin
@@ -182,9 +192,27 @@ module dtx_lane_tb;
     if (errors <= 25) $display("ERROR at %0.3f ns: %s", $realtime, message);
   endfunction
 
+  // Windows seen at the ports, by name, printed at the end of the run
+  longint window_low   [string];
+  longint window_high  [string];
+  int     window_count [string];
+
+  function automatic void observe(string name, longint value);
+    if (!window_count.exists(name)) begin
+      window_low[name]   = value;
+      window_high[name]  = value;
+      window_count[name] = 0;
+    end
+    if (value < window_low[name]) window_low[name] = value;
+    if (value > window_high[name]) window_high[name] = value;
+    window_count[name]++;
+  endfunction
+
   function automatic void finish_run();
     if (finished) return;
     finished = 1'b1;
+    foreach (window_count[name])
+      $display("window %-30s %6d %6d  (%0d seen)", name, window_low[name], window_high[name], window_count[name]);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
@@ -298,6 +326,7 @@ module dtx_lane_tb;
   // Edge times, the lclk release and the transfers that a start is timed from
   real            edge_ns [EDGE_RING];
   real            version_from_ns [MAX_WRITES + 1];
+  longint         version_from_edge [MAX_WRITES + 1];
   longint         release_cycle   = 0;
   int             lrst_high       = 0;
   bit             release_start   = 1'b0;
@@ -343,6 +372,7 @@ module dtx_lane_tb;
     int     least;
     offset = s0 - release_cycle;
     least  = cfg_bb[7:4] < 2 ? 2 : int'(cfg_bb[7:4]);
+    observe("release_to_start_mod4", offset % SLOT_GRID);
     if (offset % SLOT_GRID != SLOT_OFFSET)
       fail($sformatf("%s: first sample taken %0d edges after the lclk release, off its slot grid",
                      cmp_name, offset));
@@ -353,17 +383,23 @@ module dtx_lane_tb;
       ready = release_cfg;
       if (beat_cycle.exists(release_beats + least - 1) && beat_cycle[release_beats + least - 1] > ready)
         ready = beat_cycle[release_beats + least - 1];
-      if (offset < RESTART_EARLY)
-        fail($sformatf("%s: first sample %0d edges after the lclk release", cmp_name, offset));
-      else if (release_cfg >= 0 && beat_cycle.exists(release_beats + least - 1) && ready <= release_cycle + RESTART_READY
-               && offset != RESTART_EARLY && offset != RESTART_LATE)
-        fail($sformatf("%s: first sample %0d edges after the lclk release, ready at %0d", cmp_name, offset,
-                       ready - release_cycle));
+      if (release_cfg >= 0 && beat_cycle.exists(release_beats + least - 1) && ready <= release_cycle + RESTART_READY) begin
+        observe("release_to_start_ready_early", offset);
+        observe("release_to_ready", ready - release_cycle);
+        if (offset != RESTART_EARLY && offset != RESTART_LATE)
+          fail($sformatf("%s: first sample %0d edges after the lclk release, ready at %0d", cmp_name, offset,
+                         ready - release_cycle));
+      end else begin
+        observe("release_to_start_ready_late", offset);
+        if (offset < RESTART_EARLY)
+          fail($sformatf("%s: first sample %0d edges after the lclk release", cmp_name, offset));
+      end
     end
 
     if (beat_window) begin
       longint after;
       after = s0 - beat_cycle[stream_beats + least - 1];
+      observe("beat_to_start", after);
       if (after < BEAT_START_MIN || after > BEAT_START_MAX)
         fail($sformatf("%s: first sample %0d edges after the beat that met start level %0d", cmp_name, after, least));
     end
@@ -372,6 +408,7 @@ module dtx_lane_tb;
       longint after;
       start_window = 1'b0;
       after = s0 - start_cfg;
+      observe("word_to_start", after);
       if (after < CFG_START_MIN || after > CFG_START_MAX)
         fail($sformatf("%s: first sample %0d edges after the configuration word that allowed the start", cmp_name, after));
     end
@@ -436,6 +473,8 @@ module dtx_lane_tb;
       endcase
     end
 
+    if (found > cmp_version[path])
+      observe("table_read_new_after_write", lclk_cycle - READ_TO_PINS - version_from_edge[found]);
     if (found < 0)
       fail($sformatf("%s sample %0d: expected %s, seen %s", cmp_name, cmp_index,
                      show(mute_mode == MUTE_ON ? muted(expect_at(cmp_index, first)) : expect_at(cmp_index, first)),
@@ -493,7 +532,10 @@ module dtx_lane_tb;
         logic [29:0] want;
         want = (cmp_index < exp_count) ? expect_at(cmp_index, cmp_version[path]) : IDLE_SAMPLE;
         if (!tail_cut && (cmp_index >= exp_count || (sample !== want && sample !== muted(want)))) begin
-          if (sample === IDLE_SAMPLE) tail_cut = 1'b1;
+          if (sample === IDLE_SAMPLE) begin
+            tail_cut = 1'b1;
+            observe("cut_to_rest", tail_edges + 1);
+          end
           else fail($sformatf("%s sample %0d: %s after the stream was cut, expected %s or rest",
                               cmp_name, cmp_index, show(sample), show(muted(want))));
         end else if (tail_cut && sample !== IDLE_SAMPLE) begin
@@ -613,6 +655,8 @@ module dtx_lane_tb;
   logic [15:0] cfg_bb            = '0;
   int          recovery_edges    = -1;
   int          recovery_bound    = 0;
+  string       recovery_kind     = "power_up";
+  int          lrst_low_edges    = -1;
   logic        lrst_seen_before  = 1'b0;
   bit          fill_due          = 1'b0;
   bit          fill_seen         = 1'b0;
@@ -640,10 +684,20 @@ module dtx_lane_tb;
       if (bbrst_n && bb_low_edges > 0) begin
         recovery_edges = 0;
         recovery_bound = bb_low_edges >= 16 ? RECOVERY : RECOVERY_PULSE;
+        recovery_kind  = bb_low_edges >= 16 ? "bbrst_held" : "bbrst_pulse";
       end
       if (lrst_seen_before && !sts_lrst) begin
         recovery_edges = 0;
         recovery_bound = RECOVERY;
+        recovery_kind  = "lrst";
+        if (lrst_n === 1'b1) observe("release_to_sts_lrst_low", edges_so_far() - release_cycle);
+      end
+      if (lrst_low_edges >= 0) begin
+        lrst_low_edges++;
+        if (sts_lrst === 1'b1 && !lrst_seen_before) begin
+          observe("lrst_n_low_to_sts_lrst", lrst_low_edges);
+          lrst_low_edges = -1;
+        end
       end
       lrst_seen_before = sts_lrst;
       bb_low_edges = bbrst_n ? 0 : bb_low_edges + 1;
@@ -656,6 +710,7 @@ module dtx_lane_tb;
       else if (fill_seen) fill_due = 1'b0;
       if (lrst_events != lrst_events_seen) begin
         lrst_events_seen = lrst_events;
+        lrst_low_edges   = 0;
         start_reset_window(LRST_READY);
       end
       if (cfg_needed) reset_edges++;
@@ -676,7 +731,10 @@ module dtx_lane_tb;
           fail("cfg_ready stayed high after a configuration write");
           cfg_phase = 2;
         end
+      end else if (cfg_phase == 2 && !cfg_ready) begin
+        cfg_edges++;
       end else if (cfg_phase == 2 && cfg_ready) begin
+        observe("cfg_write_busy", cfg_edges + 1);
         cfg_phase = 0;
         cfg_completed++;
         if (cfg_after_reset) cfg_needed = 1'b0;
@@ -684,6 +742,7 @@ module dtx_lane_tb;
 
       // cfg_ready rises once both sides are out of reset, unless a word is crossing
       if (recovery_edges >= 0) begin
+        if (cfg_ready === 1'b1) observe({"cfg_ready_after_", recovery_kind}, recovery_edges);
         if (cfg_ready || cfg_phase != 0 || !bbrst_n) recovery_edges = -1;
         else if (++recovery_edges > recovery_bound) begin
           fail($sformatf("cfg_ready still low %0d bbclk cycles after the reset ended", recovery_edges));
@@ -708,7 +767,10 @@ module dtx_lane_tb;
       cfg_accept_edges++;
       if (bb_tready && !cfg_needed && !cfg_bb[0] && cfg_accept_edges > 2) fail("bb_tready high with the lane disabled");
 
-      if (tw_valid && tw_ready && cmp_issued > 0) version_from_ns[cmp_issued] = $realtime;
+      if (tw_valid && tw_ready && cmp_issued > 0) begin
+        version_from_ns[cmp_issued]   = $realtime;
+        version_from_edge[cmp_issued] = edges_so_far();
+      end
       if (live_forbidden && sts_live) fail("sts_live set although no start was allowed");
 
       // Underflow pulses only once the source has stopped or around a reset
@@ -744,6 +806,7 @@ module dtx_lane_tb;
       if (busy > 1) abort("tw_ready stayed high after a table write");
     end
     `WAIT_BB(tw_ready === 1'b1, HANDSHAKE, $sformatf("table write to %0d did not complete", addr))
+    observe("table_write_busy", int'(($realtime - tw_taken_ns) / bbclk_period_ns + 0.5));
   endtask
 
   task automatic cfg_write(logic [15:0] value);
@@ -1033,8 +1096,13 @@ module dtx_lane_tb;
 
   task automatic run_resets();
     power_up();
+    reset_sequence();
+  endtask
+
+  task automatic reset_sequence();
     load_writes("resets");
     configure(cfg_word(1, 0, 0, 4));
+    uf_forbid = 1'b0;
     stream("resets_0");
 
     // lclk reset, held
@@ -1108,7 +1176,12 @@ module dtx_lane_tb;
 
   task automatic run_idle_reset();
     power_up();
+    idle_reset_sequence();
+  endtask
+
+  task automatic idle_reset_sequence();
     configure(cfg_word(1, 0, 0, 4));
+    uf_forbid = 1'b0;
     stream("idle_reset_0");
     wait_done();
     disable_lane();
@@ -1217,7 +1290,10 @@ module dtx_lane_tb;
 
   task automatic run_levels();
     power_up();
+    level_sequence();
+  endtask
 
+  task automatic level_sequence();
     // A slow source gives the lane its beats one at a time, so sts_live shows
     // the beat that met the start level. The spacing changes from burst to
     // burst, so the level is met in every cycle of the 3x stage's frame. Each
@@ -1266,6 +1342,10 @@ module dtx_lane_tb;
 
   task automatic run_starts();
     power_up();
+    start_sequence();
+  endtask
+
+  task automatic start_sequence();
     configure(cfg_word(1, 0, 0, 4));
     stream("idle_reset_0");
     wait_done();
@@ -1321,12 +1401,16 @@ module dtx_lane_tb;
     wait_done();
   endtask
 
+  task automatic run_cfg_race();
+    power_up();
+    race_sequence();
+  endtask
+
   // The lane waits below its start level when a word that lowers the level
   // arrives. With enable cleared in the same word it must not start, and with
   // enable kept it starts within the window after the transfer. The bbclk
   // phase moves on from attempt to attempt.
-  task automatic run_cfg_race();
-    power_up();
+  task automatic race_sequence();
     for (int n = 0; n < RACES; n++) begin
       bit allow;
       int taken;
@@ -1367,6 +1451,19 @@ module dtx_lane_tb;
     end
   endtask
 
+  // Starts, resets and crossing windows in one run, for the other end of the
+  // lclk range. The table stays at unity until the resets, which write it.
+  task automatic run_range();
+    power_up();
+    start_sequence();
+    disable_lane();
+    race_sequence();
+    level_sequence();
+    idle_reset_sequence();
+    disable_lane();
+    reset_sequence();
+  endtask
+
   // ===========================================================================
   //  Sequence
   // ===========================================================================
@@ -1388,6 +1485,7 @@ module dtx_lane_tb;
       "full_scale": run_full_scale();
       "starts":     run_starts();
       "cfg_race":   run_cfg_race();
+      "range":      run_range();
       default:      abort({"unknown run ", test});
     endcase
     repeat (20) step_bb();
