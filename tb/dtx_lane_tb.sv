@@ -44,11 +44,9 @@ module dtx_lane_tb;
 
   // Response bounds, in bbclk cycles unless named otherwise
   localparam int    ZERO_LCLK       = 48;     // reset to zero weights, lclk cycles
-  localparam int    LATENCY         = 24;     // table read to RF-DAC pins, lclk cycles
   localparam int    LRST_READY      = 6;      // lrst_n low to bb_tready low
   localparam int    LRST_SEEN       = 12;     // lrst_n low to sts_lrst high
-  localparam int    RECOVERY        = 110;    // held reset released to cfg_ready high, a live lane drains first
-  localparam int    RECOVERY_PULSE  = 110;    // the same after a pulse, which waits for its acknowledge
+  localparam int    RECOVERY        = 110;    // reset released to cfg_ready high, a live lane drains first
   localparam int    HANDSHAKE       = 120;    // table or configuration write
   localparam int    FILL_START      = 40;
   localparam int    FILL_END        = 400;
@@ -56,7 +54,6 @@ module dtx_lane_tb;
   localparam int    WAKE            = 40;
   localparam int    CFG_WITHHELD    = 300;
   localparam int    PAUSE           = 12;     // source pause before a reset
-  localparam int    SLOW_SPACING    = 20;     // idle cycles between beats, more than the start takes
   localparam int    IDLE_HOLD       = 2000;
   localparam int    TAIL_LIMIT      = 400;    // lclk cycles for the stream to come to rest after a cut
 
@@ -64,13 +61,13 @@ module dtx_lane_tb;
   localparam int    READ_TO_PINS    = 13;
   localparam int    SLOT_GRID       = 4;
   localparam int    SLOT_OFFSET     = 3;
-  localparam int    RESTART_EARLY   = 315;
-  localparam int    RESTART_LATE    = 319;
   localparam int    RESTART_READY   = 240;
+  localparam int    RESTART_DRAIN   = 295;    // first start after the lclk domain leaves reset, less D
+  localparam int    RELEASE_HOLD    = 12;     // earliest exit from reset, less the bbclk cycles
   localparam int    CFG_START_MIN   = 43;
   localparam int    CFG_START_MAX   = 55;
-  localparam int    BEAT_START_MIN  = 51;
-  localparam int    BEAT_START_MAX  = 63;
+  localparam int    BEAT_START_BASE = 48;     // plus floor(r)
+  localparam int    BEAT_START_TOP  = 59;     // plus ceil(r)
 
   localparam int    RESTARTS        = 10;
   localparam int    RACES           = 48;
@@ -118,6 +115,32 @@ module dtx_lane_tb;
       end
     join
   end
+
+  // Windows that move with r, the bbclk period over the lclk period. The
+  // lclk domain leaves reset D cycles after the release edge, at the first
+  // multiple of 4 at or after its earliest exit, which lies between
+  // 12 + floor(2r) and 12 + floor(3r).
+  real ratio;
+  int  restart_early;
+  int  restart_late;
+  int  beat_start_min;
+  int  beat_start_max;
+  int  slow_spacing;
+
+  function automatic int next_slot(int cycle);
+    return (cycle + SLOT_GRID - 1) / SLOT_GRID * SLOT_GRID;
+  endfunction
+
+  function automatic void set_windows();
+    ratio          = bbclk_period_ns / lclk_period_ns;
+    restart_early  = RESTART_DRAIN + next_slot(RELEASE_HOLD + int'($floor(2.0 * ratio)));
+    restart_late   = RESTART_DRAIN + next_slot(RELEASE_HOLD + int'($floor(3.0 * ratio)));
+    beat_start_min = BEAT_START_BASE + int'($floor(ratio));
+    beat_start_max = BEAT_START_TOP + int'($ceil(ratio));
+
+    // Beats of the slow source come further apart than the longest start
+    slow_spacing = int'($floor(beat_start_max / ratio)) + 1;
+  endfunction
 
   // ===========================================================================
   //  Design under test
@@ -385,13 +408,14 @@ module dtx_lane_tb;
         ready = beat_cycle[release_beats + least - 1];
       if (release_cfg >= 0 && beat_cycle.exists(release_beats + least - 1) && ready <= release_cycle + RESTART_READY) begin
         observe("release_to_start_ready_early", offset);
+        if (offset > restart_early) observe("release_to_start_later_slot", offset);
         observe("release_to_ready", ready - release_cycle);
-        if (offset != RESTART_EARLY && offset != RESTART_LATE)
+        if (offset < restart_early || offset > restart_late || (offset - restart_early) % SLOT_GRID != 0)
           fail($sformatf("%s: first sample %0d edges after the lclk release, ready at %0d", cmp_name, offset,
                          ready - release_cycle));
       end else begin
         observe("release_to_start_ready_late", offset);
-        if (offset < RESTART_EARLY)
+        if (offset < restart_early)
           fail($sformatf("%s: first sample %0d edges after the lclk release", cmp_name, offset));
       end
     end
@@ -400,7 +424,7 @@ module dtx_lane_tb;
       longint after;
       after = s0 - beat_cycle[stream_beats + least - 1];
       observe("beat_to_start", after);
-      if (after < BEAT_START_MIN || after > BEAT_START_MAX)
+      if (after < beat_start_min || after > beat_start_max)
         fail($sformatf("%s: first sample %0d edges after the beat that met start level %0d", cmp_name, after, least));
     end
 
@@ -648,6 +672,7 @@ module dtx_lane_tb;
   int          reset_edges       = 0;
   int          block_from        = 0;
   int          cfg_phase         = 0;
+  bit          cfg_awake         = 1'b0;
   int          cfg_edges         = 0;
   bit          cfg_after_reset   = 1'b0;
   int          cfg_completed     = 0;
@@ -683,7 +708,7 @@ module dtx_lane_tb;
       // Reset windows
       if (bbrst_n && bb_low_edges > 0) begin
         recovery_edges = 0;
-        recovery_bound = bb_low_edges >= 16 ? RECOVERY : RECOVERY_PULSE;
+        recovery_bound = RECOVERY;
         recovery_kind  = bb_low_edges >= 16 ? "bbrst_held" : "bbrst_pulse";
       end
       if (lrst_seen_before && !sts_lrst) begin
@@ -721,6 +746,7 @@ module dtx_lane_tb;
         start_cfg        = edges_so_far();
         cfg_bb           = cfg_data;
         cfg_phase        = 1;
+        cfg_awake        = sts_idle === 1'b0 && sts_lrst === 1'b0 && bbrst_n && lrst_n;
         cfg_edges        = 0;
         cfg_accept_edges = 0;
         cfg_after_reset  = bbrst_n && lrst_n;
@@ -734,7 +760,7 @@ module dtx_lane_tb;
       end else if (cfg_phase == 2 && !cfg_ready) begin
         cfg_edges++;
       end else if (cfg_phase == 2 && cfg_ready) begin
-        observe("cfg_write_busy", cfg_edges + 1);
+        observe(cfg_awake ? "cfg_next_transfer_awake" : "cfg_next_transfer_other", cfg_edges + 1);
         cfg_phase = 0;
         cfg_completed++;
         if (cfg_after_reset) cfg_needed = 1'b0;
@@ -793,11 +819,13 @@ module dtx_lane_tb;
   // ===========================================================================
   task automatic table_write(logic [6:0] addr, logic [63:0] data);
     int busy;
+    bit awake;
     tw_addr  = addr;
     tw_data  = data;
     tw_valid = 1'b1;
     `HANDSHAKE_BB(tw_ready, HANDSHAKE + FILL_END, $sformatf("table write to %0d was not taken", addr))
     tw_taken_ns = $realtime;
+    awake       = sts_idle === 1'b0 && sts_lrst === 1'b0 && bbrst_n && lrst_n;
     tw_valid    = 1'b0;
     busy = 0;
     while (tw_ready === 1'b1) begin
@@ -806,7 +834,8 @@ module dtx_lane_tb;
       if (busy > 1) abort("tw_ready stayed high after a table write");
     end
     `WAIT_BB(tw_ready === 1'b1, HANDSHAKE, $sformatf("table write to %0d did not complete", addr))
-    observe("table_write_busy", int'(($realtime - tw_taken_ns) / bbclk_period_ns + 0.5));
+    observe(awake ? "tw_next_transfer_awake" : "tw_next_transfer_other",
+            int'(($realtime - tw_taken_ns) / bbclk_period_ns + 0.5) + 1);
   endtask
 
   task automatic cfg_write(logic [15:0] value);
@@ -1135,7 +1164,7 @@ module dtx_lane_tb;
     for (int n = 0; n < write_count - 1; n++) begin
       cmp_issued = n + 1;
       write_from_list(n);
-      repeat (LATENCY) step_l();
+      repeat (READ_TO_PINS) step_l();
       cmp_floor = n + 1;
       repeat (60) step_bb();
     end
@@ -1305,10 +1334,10 @@ module dtx_lane_tb;
       least = START_LEVELS[n] < 2 ? 2 : START_LEVELS[n];
       configure(cfg_word(1, 0, 0, START_LEVELS[n]));
       uf_forbid   = 1'b0;
-      src_spacing = SLOW_SPACING + 2 * n;
+      src_spacing = slow_spacing + 2 * n;
       taken       = beats_accepted;
       stream($sformatf("levels_%0d", n));
-      `WAIT_BB(sts_live === 1'b1, (least + 2) * (SLOW_SPACING + 2 * n + 2), "the lane did not start at its start level")
+      `WAIT_BB(sts_live === 1'b1, (least + 2) * (slow_spacing + 2 * n + 2), "the lane did not start at its start level")
       if (beats_accepted - taken < least)
         fail($sformatf("sts_live with %0d beats taken at start level %0d", beats_accepted - taken, START_LEVELS[n]));
       wait_done();
@@ -1473,6 +1502,9 @@ module dtx_lane_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     step_bb();
     $display("lane run %s, lclk %0.6f ns, bbclk %0.6f ns", test, lclk_period_ns, bbclk_period_ns);
+    set_windows();
+    $display("r %0.4f: first start %0d to %0d after a release, %0d to %0d after a beat, %0d to %0d after a word",
+             ratio, restart_early, restart_late, beat_start_min, beat_start_max, CFG_START_MIN, CFG_START_MAX);
     case (test)
       "workload":   run_workload();
       "idle":       run_idle();
