@@ -1153,10 +1153,15 @@ module dtx_lane_tb;
   endtask
 
   task automatic run_table();
-    bit woke;
     power_up();
+    table_sequence();
+  endtask
+
+  task automatic table_sequence();
+    bit woke;
     load_writes("table");
     configure(cfg_word(1, 0, 0, 4));
+    uf_forbid = 1'b0;
     stream("table_0");
 
     // Writes to the entry in use and its neighbours while traffic runs
@@ -1480,8 +1485,17 @@ module dtx_lane_tb;
     end
   endtask
 
-  // Starts, resets and crossing windows in one run, for the other end of the
-  // lclk range. The table stays at unity until the resets, which write it.
+  // A held bbclk reset of the disabled lane fills both tables with unity again
+  task automatic refill_tables();
+    step_bb();
+    bbrst_n = 1'b0;
+    repeat (20) step_bb();
+    bbrst_n = 1'b1;
+    wait_fill();
+  endtask
+
+  // Starts, resets, table writes and crossing windows in one run, for the
+  // other end of the lclk range
   task automatic run_range();
     power_up();
     start_sequence();
@@ -1490,6 +1504,9 @@ module dtx_lane_tb;
     level_sequence();
     idle_reset_sequence();
     disable_lane();
+    table_sequence();
+    disable_lane();
+    refill_tables();
     reset_sequence();
   endtask
 
