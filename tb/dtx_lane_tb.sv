@@ -691,6 +691,12 @@ module dtx_lane_tb;
   bit          uf_flushed        = 1'b0;
   bit          live_forbidden    = 1'b0;
 
+  // Awake and out of reset on both sides, the lclk side D cycles after its release
+  function automatic bit awake_now();
+    return sts_idle === 1'b0 && sts_lrst === 1'b0 && bbrst_n && lrst_high >= 2
+           && edges_so_far() - release_cycle > restart_late - RESTART_DRAIN;
+  endfunction
+
   function automatic void start_reset_window(int from);
     if (!cfg_needed || block_from - reset_edges > from) begin
       reset_edges = 0;
@@ -746,7 +752,7 @@ module dtx_lane_tb;
         start_cfg        = edges_so_far();
         cfg_bb           = cfg_data;
         cfg_phase        = 1;
-        cfg_awake        = sts_idle === 1'b0 && sts_lrst === 1'b0 && bbrst_n && lrst_n;
+        cfg_awake        = awake_now();
         cfg_edges        = 0;
         cfg_accept_edges = 0;
         cfg_after_reset  = bbrst_n && lrst_n;
@@ -825,7 +831,7 @@ module dtx_lane_tb;
     tw_valid = 1'b1;
     `HANDSHAKE_BB(tw_ready, HANDSHAKE + FILL_END, $sformatf("table write to %0d was not taken", addr))
     tw_taken_ns = $realtime;
-    awake       = sts_idle === 1'b0 && sts_lrst === 1'b0 && bbrst_n && lrst_n;
+    awake       = awake_now();
     tw_valid    = 1'b0;
     busy = 0;
     while (tw_ready === 1'b1) begin
