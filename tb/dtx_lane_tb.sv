@@ -95,6 +95,12 @@ module dtx_lane_tb;
   real  lclk_period_ns  = LCLK_SLOW_NS;
   real  bbclk_period_ns = BBCLK_NS * BBCLK_SLIP;
 
+  // Each edge is placed from its ideal time, because the simulator rounds
+  // every delay to 1 ps and a half period of 0.3125 ns would otherwise run
+  // lclk at 0.626 ns.
+  real  lclk_edge_ns    = 0.0;
+  real  bbclk_edge_ns   = 0.287;
+
   // bbclk runs 0.1% slow, so at the slow end, where three lclk periods
   // equal one bbclk period, the phase between the two still sweeps a whole
   // lclk period about every 330 bbclk cycles. +lclk_end=other runs lclk at
@@ -108,10 +114,15 @@ module dtx_lane_tb;
       lclk_period_ns = (lclk_period_ns - LCLK_FAST_NS < LCLK_SLOW_NS - lclk_period_ns) ? LCLK_SLOW_NS : LCLK_FAST_NS;
     end
     fork
-      forever #(lclk_period_ns / 2.0) lclk = ~lclk;
-      begin
-        #0.287;
-        forever #(bbclk_period_ns / 2.0) bbclk = ~bbclk;
+      forever begin
+        lclk_edge_ns += lclk_period_ns / 2.0;
+        #(lclk_edge_ns - $realtime);
+        lclk = ~lclk;
+      end
+      forever begin
+        bbclk_edge_ns += bbclk_period_ns / 2.0;
+        #(bbclk_edge_ns - $realtime);
+        bbclk = ~bbclk;
       end
     join
   end
@@ -841,7 +852,7 @@ module dtx_lane_tb;
     end
     `WAIT_BB(tw_ready === 1'b1, HANDSHAKE, $sformatf("table write to %0d did not complete", addr))
     observe(awake ? "tw_next_transfer_awake" : "tw_next_transfer_other",
-            int'(($realtime - tw_taken_ns) / bbclk_period_ns + 0.5) + 1);
+            int'(($realtime - tw_taken_ns) / bbclk_period_ns) + 1);
   endtask
 
   task automatic cfg_write(logic [15:0] value);
