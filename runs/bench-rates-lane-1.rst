@@ -105,6 +105,12 @@ All twelve runs        0.52 s                  0.39 s                  0.34 s
 The run ``range`` takes 41 to 44 us of simulated time against the bench's 100 us watchdog. The
 twelve runs stay far inside the 35 s of the bench's budget (release 1.2: 0.36 s for eleven runs).
 
+The gate-level check was also run on a lane netlist synthesized in the build folder from the same
+RTL (``make $PWD/build/dtx_lane/1_2_yosys.stamp THREADS=4``, then ``signoff run
+signoff/dtx_lane.toml --only gatesim -j 4 --out build/gates``). All twelve runs passed on the
+synthesized netlist from three random starts and from all ones, the run ``range`` in 1.8 to 1.9 s
+of wall time each. The check itself ended in error, because no routed netlist was built.
+
 5. Windows Observed
 ===================
 
@@ -181,7 +187,8 @@ follows.
 =====================
 
 * The mutant check ran on the committed design JSON only, so its twelfth run is the one at 0.625 ns.
-  It was not repeated on the JSONs of 0.65 and 0.625 ns. Gate-level runs were not made at any rate.
+  It was not repeated on the JSONs of 0.65 and 0.625 ns. Gate-level runs were made on the
+  synthesized netlist at the design's period only, and not on a routed netlist.
 * The runs ``workload``, ``idle``, ``octants``, ``fifo`` and ``full_scale`` run at the other end
   only when the design's period is that end (they passed at 0.625 ns here), because the run
   ``range`` leaves them out.
