@@ -187,8 +187,8 @@ follows.
 =====================
 
 * The mutant check ran on the committed design JSON only, so its twelfth run is the one at 0.625 ns.
-  It was not repeated on the JSONs of 0.65 and 0.625 ns. Gate-level runs were made on the
-  synthesized netlist at the design's period only, and not on a routed netlist.
+  It was not repeated on the JSONs of 0.65 and 0.625 ns. Gate-level runs were made with the
+  committed design JSON on the synthesized netlist only, and not on a routed netlist.
 * The runs ``workload``, ``idle``, ``octants``, ``fifo`` and ``full_scale`` run at the other end
   only when the design's period is that end (they passed at 0.625 ns here), because the run
   ``range`` leaves them out.
