@@ -72,10 +72,11 @@ folder from the committed ones, not committed:
    signoff run build/rate-0.625/dtx_lane.toml --only design,bench -j 4 --out build/rate-0.625/so
    signoff run signoff/dtx_lane.toml --only design,bench,coverage,mutants -j 4 --out build/so-mut
 
-All ran at commit 4cbfd5e. The failure quoted in section 1 is release 1.2's bench and design JSON
-(commit 01e11f8) run in the same way at 0.625 ns. The window figures of section 5 are the ``window`` lines at the end of
-each run's log, grouped by the lclk period on the run's first line, so the run ``range`` counts
-under the other end.
+The run at 0.678168 ns used the committed design JSON with a build folder of its own. All ran at
+commit 4cbfd5e. The failure quoted in section 1 is release 1.2's bench and design JSON (commit
+01e11f8) run in the same way at 0.625 ns. The window figures of section 5 are the ``window`` lines at
+the end of each run's log, grouped by the lclk period on the run's first line, so the run ``range``
+counts under the other end.
 
 4. Results
 ==========
