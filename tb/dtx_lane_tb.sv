@@ -44,11 +44,9 @@ module dtx_lane_tb;
 
   // Response bounds, in bbclk cycles unless named otherwise
   localparam int    ZERO_LCLK       = 48;     // reset to zero weights, lclk cycles
-  localparam int    LATENCY         = 24;     // table read to RF-DAC pins, lclk cycles
   localparam int    LRST_READY      = 6;      // lrst_n low to bb_tready low
   localparam int    LRST_SEEN       = 12;     // lrst_n low to sts_lrst high
-  localparam int    RECOVERY        = 110;    // held reset released to cfg_ready high, a live lane drains first
-  localparam int    RECOVERY_PULSE  = 110;    // the same after a pulse, which waits for its acknowledge
+  localparam int    RECOVERY        = 110;    // reset released to cfg_ready high, a live lane drains first
   localparam int    HANDSHAKE       = 120;    // table or configuration write
   localparam int    FILL_START      = 40;
   localparam int    FILL_END        = 400;
@@ -56,7 +54,6 @@ module dtx_lane_tb;
   localparam int    WAKE            = 40;
   localparam int    CFG_WITHHELD    = 300;
   localparam int    PAUSE           = 12;     // source pause before a reset
-  localparam int    SLOW_SPACING    = 20;     // idle cycles between beats, more than the start takes
   localparam int    IDLE_HOLD       = 2000;
   localparam int    TAIL_LIMIT      = 400;    // lclk cycles for the stream to come to rest after a cut
 
@@ -64,13 +61,13 @@ module dtx_lane_tb;
   localparam int    READ_TO_PINS    = 13;
   localparam int    SLOT_GRID       = 4;
   localparam int    SLOT_OFFSET     = 3;
-  localparam int    RESTART_EARLY   = 315;
-  localparam int    RESTART_LATE    = 319;
   localparam int    RESTART_READY   = 240;
+  localparam int    RESTART_DRAIN   = 295;    // first start after the lclk domain leaves reset, less D
+  localparam int    RELEASE_HOLD    = 12;     // earliest exit from reset, less the bbclk cycles
   localparam int    CFG_START_MIN   = 43;
   localparam int    CFG_START_MAX   = 55;
-  localparam int    BEAT_START_MIN  = 51;
-  localparam int    BEAT_START_MAX  = 63;
+  localparam int    BEAT_START_BASE = 48;     // plus floor(r)
+  localparam int    BEAT_START_TOP  = 59;     // plus ceil(r)
 
   localparam int    RESTARTS        = 10;
   localparam int    RACES           = 48;
@@ -88,26 +85,73 @@ module dtx_lane_tb;
   // ===========================================================================
   //  Clocks
   // ===========================================================================
+  localparam real   LCLK_FAST_NS    = 0.625;      // 1.6 GHz, fast end of the LO range
+  localparam real   LCLK_SLOW_NS    = 0.678168;   // 1.47456 GHz, slow end
+  localparam real   BBCLK_NS        = 2.034505;   // 491.52 MHz at every LO rate
+  localparam real   BBCLK_SLIP      = 1.001;
+
   logic lclk  = 1'b0;
   logic bbclk = 1'b0;
-  real  lclk_period_ns  = 0.678168;
-  real  bbclk_period_ns = 2.034505;
+  real  lclk_period_ns  = LCLK_SLOW_NS;
+  real  bbclk_period_ns = BBCLK_NS * BBCLK_SLIP;
 
-  // bbclk runs 0.1% slow of three lclk periods, so the phase between the two
-  // sweeps a whole lclk period about every 340 bbclk cycles.
+  // Each edge is placed from its ideal time, because the simulator rounds
+  // every delay to 1 ps and a half period of 0.3125 ns would otherwise run
+  // lclk at 0.626 ns.
+  real  lclk_edge_ns    = 0.0;
+  real  bbclk_edge_ns   = 0.287;
+
+  // bbclk runs 0.1% slow, so at the slow end, where three lclk periods
+  // equal one bbclk period, the phase between the two still sweeps a whole
+  // lclk period about every 330 bbclk cycles. +lclk_end=other runs lclk at
+  // the end of the range away from +period_ns.
   initial begin : clocks
-    real period_ns;
-    period_ns = 0.678168;
+    real   period_ns;
+    string lclk_end;
     if ($value$plusargs("period_ns=%f", period_ns)) lclk_period_ns = period_ns;
-    bbclk_period_ns = 3.0 * lclk_period_ns * 1.001;
+    if ($value$plusargs("lclk_end=%s", lclk_end)) begin
+      if (lclk_end != "other") abort({"unknown lclk_end ", lclk_end});
+      lclk_period_ns = (lclk_period_ns - LCLK_FAST_NS < LCLK_SLOW_NS - lclk_period_ns) ? LCLK_SLOW_NS : LCLK_FAST_NS;
+    end
     fork
-      forever #(lclk_period_ns / 2.0) lclk = ~lclk;
-      begin
-        #0.287;
-        forever #(bbclk_period_ns / 2.0) bbclk = ~bbclk;
+      forever begin
+        lclk_edge_ns += lclk_period_ns / 2.0;
+        #(lclk_edge_ns - $realtime);
+        lclk = ~lclk;
+      end
+      forever begin
+        bbclk_edge_ns += bbclk_period_ns / 2.0;
+        #(bbclk_edge_ns - $realtime);
+        bbclk = ~bbclk;
       end
     join
   end
+
+  // Windows that move with r, the bbclk period over the lclk period. The
+  // lclk domain leaves reset D cycles after the release edge, at the first
+  // multiple of 4 at or after its earliest exit, which lies between
+  // 12 + floor(2r) and 12 + floor(3r).
+  real ratio;
+  int  restart_early;
+  int  restart_late;
+  int  beat_start_min;
+  int  beat_start_max;
+  int  slow_spacing;
+
+  function automatic int next_slot(int cycle);
+    return (cycle + SLOT_GRID - 1) / SLOT_GRID * SLOT_GRID;
+  endfunction
+
+  function automatic void set_windows();
+    ratio          = bbclk_period_ns / lclk_period_ns;
+    restart_early  = RESTART_DRAIN + next_slot(RELEASE_HOLD + int'($floor(2.0 * ratio)));
+    restart_late   = RESTART_DRAIN + next_slot(RELEASE_HOLD + int'($floor(3.0 * ratio)));
+    beat_start_min = BEAT_START_BASE + int'($floor(ratio));
+    beat_start_max = BEAT_START_TOP + int'($ceil(ratio));
+
+    // Beats of the slow source come further apart than the longest start
+    slow_spacing = int'($floor(beat_start_max / ratio)) + 1;
+  endfunction
 
   // ===========================================================================
   //  Design under test
@@ -182,9 +226,27 @@ module dtx_lane_tb;
     if (errors <= 25) $display("ERROR at %0.3f ns: %s", $realtime, message);
   endfunction
 
+  // Windows seen at the ports, by name, printed at the end of the run
+  longint window_low   [string];
+  longint window_high  [string];
+  int     window_count [string];
+
+  function automatic void observe(string name, longint value);
+    if (!window_count.exists(name)) begin
+      window_low[name]   = value;
+      window_high[name]  = value;
+      window_count[name] = 0;
+    end
+    if (value < window_low[name]) window_low[name] = value;
+    if (value > window_high[name]) window_high[name] = value;
+    window_count[name]++;
+  endfunction
+
   function automatic void finish_run();
     if (finished) return;
     finished = 1'b1;
+    foreach (window_count[name])
+      $display("window %-30s %6d %6d  (%0d seen)", name, window_low[name], window_high[name], window_count[name]);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
@@ -298,6 +360,7 @@ module dtx_lane_tb;
   // Edge times, the lclk release and the transfers that a start is timed from
   real            edge_ns [EDGE_RING];
   real            version_from_ns [MAX_WRITES + 1];
+  longint         version_from_edge [MAX_WRITES + 1];
   longint         release_cycle   = 0;
   int             lrst_high       = 0;
   bit             release_start   = 1'b0;
@@ -343,6 +406,7 @@ module dtx_lane_tb;
     int     least;
     offset = s0 - release_cycle;
     least  = cfg_bb[7:4] < 2 ? 2 : int'(cfg_bb[7:4]);
+    observe("release_to_start_mod4", offset % SLOT_GRID);
     if (offset % SLOT_GRID != SLOT_OFFSET)
       fail($sformatf("%s: first sample taken %0d edges after the lclk release, off its slot grid",
                      cmp_name, offset));
@@ -353,18 +417,25 @@ module dtx_lane_tb;
       ready = release_cfg;
       if (beat_cycle.exists(release_beats + least - 1) && beat_cycle[release_beats + least - 1] > ready)
         ready = beat_cycle[release_beats + least - 1];
-      if (offset < RESTART_EARLY)
-        fail($sformatf("%s: first sample %0d edges after the lclk release", cmp_name, offset));
-      else if (release_cfg >= 0 && beat_cycle.exists(release_beats + least - 1) && ready <= release_cycle + RESTART_READY
-               && offset != RESTART_EARLY && offset != RESTART_LATE)
-        fail($sformatf("%s: first sample %0d edges after the lclk release, ready at %0d", cmp_name, offset,
-                       ready - release_cycle));
+      if (release_cfg >= 0 && beat_cycle.exists(release_beats + least - 1) && ready <= release_cycle + RESTART_READY) begin
+        observe("release_to_start_ready_early", offset);
+        if (offset > restart_early) observe("release_to_start_later_slot", offset);
+        observe("release_to_ready", ready - release_cycle);
+        if (offset < restart_early || offset > restart_late || (offset - restart_early) % SLOT_GRID != 0)
+          fail($sformatf("%s: first sample %0d edges after the lclk release, ready at %0d", cmp_name, offset,
+                         ready - release_cycle));
+      end else begin
+        observe("release_to_start_ready_late", offset);
+        if (offset < restart_early)
+          fail($sformatf("%s: first sample %0d edges after the lclk release", cmp_name, offset));
+      end
     end
 
     if (beat_window) begin
       longint after;
       after = s0 - beat_cycle[stream_beats + least - 1];
-      if (after < BEAT_START_MIN || after > BEAT_START_MAX)
+      observe("beat_to_start", after);
+      if (after < beat_start_min || after > beat_start_max)
         fail($sformatf("%s: first sample %0d edges after the beat that met start level %0d", cmp_name, after, least));
     end
 
@@ -372,6 +443,7 @@ module dtx_lane_tb;
       longint after;
       start_window = 1'b0;
       after = s0 - start_cfg;
+      observe("word_to_start", after);
       if (after < CFG_START_MIN || after > CFG_START_MAX)
         fail($sformatf("%s: first sample %0d edges after the configuration word that allowed the start", cmp_name, after));
     end
@@ -436,6 +508,8 @@ module dtx_lane_tb;
       endcase
     end
 
+    if (found > cmp_version[path])
+      observe("table_read_new_after_write", lclk_cycle - READ_TO_PINS - version_from_edge[found]);
     if (found < 0)
       fail($sformatf("%s sample %0d: expected %s, seen %s", cmp_name, cmp_index,
                      show(mute_mode == MUTE_ON ? muted(expect_at(cmp_index, first)) : expect_at(cmp_index, first)),
@@ -493,7 +567,10 @@ module dtx_lane_tb;
         logic [29:0] want;
         want = (cmp_index < exp_count) ? expect_at(cmp_index, cmp_version[path]) : IDLE_SAMPLE;
         if (!tail_cut && (cmp_index >= exp_count || (sample !== want && sample !== muted(want)))) begin
-          if (sample === IDLE_SAMPLE) tail_cut = 1'b1;
+          if (sample === IDLE_SAMPLE) begin
+            tail_cut = 1'b1;
+            observe("cut_to_rest", tail_edges + 1);
+          end
           else fail($sformatf("%s sample %0d: %s after the stream was cut, expected %s or rest",
                               cmp_name, cmp_index, show(sample), show(muted(want))));
         end else if (tail_cut && sample !== IDLE_SAMPLE) begin
@@ -606,6 +683,7 @@ module dtx_lane_tb;
   int          reset_edges       = 0;
   int          block_from        = 0;
   int          cfg_phase         = 0;
+  bit          cfg_awake         = 1'b0;
   int          cfg_edges         = 0;
   bit          cfg_after_reset   = 1'b0;
   int          cfg_completed     = 0;
@@ -613,6 +691,8 @@ module dtx_lane_tb;
   logic [15:0] cfg_bb            = '0;
   int          recovery_edges    = -1;
   int          recovery_bound    = 0;
+  string       recovery_kind     = "power_up";
+  int          lrst_low_edges    = -1;
   logic        lrst_seen_before  = 1'b0;
   bit          fill_due          = 1'b0;
   bit          fill_seen         = 1'b0;
@@ -621,6 +701,12 @@ module dtx_lane_tb;
   bit          uf_forbid         = 1'b0;
   bit          uf_flushed        = 1'b0;
   bit          live_forbidden    = 1'b0;
+
+  // Awake and out of reset on both sides, the lclk side D cycles after its release
+  function automatic bit awake_now();
+    return sts_idle === 1'b0 && sts_lrst === 1'b0 && bbrst_n && lrst_high >= 2
+           && edges_so_far() - release_cycle > restart_late - RESTART_DRAIN;
+  endfunction
 
   function automatic void start_reset_window(int from);
     if (!cfg_needed || block_from - reset_edges > from) begin
@@ -639,11 +725,21 @@ module dtx_lane_tb;
       // Reset windows
       if (bbrst_n && bb_low_edges > 0) begin
         recovery_edges = 0;
-        recovery_bound = bb_low_edges >= 16 ? RECOVERY : RECOVERY_PULSE;
+        recovery_bound = RECOVERY;
+        recovery_kind  = bb_low_edges >= 16 ? "bbrst_held" : "bbrst_pulse";
       end
       if (lrst_seen_before && !sts_lrst) begin
         recovery_edges = 0;
         recovery_bound = RECOVERY;
+        recovery_kind  = "lrst";
+        if (lrst_n === 1'b1) observe("release_to_sts_lrst_low", edges_so_far() - release_cycle);
+      end
+      if (lrst_low_edges >= 0) begin
+        lrst_low_edges++;
+        if (sts_lrst === 1'b1 && !lrst_seen_before) begin
+          observe("lrst_n_low_to_sts_lrst", lrst_low_edges);
+          lrst_low_edges = -1;
+        end
       end
       lrst_seen_before = sts_lrst;
       bb_low_edges = bbrst_n ? 0 : bb_low_edges + 1;
@@ -656,6 +752,7 @@ module dtx_lane_tb;
       else if (fill_seen) fill_due = 1'b0;
       if (lrst_events != lrst_events_seen) begin
         lrst_events_seen = lrst_events;
+        lrst_low_edges   = 0;
         start_reset_window(LRST_READY);
       end
       if (cfg_needed) reset_edges++;
@@ -666,6 +763,7 @@ module dtx_lane_tb;
         start_cfg        = edges_so_far();
         cfg_bb           = cfg_data;
         cfg_phase        = 1;
+        cfg_awake        = awake_now();
         cfg_edges        = 0;
         cfg_accept_edges = 0;
         cfg_after_reset  = bbrst_n && lrst_n;
@@ -676,7 +774,10 @@ module dtx_lane_tb;
           fail("cfg_ready stayed high after a configuration write");
           cfg_phase = 2;
         end
+      end else if (cfg_phase == 2 && !cfg_ready) begin
+        cfg_edges++;
       end else if (cfg_phase == 2 && cfg_ready) begin
+        observe(cfg_awake ? "cfg_next_transfer_awake" : "cfg_next_transfer_other", cfg_edges + 1);
         cfg_phase = 0;
         cfg_completed++;
         if (cfg_after_reset) cfg_needed = 1'b0;
@@ -684,6 +785,7 @@ module dtx_lane_tb;
 
       // cfg_ready rises once both sides are out of reset, unless a word is crossing
       if (recovery_edges >= 0) begin
+        if (cfg_ready === 1'b1) observe({"cfg_ready_after_", recovery_kind}, recovery_edges);
         if (cfg_ready || cfg_phase != 0 || !bbrst_n) recovery_edges = -1;
         else if (++recovery_edges > recovery_bound) begin
           fail($sformatf("cfg_ready still low %0d bbclk cycles after the reset ended", recovery_edges));
@@ -708,7 +810,10 @@ module dtx_lane_tb;
       cfg_accept_edges++;
       if (bb_tready && !cfg_needed && !cfg_bb[0] && cfg_accept_edges > 2) fail("bb_tready high with the lane disabled");
 
-      if (tw_valid && tw_ready && cmp_issued > 0) version_from_ns[cmp_issued] = $realtime;
+      if (tw_valid && tw_ready && cmp_issued > 0) begin
+        version_from_ns[cmp_issued]   = $realtime;
+        version_from_edge[cmp_issued] = edges_so_far();
+      end
       if (live_forbidden && sts_live) fail("sts_live set although no start was allowed");
 
       // Underflow pulses only once the source has stopped or around a reset
@@ -731,11 +836,13 @@ module dtx_lane_tb;
   // ===========================================================================
   task automatic table_write(logic [6:0] addr, logic [63:0] data);
     int busy;
+    bit awake;
     tw_addr  = addr;
     tw_data  = data;
     tw_valid = 1'b1;
     `HANDSHAKE_BB(tw_ready, HANDSHAKE + FILL_END, $sformatf("table write to %0d was not taken", addr))
     tw_taken_ns = $realtime;
+    awake       = awake_now();
     tw_valid    = 1'b0;
     busy = 0;
     while (tw_ready === 1'b1) begin
@@ -744,6 +851,8 @@ module dtx_lane_tb;
       if (busy > 1) abort("tw_ready stayed high after a table write");
     end
     `WAIT_BB(tw_ready === 1'b1, HANDSHAKE, $sformatf("table write to %0d did not complete", addr))
+    observe(awake ? "tw_next_transfer_awake" : "tw_next_transfer_other",
+            int'(($realtime - tw_taken_ns) / bbclk_period_ns) + 1);
   endtask
 
   task automatic cfg_write(logic [15:0] value);
@@ -1033,8 +1142,13 @@ module dtx_lane_tb;
 
   task automatic run_resets();
     power_up();
+    reset_sequence();
+  endtask
+
+  task automatic reset_sequence();
     load_writes("resets");
     configure(cfg_word(1, 0, 0, 4));
+    uf_forbid = 1'b0;
     stream("resets_0");
 
     // lclk reset, held
@@ -1056,10 +1170,15 @@ module dtx_lane_tb;
   endtask
 
   task automatic run_table();
-    bit woke;
     power_up();
+    table_sequence();
+  endtask
+
+  task automatic table_sequence();
+    bit woke;
     load_writes("table");
     configure(cfg_word(1, 0, 0, 4));
+    uf_forbid = 1'b0;
     stream("table_0");
 
     // Writes to the entry in use and its neighbours while traffic runs
@@ -1067,7 +1186,7 @@ module dtx_lane_tb;
     for (int n = 0; n < write_count - 1; n++) begin
       cmp_issued = n + 1;
       write_from_list(n);
-      repeat (LATENCY) step_l();
+      repeat (READ_TO_PINS) step_l();
       cmp_floor = n + 1;
       repeat (60) step_bb();
     end
@@ -1108,7 +1227,12 @@ module dtx_lane_tb;
 
   task automatic run_idle_reset();
     power_up();
+    idle_reset_sequence();
+  endtask
+
+  task automatic idle_reset_sequence();
     configure(cfg_word(1, 0, 0, 4));
+    uf_forbid = 1'b0;
     stream("idle_reset_0");
     wait_done();
     disable_lane();
@@ -1217,7 +1341,10 @@ module dtx_lane_tb;
 
   task automatic run_levels();
     power_up();
+    level_sequence();
+  endtask
 
+  task automatic level_sequence();
     // A slow source gives the lane its beats one at a time, so sts_live shows
     // the beat that met the start level. The spacing changes from burst to
     // burst, so the level is met in every cycle of the 3x stage's frame. Each
@@ -1229,10 +1356,10 @@ module dtx_lane_tb;
       least = START_LEVELS[n] < 2 ? 2 : START_LEVELS[n];
       configure(cfg_word(1, 0, 0, START_LEVELS[n]));
       uf_forbid   = 1'b0;
-      src_spacing = SLOW_SPACING + 2 * n;
+      src_spacing = slow_spacing + 2 * n;
       taken       = beats_accepted;
       stream($sformatf("levels_%0d", n));
-      `WAIT_BB(sts_live === 1'b1, (least + 2) * (SLOW_SPACING + 2 * n + 2), "the lane did not start at its start level")
+      `WAIT_BB(sts_live === 1'b1, (least + 2) * (slow_spacing + 2 * n + 2), "the lane did not start at its start level")
       if (beats_accepted - taken < least)
         fail($sformatf("sts_live with %0d beats taken at start level %0d", beats_accepted - taken, START_LEVELS[n]));
       wait_done();
@@ -1266,6 +1393,10 @@ module dtx_lane_tb;
 
   task automatic run_starts();
     power_up();
+    start_sequence();
+  endtask
+
+  task automatic start_sequence();
     configure(cfg_word(1, 0, 0, 4));
     stream("idle_reset_0");
     wait_done();
@@ -1321,12 +1452,16 @@ module dtx_lane_tb;
     wait_done();
   endtask
 
+  task automatic run_cfg_race();
+    power_up();
+    race_sequence();
+  endtask
+
   // The lane waits below its start level when a word that lowers the level
   // arrives. With enable cleared in the same word it must not start, and with
   // enable kept it starts within the window after the transfer. The bbclk
   // phase moves on from attempt to attempt.
-  task automatic run_cfg_race();
-    power_up();
+  task automatic race_sequence();
     for (int n = 0; n < RACES; n++) begin
       bit allow;
       int taken;
@@ -1367,6 +1502,31 @@ module dtx_lane_tb;
     end
   endtask
 
+  // A held bbclk reset of the disabled lane fills both tables with unity again
+  task automatic refill_tables();
+    step_bb();
+    bbrst_n = 1'b0;
+    repeat (20) step_bb();
+    bbrst_n = 1'b1;
+    wait_fill();
+  endtask
+
+  // Starts, resets, table writes and crossing windows in one run, for the
+  // other end of the lclk range
+  task automatic run_range();
+    power_up();
+    start_sequence();
+    disable_lane();
+    race_sequence();
+    level_sequence();
+    idle_reset_sequence();
+    disable_lane();
+    table_sequence();
+    disable_lane();
+    refill_tables();
+    reset_sequence();
+  endtask
+
   // ===========================================================================
   //  Sequence
   // ===========================================================================
@@ -1376,6 +1536,9 @@ module dtx_lane_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     step_bb();
     $display("lane run %s, lclk %0.6f ns, bbclk %0.6f ns", test, lclk_period_ns, bbclk_period_ns);
+    set_windows();
+    $display("r %0.4f: first start %0d to %0d after a release, %0d to %0d after a beat, %0d to %0d after a word",
+             ratio, restart_early, restart_late, beat_start_min, beat_start_max, CFG_START_MIN, CFG_START_MAX);
     case (test)
       "workload":   run_workload();
       "idle":       run_idle();
@@ -1388,6 +1551,7 @@ module dtx_lane_tb;
       "full_scale": run_full_scale();
       "starts":     run_starts();
       "cfg_race":   run_cfg_race();
+      "range":      run_range();
       default:      abort({"unknown run ", test});
     endcase
     repeat (20) step_bb();
