@@ -458,7 +458,9 @@ tw_ready   lclk   normal, a write may wait  normal
 cfg_ready  bbclk  0                         1 once both sides are out of reset, which for a live
                                             lane is after its drain, at most 110 bbclk cycles
                                             after release
-cfg_ready  lclk   0                         1 once both sides are out of reset
+cfg_ready  lclk   0                         1 once ``sts_lrst`` is 0, which comes a few cycles
+                                            before the lclk side leaves reset (section 1.6). A
+                                            word taken then is loaded when it does.
 =========  =====  ========================  ========================================================
 
 The bound of 110 bbclk cycles holds over the whole lclk range of section 1.6, because most of it is
