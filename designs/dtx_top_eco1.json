@@ -92,7 +92,8 @@
       "+test=adapt_gain +cases=build/eco1/tree/tests/cases/top",
       "+test=align_band +cases=build/eco1/tree/tests/cases/top",
       "+test=align_no_signal +cases=build/eco1/tree/tests/cases/top",
-      "+test=align_reset +cases=build/eco1/tree/tests/cases/top"
+      "+test=align_reset +cases=build/eco1/tree/tests/cases/top",
+      "+test=adapt_live +lclk_end=other +cases=build/eco1/tree/tests/cases/top"
     ]
   },
   "spec": "doc/spec.rst",
