@@ -245,22 +245,26 @@ The relations of the top hold over the lclk range of section 1.6, with bbclk at 
 at 100 MHz. Those that involve only pclk and bbclk do not depend on lclk: the APB handshake through
 bbclk, the replay of the master copy into the bbclk shadow, the start command, the capture and its
 abort after 64 bbclk cycles, and the alignment, loop-gain and LMS steps. The transfers that pass
-through a lane's lclk side are given below for a lane that is awake. Each goes into lclk through two
-lclk flops and is answered after at most three lclk edges, which fit in one bbclk period over the
-whole range, and comes back through two bbclk flops.
+through a lane's lclk side are given below. Each goes into lclk through two lclk flops, is answered
+after at most three lclk edges when the lane is awake, and comes back through two bbclk flops. Three
+lclk periods fit in one bbclk period over the whole range, so the spacing does not depend on the
+rate.
 
 =================================  ===================================  ========================
-Transfer                           From one transfer to the next         Over the range
+Transfer                           From one transfer to the next        Over the range
 =================================  ===================================  ========================
-configuration word to lane N       with ``cfg_valid`` held at 1          8 bbclk cycles
-table word to lane c               with ``tw_valid`` held at 1           10 bbclk cycles
+configuration word to lane N       with ``cfg_valid`` held at 1         8 bbclk cycles
+table word to an awake lane        with ``tw_valid`` held at 1          10 bbclk cycles
+table word to an idle lane         with ``tw_valid`` held at 1          11 bbclk cycles
 =================================  ===================================  ========================
 
-The table update of a run therefore takes the same number of bbclk cycles at every rate of the
-range, and so does the whole run for the same streams. A lane that is idle when the first word
-arrives wakes first, which adds a few lclk cycles to that word alone. The lane status bits of
-``STATUS`` follow the lane's own events through two pclk flops, and the lane's events keep the
-timing of section 1.6.
+An idle lane wakes for each guarded word and closes its gates again once the guard falls, so each
+word to it waits three more lclk cycles for the full-rate gate, which costs one bbclk cycle. The
+128 words of a run's table update therefore take 128 bbclk cycles more to an idle lane than to an
+awake one, and the whole run is as long at every rate of the range for the same streams and the
+same state of the lane. The
+lane status bits of ``STATUS`` follow the lane's own events through two pclk flops, and the lane's
+events keep the timing of section 1.6.
 
 3. Registers
 ============
