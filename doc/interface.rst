@@ -73,8 +73,10 @@ which flush the FIFO.
 ---------------
 
 A transfer on ``tw_`` writes ``tw_data`` to address ``tw_addr`` of both tables. ``tw_ready`` is low
-from the transfer until the guarded write has completed, which takes several bbclk cycles, and is
-low during the table fill and while the bbclk domain is in reset. The fill writes {16384, 0, 0, 0}
+from the transfer until the guarded write has completed, and is low during the table fill and while
+the bbclk domain is in reset. With ``tw_valid`` held at 1 and both domains out of reset, one transfer
+follows the last by 10 bbclk cycles when the lane is awake and by 11 when it is idle (``sts_idle``
+is 1), over the lclk range of section 1.6. The fill writes {16384, 0, 0, 0}
 to every address after each bbclk reset. A write accepted while the lclk domain is in reset or idle
 completes, and the lane wakes for it. A sample's table read against a write to the same address is
 given in section 4.1.
@@ -102,7 +104,9 @@ The fields of one word take effect in the lclk domain together, at one lclk edge
 word is crossing to the lclk side and while either domain is in reset, as seen in bbclk.
 ``sts_cfg_pending`` rises on any reset of either domain and falls when a configuration word has been
 acknowledged by the lclk side out of reset. While it is 1, ``bb_tready`` is low and the weights are
-zero.
+zero. With ``cfg_valid`` held at 1, one word follows the last by 8 bbclk cycles over the lclk range
+of section 1.6, whether the lane is awake or idle, unless its lclk side is still in reset, where a
+word waits for the release (section 5.2).
 
 1.4 Status
 ----------
@@ -245,10 +249,10 @@ The relations of the top hold over the lclk range of section 1.6, with bbclk at 
 at 100 MHz. Those that involve only pclk and bbclk do not depend on lclk: the APB handshake through
 bbclk, the replay of the master copy into the bbclk shadow, the start command, the capture and its
 abort after 64 bbclk cycles, and the alignment, loop-gain and LMS steps. The transfers that pass
-through a lane's lclk side are given below. Each goes into lclk through two lclk flops, is answered
-after at most three lclk edges when the lane is awake, and comes back through two bbclk flops. Three
-lclk periods fit in one bbclk period over the whole range, so the spacing does not depend on the
-rate.
+through a lane's lclk side are given below, from sections 1.2 and 1.3. Each goes into lclk through
+two lclk flops, is answered after at most three lclk edges when the lane is awake, and comes back
+through two bbclk flops. Three lclk periods fit in one bbclk period over the whole range, so the
+spacing does not depend on the rate.
 
 =================================  ===================================  ========================
 Transfer                           From one transfer to the next        Over the range

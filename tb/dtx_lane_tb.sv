@@ -48,6 +48,9 @@ module dtx_lane_tb;
   localparam int    LRST_SEEN       = 12;     // lrst_n low to sts_lrst high
   localparam int    RECOVERY        = 110;    // reset released to cfg_ready high, a live lane drains first
   localparam int    HANDSHAKE       = 120;    // table or configuration write
+  localparam int    CFG_SPACING     = 8;      // one configuration transfer to the next, valid held
+  localparam int    TW_SPACING      = 10;     // one table transfer to the next, lane awake
+  localparam int    TW_SPACING_IDLE = 11;     // the same, lane idle
   localparam int    FILL_START      = 40;
   localparam int    FILL_END        = 400;
   localparam int    IDLE_ENTRY      = 600;
@@ -708,6 +711,10 @@ module dtx_lane_tb;
            && edges_so_far() - release_cycle > restart_late - RESTART_DRAIN;
   endfunction
 
+  function automatic bit idle_now();
+    return sts_idle === 1'b1 && sts_lrst === 1'b0 && bbrst_n && lrst_high >= 2 && cfg_phase == 0;
+  endfunction
+
   function automatic void start_reset_window(int from);
     if (!cfg_needed || block_from - reset_edges > from) begin
       reset_edges = 0;
@@ -778,6 +785,8 @@ module dtx_lane_tb;
         cfg_edges++;
       end else if (cfg_phase == 2 && cfg_ready) begin
         observe(cfg_awake ? "cfg_next_transfer_awake" : "cfg_next_transfer_other", cfg_edges + 1);
+        if (cfg_awake && cfg_edges + 1 != CFG_SPACING)
+          fail($sformatf("next configuration transfer after %0d bbclk cycles to an awake lane", cfg_edges + 1));
         cfg_phase = 0;
         cfg_completed++;
         if (cfg_after_reset) cfg_needed = 1'b0;
@@ -836,13 +845,16 @@ module dtx_lane_tb;
   // ===========================================================================
   task automatic table_write(logic [6:0] addr, logic [63:0] data);
     int busy;
+    int spacing;
     bit awake;
+    bit idle;
     tw_addr  = addr;
     tw_data  = data;
     tw_valid = 1'b1;
     `HANDSHAKE_BB(tw_ready, HANDSHAKE + FILL_END, $sformatf("table write to %0d was not taken", addr))
     tw_taken_ns = $realtime;
     awake       = awake_now();
+    idle        = idle_now();
     tw_valid    = 1'b0;
     busy = 0;
     while (tw_ready === 1'b1) begin
@@ -851,8 +863,12 @@ module dtx_lane_tb;
       if (busy > 1) abort("tw_ready stayed high after a table write");
     end
     `WAIT_BB(tw_ready === 1'b1, HANDSHAKE, $sformatf("table write to %0d did not complete", addr))
-    observe(awake ? "tw_next_transfer_awake" : "tw_next_transfer_other",
-            int'(($realtime - tw_taken_ns) / bbclk_period_ns) + 1);
+    spacing = int'(($realtime - tw_taken_ns) / bbclk_period_ns) + 1;
+    observe(awake ? "tw_next_transfer_awake" : idle ? "tw_next_transfer_idle" : "tw_next_transfer_other", spacing);
+    if (awake && spacing != TW_SPACING)
+      fail($sformatf("table write to %0d: next transfer after %0d bbclk cycles to an awake lane", addr, spacing));
+    if (idle && spacing != TW_SPACING_IDLE)
+      fail($sformatf("table write to %0d: next transfer after %0d bbclk cycles to an idle lane", addr, spacing));
   endtask
 
   task automatic cfg_write(logic [15:0] value);
