@@ -198,3 +198,20 @@ follows.
 * The share of phases that gives R + 319 is observed but not checked. The counts are small and the
   restart phases are not drawn uniformly.
 * The top's bench and the timing of the lane at 0.625 ns are outside this run.
+
+8. Spacing Checks
+=================
+
+After this run, Ports and Registers gave the transfer spacing in the lane's own sections (1.2 and
+1.3) as well as in section 2.3, so the bench now checks what it had only observed: configuration
+words 8 bbclk cycles apart when the lane is awake, and table words 10 apart to an awake lane and 11
+to an idle one (``sts_idle`` at 1, no reset and no word crossing). The three rates were run again at
+commit fe933c5 with the commands of section 3, each in its own output folder.
+
+===========  ============  ==================  =====================================
+Design JSON  Runs passing  Simulator time (s)  Table words to an idle lane, spacing
+===========  ============  ==================  =====================================
+0.678168 ns  12 of 12      0.51                11 (133 seen)
+0.65 ns      12 of 12      0.38                11 (133 seen)
+0.625 ns     12 of 12      0.32                11 (133 seen)
+===========  ============  ==================  =====================================
