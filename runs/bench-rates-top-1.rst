@@ -209,9 +209,13 @@ run of ``align_reset`` on chain 2 is cut by ``bbrst_n`` and has no length.
 (121,994 against 121,866), although both take the same captures and configuration. The only step
 that involves the lane is the table update, which goes to a disabled lane in ``adapt`` and to a
 streaming one in ``adapt_live``, so each of the 128 words seems to take one bbclk cycle more to a
-disabled lane. Ports and Registers, section 2.3 states 10 cycles a word for a lane that is awake and
-a few lclk cycles more for the first word to an idle lane. The bench does not see the words, so this
-stays an observation.
+disabled lane. Ports and Registers, section 2.3 then stated 10 cycles a word for a lane that is
+awake and a few lclk cycles more for the first word to an idle lane. The cause is that an idle lane
+closes its gates again once each word's guard falls, so every word waits three more lclk cycles for
+the full-rate gate, one bbclk cycle at every rate of the range. Ports and Registers, sections 1.2
+and 2.3 now give 11 cycles a word to an idle lane, and the lane's bench checks both spacings (run
+bench-rates-lane-1, section 8). The top's bench does not see the words and still reports only the
+run lengths.
 
 6. Mutants
 ==========
