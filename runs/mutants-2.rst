@@ -229,3 +229,35 @@ The lane's release at R + 319 (the lclk domain leaving reset 24 cycles after R, 
 acknowledge from bbclk arrives late in its period) was not seen in simulation: all 13 restarts that
 the runs time from a release gave R + 315. The arguments of section 4 rest on reading the RTL and
 the mutated netlist and on simulation, not on a proof.
+
+6. Over the lclk Range
+======================
+
+Release 1.3 states the function for lclk from 1.47456 to 1.6 GHz (0.678168 to 0.625 ns) with
+bbclk at 491.52 MHz. Both levels' mutant checks were run again with the same draws on the benches
+that run both ends of that range (runs bench-rates-lane-1 and bench-rates-top-1, section 6 of each):
+the totals and the six survivors are those of section 4, and no mutant caught in release 1.2 came
+back. Each argument of section 4 holds over the range as given below.
+
+==========  =====================================================  ================================
+Survivor    What the argument compares                             Over the range
+==========  =====================================================  ================================
+Lane 9      lclk edges only: 255 drain cycles before idle, gate    unchanged, same cycle counts
+            enable one cycle after idle falls
+Lane 94,    at least two gated lclk edges in reset                 D = 20 or 24 at every rate
+top 95                                                             (Ports and Registers, section
+                                                                   1.6), so at least 20 edges,
+                                                                   12.5 ns at 0.625 ns
+Top 110     pclk and bbclk only                                    unchanged
+Top 7       three lclk periods against one bbclk period            margin 1 ps at 0.678168 ns,
+                                                                   84.5 ps at 0.65 ns and
+                                                                   159.5 ps at 0.625 ns
+Top 6       no clock: the comparison reads bit 15 alone            unchanged, equivalent
+==========  =====================================================  ================================
+
+Top 7's first case needs the lclk load of a request raised at bbclk edge E0, at most three lclk
+periods after E0, to come before the first reset edge, at least one bbclk period after E0. A faster
+LO only widens that margin, so the argument holds over the whole range. Below 1.47456 GHz it would
+not, and the second paragraph of section 4.4 then applies. The release at R + 319, which section 5
+lists as never seen, was seen at 0.65 and 0.625 ns in the lane's runs (1 of 13 and 10 of 26
+releases), where the share of bbclk phases that gives it is 12.5% and 23.5%.
