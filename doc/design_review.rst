@@ -340,3 +340,79 @@ V8   Configuration words that meet a lane's    low       The run requests makes 
 
 Lane survivors 9 and 94 and top survivors 6, 7, 95 and 110 are not faults that an allowed input
 can show. Each is kept in the mutant record (run mutants-2, section 4) with its argument.
+
+6. Release 1.3: LO Range
+========================
+
+The benches of both levels and the interface were taken again for a faster speed grade, with lclk
+from 1.47456 to 1.6 GHz and bbclk and pclk at their own rates, and the lane was placed and routed
+globally at 1.6 GHz. The findings are listed below. W1 to W8 come from the benches and the
+interface (runs bench-rates-lane-1 and bench-rates-top-1), and W9 to W11 from the lane's trial (run
+trial-1600-1). The layout of the release did not change.
+
+===  ========================================  ========  ==================================  ========================
+No.  Failing case                              Severity  Fix                                 Covered by
+===  ========================================  ========  ==================================  ========================
+W1   The lane's bench ran bbclk at 3 x lclk    medium    bbclk runs at 491.52 MHz, 0.1%      every lane run at
+     x 1.001, so at lclk 0.625 ns it ran                 slow, at every lclk, and lclk       0.678168, 0.65 and
+     bbclk at 1.876 ns and the sign-off                  comes from ``+period_ns``.          0.625 ns, run
+     command's clock check failed.                                                           bench-rates-lane-1
+
+W2   Each sign-off ran the benches at the      medium    A twelfth run at the other end of   lane run range, top run
+     design's own period only, so the 1.6                the range from ``+period_ns``       adapt_live, at every
+     GHz end never ran.                                  (``+lclk_end=other``) in both       sign-off
+                                                         benches.
+
+W3   Ports and Registers, section 1.6 stated   low       Section 1.6 gives D and the beat    lane runs starts,
+     the release offset and the beat window              window as formulas in the ratio r   levels and range at
+     for a ratio of 3. R + 319 was never seen            with their values over the range.   three rates
+     (13 of 13 releases gave 315), because               R + 319 was seen at 0.65 and
+     its share of phases is 0.3% there.                  0.625 ns (1 of 13, 10 of 26).
+
+W4   At lclk 0.678168 ns three lclk periods    medium    The top's bench runs lclk 0.2%      every top run
+     equal one bbclk period to 1 ps, so the              fast, never past 0.625 ns, which
+     top's crossings swept their phase by 1              sweeps 4.07 ps a cycle. The lane's
+     ps a bbclk cycle.                                   bench runs bbclk 0.1% slow.
+
+W5   The simulator rounds each delay to 1      low       Both benches place each clock edge  sign-off clock check,
+     ps, so a half period of 0.3125 ns ran               from its ideal time.                which reports 0.625 ns
+     lclk at 0.626 ns.
+
+W6   The top's adaptation runs stopped the     high      The run adapt_live repeats adapt    top run adapt_live at
+     lanes' LOs during the estimate, so no               with all four lanes streaming and   both ends of the range
+     stream was checked through an estimate              checks about 750,000 samples a
+     and the table update never met live                 lane, and lane 2's table switch
+     samples at the top (section 4.1).                   against section 4.1.
+
+W7   Section 2.3 said that only the first      low       An idle lane closes its gates       lane bench (every table
+     table word to an idle lane takes longer.            after each word, so every word      and configuration
+     The run adapt took 128 bbclk cycles                 waits three lclk cycles more.       transfer), top runs
+     more than adapt_live at every rate.                 Sections 1.2, 1.3 and 2.3 give 8,   adapt and adapt_live
+                                                         10 and 11 bbclk cycles, and the
+                                                         lane's bench checks them.
+
+W8   The lane's table check accepted the new   low       The new word is required 13 cycles  lane runs table and
+     word up to 24 cycles after ``tw_ready``             after ``tw_ready`` rises, the       range
+     rose, 11 more than the read latency.                table read of section 1.6.
+
+W9   At 1.6 GHz the top's ``dac0`` outputs     medium    Not fixed in this release. The      run trial-1600-1,
+     would miss by about 23 ps with release              trial's lane delivers its outputs   section 9
+     1.2's lane, which signed off with +30.2             32 ps earlier. SLVT to 31.3% and
+     ps at 1.47456 GHz.                                  sizing gave +36.5 ps on ``dac_``
+                                                         and +63.8 ps on the registers.
+
+W10  The flow sizes the lane's die from its    medium    Not tried. A grade must keep the    run trial-1600-1,
+     utilization, so at 625 ps it came out               release's outline and pins at       section 9
+     84.711 x 97.118 um against 84.223 x                 about 1% more utilization.
+     96.556 um, with the pins moved.
+
+W11  Before the tree, the 250 ps ideal         low       The release's constraints stay as   run trial-1600-1,
+     latency of the lclk family also lands               they are. The grade's placement     section 9
+     on the capture edge of the ``dac_``                 needs the outputs timed against
+     outputs, so placement does not see the              the pin before the tree too.
+     pin window that the constraints'
+     comment describes.
+===  ========================================  ========  ==================================  ========================
+
+No limit of the release was changed. The lane's trial was not routed in detail, extracted or signed
+off, so W9 and W10 rest on global-route estimates.
