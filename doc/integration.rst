@@ -35,9 +35,10 @@ bbclk         baseband PLL            north, centre                     491.52 M
 pclk          APB clock of the host   north, x = 133.7 um                  100 MHz   100 MHz
 ============  ======================  ===============================  ===========  ========
 
-The function holds for lclkN from 1.47456 to 1.6 GHz with bbclk and pclk as above, and each lane
-may run at its own rate within that range. Timing is signed off at 1.47456 GHz only. The relations
-that move with the LO rate are given in Ports and Registers, sections 1.6 and 2.3.
+The function holds for lclkN from 1.47456 to 1.6 GHz with bbclk and pclk as above, and the
+testbenches run all four lanes at one rate at either end of that range. Timing is signed off at
+1.47456 GHz only. The relations that move with the LO rate are given in Ports and Registers,
+sections 1.6 and 2.3.
 
 lclkN must be taken from the same LO divider output that clocks chain N's RF-DAC retiming flops,
 because the RF-DAC outputs are timed against the lclkN pin (section 6). Every clock must run while
