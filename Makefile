@@ -357,6 +357,26 @@ images: units-image-dtx_lane $(TOP_FINAL)/dtx_top_units.png
 generated-docs: check-views rfdac-doc port-slacks-doc integration-tables images
 
 # ------------------------------------------------------------------------------
+# Benches over the LO range
+# ------------------------------------------------------------------------------
+
+# Both levels' benches on the RTL with every lclk at each period of
+# BENCH_RATES, from copies of the design files in build/rates/. The ECO'd top
+# stands for the top, and its frozen comparison is left out of the copy.
+BENCH_RATES ?= 0.678168 0.65 0.625
+
+.PHONY: bench-rates
+bench-rates: eco1-tree
+	for rate in $(BENCH_RATES); do \
+	  for config in signoff/dtx_lane.toml signoff/dtx_top_eco1.toml; do \
+	    level=$$(basename $$config .toml); \
+	    python3 scripts/design_rate.py $$config --lclk-ns $$rate --out build/rates/$$rate || exit 1; \
+	    $(SIGNOFF) run build/rates/$$rate/$$level.toml --only design,bench -j $(THREADS) \
+	      --out build/rates/$$rate/$$level-bench || exit 1; \
+	  done; \
+	done
+
+# ------------------------------------------------------------------------------
 # Lane at another lclk period
 # ------------------------------------------------------------------------------
 
