@@ -278,6 +278,8 @@ Other targets:
 | `make equiv-eco1-synth`, `make equiv-eco1`, `make equiv-eco1-fault` | the project's own proof of the ECO's synthesized and routed netlists against the patched RTL, and the same proof on one changed gate, which must fail |
 | `make miter-eco1`, `make miter-fault` | the ECO'd top against the ECO's synthesized netlist as one combinational miter (Yosys and ABC), and the same comparison on one changed gate, which must fail |
 | `make lag-sweep` | the delay sweep of release 1.0's model and the ECO's, held to the ECO's targets |
+| `make bench-rates` | both levels' benches on the RTL with every lclk at 0.678168, 0.65 and 0.625 ns (`BENCH_RATES`), from copies of the design files in `build/rates/` |
+| `make trial-lane LCLK_PS=625` | the lane's flow through global route with the lclk family at another period, in `build/trial-lclk625/`, on a copy of its constraints |
 | `make final-checks-dtx_lane`, `make final-checks-dtx_top` | the own checks on a routed level |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty at SS, FF and typical, netlist, SPEF, DEF and both modes' SDC of each level, and the top's RF-DAC timing view |
 | `make check-views` | loads every hand-off view in the tool that reads it and writes `doc/handoff_views.rst` |
