@@ -531,6 +531,12 @@ Whole run, start command to done          27,451          124,222
 Whole run at 491.52 MHz                   55.9 us         252.7 us
 ========================================  ==============  ==========
 
+From the last captured beat to done the run does not depend on the LO rate, and the capture before
+it takes 1,024 beats at the lane's rate when the stream keeps the FIFO full (Ports and Registers,
+section 2.3). In release 1.3's bench the adaptation run took 124,217 cycles from the start command at
+lclk 0.678168 ns and 124,065 at 0.625 ns, and 121,994 and 121,995 from the last captured beat (run
+bench-rates-top-1).
+
 The fractional lag and the loop-gain normalization are needed because alignment to a whole sample
 leaves up to half a sample of delay, and a loop phase beyond 90 degrees makes the per-bin update
 grow for any step size. The limits of the fractional-lag estimate are given in section 12.
