@@ -250,7 +250,7 @@ at 100 MHz. Those that involve only pclk and bbclk do not depend on lclk: the AP
 bbclk, the replay of the master copy into the bbclk shadow, the start command, the abort of a
 capture after 64 bbclk cycles, and the alignment, loop-gain and LMS steps. The capture takes 1,024
 accepted beats of chain c, and a stream that keeps lane c's FIFO full is accepted at the lane's rate
-Fs0, which follows lclk (specification, section 3). Such a capture then takes 2,048 bbclk cycles at
+Fs0, which follows lclk (specification, section 3). Such a capture then takes about 2,048 bbclk cycles at
 1.47456 GHz and about 1,887 at 1.6 GHz. The transfers that pass
 through a lane's lclk side are given below, from sections 1.2 and 1.3. Each goes into lclk through
 two lclk flops, is answered after at most three lclk edges when the lane is awake, and comes back
