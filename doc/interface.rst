@@ -250,12 +250,12 @@ at 100 MHz. Those that involve only pclk and bbclk do not depend on lclk: the AP
 bbclk, the replay of the master copy into the bbclk shadow, the start command, the abort of a
 capture after 64 bbclk cycles, and the alignment, loop-gain and LMS steps. The capture takes 1,024
 accepted beats of chain c, and a stream that keeps lane c's FIFO full is accepted at the lane's rate
-Fs0, which follows lclk (specification, section 3). Such a capture then takes about 2,048 bbclk cycles at
-1.47456 GHz and about 1,887 at 1.6 GHz. The transfers that pass
-through a lane's lclk side are given below, from sections 1.2 and 1.3. Each goes into lclk through
-two lclk flops, is answered after at most three lclk edges when the lane is awake, and comes back
-through two bbclk flops. Three lclk periods fit in one bbclk period over the whole range, so the
-spacing does not depend on the rate.
+Fs0, which follows lclk (specification, section 3). Such a capture then takes about 2,048 bbclk
+cycles at 1.47456 GHz and about 1,887 at 1.6 GHz. The transfers that pass through a lane's lclk side
+are given below, from sections 1.2 and 1.3. Each goes into lclk through two lclk flops, is answered
+after at most three lclk edges when the lane is awake, and comes back through two bbclk flops. Three
+lclk periods fit in one bbclk period over the whole range, so the spacing does not depend on the
+rate.
 
 =================================  ===================================  ========================
 Transfer                           From one transfer to the next        Over the range
@@ -266,12 +266,12 @@ table word to an idle lane         with ``tw_valid`` held at 1          11 bbclk
 =================================  ===================================  ========================
 
 An idle lane wakes for each guarded word and closes its gates again once the guard falls, so each
-word to it waits three more lclk cycles for the full-rate gate, which costs one bbclk cycle. The
-128 words of a run's table update therefore take 128 bbclk cycles more to an idle lane than to an
-awake one. From the last captured beat to the end of the run, the length is the same at every rate of
-the range for the same captures and the same state of the lane. The
-lane status bits of ``STATUS`` follow the lane's own events through two pclk flops, and the lane's
-events keep the timing of section 1.6.
+word to it waits three more lclk cycles for the full-rate gate, which costs one bbclk cycle. The 128
+words of a run's table update therefore take 128 bbclk cycles more to an idle lane than to an awake
+one. From the last captured beat to the end of the run, the length is the same at every rate of the
+range for the same captures and the same state of the lane. The lane status bits of ``STATUS``
+follow the lane's own events through two pclk flops, and the lane's events keep the timing of
+section 1.6.
 
 3. Registers
 ============
