@@ -36,3 +36,7 @@ signoff-4,4e0a522,dtx_top_eco1,signoff,0.0302,0.000,0.0092,-,0,3190,-,same run; 
 signoff-5,80f300e,dtx_lane,signoff,0.0276,0.000,0.0148,0,0,5141,-,whole make signoff THREADS=8 from a fresh clone; SIGNOFF PASS (29 checks); own checks pass; bench 11 runs 0.36 s; mutants 29/30 all 19/20 control (survivors 9 94)
 signoff-5,80f300e,dtx_top_eco1,signoff,0.0302,0.000,0.0092,-,0,3190,-,same run; SIGNOFF PASS (31 checks incl. levels frozen goals record); layout figures equal signoff-4; bench 11 runs 11.0 s; mutants 28/30 all 18/20 control (survivors 6 7 95 110); own checks pass incl. miter-eco1 equiv-eco1-synth equiv-eco1
 trial-1600-1,ac7280a,dtx_lane,grt,0.0165,0.000,0.0191,0,-,5872,35720,lclk at 625 ps on release 1.2's lane flow to global route; every clock met at SS on global-route estimates (lclk +16.5 ps); worst class complex multiply; SLVT 19.9%; dac_ +22.7 ps against the lclk pin; die 84.711 x 97.118 um is not the release's outline
+bench-rates-lane-1,4cbfd5e,dtx_lane,bench,-,-,-,-,-,-,-,lane bench at lclk 0.678168 0.65 0.625 ns with bbclk at 491.52 MHz; 12 of 12 runs pass at each rate; R+319 seen at 0.65 and 0.625 ns; mutants 29/30 19/20 (survivors 9 94)
+bench-rates-top-1,3146971,dtx_top_eco1,bench,-,-,-,-,-,-,-,ECO'd top bench at lclk 0.678168 0.65 0.625 ns; 12 of 12 runs pass at each rate incl. adapt_live with four lanes streaming; mutants 28/30 18/20 (survivors 6 7 95 110)
+signoff-6,c2d8e2d,dtx_lane,signoff,0.0276,0.000,0.0148,0,0,5141,-,whole make signoff THREADS=8 from a fresh clone (3237 s); SIGNOFF PASS (29 checks); own checks pass; bench 12 runs 0.38 s incl. range at 0.625 ns; mutants 29/30 all 19/20 control (survivors 9 94); layout equals signoff-5
+signoff-6,c2d8e2d,dtx_top_eco1,signoff,0.0302,0.000,0.0092,-,0,3190,-,same run; SIGNOFF PASS (31 checks incl. levels frozen goals record); layout figures equal signoff-5; bench 12 runs 12.9 s incl. adapt_live at 0.625 ns; mutants 28/30 all 18/20 control (survivors 6 7 95 110); own checks pass incl. miter-eco1 equiv-eco1-synth equiv-eco1

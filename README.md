@@ -11,12 +11,90 @@ adaptation engine (captures, time alignment, loop-gain estimate, per-bin LMS and
 
 <img src="doc/images/dtx_top_units.png" width="600" alt="dtx_top by unit">
 
-The routed top of releases 1.1 and 1.2 (371.0 x 153.4 um, the ECO'd top of run signoff-4, whose
-layout signoff-5 rebuilt unchanged), its cells coloured
+The routed top of releases 1.1 to 1.3 (371.0 x 153.4 um, the ECO'd top of run signoff-4, whose
+layout signoff-5 and signoff-6 rebuilt unchanged), its cells coloured
 by unit: the four lanes along the south edge in chain order, each with its two sample paths beside
 their tables, and the top's band along the north edge with the capture RAMs and LMS accumulators at
 both ends. The lane alone is in `doc/images/dtx_lane_units.png`, and the routed layers in
 `doc/images/dtx_top.png` (release 1.0's top, run signoff-1) and `doc/images/dtx_lane.png`.
+
+## Release 1.3
+
+Release 1.3 is the design of commit c2d8e2d, signed off in run signoff-6: one `make signoff
+THREADS=8` from a fresh clone with an empty build folder, which took 54 minutes (3,237 s, own checks
+included) and gave SIGNOFF PASS for `dtx_lane` (29 checks) and for the ECO'd top, `dtx_top_eco1` (31
+checks, levels, the frozen comparison with release 1.0, goals and record included), with every own
+check of both levels passing (`runs/signoff-6.rst`). Later commits change documents and run records
+only. The layout is release 1.2's: its RTL, constraints, flow scripts and databases are unchanged,
+and every layout figure of signoff-6 equals signoff-5's.
+
+Release 1.3 prepares a faster speed grade, lclk at 1.6 GHz (3.2 GS/s at the RF-DAC) with bbclk and
+pclk unchanged. lclk comes from the LO divider, so its rate follows the carrier while bbclk stays
+at 491.52 MHz, and the testbenches had run bbclk at three times lclk (the lane) or only at the
+design's own lclk (both). The release changes:
+
+* LO range. The function is specified for lclk from 1.47456 to 1.6 GHz, a bbclk to lclk period
+  ratio r from 3.0 to 3.26. Ports and Registers gives every relation that depends on r as a
+  formula with its value over the range: the lclk domain leaves reset 20 or 24 cycles after the
+  release edge, with 24 for a share (3r - 9) / r of the bbclk phases (0 at r = 3.0, 23.5% at 1.6
+  GHz); the beat that allows a start gives the first sample 48 + floor(r) to 59 + ceil(r) cycles
+  later (51 to 63 over the range); the word, the slot grid and the table read do not depend on r
+  (section 1.6). Configuration words follow each other every 8 bbclk cycles and table words every
+  10 to an awake lane and 11 to an idle one, over the whole range (sections 1.2, 1.3 and 2.3), so
+  an adaptation run is as long at every rate from its last captured beat, and its capture follows
+  the lane's sample rate. Three lclk periods fit in one bbclk period at every rate of the range,
+  which sets its lower end.
+* Benches. Both benches take lclk from `+period_ns` and run bbclk and pclk at their own rates,
+  with a small offset that keeps the phases sweeping, and take every crossing window from the two
+  periods. Each has a twelfth run at the other end of the range (`+lclk_end=other`): the lane's
+  `range` (starts, races, levels, idle resets, table writes under traffic, a refill and resets)
+  and the top's `adapt_live`, the adaptation run with all four lanes streaming with their LOs
+  running through the estimate, each lane's samples compared with the model and the table switch
+  checked against Ports and Registers, section 4.1. Both adaptation runs stay bit-exact. Every
+  run of both benches passes at 0.678168, 0.65 and 0.625 ns (`make bench-rates`, runs
+  bench-rates-lane-1 and bench-rates-top-1). In signoff-6 the lane's 12 runs took 0.38 s and the
+  top's 12.9 s. The lane's release at R + 319, never seen before, was seen at 0.65 and 0.625 ns.
+* Mutants. The same draws give the same survivors (lane 9 and 94, top 6, 7, 95 and 110), and no
+  mutant caught in release 1.2 came back. Each argument holds over the range (run mutants-2,
+  section 6). Top 7's needs three lclk periods within one bbclk period: 1 ps of margin at 0.678168
+  ns and 159.5 ps at 0.625 ns.
+* Trial of the lane at 1.6 GHz (run trial-1600-1, `make trial-lane LCLK_PS=625`). Release 1.2's lane
+  flow, with only the lclk family's periods changed (the one-period bounds of the constraints
+  follow), meets every clock at SS at global route on the router's estimates with no overflow:
+  lclk +16.5 ps, lclk_div2 +102.1 ps, lclk_div4 +57.4 ps, bbclk +487.7 ps, hold +19.1 ps at FF.
+  The worst class is the complex multiply (+16.5 ps), then bin interpolation (+18.7 ps), and the
+  `dac_` outputs keep +22.7 ps against the pin. SLVT is 19.9%. The lane's power comes to about
+  44.1 mW at TT, and the drop to about 0.27% of the lane's share and 2.29% of the top's (estimates).
+  Threshold swaps to 31.3% SLVT and sizing gave +63.8 ps on the registers and +36.5 ps on `dac_`
+  in memory. The trial's die came out 1.2% larger in area than the release's outline, and the top
+  was not built: with release 1.2's lane its `dac0` outputs would miss by about 23 ps at 1.6 GHz.
+* Review rows W1 to W11 (`doc/design_review.rst`, section 6) record the findings.
+
+The testbench of each level, held fixed from this release for the faster grade, is made of these
+files:
+
+| Level | Files |
+|---|---|
+| `dtx_lane` | `tb/dtx_lane_tb.sv`; the bench section of `designs/dtx_lane.json` (run list); `tests/cases/lane/` with its generator `tests/cases/gen_lane.py` and the model `model/dtx_model.py` |
+| ECO'd top | `tb/dtx_top_tb.sv` and `tests/cases/gen_top.py` as release 1.0 left them, with `eco/eco1/30-bench.patch` applied by `make eco1-tree` (and `eco/eco1/10-model.patch` to the model that generates the vectors); the bench section of `designs/dtx_top_eco1.json` (run list); the vectors that `gen_top.py` writes into the tree's `tests/cases/top/` |
+
+Open, with figure and cause:
+
+* The 1.6 GHz grade is sized, not built: the lane's trial stops at global route, on estimates that
+  read 10 ps (lclk) to 20 ps (`dac_`) below sign-off in release 1.2, its die is not the release's
+  outline, and the top was not timed at 625 ps (review rows W9 to W11).
+* Six mutant survivors stay, with their arguments (lane 9 and 94, top 6, 7, 95 and 110), which rest
+  on reading the RTL and the mutated netlists and on simulation, not on a proof.
+* The benches never run at r = 3.0 exactly, since an offset keeps the phases sweeping, and the
+  sign-off command checks the rates 0.678168 and 0.625 ns only; 0.65 ns runs in `make bench-rates`.
+  All four lanes of the top run at one rate in every run.
+* Sign-off's RTL comparison of the ECO'd top leaves 56 of 11,697 compare points (products in
+  `u_adapt`) to 20,000 random cycles, with no difference; the own proofs prove the netlists equal
+  to the patched RTL.
+* Release 1.0's full-band case stays a listed miss in CI, by design.
+* Figures through the fakeram macros (paths into the RAMs, power and drop) are estimates, and the
+  top's global route keeps one derated edge one track over, with free tracks (release 1.0).
+* `signoff/pending` is empty, and no limit was found to misstate the requirements.
 
 ## Release 1.2
 
@@ -193,65 +271,67 @@ Open, with figure and cause:
 
 ## Targets and results
 
-The table gives release 1.2, the signed-off release: the lane and the ECO'd top. Every figure comes
-from run signoff-5 at commit 80f300e (its sign-off commands and the own checks that `make signoff`
+The table gives release 1.3, the signed-off release: the lane and the ECO'd top. Every figure comes
+from run signoff-6 at commit c2d8e2d (its sign-off commands and the own checks that `make signoff`
 runs) unless the last column names another run. The layout is release 1.1's, and every layout figure
-of signoff-5 equals signoff-4's (`runs/signoff-4.rst`). Release 1.0's figures are in
+of signoff-6 equals signoff-5's and signoff-4's (`runs/signoff-4.rst`). Release 1.0's figures are in
 `runs/signoff-1.rst`.
 Runs are recorded in `runs/` (`runs/runs.csv` and a record per run).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off, dtx_lane | SIGNOFF PASS | **SIGNOFF PASS** (29 checks) | signoff-5 |
-| Sign-off, dtx_top (the ECO'd top, `signoff/dtx_top_eco1.toml`) | SIGNOFF PASS | **SIGNOFF PASS** (31 checks, levels and the frozen comparison included) | signoff-5 |
-| ECO: ports, pins, pin order, outline, placement outside the unit | unchanged | unchanged | signoff-5 |
-| ECO: cells added / removed / resized / moved, nets rerouted | at most 2,000 / 2,500 / 6,500 / 6,500, 12,500 | 1,886 / 2,095 / 5,263 / 5,978 (all of the unit), 12,154 | signoff-5 |
+| Sign-off, dtx_lane | SIGNOFF PASS | **SIGNOFF PASS** (29 checks) | signoff-6 |
+| Sign-off, dtx_top (the ECO'd top, `signoff/dtx_top_eco1.toml`) | SIGNOFF PASS | **SIGNOFF PASS** (31 checks, levels and the frozen comparison included) | signoff-6 |
+| ECO: ports, pins, pin order, outline, placement outside the unit | unchanged | unchanged | signoff-6 |
+| ECO: cells added / removed / resized / moved, nets rerouted | at most 2,000 / 2,500 / 6,500 / 6,500, 12,500 | 1,886 / 2,095 / 5,263 / 5,978 (all of the unit), 12,154 | signoff-6 |
 | Full-band adaptation (+-0.4 Fs0, 20.3 samples), run 12, model | -19 dB or better | -20.49 dB | lag-sweep-1 |
-| Setup, lane, func SS | >= 0 | +27.6 ps | signoff-5 |
-| Hold, lane, func and shift, FF | >= 0 | +14.8 ps | signoff-5 |
-| Setup, top, func SS (worst: dac0 outputs) | >= 0 | +30.2 ps | signoff-5 |
-| Hold, top, func and shift | >= 0 | +9.2 ps | signoff-5 |
-| RF-DAC outputs, 270 ps against the lclkN pin | met | setup +32.0 ps at SS, hold +153.8 ps at FF, flat (`doc/rfdac_timing.rst`) | signoff-5 |
-| Flat timing across the hierarchy, both modes, SS and FF | no negative slack | setup +23.4 ps, hold +10.1 ps at FF | signoff-5 |
+| Setup, lane, func SS | >= 0 | +27.6 ps | signoff-6 |
+| Hold, lane, func and shift, FF | >= 0 | +14.8 ps | signoff-6 |
+| Setup, top, func SS (worst: dac0 outputs) | >= 0 | +30.2 ps | signoff-6 |
+| Hold, top, func and shift | >= 0 | +9.2 ps | signoff-6 |
+| RF-DAC outputs, 270 ps against the lclkN pin | met | setup +32.0 ps at SS, hold +153.8 ps at FF, flat (`doc/rfdac_timing.rst`) | signoff-6 |
+| Flat timing across the hierarchy, both modes, SS and FF | no negative slack | setup +23.4 ps, hold +10.1 ps at FF | signoff-6 |
 | Flat figures against sign-off's extraction | | within 3 ps where it costs slack | flat-2, e0e5c04 (release 1.0) |
-| RF-DAC samples per 1,000 lclk cycles | 2000 | 2000 (lane bench and top bench) | signoff-5 |
-| Bench runs together, lane / ECO'd top | under 40 s (about 35 s asked) | 0.36 s (11 runs) / 11.0 s (11 runs) | signoff-5 |
-| Coverage, lane / ECO'd top | >= 90% lines and branches | 515 of 515 and 164 of 166 / 1,605 of 1,637 and 686 of 707 | signoff-5 |
-| Mutants caught, all / control, lane | >= 85% / 70% | 29 of 30 / 19 of 20 (survivors 9, 94, argued in mutants-2) | signoff-5 |
-| Mutants caught, all / control, ECO'd top | >= 85% / 70% | 28 of 30 / 18 of 20 (survivors 6, 7, 95, 110, argued in mutants-2) | signoff-5 |
+| RF-DAC samples per 1,000 lclk cycles | 2000 | 2000 (lane bench and top bench) | signoff-6 |
+| Bench runs together, lane / ECO'd top | under 40 s (about 35 s asked) | 0.38 s (12 runs) / 12.9 s (12 runs), the twelfth of each at lclk 0.625 ns | signoff-6 |
+| Every bench run at lclk 0.678168, 0.65 and 0.625 ns, both levels | pass | 12 of 12 at each rate and level | bench-rates, cdf8bd4 |
+| Lane at lclk 1.6 GHz, global route (trial, not signed off) | | lclk +16.5, lclk_div2 +102.1, lclk_div4 +57.4, bbclk +487.7 ps at SS; hold +19.1 ps at FF; overflow 0; SLVT 19.9% (estimates) | trial-1600-1 |
+| Coverage, lane / ECO'd top | >= 90% lines and branches | 515 of 515 and 164 of 166 / 1,605 of 1,637 and 686 of 707 | signoff-6 |
+| Mutants caught, all / control, lane | >= 85% / 70% | 29 of 30 / 19 of 20 (survivors 9, 94, argued in mutants-2) | signoff-6 |
+| Mutants caught, all / control, ECO'd top | >= 85% / 70% | 28 of 30 / 18 of 20 (survivors 6, 7, 95, 110, argued in mutants-2) | signoff-6 |
 | Own proof, ECO'd top's synthesized and routed netlists against the patched RTL | equivalent | equivalent, and exit 1 on a changed gate | signoff-5, CI run at 80f300e |
 | Last half-band to RF-DAC pins | <= 20 lclk cycles | 16 | signoff-1 (`make checks`; lanes unchanged) |
-| Skew across a lane's lclk, lclk_div2, lclk_div4 flops | <= 60 ps | 11.3 ps in the top and alone | signoff-5 |
-| Insertion, lclk (in the top) / lane alone lclk, lclk_div2, lclk_div4 | <= 650 / 765 ps | 200.1 / 198.4, 195.3, 200.0 ps | signoff-5 |
-| Skew across all bbclk flops, top and lanes, flat | <= 120 ps | 27.2 ps | signoff-5 |
-| Insertion, bbclk, top and lanes, flat | <= 650 ps | 279.7 ps | signoff-5 |
-| Clock slew, top | <= 60 ps at TT | 35.4 ps | signoff-5 |
-| Idle standard-cell power against full load | <= 15% | 5.94% at the top, 3.93% for a lane alone (estimates) | signoff-5 |
-| Full-load power at TT | | 191.0 mW top with lanes, 42.0 mW a lane (estimates) | signoff-5 |
-| SLVT share of cells | <= 32% | lane 15.1%, top 4.7% | signoff-5 |
-| Static IR drop, lane / top | <= 0.5% / 2.5% | 0.26% / 2.19% (estimates) | signoff-5 |
+| Skew across a lane's lclk, lclk_div2, lclk_div4 flops | <= 60 ps | 11.3 ps in the top and alone | signoff-6 |
+| Insertion, lclk (in the top) / lane alone lclk, lclk_div2, lclk_div4 | <= 650 / 765 ps | 200.1 / 198.4, 195.3, 200.0 ps | signoff-6 |
+| Skew across all bbclk flops, top and lanes, flat | <= 120 ps | 27.2 ps | signoff-6 |
+| Insertion, bbclk, top and lanes, flat | <= 650 ps | 279.7 ps | signoff-6 |
+| Clock slew, top | <= 60 ps at TT | 35.4 ps | signoff-6 |
+| Idle standard-cell power against full load | <= 15% | 5.94% at the top, 3.93% for a lane alone (estimates) | signoff-6 |
+| Full-load power at TT | | 191.0 mW top with lanes, 42.0 mW a lane (estimates) | signoff-6 |
+| SLVT share of cells | <= 32% | lane 15.1%, top 4.7% | signoff-6 |
+| Static IR drop, lane / top | <= 0.5% / 2.5% | 0.26% / 2.19% (estimates) | signoff-6 |
 | Static IR drop, lane and top together | <= 3.0% | 2.45% (estimate) | signoff-1 (release 1.0) |
-| Die area, lane / top | <= 8,150 / 57,000 um2 | 8,132 / 56,902 um2 | signoff-5 |
-| Outline | about 2.4:1 | 371.0 x 153.4 um, 2.42:1 | signoff-5 |
+| Die area, lane / top | <= 8,150 / 57,000 um2 | 8,132 / 56,902 um2 | signoff-6 |
+| Outline | about 2.4:1 | 371.0 x 153.4 um, 2.42:1 | signoff-6 |
 | Lane utilization at the floorplan | 64% | 64% (74% after the tree and repair) | place-2, signoff-1 |
 | Channels between lanes | <= 12 um | 10.0 um | signoff-1 (placement unchanged) |
-| Routing layers | lane M6, top M7 | lane M6, top M7 | signoff-5 |
-| Router and DRC deck violations | 0 | 0 at both levels | signoff-5 |
+| Routing layers | lane M6, top M7 | lane M6, top M7 | signoff-6 |
+| Router and DRC deck violations | 0 | 0 at both levels | signoff-6 |
 | Global-route overflow of the top | 0 edges short of tracks | 1 edge over the derated capacity, with free tracks | top-route-7c, 11de665 (release 1.0) |
-| Scan chains flushed | every chain | lane 16 of 16, top 72 of 72 | signoff-5 |
-| Control outputs known after reset, four states | none unknown | none, on RTL and routed netlists | signoff-5 |
-| Cells, all levels | 310,000 estimated | 140,034 after synthesis (lane 30,668 x 4, top 17,362 synthesized cells) | signoff-5 |
-| CI from an empty build folder in a fresh clone | about 30 minutes | 26 minutes (1,565 s, 29 passed, 1 listed miss) | CI run at 80f300e |
+| Scan chains flushed | every chain | lane 16 of 16, top 72 of 72 | signoff-6 |
+| Control outputs known after reset, four states | none unknown | none, on RTL and routed netlists | signoff-6 |
+| Cells, all levels | 310,000 estimated | 140,034 after synthesis (lane 30,668 x 4, top 17,362 synthesized cells) | signoff-6 |
+| CI from an empty build folder in a fresh clone | about 30 minutes | 20 minutes (1,209 s, 29 passed, 1 listed miss) | CI run at ada12de |
 
 ## Status
 
-Both levels are signed off at one commit (release 1.2 above, and releases 1.1 and 1.0 before it). RTL freeze:
+Both levels are signed off at one commit (release 1.3 above, and releases 1.2, 1.1 and 1.0 before it). RTL freeze:
 release 1.0's RTL is frozen at commit 755d3f7; release 1.1 changes it only by the patches in
-`eco/eco1/`, and release 1.2 changes no RTL. The die outline that the lanes' 64% utilization and the top band give is derived in the
+`eco/eco1/`, and releases 1.2 and 1.3 change no RTL. The die outline that the lanes' 64% utilization and the top band give is derived in the
 specification, section 10, and stands in the limits as a goal on die area.
 
-CI starts from an empty build folder that it removes at the end. In a fresh clone at commit 80f300e,
-with an empty HOME, it took 1,565 s with 29 steps passing and 1 listed miss (release 1.0's full-band
+CI starts from an empty build folder that it removes at the end. In a fresh clone at commit ada12de,
+with an empty HOME, it took 1,209 s with 29 steps passing and 1 listed miss (release 1.0's full-band
 case, kept to show the stall that release 1.1 fixed). The steps include the ECO'd top's combinational
 miter and the project's own proofs of its synthesized and routed netlists, each with its check on a
 changed gate. Most of the time is the function checks of the lane, the top and the ECO'd top with
