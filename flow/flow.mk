@@ -54,9 +54,14 @@ LANE_VIEWS    := $(LANE_VIEW_DIR)/dtx_lane.lef $(foreach corner,$(LANE_CORNERS),
 dtx_top_BLOCK_LIBS := $(LANE_VIEW_DIR)/dtx_lane_slow.lib
 dtx_top_BLOCK_LEFS := $(LANE_VIEW_DIR)/dtx_lane.lef
 
+# A level's settings and synthesis constraints, which a speed grade names
+# on make's command line
+level_config    = $(or $($1_CONFIG),$(FLOW_DIR)/$1/config.mk)
+level_synth_sdc = $(or $($1_SYNTH_SDC),$($1_SDC))
+
 # $(call orfs,level) runs the stock flow's make on the level's settings
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(FLOW_DIR)/$1/config.mk \
+       DESIGN_CONFIG=$(call level_config,$1) \
        RESULTS_DIR=$(FLOW_BUILD)/$1 LOG_DIR=$(FLOW_BUILD)/$1/logs \
        REPORTS_DIR=$(FLOW_BUILD)/$1/reports OBJECTS_DIR=$(FLOW_BUILD)/$1/objects \
        NUM_CORES=$(THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' LANE_VIEW_DIR=$(LANE_VIEW_DIR) \
@@ -69,7 +74,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The netlist is replaced only when its text changes, so that an edit which
 # leaves the netlist as it was does not start layout again
 define synthesis_rules
-$(FLOW_BUILD)/$1/1_2_yosys.stamp: $$($1_SOURCES) $$($1_SDC) $$($1_BLOCK_LIBS) $(TOOLS_DIR)/synth.tcl \
+$(FLOW_BUILD)/$1/1_2_yosys.stamp: $$($1_SOURCES) $$(call level_synth_sdc,$1) $$($1_SDC) $$($1_BLOCK_LIBS) \
+  $(TOOLS_DIR)/synth.tcl \
   $(FLOW_DIR)/flow.mk
 	mkdir -p $(FLOW_BUILD)/$1/reports $(FLOW_BUILD)/$1/synth
 	DESIGN_NAME=$1 \
@@ -80,7 +86,7 @@ $(FLOW_BUILD)/$1/1_2_yosys.stamp: $$($1_SOURCES) $$($1_SDC) $$($1_BLOCK_LIBS) $(
 	SYNTH_SOURCES='$$($1_SOURCES)' \
 	SYNTH_BLACKBOXES='$$($1_BLACKBOXES)' \
 	SYNTH_UNITS='$$($1_UNITS)' \
-	SYNTH_SDC=$$($1_SDC) \
+	SYNTH_SDC=$$(call level_synth_sdc,$1) \
 	SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_LIBS='$(SLOW_CELL_LIBS)' \
 	SYNTH_MACRO_LIBS='$$(foreach macro,$$($1_MACROS),$(ASAP7_DIR)/lib/NLDM/$$(macro).lib) $$($1_BLOCK_LIBS)' \
@@ -134,7 +140,7 @@ timing-$1: $(FLOW_BUILD)/$1/reports/3_place_timing.rpt
 endef
 
 define layout_rules
-$(call layout_step,$1,2_1_floorplan,$(FLOW_BUILD)/$1/1_synth.odb $(FLOW_DIR)/$1/config.mk \
+$(call layout_step,$1,2_1_floorplan,$(FLOW_BUILD)/$1/1_synth.odb $(call level_config,$1) \
   $(FLOW_DIR)/scripts/scan_swap.tcl $($1_FLOORPLAN_SCRIPTS))
 $(call layout_step,$1,2_2_floorplan_macro,$(FLOW_BUILD)/$1/2_1_floorplan.odb $($1_MACRO_SCRIPTS))
 $(call layout_step,$1,2_3_floorplan_tapcell,$(FLOW_BUILD)/$1/2_2_floorplan_macro.odb \
@@ -167,7 +173,7 @@ dtx_top_PIN_SCRIPTS       := $(FLOW_DIR)/scripts/top_pins.tcl
 # The stock flow writes the tree's constraints itself, so the tree stage is
 # saved without the copy of an SDC
 define backend_rules
-$(call layout_step,$1,4_1_cts,$(FLOW_BUILD)/$1/3_place.odb $(FLOW_DIR)/$1/config.mk $($1_CTS_SCRIPTS) \
+$(call layout_step,$1,4_1_cts,$(FLOW_BUILD)/$1/3_place.odb $(call level_config,$1) $($1_CTS_SCRIPTS) \
   $($1_SDC))
 $(FLOW_BUILD)/$1/4_cts.odb: $(FLOW_BUILD)/$1/4_1_cts.odb
 	$$(call orfs,$1) do-4_cts
