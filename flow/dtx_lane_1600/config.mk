@@ -1,0 +1,28 @@
+# ==============================================================================
+# config.mk  Layout settings of dtx_lane, 1.6 GHz grade
+# ==============================================================================
+
+# The grade starts from the release's settings and changes only what follows
+include $(abspath $(dir $(DESIGN_CONFIG))/../dtx_lane/config.mk)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The release's outline and pins, so that the grade drops into the same place
+# in the top. Core and die are the release's to the nanometre.
+export RELEASE_LANE_DIR ?= $(FLOW_ROOT)/build/dtx_lane
+export CORE_UTILIZATION =
+export DIE_AREA         = 0 0 84.223 96.556
+export CORE_AREA        = 1.026 1.080 83.214 95.310
+
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/lane_pins_1600.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/lane_post_cts_1600.tcl
+export LANE_SDC     = $(FLOW_ROOT)/constraints/dtx_lane_1600.func.sdc
+export DAC_BRANCH_LEVEL  ?= -1
+export DAC_BRANCH_BUFFER  = BUFx12f_ASAP7_75t_SL

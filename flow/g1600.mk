@@ -1,0 +1,33 @@
+# ==============================================================================
+# g1600.mk  Lane of the 1.6 GHz grade
+# ==============================================================================
+
+# The grade's lane runs the release's flow rules in a build folder of its own,
+# on its own settings and constraints. Synthesis takes the release's
+# constraints, so the grade starts from the release's netlist and layout
+# repair adds what 625 ps needs.
+G1600_BUILD := $(FLOW_BUILD)/g1600
+G1600_LANE  := $(G1600_BUILD)/dtx_lane
+G1600_TOP   := $(G1600_BUILD)/top
+
+G1600_LANE_SDC := $(FLOW_ROOT)/constraints/dtx_lane_1600.func.sdc
+G1600_LANE_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(G1600_BUILD) \
+  dtx_lane_CONFIG=$(FLOW_DIR)/dtx_lane_1600/config.mk \
+  dtx_lane_SDC=$(G1600_LANE_SDC) \
+  dtx_lane_SYNTH_SDC=$(FLOW_ROOT)/constraints/dtx_lane.func.sdc \
+  dtx_lane_PIN_SCRIPTS='$(FLOW_DIR)/scripts/lane_pins_1600.tcl $(FLOW_BUILD)/dtx_lane/3_2_place_iop.tcl' \
+  dtx_lane_CTS_SCRIPTS='$(FLOW_DIR)/scripts/lane_cts.tcl $(FLOW_DIR)/scripts/lane_post_cts_1600.tcl' \
+  RELEASE_LANE_DIR=$(FLOW_BUILD)/dtx_lane
+
+.PHONY: g1600-lane g1600-lane-grt g1600-lane-place
+g1600-lane-place: $(FLOW_BUILD)/dtx_lane/3_2_place_iop.tcl
+	$(G1600_LANE_MAKE) place-dtx_lane
+
+g1600-lane-grt: $(FLOW_BUILD)/dtx_lane/3_2_place_iop.tcl
+	$(G1600_LANE_MAKE) grt-dtx_lane
+
+g1600-lane: $(FLOW_BUILD)/dtx_lane/3_2_place_iop.tcl
+	$(G1600_LANE_MAKE) final-dtx_lane abstract-dtx_lane
+
+# The release's pin file comes with its placed database
+$(FLOW_BUILD)/dtx_lane/3_2_place_iop.tcl: $(FLOW_BUILD)/dtx_lane/3_2_place_iop.odb ;
