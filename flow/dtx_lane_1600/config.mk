@@ -24,5 +24,15 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/lane_pins_1600.tcl
 
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/lane_post_cts_1600.tcl
 export LANE_SDC     = $(FLOW_ROOT)/constraints/dtx_lane_1600.func.sdc
-export DAC_BRANCH_LEVEL  ?= -1
+
+# The RF-DAC output registers hang on four buffers fed from the net two
+# levels below their branch gate, for an insertion of about 180 ps against
+# 200 ps for the rest of the lclk family
+export LCLK_ROOT_AT_PIN  ?= 1
+export DAC_BRANCH_LEVEL  ?= 2
+export DAC_BRANCH_GROUPS ?= 4
 export DAC_BRANCH_BUFFER  = BUFx12f_ASAP7_75t_SL
+
+# Repair keeps 40 ps in hand where the paths allow it, which takes threshold
+# swaps to about 28% SLVT against the cap of 32%
+export SETUP_SLACK_MARGIN = 40

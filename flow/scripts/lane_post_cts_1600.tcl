@@ -100,7 +100,7 @@ lassign [$lclk_port getFirstPinLocation] found pin_x pin_y
 set core [$block getCoreArea]
 foreach iterm [$lclk_net getITerms] {
   set inst [$iterm getInst]
-  if {[is_tree_cell $inst]} {
+  if {$::env(LCLK_ROOT_AT_PIN) && [is_tree_cell $inst]} {
     set root_x [expr {max([$core xMin], $pin_x - [[$inst getMaster] getWidth] / 2)}]
     set root_y [$core yMin]
     $inst setLocation $root_x $root_y
@@ -146,15 +146,25 @@ if {$branch_level >= 0 && [llength $dac_registers] > 0} {
   }
   set feed [lindex $chain [expr {min($branch_level, [llength $chain] - 1)}]]
 
-  # One buffer for each half of the outputs, at the middle of its registers
-  set halves [dict create]
+  # DAC_BRANCH_GROUPS buffers, each for a run of registers from west to
+  # east, at the middle of its registers
+  set ordered {}
   foreach inst $dac_registers {
-    set side [expr {[string match {*_a*} [$inst getName]] ? "a" : "b"}]
-    dict lappend halves $side $inst
+    lappend ordered [list [lindex [$inst getLocation] 0] $inst]
+  }
+  set ordered [lmap entry [lsort -integer -index 0 $ordered] {lindex $entry 1}]
+  set groups $::env(DAC_BRANCH_GROUPS)
+  set size   [expr {int(ceil(double([llength $ordered]) / $groups))}]
+  set halves [dict create]
+  for {set group 0} {$group < $groups} {incr group} {
+    dict set halves $group [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
   }
   set buffer_master [[ord::get_db] findMaster $::env(DAC_BRANCH_BUFFER)]
   set old_leaves {}
   dict for {side registers} $halves {
+    if {[llength $registers] == 0} {
+      continue
+    }
     set sum_x 0
     set sum_y 0
     foreach inst $registers {
