@@ -31,3 +31,7 @@ g1600-lane: $(FLOW_BUILD)/dtx_lane/3_2_place_iop.tcl
 
 # The release's pin file comes with its placed database
 $(FLOW_BUILD)/dtx_lane/3_2_place_iop.tcl: $(FLOW_BUILD)/dtx_lane/3_2_place_iop.odb ;
+
+.PHONY: g1600-lane-images
+g1600-lane-images:
+	$(G1600_LANE_MAKE) image-dtx_lane units-image-dtx_lane
