@@ -17,6 +17,24 @@ dtx_lane,setup_slack_ns,0.027591
 dtx_lane,synth_cells,30668
 dtx_lane,timed_endpoints,22216
 dtx_lane,wire_length_um,124779
+dtx_lane_1600,bench_dac_samples_per_kcycle,2000
+dtx_lane_1600,bench_idle_from_ns,335.3
+dtx_lane_1600,bench_idle_to_ns,4408.4
+dtx_lane_1600,bench_steady_from_ns,3439.7
+dtx_lane_1600,bench_steady_to_ns,7029.7
+dtx_lane_1600,cell_area_um2,5277.89
+dtx_lane_1600,core_area_um2,7744.58
+dtx_lane_1600,die_area_um2,8132.24
+dtx_lane_1600,excepted_endpoints,768
+dtx_lane_1600,exceptions,16
+dtx_lane_1600,hold_slack_ns,0.010146
+dtx_lane_1600,max_delays_ns,10.625
+dtx_lane_1600,period_ns,0.625
+dtx_lane_1600,power_mw,46.5973
+dtx_lane_1600,setup_slack_ns,0.044785
+dtx_lane_1600,synth_cells,30668
+dtx_lane_1600,timed_endpoints,22216
+dtx_lane_1600,wire_length_um,137015
 dtx_top,bench_dac_samples_per_kcycle,2000
 dtx_top,bench_idle_from_ns,452
 dtx_top,bench_idle_to_ns,1992
