@@ -35,3 +35,32 @@ $(FLOW_BUILD)/dtx_lane/3_2_place_iop.tcl: $(FLOW_BUILD)/dtx_lane/3_2_place_iop.o
 .PHONY: g1600-lane-images
 g1600-lane-images:
 	$(G1600_LANE_MAKE) image-dtx_lane units-image-dtx_lane
+
+# ------------------------------------------------------------------------------
+# RF-DAC timing view of the grade's top
+# ------------------------------------------------------------------------------
+
+G1600_CORNERS      := slow fast typical
+G1600_TOP_FINAL    := $(G1600_TOP)/final
+G1600_NETLISTS     := $(G1600_LANE)/final/dtx_lane.v $(G1600_TOP_FINAL)/dtx_top.v
+G1600_VIEW_DIR     := $(G1600_TOP)/views
+G1600_RFDAC_VIEWS  := $(foreach corner,$(G1600_CORNERS),$(G1600_VIEW_DIR)/dtx_top_rfdac_$(corner).lib)
+G1600_FLAT_FUNC    := constraints/dtx_top_1600.flat.func.sdc
+
+$(G1600_VIEW_DIR)/dtx_top_rfdac_%.lib: $(G1600_LANE)/final/dtx_lane.gds $(G1600_TOP_FINAL)/dtx_top.gds \
+  scripts/rfdac_view.tcl scripts/spef_join.tcl $(G1600_FLAT_FUNC) constraints/dtx_top_1600.func.sdc
+	mkdir -p $(G1600_VIEW_DIR)
+	CORNER=$* NETLISTS="$(G1600_NETLISTS)" SPEF=$(G1600_TOP_FINAL)/dtx_top.spef \
+	  LANE_SPEF=$(G1600_LANE)/final/dtx_lane.spef SDC=$(G1600_FLAT_FUNC) VIEW_DIR=$(G1600_VIEW_DIR) \
+	  REPORT_DIR=$(G1600_TOP)/rfdac COMMIT=$(COMMIT) $(STA) scripts/rfdac_view.tcl
+
+.PHONY: g1600-rfdac-view g1600-rfdac-doc
+g1600-rfdac-view: $(G1600_RFDAC_VIEWS)
+
+# RUN names the run whose databases the document records
+g1600-rfdac-doc: g1600-rfdac-view
+	$(if $(RUN),,$(error RUN names the run that the document records))
+	python3 scripts/rfdac_table.py \
+	  $(foreach corner,$(G1600_CORNERS),--$(corner) $(G1600_VIEW_DIR)/dtx_top_rfdac_$(corner).csv) \
+	  --run $(RUN) --commit $(COMMIT) --lclk-period 625 --title "RF-DAC Output Timing, 1.6 GHz Grade" \
+	  --out $(DOC_DIR)/rfdac_timing_1600.rst
