@@ -12,6 +12,7 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 include flow/g1600.mk
+include flow/g1600_top.mk
 include eco/eco1.mk
 
 .PHONY: all model vectors function early floorplan-checks checks ci signoff handoff check-views generated-docs \

@@ -1,0 +1,379 @@
+# ==============================================================================
+# g1600_top_repair.tcl  Grade lanes in the ECO'd top, timing and repair
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+proc read_text {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+# ------------------------------------------------------------------------------
+# Lane abstract
+# ------------------------------------------------------------------------------
+
+# The routed top keeps the release lane's master, so the grade's abstract must
+# have exactly its size and pins: every pin with its direction, use, layers
+# and shapes. Anything else stops the stage.
+proc lef_outline {path} {
+  set width  ""
+  set height ""
+  set pins   [dict create]
+  set pin    ""
+  foreach line [split [read_text $path] \n] {
+    set words [regexp -all -inline {\S+} $line]
+    if {$pin ne ""} {
+      if {[llength $words] == 2 && [lindex $words 0] eq "END" && [lindex $words 1] eq $pin} {
+        set pin ""
+      } else {
+        dict lappend pins $pin [join $words]
+      }
+    } elseif {[lindex $words 0] eq "SIZE"} {
+      lassign $words - width - height
+    } elseif {[lindex $words 0] eq "PIN"} {
+      set pin [lindex $words 1]
+      dict set pins $pin {}
+    }
+  }
+  if {$width eq "" || [dict size $pins] == 0} {
+    utl::error FLW 1140 "g1600: no SIZE or no PIN in $path"
+  }
+  return [list $width $height $pins]
+}
+
+lassign [lef_outline $::env(G1600_RELEASE_LEF)] release_width release_height release_pins
+lassign [lef_outline $::env(G1600_LANE_LEF)] lane_width lane_height lane_pins
+if {$lane_width != $release_width || $lane_height != $release_height} {
+  utl::error FLW 1142 "g1600: lane abstract is $lane_width x $lane_height um, the release's\
+    $release_width x $release_height um"
+}
+set differing {}
+foreach name [lsort -unique [concat [dict keys $release_pins] [dict keys $lane_pins]]] {
+  if {![dict exists $lane_pins $name] || ![dict exists $release_pins $name]
+      || [dict get $lane_pins $name] ne [dict get $release_pins $name]} {
+    lappend differing $name
+  }
+}
+if {[llength $differing]} {
+  utl::error FLW 1143 "g1600: [llength $differing] lane pins differ from the release's,\
+    first [lrange $differing 0 4]"
+}
+utl::info FLW 1144 "g1600: lane abstract $::env(G1600_LANE_LEF) has the release's size\
+  ($lane_width x $lane_height um) and its [dict size $lane_pins] pins"
+
+# ------------------------------------------------------------------------------
+# Design, parasitics and constraints
+# ------------------------------------------------------------------------------
+
+# The grade lane's Liberty comes in through the corners' library lists. Port
+# budgets count from the built tree, so the parasitics are read before the
+# constraints.
+read_db $::env(G1600_START_ODB)
+set block [ord::get_db_block]
+set lane_master [[ord::get_db] findMaster dtx_lane]
+if {$lane_master eq "NULL"} {
+  utl::error FLW 1145 "g1600: the start database has no dtx_lane master"
+}
+set dbu [$block getDbUnitsPerMicron]
+if {[$lane_master getWidth] != round($lane_width * $dbu) || [$lane_master getHeight] != round($lane_height * $dbu)} {
+  utl::error FLW 1146 "g1600: the start database's lane master differs in size from the abstract"
+}
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(G1600_START_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Timing figures
+# ------------------------------------------------------------------------------
+
+set report [open $::env(REPORTS_DIR)/g1600_timing.rpt w]
+set picoseconds [sta::time_sta_ui 1e-12]
+proc ps {time} {
+  global picoseconds
+  return [expr {[sta::time_sta_ui $time] / $picoseconds}]
+}
+
+proc note {line} {
+  global report
+  puts $report $line
+  puts "g1600: $line"
+}
+
+# Worst and total negative slack by capture clock: setup at the slow corner,
+# hold at both
+proc clock_figures {label} {
+  set worst_all 1e30
+  foreach {check delay corner} {setup max slow hold min slow hold min fast} {
+    set worst [dict create]
+    set total [dict create]
+    foreach path_end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 \
+                        -endpoint_path_count 1] {
+      set clock [expr {[$path_end target_clk] eq "NULL" ? "unclocked" : [get_name [$path_end target_clk]]}]
+      set slack [ps [$path_end slack]]
+      if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} {
+        dict set worst $clock $slack
+      }
+      dict set total $clock 0.0
+    }
+    foreach path_end [find_timing_paths -path_delay $delay -corner $corner -slack_max 0 \
+                        -group_path_count 100000 -endpoint_path_count 1] {
+      set clock [expr {[$path_end target_clk] eq "NULL" ? "unclocked" : [get_name [$path_end target_clk]]}]
+      dict set total $clock [expr {[dict get $total $clock] + min(0.0, [ps [$path_end slack]])}]
+    }
+    foreach clock [lsort [dict keys $worst]] {
+      note [format "%-7s %-6s %-5s %-10s wns %8.1f tns %9.1f ps" $label $check $corner $clock \
+              [dict get $worst $clock] [dict get $total $clock]]
+      set worst_all [expr {min($worst_all, [dict get $worst $clock])}]
+    }
+  }
+  return $worst_all
+}
+
+# Each lane's worst RF-DAC path, split at the lane's pins: the top's lclk feed
+# up to the lane's lclk pin, the lane's own arc to its dac_ pin, and the top's
+# buffers and wire to the dacN pin
+proc dac_figures {label} {
+  foreach {check delay corner property} {setup max slow arrival_max_rise hold min fast arrival_min_rise} {
+    foreach lane {0 1 2 3} {
+      set path_end [lindex [find_timing_paths -to [get_ports dac${lane}_*] -path_delay $delay \
+                              -corner $corner] 0]
+      set points [$path_end points]
+      set feed   [get_property [get_pins u_lane$lane/lclk] $property]
+      set lane_pin [ps [[lindex $points 0] arrival]]
+      set port_pin [ps [[lindex $points end] arrival]]
+      note [format "%-7s %-6s %-5s dac%d %-20s slack %7.1f feed %5.1f lane %6.1f output %5.1f top %5.1f ps" \
+              $label $check $corner $lane [get_full_name [$path_end pin]] [ps [$path_end slack]] $feed \
+              [expr {$lane_pin - $feed}] [expr {$port_pin - $lane_pin}] [expr {$feed + $port_pin - $lane_pin}]]
+    }
+  }
+}
+
+clock_figures before
+dac_figures before
+
+# ------------------------------------------------------------------------------
+# Repair of the top's buffers
+# ------------------------------------------------------------------------------
+
+# Each buffer on a late path of the top is tried as every buffer of the kit
+# that layout may use, and keeps the one that gives its late ends the most
+# setup slack while hold keeps its margin at both corners. A cell within
+# 1 ps of the best but smaller is preferred, to keep the rows free.
+set setup_margin [expr {$::env(G1600_SETUP_MARGIN) * $picoseconds}]
+set hold_margin  $::env(G1600_HOLD_MARGIN)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set candidates {}
+foreach cell [get_lib_cells *_SS_*/BUFx*] {
+  if {![get_property $cell dont_use]} {
+    lappend candidates $cell
+  }
+}
+if {[llength $candidates] == 0} {
+  utl::error FLW 1147 "g1600: no buffer of the slow corner's libraries to size with"
+}
+
+proc worst_slack {pins delay corner} {
+  set worst 1e30
+  foreach path_end [find_timing_paths -through $pins -path_delay $delay -corner $corner \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [ps [$path_end slack]])}]
+  }
+  return $worst
+}
+
+proc size_buffer {inst} {
+  global candidates hold_margin
+  set pins  [get_pins -of_objects $inst -filter "direction == output"]
+  set start [get_lib_cells -of_objects $inst]
+  set best  ""
+  foreach cell $candidates {
+    replace_cell $inst $cell
+    set setup [worst_slack $pins max slow]
+    set hold  [expr {min([worst_slack $pins min slow], [worst_slack $pins min fast])}]
+    if {$hold < $hold_margin} {
+      continue
+    }
+    set area [get_property $cell area]
+    if {$best eq "" || $setup > [lindex $best 1] + 1.0
+        || ($setup > [lindex $best 1] - 1.0 && $area < [lindex $best 2])} {
+      set best [list $cell $setup $area]
+    }
+  }
+  if {$best eq ""} {
+    replace_cell $inst $start
+    return ""
+  }
+  replace_cell $inst [lindex $best 0]
+  return [get_name [lindex $best 0]]
+}
+
+# The router keeps the layout's wires and routes again only what changes
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Two rounds, since a buffer's best size depends on its neighbours' sizes
+set resized [dict create]
+for {set round 1} {$round <= 2} {incr round} {
+  set late [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+              -group_path_count 100000 -endpoint_path_count 1]
+  if {[llength $late] == 0} {
+    break
+  }
+  # Paths go stale once a cell changes, so the buffers are named first
+  set names {}
+  foreach path_end $late {
+    foreach point [lreverse [$path_end points]] {
+      set pin [$point pin]
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+        lappend names [get_full_name [get_cells -of_objects $pin]]
+      }
+    }
+  }
+  foreach name [lsort -unique $names] {
+    set inst [get_cells $name]
+    set master [get_name [get_lib_cells -of_objects $inst]]
+    if {![regexp {^BUFx} $master]} {
+      continue
+    }
+    if {![dict exists $resized $name]} {
+      dict set resized $name start $master
+    }
+    set cell [size_buffer $inst]
+    dict set resized $name now [expr {$cell eq "" ? $master : $cell}]
+  }
+}
+
+set changed {}
+dict for {name entry} $resized {
+  if {[dict get $entry now] ne [dict get $entry start]} {
+    lappend changed $name
+    note [format "resized %-24s %-22s -> %s" $name [dict get $entry start] [dict get $entry now]]
+  }
+}
+note "[llength $changed] of [dict size $resized] buffers on late paths resized"
+
+# ------------------------------------------------------------------------------
+# Placement of the resized buffers
+# ------------------------------------------------------------------------------
+
+# Fill and decap cells beside each resized buffer make room for it, and every
+# other cell is locked while the buffers are legalized. The fill stage closes
+# the gaps again.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach      [expr {2 * $dbu}]
+set spans      [dict create]
+set is_changed [dict create]
+foreach name $changed {
+  dict set is_changed $name 1
+  set box [[$block findInst $name] getBBox]
+  set first [expr {[$box yMin] / $row_height - 1}]
+  set last  [expr {([$box yMax] - 1) / $row_height + 1}]
+  for {set row $first} {$row <= $last} {incr row} {
+    dict lappend spans $row [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+  }
+}
+
+set cleared 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  if {![dict exists $spans $row]} {
+    continue
+  }
+  foreach span [dict get $spans $row] {
+    if {[$box xMax] > [lindex $span 0] && [$box xMin] < [lindex $span 1]} {
+      odb::dbInst_destroy $inst
+      incr cleared
+      break
+    }
+  }
+}
+note "$cleared fill and decap cells cleared beside the resized buffers"
+
+if {[llength $changed]} {
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $is_changed [$inst getName]] && [$inst isPlaced]} {
+      dict set statuses $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+  check_placement
+}
+
+# ------------------------------------------------------------------------------
+# Routing of the touched nets
+# ------------------------------------------------------------------------------
+
+set touched [dict create]
+foreach name $changed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+note "[dict size $touched] nets of the resized buffers routed again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/g1600_congestion.rpt
+
+if {[dict size $touched]} {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/g1600_route_drc.rpt -verbose 1]
+  if {[env_var_exists_and_non_empty OR_SEED]} {
+    lappend route_args -or_seed $::env(OR_SEED)
+  }
+  detailed_route {*}$route_args
+}
+
+# A net with two pins or more and no wire is left open
+set open {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    lappend open [$net getName]
+  }
+}
+if {[llength $open]} {
+  utl::error FLW 1148 "g1600: [llength $open] nets have no wire, first [lrange $open 0 4]"
+}
+
+# ------------------------------------------------------------------------------
+# Timing on the extracted layout
+# ------------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set worst_after [clock_figures after]
+dac_figures after
+close $report
+if {$worst_after < 0} {
+  utl::warn FLW 1149 "g1600: the top still misses by [format %.1f $worst_after] ps after repair"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/g1600_1_repair.odb.new
+orfs_write_sdc $::env(RESULTS_DIR)/g1600_1_repair.sdc.new
