@@ -102,6 +102,13 @@ equiv-eco1-synth: $(call equiv_build)/eco1/synth.stamp $(call equiv_build)/eco1/
 equiv-eco1: $(call equiv_build)/eco1/final/dtx_top.v $(call equiv_build)/eco1/synth.stamp $(call equiv_build)/eco1/tree.stamp
 	$(call eco1_prove,$(call equiv_build)/eco1/final/dtx_top.v,$(call equiv_build)/equiv/eco1/final)
 
+# The grade's top, which keeps the ECO's netlist and resizes buffers only,
+# against the same patched copy of the RTL
+.PHONY: equiv-g1600-top
+equiv-g1600-top: $(call equiv_build)/g1600/top/final/dtx_top.v $(call equiv_build)/eco1/synth.stamp \
+  $(call equiv_build)/eco1/tree.stamp
+	$(call eco1_prove,$(call equiv_build)/g1600/top/final/dtx_top.v,$(call equiv_build)/equiv/g1600/top)
+
 # ------------------------------------------------------------------------------
 # Check of the check
 # ------------------------------------------------------------------------------
