@@ -165,12 +165,33 @@ dac_figures before
 # ------------------------------------------------------------------------------
 
 # Each buffer on a late path of the top is tried as every buffer of the kit
-# that layout may use, and keeps the one that gives its late ends the most
-# setup slack while hold keeps its margin at both corners. A cell within
-# 1 ps of the best but smaller is preferred, to keep the rows free.
+# that layout may use, up to twice its own area so that the rows around it
+# can take it. Of the cells that bring every end through it to its setup
+# target, it keeps the one with the most hold slack, so that a hold buffer
+# gives up no more delay than it must. Where none reaches the target, it
+# keeps the fastest, or a smaller one within 1 ps of it. Hold keeps its
+# margin at both corners in either case.
 set setup_margin [expr {$::env(G1600_SETUP_MARGIN) * $picoseconds}]
 set hold_margin  $::env(G1600_HOLD_MARGIN)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The lanes' views time their inputs against the lane's lclk pin, while a
+# scan chain's first register inside the lane may sit on lclk/4, whose setup
+# uncertainty is 61.4 ps larger, and the lane's own cells take their 5%
+# derate only in flat timing. Paths from the top into a lane on an lclk
+# therefore keep a larger setup target.
+set lane_margin [expr {$::env(G1600_LANE_INPUT_MARGIN) * $picoseconds}]
+set lane_inputs [get_pins -of_objects [get_cells u_lane*] -filter "direction == input"]
+
+proc setup_target {path_end} {
+  set target $::env(G1600_SETUP_MARGIN)
+  set clock [$path_end target_clk]
+  if {$clock ne "NULL" && [string match lclk* [get_name $clock]]
+      && [regexp {^u_lane[0-9]+/} [get_full_name [$path_end pin]]]} {
+    set target [expr {$target + $::env(G1600_LANE_INPUT_MARGIN)}]
+  }
+  return $target
+}
 
 set candidates {}
 foreach cell [get_lib_cells *_SS_*/BUFx*] {
@@ -191,55 +212,82 @@ proc worst_slack {pins delay corner} {
   return $worst
 }
 
-proc size_buffer {inst} {
+# Least setup slack over the setup target of the ends through the pins
+proc setup_excess {pins} {
+  set worst 1e30
+  foreach path_end [find_timing_paths -through $pins -path_delay max -corner slow \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [ps [$path_end slack]] - [setup_target $path_end])}]
+  }
+  return $worst
+}
+
+proc size_buffer {inst original} {
   global candidates hold_margin
   set pins  [get_pins -of_objects $inst -filter "direction == output"]
   set start [get_lib_cells -of_objects $inst]
+  set limit [expr {2.0 * [get_property [lindex [get_lib_cells */$original] 0] area] + 1e-6}]
+  set met   ""
   set best  ""
   foreach cell $candidates {
+    if {[get_property $cell area] > $limit} {
+      continue
+    }
     replace_cell $inst $cell
-    set setup [worst_slack $pins max slow]
-    set hold  [expr {min([worst_slack $pins min slow], [worst_slack $pins min fast])}]
+    set hold [expr {min([worst_slack $pins min slow], [worst_slack $pins min fast])}]
     if {$hold < $hold_margin} {
       continue
     }
-    set area [get_property $cell area]
-    if {$best eq "" || $setup > [lindex $best 1] + 1.0
-        || ($setup > [lindex $best 1] - 1.0 && $area < [lindex $best 2])} {
-      set best [list $cell $setup $area]
+    set excess [setup_excess $pins]
+    set area   [get_property $cell area]
+    if {$excess >= 0 && ($met eq "" || $hold > [lindex $met 1] + 1.0
+                          || ($hold > [lindex $met 1] - 1.0 && $area < [lindex $met 2]))} {
+      set met [list $cell $hold $area]
+    }
+    if {$best eq "" || $excess > [lindex $best 1] + 1.0
+        || ($excess > [lindex $best 1] - 1.0 && $area < [lindex $best 2])} {
+      set best [list $cell $excess $area]
     }
   }
-  if {$best eq ""} {
-    replace_cell $inst $start
-    return ""
-  }
-  replace_cell $inst [lindex $best 0]
-  return [get_name [lindex $best 0]]
+  set chosen [expr {$met ne "" ? [lindex $met 0] : [lindex $best 0]}]
+  replace_cell $inst [expr {$chosen eq "" ? $start : $chosen}]
+  return [expr {$chosen eq "" ? "" : [get_name $chosen]}]
 }
 
 # The router keeps the layout's wires and routes again only what changes
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Two rounds, since a buffer's best size depends on its neighbours' sizes
+# A buffer's best size depends on its neighbours', so the first round
+# speeds up the late paths buffer by buffer, from each end backwards, and two
+# more rounds try every resized buffer again, which gives back the hold that
+# the target leaves. Paths go stale once a cell changes, so the buffers of
+# each round are named first.
 set resized [dict create]
-for {set round 1} {$round <= 2} {incr round} {
-  set late [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
-              -group_path_count 100000 -endpoint_path_count 1]
-  if {[llength $late] == 0} {
-    break
+for {set round 1} {$round <= 3} {incr round} {
+  set names [dict create]
+  foreach name [dict keys $resized] {
+    dict set names $name 1
   }
-  # Paths go stale once a cell changes, so the buffers are named first
-  set names {}
-  foreach path_end $late {
+  foreach path_end [concat \
+      [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+         -group_path_count 100000 -endpoint_path_count 1] \
+      [find_timing_paths -to $lane_inputs -path_delay max -corner slow \
+         -slack_max [expr {$setup_margin + $lane_margin}] -group_path_count 100000 -endpoint_path_count 1]] {
+    if {[ps [$path_end slack]] >= [setup_target $path_end]} {
+      continue
+    }
     foreach point [lreverse [$path_end points]] {
       set pin [$point pin]
       if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
-        lappend names [get_full_name [get_cells -of_objects $pin]]
+        dict set names [get_full_name [get_cells -of_objects $pin]] 1
       }
     }
   }
-  foreach name [lsort -unique $names] {
+  if {[dict size $names] == 0} {
+    break
+  }
+  foreach name [dict keys $names] {
     set inst [get_cells $name]
     set master [get_name [get_lib_cells -of_objects $inst]]
     if {![regexp {^BUFx} $master]} {
@@ -248,9 +296,137 @@ for {set round 1} {$round <= 2} {incr round} {
     if {![dict exists $resized $name]} {
       dict set resized $name start $master
     }
-    set cell [size_buffer $inst]
+    set cell [size_buffer $inst [dict get $resized $name start]]
     dict set resized $name now [expr {$cell eq "" ? $master : $cell}]
   }
+}
+
+note "[dict size $resized] buffers on late paths tried"
+
+# ------------------------------------------------------------------------------
+# Repair of slew and load
+# ------------------------------------------------------------------------------
+
+# A lane's input can load the top's net more than the release lane did, so
+# the driver of each net with a slew or load beyond its limit is sized within
+# its own function (the name's stem before the drive), to the smallest cell
+# that clears the net while setup and hold keep their margins. A slew must
+# end a margin below its limit, since sign-off extracts the wires afresh.
+set slew_share [expr {1.0 - $::env(G1600_SLEW_MARGIN) / 100.0}]
+
+# Pins beyond a limit, each with the kind and value of its limit
+proc limit_violators {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  set pins [dict create]
+  set kind ""
+  foreach line [split $text \n] {
+    if {[regexp {^max (slew|capacitance)} $line -> kind]} {
+      continue
+    }
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> pin limit]} {
+      dict set pins $pin [list $kind $limit]
+    }
+  }
+  return $pins
+}
+
+proc cell_stem {name} {
+  if {[regexp {^(.+?)x(p?[0-9]+f?)_ASAP7_75t_(R|L|SL)$} $name -> stem]} {
+    return $stem
+  }
+  return ""
+}
+
+proc net_pins {inst} {
+  set names {}
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net]} {
+      lappend names {*}[lmap other [get_pins -quiet -of_objects $net] {get_full_name $other}]
+      lappend names {*}[lmap port [get_ports -quiet -of_objects $net] {get_full_name $port}]
+    }
+  }
+  return $names
+}
+
+set stems [dict create]
+foreach cell [get_lib_cells *_SS_*/*] {
+  set stem [cell_stem [get_name $cell]]
+  if {$stem ne "" && ![get_property $cell dont_use] && ![regexp {^(DFF|SDF|DHL|DLL|ICG|TIE)} $stem]} {
+    dict lappend stems $stem $cell
+  }
+}
+
+proc size_for_limits {inst limits} {
+  global stems hold_margin slew_share
+  set start [get_lib_cells -of_objects $inst]
+  set stem  [cell_stem [get_name $start]]
+  if {![dict exists $stems $stem]} {
+    return ""
+  }
+  set pins  [get_pins -of_objects $inst -filter "direction == output"]
+  set floor [expr {min($::env(G1600_SETUP_MARGIN), [worst_slack $pins max slow])}]
+  set best  ""
+  foreach cell [dict get $stems $stem] {
+    replace_cell $inst $cell
+    if {[worst_slack $pins max slow] < $floor
+        || min([worst_slack $pins min slow], [worst_slack $pins min fast]) < $hold_margin} {
+      continue
+    }
+    set net  [net_pins $inst]
+    set over [llength [lmap pin [dict keys [limit_violators]] {expr {$pin in $net ? $pin : [continue]}}]]
+    dict for {pin limit} $limits {
+      lassign $limit kind value
+      if {$kind eq "slew" && $pin in $net && [get_property [get_pins $pin] slew_max] > $slew_share * $value} {
+        incr over
+      }
+    }
+    set area [get_property $cell area]
+    if {$best eq "" || $over < [lindex $best 1] || ($over == [lindex $best 1] && $area < [lindex $best 2])} {
+      set best [list $cell $over $area]
+    }
+  }
+  replace_cell $inst [expr {$best eq "" ? $start : [lindex $best 0]}]
+  return [expr {$best eq "" ? "" : [get_name [lindex $best 0]]}]
+}
+
+set limits [limit_violators]
+foreach name [dict keys $limits] {
+  note "beyond its [lindex [dict get $limits $name] 0] limit of [lindex [dict get $limits $name] 1]: $name"
+}
+# A larger driver loads its own inputs more, so a second round follows
+for {set round 1} {$round <= 2} {incr round} {
+  set drivers {}
+  foreach name [dict keys [limit_violators]] {
+    set object [get_pins -quiet $name]
+    if {[llength $object] == 0} {
+      set object [get_ports -quiet $name]
+    }
+    foreach net [get_nets -quiet -of_objects $object] {
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set inst [get_full_name [get_cells -of_objects $pin]]
+        if {![[[$block findInst $inst] getMaster] isBlock]} {
+          lappend drivers $inst
+        }
+      }
+    }
+  }
+  if {[llength $drivers] == 0} {
+    break
+  }
+  foreach name [lsort -unique $drivers] {
+    set inst [get_cells $name]
+    set master [get_name [get_lib_cells -of_objects $inst]]
+    if {![dict exists $resized $name]} {
+      dict set resized $name start $master
+    }
+    set cell [size_for_limits $inst $limits]
+    dict set resized $name now [expr {$cell eq "" ? $master : $cell}]
+  }
+}
+set left [dict keys [limit_violators]]
+if {[llength $left]} {
+  utl::warn FLW 1151 "g1600: [llength $left] pins keep a slew or load beyond the limit, first [lrange $left 0 4]"
 }
 
 set changed {}
@@ -260,14 +436,14 @@ dict for {name entry} $resized {
     note [format "resized %-24s %-22s -> %s" $name [dict get $entry start] [dict get $entry now]]
   }
 }
-note "[llength $changed] of [dict size $resized] buffers on late paths resized"
+note "[llength $changed] cells resized"
 
 # ------------------------------------------------------------------------------
-# Placement of the resized buffers
+# Placement of the resized cells
 # ------------------------------------------------------------------------------
 
-# Fill and decap cells beside each resized buffer make room for it, and every
-# other cell is locked while the buffers are legalized. The fill stage closes
+# Fill and decap cells beside each cell that grew make room for it, and
+# every other cell is locked while the resized ones are legalized. The fill stage closes
 # the gaps again.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set reach      [expr {2 * $dbu}]
@@ -275,7 +451,12 @@ set spans      [dict create]
 set is_changed [dict create]
 foreach name $changed {
   dict set is_changed $name 1
-  set box [[$block findInst $name] getBBox]
+  set inst [$block findInst $name]
+  set start_width [[[ord::get_db] findMaster [dict get $resized $name start]] getWidth]
+  if {[[$inst getMaster] getWidth] <= $start_width} {
+    continue
+  }
+  set box [$inst getBBox]
   set first [expr {[$box yMin] / $row_height - 1}]
   set last  [expr {([$box yMax] - 1) / $row_height + 1}]
   for {set row $first} {$row <= $last} {incr row} {
@@ -301,7 +482,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-note "$cleared fill and decap cells cleared beside the resized buffers"
+note "$cleared fill and decap cells cleared beside the resized cells"
 
 if {[llength $changed]} {
   set statuses [dict create]
@@ -336,7 +517,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-note "[dict size $touched] nets of the resized buffers routed again"
+note "[dict size $touched] nets of the resized cells routed again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/g1600_congestion.rpt
 
