@@ -189,36 +189,45 @@ miter-fault: eco1
 
 # On the grade's top, with the grade's lanes inside it. The benches that take
 # a period run with every lclk at 625 ps.
-G1600_FINAL     := $(patsubst $(ROOT)/%,%,$(G1600_TOP)/final)
-G1600_LANE_NETS := $(patsubst $(ROOT)/%,%,$(G1600_TOP_LANE)/final/dtx_lane.v)
-G1600_NETLISTS  := $(G1600_LANE_NETS) $(G1600_FINAL)/dtx_top.v
-G1600_LCLK_NS   := 0.625
+G1600_CHECK_FINAL    := $(patsubst $(ROOT)/%,%,$(G1600_TOP)/final)
+G1600_CHECK_LANE     := $(patsubst $(ROOT)/%,%,$(G1600_TOP_LANE)/final/dtx_lane.v)
+G1600_CHECK_NETLISTS := $(G1600_CHECK_LANE) $(G1600_CHECK_FINAL)/dtx_top.v
+G1600_CHECK_LCLK_NS  := 0.625
 
-.PHONY: final-checks-g1600-top miter-g1600-top
+.PHONY: final-checks-g1600-top dac-paths-g1600-top miter-g1600-top
 final-checks-g1600-top:
 	status=0; \
-	LCLK_NS=$(G1600_LCLK_NS) scripts/four_state.sh dtx_top $(G1600_NETLISTS) || status=1; \
-	scripts/slvt_share.py --level dtx_top $(G1600_FINAL)/dtx_top.def || status=1; \
-	LEVEL=dtx_top NETLISTS="$(G1600_NETLISTS)" SPEF=$(G1600_FINAL)/dtx_top.spef \
+	LCLK_NS=$(G1600_CHECK_LCLK_NS) scripts/four_state.sh dtx_top $(G1600_CHECK_NETLISTS) || status=1; \
+	scripts/slvt_share.py --level dtx_top $(G1600_CHECK_FINAL)/dtx_top.def || status=1; \
+	LEVEL=dtx_top NETLISTS="$(G1600_CHECK_NETLISTS)" SPEF=$(G1600_CHECK_FINAL)/dtx_top.spef \
 	  LANE_SPEF=$(G1600_TOP_LANE)/final/dtx_lane.spef SDC=constraints/dtx_top_1600.flat.func.sdc \
 	  REPORT_DIR=$(G1600_TOP)/clock_tree $(STA) scripts/clock_tree.tcl || status=1; \
-	NETLISTS="$(G1600_NETLISTS)" SPEF=$(G1600_FINAL)/dtx_top.spef \
+	NETLISTS="$(G1600_CHECK_NETLISTS)" SPEF=$(G1600_CHECK_FINAL)/dtx_top.spef \
 	  LANE_SPEF=$(G1600_TOP_LANE)/final/dtx_lane.spef REPORT_DIR=$(G1600_TOP)/flat \
 	  SDC_FUNC=constraints/dtx_top_1600.flat.func.sdc SDC_SHIFT=constraints/dtx_top.flat.shift.sdc \
 	  $(STA) scripts/flat_timing.tcl || status=1; \
-	scripts/scan_flush.sh $(G1600_FINAL)/dtx_top.v 72 $(G1600_LANE_NETS) || status=1; \
-	LCLK_NS=$(G1600_LCLK_NS) NETLISTS="$(G1600_NETLISTS)" SPEF=$(G1600_FINAL)/dtx_top.spef \
+	scripts/scan_flush.sh $(G1600_CHECK_FINAL)/dtx_top.v 72 $(G1600_CHECK_LANE) || status=1; \
+	LCLK_NS=$(G1600_CHECK_LCLK_NS) NETLISTS="$(G1600_CHECK_NETLISTS)" SPEF=$(G1600_CHECK_FINAL)/dtx_top.spef \
 	  SDC=constraints/dtx_top_1600.func.sdc scripts/idle_power.sh dtx_top || status=1; \
 	$(MAKE) --no-print-directory miter-g1600-top || status=1; \
 	$(MAKE) --no-print-directory equiv-g1600-top || status=1; \
 	exit $$status
+
+# The four RF-DAC paths of the grade's top, flat from each lclkN pin through
+# the lane's output register to the dacN pins, split at the lanes' pins
+dac-paths-g1600-top: $(G1600_TOP)/final/dtx_top.gds
+	for corner in SS FF; do \
+	  CORNER=$$corner NETLISTS="$(G1600_CHECK_NETLISTS)" SPEF=$(G1600_CHECK_FINAL)/dtx_top.spef \
+	    LANE_SPEF=$(G1600_TOP_LANE)/final/dtx_lane.spef SDC=constraints/dtx_top_1600.flat.func.sdc \
+	    REPORT_DIR=$(G1600_TOP)/dac_paths $(STA) scripts/dac_paths.tcl || exit 1; \
+	done
 
 # The grade's top against the ECO's synthesized netlist, which its layout
 # started from, with the grade lane's pins
 miter-g1600-top: $(G1600_TOP)/final/dtx_top.gds
 	CELL_LIBS='$(SLOW_CELL_LIBS)' \
 	BLOCK_LIBS='$(foreach macro,$(dtx_top_MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib) $(G1600_TOP_VIEWS)/dtx_lane_slow.lib' \
-	  scripts/netlist_miter.sh build/eco1/synth/dtx_top.v $(G1600_FINAL)/dtx_top.v build/miter/g1600-top
+	  scripts/netlist_miter.sh build/eco1/synth/dtx_top.v $(G1600_CHECK_FINAL)/dtx_top.v build/miter/g1600-top
 
 latency:
 	scripts/latency.sh
