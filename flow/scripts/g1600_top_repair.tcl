@@ -394,6 +394,7 @@ set limits [limit_violators]
 foreach name [dict keys $limits] {
   note "beyond its [lindex [dict get $limits $name] 0] limit of [lindex [dict get $limits $name] 1]: $name"
 }
+
 # A larger driver loads its own inputs more, so a second round follows
 for {set round 1} {$round <= 2} {incr round} {
   set drivers {}
