@@ -40,3 +40,4 @@ bench-rates-lane-1,4cbfd5e,dtx_lane,bench,-,-,-,-,-,-,-,lane bench at lclk 0.678
 bench-rates-top-1,3146971,dtx_top_eco1,bench,-,-,-,-,-,-,-,ECO'd top bench at lclk 0.678168 0.65 0.625 ns; 12 of 12 runs pass at each rate incl. adapt_live with four lanes streaming; mutants 28/30 18/20 (survivors 6 7 95 110)
 signoff-6,c2d8e2d,dtx_lane,signoff,0.0276,0.000,0.0148,0,0,5141,-,whole make signoff THREADS=8 from a fresh clone (3237 s); SIGNOFF PASS (29 checks); own checks pass; bench 12 runs 0.38 s incl. range at 0.625 ns; mutants 29/30 all 19/20 control (survivors 9 94); layout equals signoff-5
 signoff-6,c2d8e2d,dtx_top_eco1,signoff,0.0302,0.000,0.0092,-,0,3190,-,same run; SIGNOFF PASS (31 checks incl. levels frozen goals record); layout figures equal signoff-5; bench 12 runs 12.9 s incl. adapt_live at 0.625 ns; mutants 28/30 all 18/20 control (survivors 6 7 95 110); own checks pass incl. miter-eco1 equiv-eco1-synth equiv-eco1
+g1600-top-1,214d461,dtx_top_1600,eco,0.0467,0.000,0.0092,-,0,3195.6,23072,ECO'd top with the grade lanes at lclk 0.625 ns; 216 top cells resized for 3 slew misses and flat lclkN_div4 -11.5 ps on scan inputs; flat div4 +18.3 ps after; dac +46.8 to +47.0 ps SS and +137.8 ps FF flat; sign-off --only 8 checks pass; own checks pass
