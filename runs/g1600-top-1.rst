@@ -195,7 +195,9 @@ The worst path of lane 0 at SS reads as follows.
          335.0   data required time
           47.0   slack (MET)
 
-The top's part of the window is 53 ps at SS, against the 42 ps that the grade lane's budget of
+Of the lane's 235.2 ps in this path, 164.5 ps is its tree from the lclk pin to the output
+register's clock (the early branch) and 70.7 ps runs from that clock through the register, an
+inverter and the lane's output buffer. The top's part of the window is 53 ps at SS, against the 42 ps that the grade lane's budget of
 312 ps assumed. Most of it is the top's ``BUFx2`` port buffer (43 ps into the 5 fF load). The
 lane meets its own budget with 48 ps to spare, so the top keeps 47 ps. Sizing the port buffers
 is the lever left: on the release lane below it took 24 ps off each ``dac`` path.
