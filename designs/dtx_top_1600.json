@@ -108,7 +108,7 @@
   "flow": {
     "config": "flow/dtx_top/config.mk",
     "sdc": [
-      "constraints/dtx_top.func.sdc"
+      "constraints/dtx_top_1600.func.sdc"
     ]
   },
   "goal": {
