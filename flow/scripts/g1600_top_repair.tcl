@@ -304,6 +304,60 @@ for {set round 1} {$round <= 3} {incr round} {
 note "[dict size $resized] buffers on late paths tried"
 
 # ------------------------------------------------------------------------------
+# RF-DAC port buffers
+# ------------------------------------------------------------------------------
+
+# The window at the dacN pins is split between the lane and the top, and the
+# top's part (the lclk feed to the lane's pin, and the buffer and wire from
+# the lane's dac_ pin to the top's) must stay within G1600_DAC_TOP_BUDGET.
+# Where it does not, the port's buffer takes the size that gives the least
+# top part, up to twice its own area.
+proc dac_top_part {port} {
+  set path_end [lindex [find_timing_paths -to $port -path_delay max -corner slow] 0]
+  set points   [$path_end points]
+  set lane     [lindex [split [get_full_name [$path_end startpoint]] /] 0]
+  set feed     [get_property [get_pins $lane/lclk] arrival_max_rise]
+  return [expr {$feed + [ps [[lindex $points end] arrival]] - [ps [[lindex $points 0] arrival]]}]
+}
+
+set dac_budget $::env(G1600_DAC_TOP_BUDGET)
+set dac_sized  0
+foreach port [get_ports dac*] {
+  if {[dac_top_part $port] <= $dac_budget} {
+    continue
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+  set inst   [get_cells -of_objects $driver]
+  set name   [get_full_name $inst]
+  set master [get_name [get_lib_cells -of_objects $inst]]
+  if {![regexp {^BUFx} $master]} {
+    continue
+  }
+  set limit [expr {2.0 * [get_property [lindex [get_lib_cells */$master] 0] area] + 1e-6}]
+  set best  [list $master [dac_top_part $port]]
+  foreach cell $candidates {
+    if {[get_property $cell area] > $limit} {
+      continue
+    }
+    replace_cell $inst $cell
+    if {min([worst_slack $driver min slow], [worst_slack $driver min fast]) < $hold_margin} {
+      continue
+    }
+    set part [dac_top_part $port]
+    if {$part < [lindex $best 1] - 0.5} {
+      set best [list [get_name $cell] $part]
+    }
+  }
+  replace_cell $inst [lindex [get_lib_cells */[lindex $best 0]] 0]
+  if {![dict exists $resized $name]} {
+    dict set resized $name start $master
+  }
+  dict set resized $name now [lindex $best 0]
+  incr dac_sized
+}
+note "$dac_sized RF-DAC port buffers sized for the top's part of the window"
+
+# ------------------------------------------------------------------------------
 # Repair of slew and load
 # ------------------------------------------------------------------------------
 
