@@ -23,6 +23,17 @@ case $level in
 esac
 bench=tests/fourstate/four_state_${level#dtx_}_tb.sv
 
+# lclk period in ns, the release's unless LCLK_NS names another
+lclk_ns=${LCLK_NS:-0.678168}
+period_args=()
+work=$root/build/checks/fourstate/$level
+if [[ -n ${LCLK_NS:-} ]]; then
+    [[ $LCLK_NS =~ ^[0-9]*\.?[0-9]+$ ]] && python3 -c "import sys; sys.exit(float('$LCLK_NS') <= 0)" \
+        || cannot_run "LCLK_NS '$LCLK_NS' is no period in ns"
+    period_args=("+lclk_ns=$LCLK_NS")
+    work=$work-lclk$LCLK_NS
+fi
+
 # ------------------------------------------------------------------------------
 # Sources
 # ------------------------------------------------------------------------------
@@ -52,7 +63,6 @@ done
 [[ -n ${SIM_TOP_FLAG:-} ]] || cannot_run "SIM_TOP_FLAG is not set (run through make)"
 read -ra simulate <<< "$SIM_CMD"
 
-work=$root/build/checks/fourstate/$level
 mkdir -p "$work"
 mapfile -t models < <(scripts/kit_models.sh "$root/build/checks/kit") || cannot_run "no kit cell models"
 [[ ${#models[@]} -gt 0 ]] || cannot_run "no kit cell models"
@@ -67,7 +77,7 @@ for file in "$bench" "${sources[@]}" rtl/macros/*.sv; do
     absolute+=("$root/$file")
 done
 (cd "$work" && timeout 1200 "${simulate[@]}" "${absolute[@]}" "${models[@]}" \
-    "${netlist_flags[@]}" "$SIM_TOP_FLAG" "four_state_${level#dtx_}_tb") > "$log" 2>&1
+    "${netlist_flags[@]}" "$SIM_TOP_FLAG" "four_state_${level#dtx_}_tb" "${period_args[@]}") > "$log" 2>&1
 status=$?
 
 grep '^four_state:' "$log"
@@ -77,8 +87,14 @@ if [[ $status -ne 0 || -z $count ]]; then
     cannot_run "simulation of the $source_kind ended with status $status, see $log"
 fi
 
+# The simulated period must be the one asked for, within the simulator's 1 ps
+measured=$(sed -n 's/^four_state: lclk period \([0-9.]*\) ns$/\1/p' "$log")
+[[ -n $measured ]] || cannot_run "no lclk period in $log"
+python3 -c "import sys; sys.exit(abs($measured - $lclk_ns) > 0.001)" \
+    || cannot_run "lclk ran at $measured ns, not $lclk_ns ns"
+
 verdict=PASS
 [[ $count -eq 0 ]] || verdict=FAIL
-echo "four_state: $level from X, $source_kind"
+echo "four_state: $level from X, $source_kind, lclk $lclk_ns ns"
 echo "FIGURE $figure $count ports limit 0 $verdict"
 [[ $verdict == PASS ]]

@@ -23,6 +23,18 @@ case $level in
     *)        cannot_run "no level $level (dtx_lane or dtx_top)" ;;
 esac
 
+# lclk period in ns, the release's unless LCLK_NS names another. The bench
+# takes it as its design period, and the constraints must give it too.
+lclk_ns=${LCLK_NS:-0.678168}
+period_args=()
+run_tag=$level-$source_kind
+if [[ -n ${LCLK_NS:-} ]]; then
+    [[ $LCLK_NS =~ ^[0-9]*\.?[0-9]+$ ]] && python3 -c "import sys; sys.exit(float('$LCLK_NS') <= 0)" \
+        || cannot_run "LCLK_NS '$LCLK_NS' is no period in ns"
+    period_args=("+period_ns=$LCLK_NS")
+    run_tag=$run_tag-lclk$LCLK_NS
+fi
+
 # The power netlist is the routed one with its parasitics unless NETLISTS and
 # SPEF name others. SPEF=none leaves wires out and is said in the result.
 if [[ $level == dtx_top ]]; then
@@ -67,7 +79,7 @@ case $source_kind in
         ;;
 esac
 
-work=$root/build/checks/power/$level-$source_kind
+work=$root/build/checks/power/$run_tag
 mkdir -p "$work"
 bench=(tb/${level}_tb.sv tests/power/${level}_activity.sv "${sources[@]}" rtl/macros/*.sv "${models[@]}")
 
@@ -77,7 +89,7 @@ declare -A power
 for run in idle workload; do
     log=$work/$run.log
     timeout 1200 "${simulate[@]}" "${bench[@]}" "${netlist_flags[@]}" "$SIM_TOP_FLAG" ${level}_tb \
-        +test=$run > "$log" 2>&1
+        +test=$run "${period_args[@]}" > "$log" 2>&1
     grep -q '^BENCH PASS' "$log" || { tail -5 "$log" >&2; cannot_run "bench run $run did not pass, see $log"; }
     from=$(sed -n 's/^FIGURE \(idle\|steady\|load\)_from_ns \([0-9.]*\)$/\2/p' "$log" | head -1)
     to=$(sed -n 's/^FIGURE \(idle\|steady\|load\)_to_ns \([0-9.]*\)$/\2/p' "$log" | head -1)
@@ -85,21 +97,27 @@ for run in idle workload; do
 
     vcd=$work/$run.vcd
     timeout 1200 "${simulate[@]}" "${bench[@]}" "${dump_flags[@]}" "$SIM_TOP_FLAG" ${level}_tb \
-        "$SIM_TOP_FLAG" ${level}_activity +test=$run +activity_file="$vcd" \
+        "$SIM_TOP_FLAG" ${level}_activity +test=$run "${period_args[@]}" +activity_file="$vcd" \
         +activity_from_ns="$from" +activity_to_ns="$to" +activity_depth=$depth > "$work/$run.dump.log" 2>&1
     [[ -s $vcd ]] || { tail -5 "$work/$run.dump.log" >&2; cannot_run "no activity dump for $run"; }
+
+    # The simulated period must be the one asked for, within the simulator's 1 ps
+    measured=$(sed -n 's/^activity: lclk period \([0-9.]*\) ns$/\1/p' "$work/$run.dump.log")
+    [[ -n $measured ]] || cannot_run "no lclk period in $work/$run.dump.log"
+    python3 -c "import sys; sys.exit(abs($measured - $lclk_ns) > 0.001)" \
+        || cannot_run "lclk of $run ran at $measured ns, not $lclk_ns ns"
 
     python3 scripts/activity_map.py "$vcd" "$work/$run.saif" "${netlists[@]}" \
         --scope ${level}_tb.dut --top $level > "$work/$run.map.log" 2>&1 \
         || { cat "$work/$run.map.log" >&2; cannot_run "activity of $run could not be mapped"; }
     rm -f "$vcd"
 
-    TOP=$level NETLISTS="${netlists[*]}" SPEF=$spef SAIF=$work/$run.saif SCOPE=${level}_tb/dut \
+    TOP=$level NETLISTS="${netlists[*]}" SPEF=$spef SAIF=$work/$run.saif SCOPE=${level}_tb/dut LCLK_NS=$lclk_ns \
         openroad -no_init -no_splash -threads 3 -exit scripts/idle_power.tcl > "$work/$run.power.log" 2>&1
     watts=$(sed -n 's/^idle_power: standard_cells \([-+0-9.eE]*\) .*/\1/p' "$work/$run.power.log")
     [[ -n $watts ]] || { tail -5 "$work/$run.power.log" >&2; cannot_run "no power for $run"; }
     power[$run]=$watts
-    echo "idle_power: $run window $from to $to ns, $(sed 's/^activity_map: [0-9.]* ns, //' "$work/$run.map.log")"
+    echo "idle_power: $run window $from to $to ns, lclk $measured ns, $(sed 's/^activity_map: [0-9.]* ns, //' "$work/$run.map.log")"
     echo "idle_power: $run standard cells $watts W"
 done
 

@@ -20,6 +20,7 @@ set netlists [setting NETLISTS build/$top/final/$top.v]
 set spef     [setting SPEF build/$top/final/$top.spef]
 set sdc      [setting SDC constraints/$top.func.sdc]
 set saif     [setting SAIF ""]
+set lclk_ns  [setting LCLK_NS 0.678168]
 set scope    [setting SCOPE ${top}_tb/dut]
 set platform [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set macros   {fakeregfile_128x64 fakeram_256x64 fakeram7_128x64}
@@ -73,6 +74,18 @@ if {[catch {
   read_saif -scope $scope $saif
 } message]} {
   cannot_run $message
+}
+
+# The constraints' LO clocks must run at the bench's period, within 1 ps
+set lo_clocks [get_clocks -quiet {lclk lclk0 lclk1 lclk2 lclk3}]
+if {[llength $lo_clocks] == 0} {
+  cannot_run "no lclk clock in $sdc"
+}
+foreach clock $lo_clocks {
+  set period [expr {[get_property $clock period] / [sta::time_sta_ui 1e-9]}]
+  if {abs($period - $lclk_ns) > 0.001} {
+    cannot_run "[get_name $clock] has a period of $period ns in $sdc, the bench ran at $lclk_ns ns"
+  }
 }
 
 # ------------------------------------------------------------------------------

@@ -20,6 +20,17 @@ cannot_run() {
     exit 2
 }
 
+# lclk period in ns, the release's unless LCLK_NS names another
+lclk_ns=${LCLK_NS:-0.678168}
+period_args=()
+work=$root/build/checks/latency
+if [[ -n ${LCLK_NS:-} ]]; then
+    [[ $LCLK_NS =~ ^[0-9]*\.?[0-9]+$ ]] && python3 -c "import sys; sys.exit(float('$LCLK_NS') <= 0)" \
+        || cannot_run "LCLK_NS '$LCLK_NS' is no period in ns"
+    period_args=("+lclk_ns=$LCLK_NS")
+    work=$root/build/checks/latency-lclk$LCLK_NS
+fi
+
 # ------------------------------------------------------------------------------
 # Sources
 # ------------------------------------------------------------------------------
@@ -47,14 +58,19 @@ mapfile -t models < <(scripts/kit_models.sh "$root/build/checks/kit") || cannot_
 # Simulation
 # ------------------------------------------------------------------------------
 
-work=$root/build/checks/latency
 mkdir -p "$work"
 log=$work/simulation.log
-(cd "$work" && timeout 600 "${simulate[@]}" "${absolute[@]}" "${models[@]}" "$SIM_TOP_FLAG" latency_tb) \
-    > "$log" 2>&1
+(cd "$work" && timeout 600 "${simulate[@]}" "${absolute[@]}" "${models[@]}" "$SIM_TOP_FLAG" latency_tb \
+    "${period_args[@]}") > "$log" 2>&1
 status=$?
 grep '^latency:' "$log"
 [[ $status -eq 0 ]] || { tail -5 "$log" >&2; cannot_run "simulation ended with status $status, see $log"; }
+
+# The simulated period must be the one asked for, within the simulator's 1 ps
+measured=$(sed -n 's/^latency: lclk period \([0-9.]*\) ns$/\1/p' "$log")
+[[ -n $measured ]] || cannot_run "no lclk period in $log"
+python3 -c "import sys; sys.exit(abs($measured - $lclk_ns) > 0.001)" \
+    || cannot_run "lclk ran at $measured ns, not $lclk_ns ns"
 
 failed=0
 for paths in 2 1; do

@@ -36,10 +36,35 @@ module four_state_lane_tb;
   logic lclk  = 1'b0;
   logic bbclk = 1'b0;
 
-  initial forever #(LCLK_NS / 2.0) lclk = ~lclk;
+  // +lclk_ns=P runs lclk at P ns. Its edges are then placed from their ideal
+  // times, because the simulator rounds every delay to 1 ps and a half period
+  // of 0.3125 ns would otherwise give 0.626 ns.
+  initial begin : lclk_wave
+    real lclk_ns;
+    real edge_ns;
+    if ($value$plusargs("lclk_ns=%f", lclk_ns)) begin
+      if (!(lclk_ns > 0.0)) $fatal(1, "four_state: lclk_ns must be a positive period");
+      edge_ns = 0.0;
+      forever begin
+        edge_ns += lclk_ns / 2.0;
+        #(edge_ns - $realtime);
+        lclk = ~lclk;
+      end
+    end
+    forever #(LCLK_NS / 2.0) lclk = ~lclk;
+  end
   initial begin
     #0.287;
     forever #(BBCLK_NS / 2.0) bbclk = ~bbclk;
+  end
+
+  // Period as simulated, which the script holds to the one it asked for
+  initial begin : lclk_measure
+    realtime first_ns;
+    repeat (100) @(posedge lclk);
+    first_ns = $realtime;
+    repeat (1000) @(posedge lclk);
+    $display("four_state: lclk period %0.6f ns", ($realtime - first_ns) / 1000.0);
   end
 
   // ===========================================================================

@@ -29,12 +29,35 @@ module four_state_top_tb;
   logic       bbclk = 1'b0;
   logic       pclk  = 1'b0;
 
-  // The four LO clocks differ slightly, as separate dividers would
+  // The four LO clocks differ slightly, as separate dividers would.
+  // +lclk_ns=P runs them near P ns, with edges placed from their ideal times,
+  // because the simulator rounds every delay to 1 ps.
   for (genvar lane = 0; lane < 4; lane++) begin : g_lclk
     initial begin
+      real lclk_ns;
+      real edge_ns;
+      if ($value$plusargs("lclk_ns=%f", lclk_ns)) begin
+        if (!(lclk_ns > 0.0)) $fatal(1, "four_state: lclk_ns must be a positive period");
+        edge_ns = 0.05 * lane;
+        #(edge_ns);
+        forever begin
+          edge_ns += lclk_ns * (1.0 + 0.0007 * lane) / 2.0;
+          #(edge_ns - $realtime);
+          lclk[lane] = ~lclk[lane];
+        end
+      end
       #(0.05 * lane);
       forever #(LCLK_NS * (1.0 + 0.0007 * lane) / 2.0) lclk[lane] = ~lclk[lane];
     end
+  end
+
+  // Period as simulated, which the script holds to the one it asked for
+  initial begin : lclk_measure
+    realtime first_ns;
+    repeat (100) @(posedge lclk[0]);
+    first_ns = $realtime;
+    repeat (1000) @(posedge lclk[0]);
+    $display("four_state: lclk period %0.6f ns", ($realtime - first_ns) / 1000.0);
   end
   initial begin
     #0.287;
