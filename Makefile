@@ -190,6 +190,41 @@ latency:
 	scripts/latency.sh
 
 # ------------------------------------------------------------------------------
+# Own checks of the 1.6 GHz grade
+# ------------------------------------------------------------------------------
+
+# The grade's lane at lclk 625 ps, on its own routed files. G1600_LANE_FINAL
+# may name other files of the same level, for a check of the scripts alone.
+G1600_LCLK_NS       := 0.625
+G1600_LANE_SDC_FUNC := constraints/dtx_lane_1600.func.sdc
+G1600_LANE_FINAL    ?= build/g1600/dtx_lane/final
+
+.PHONY: final-checks-g1600-lane latency-g1600 four-state-g1600
+
+# Design, bench, coverage and mutants at lclk 625 ps
+$(eval $(call function_rules,dtx_lane_1600))
+
+final-checks-g1600-lane:
+	status=0; \
+	LCLK_NS=$(G1600_LCLK_NS) scripts/four_state.sh dtx_lane $(G1600_LANE_FINAL)/dtx_lane.v || status=1; \
+	scripts/slvt_share.py --level dtx_lane $(G1600_LANE_FINAL)/dtx_lane.def || status=1; \
+	LEVEL=dtx_lane NETLISTS=$(G1600_LANE_FINAL)/dtx_lane.v SPEF=$(G1600_LANE_FINAL)/dtx_lane.spef \
+	  SDC=$(G1600_LANE_SDC_FUNC) $(STA) scripts/clock_tree.tcl || status=1; \
+	scripts/scan_flush.sh $(G1600_LANE_FINAL)/dtx_lane.v 16 || status=1; \
+	LCLK_NS=$(G1600_LCLK_NS) NETLISTS=$(G1600_LANE_FINAL)/dtx_lane.v SPEF=$(G1600_LANE_FINAL)/dtx_lane.spef \
+	  SDC=$(G1600_LANE_SDC_FUNC) scripts/idle_power.sh dtx_lane || status=1; \
+	exit $$status
+
+latency-g1600:
+	LCLK_NS=$(G1600_LCLK_NS) scripts/latency.sh
+
+four-state-g1600:
+	status=0; \
+	LCLK_NS=$(G1600_LCLK_NS) scripts/four_state.sh dtx_lane || status=1; \
+	LCLK_NS=$(G1600_LCLK_NS) scripts/four_state.sh dtx_top || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Released top
 # ------------------------------------------------------------------------------
 
