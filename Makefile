@@ -199,10 +199,18 @@ G1600_LCLK_NS       := 0.625
 G1600_LANE_SDC_FUNC := constraints/dtx_lane_1600.func.sdc
 G1600_LANE_FINAL    ?= build/g1600/dtx_lane/final
 
-.PHONY: final-checks-g1600-lane latency-g1600 four-state-g1600
+.PHONY: check-floorplan-g1600-lane final-checks-g1600-lane latency-g1600 four-state-g1600
 
 # Design, bench, coverage and mutants at lclk 625 ps
 $(eval $(call function_rules,dtx_lane_1600))
+
+# The placed lane against the release's die, core, pins, tables and keep-outs
+G1600_LANE_PLACED ?= $(G1600_LANE)/3_place.def
+
+check-floorplan-g1600-lane:
+	LEVEL=dtx_lane_1600 DEF=$(G1600_LANE_PLACED) RELEASE_DEF=$(FLOW_BUILD)/dtx_lane/3_place.def \
+	CONFIG='$(FLOW_DIR)/dtx_lane/config.mk $(FLOW_DIR)/dtx_lane_1600/config.mk' \
+	LEFS='$(dtx_lane_LEFS)' $(CHECK_SHELL) $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
 final-checks-g1600-lane:
 	status=0; \

@@ -19,27 +19,42 @@ proc pass {text} {
 # Targets
 # ------------------------------------------------------------------------------
 
+# The 1.6 GHz grade's lane keeps the release's die, core, pins and tables,
+# read from the release's placed DEF, in place of a utilization target
 set targets [dict create \
-  dtx_lane [dict create utilization 64 max_utilization 80 top_layer M6 supply_layer M6 chains 16] \
-  dtx_top  [dict create aspect 2.4 aspect_tolerance 0.2 channel 12 edge 6 top_layer M7 chains 8]]
+  dtx_lane      [dict create utilization 64 max_utilization 80 top_layer M6 supply_layer M6 chains 16] \
+  dtx_lane_1600 [dict create design dtx_lane die {84.223 96.556} release RELEASE_DEF keepout {2 1} \
+                   max_utilization 80 top_layer M6 supply_layer M6 chains 16] \
+  dtx_top       [dict create aspect 2.4 aspect_tolerance 0.2 channel 12 edge 6 top_layer M7 chains 8]]
 if {![dict exists $targets $level]} {
   puts "FAIL: no targets for level '$level'"
   exit 1
 }
 set target [dict get $targets $level]
+set design $level
+if {[dict exists $target design]} {
+  set design [dict get $target design]
+}
 
 # ------------------------------------------------------------------------------
 # Settings and layout
 # ------------------------------------------------------------------------------
 
+# CONFIG may list several files, each of which overrides the ones before it
 set settings [dict create]
-set config [open $::env(CONFIG)]
-foreach line [split [read $config] "\n"] {
-  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach config_file $::env(CONFIG) {
+  if {![file exists $config_file]} {
+    puts "FAIL: settings $config_file are missing"
+    exit 1
   }
+  set config [open $config_file]
+  foreach line [split [read $config] "\n"] {
+    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
+  }
+  close $config
 }
-close $config
 
 proc setting {name} {
   global settings
@@ -131,11 +146,187 @@ if {[dict exists $target utilization]} {
   }
 }
 
+if {[dict exists $target release]} {
+  if {[setting CORE_UTILIZATION] ne ""} {
+    fail "CORE_UTILIZATION is '[setting CORE_UTILIZATION]', but the core is the release's"
+  }
+  if {$utilization > [dict get $target max_utilization]} {
+    fail [format "placed utilization %.1f%% is above %d%%" $utilization [dict get $target max_utilization]]
+  } else {
+    pass [format "placed utilization %.1f%% in the release's core" $utilization]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Die, core, pins and tables against the release
+# ------------------------------------------------------------------------------
+
+# Pins, die, core rows and tables of a DEF written by the flow, as a dict
+proc read_release_def {path} {
+  set orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MYR90 FE MXR90}
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set found [dict create pins [dict create] tables [dict create] rows {}]
+
+  if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> units]} {
+    error "no UNITS in $path"
+  }
+  dict set found units $units
+  if {![regexp {\nDIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $text -> x0 y0 x1 y1]} {
+    error "no rectangular DIEAREA in $path"
+  }
+  dict set found die [list $x0 $y0 $x1 $y1]
+
+  foreach {line site x y} [regexp -all -inline -line {^ROW \S+ (\S+) (-?\d+) (-?\d+) .*$} $text] {
+    dict lappend found rows [list $x $y]
+  }
+
+  if {![regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $text -> pins_text]} {
+    error "no PINS section in $path"
+  }
+  foreach statement [lrange [split $pins_text ";"] 0 end-1] {
+    if {![regexp {^\s*- (\S+) } $statement -> name]} {
+      error "unparsed pin statement '[string range [string trim $statement] 0 60]'"
+    }
+    if {![regexp {\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)} $statement -> px py orient]} {
+      error "pin $name has no place in $path"
+    }
+    if {$orient ne "N"} {
+      error "pin $name is placed $orient, only N is read"
+    }
+    set shapes {}
+    foreach {all layer x0 y0 x1 y1} [regexp -all -inline \
+        {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $statement] {
+      lappend shapes [list $layer [expr {$px + $x0}] [expr {$py + $y0}] [expr {$px + $x1}] [expr {$py + $y1}]]
+    }
+    if {[llength $shapes] == 0} {
+      error "pin $name has no shape in $path"
+    }
+    dict set found pins $name [lsort $shapes]
+  }
+
+  foreach {line name x y orient} [regexp -all -inline -line \
+      {^\s*- (\S+) fakeregfile_128x64 \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;$} $text] {
+    dict set found tables $name [list $x $y [dict get $orients $orient]]
+  }
+  return $found
+}
+
+if {[dict exists $target release]} {
+  set variable [dict get $target release]
+  if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
+    puts "FAIL: $variable must name the release's placed DEF"
+    exit 1
+  }
+  if {[catch {read_release_def $::env($variable)} release]} {
+    puts "FAIL: release DEF $::env($variable) could not be read: $release"
+    exit 1
+  }
+  if {[dict get $release units] != $dbu} {
+    fail "the release's DEF has [dict get $release units] units per micron, this layout $dbu"
+  }
+
+  # Die
+  lassign [dict get $target die] die_x die_y
+  set die_now [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set die_wanted [list 0 0 [expr {round($die_x * $dbu)}] [expr {round($die_y * $dbu)}]]
+  if {$die_now ne [dict get $release die]} {
+    fail "die $die_now differs from the release's [dict get $release die]"
+  } elseif {$die_now ne $die_wanted} {
+    fail "die $die_now is not the outline of $die_x x $die_y um"
+  } else {
+    pass "die [um [$die dx]] x [um [$die dy]] um, the release's"
+  }
+  set die_setting [list 0 0 $die_x $die_y]
+  if {[regexp -all -inline {\S+} [setting DIE_AREA]] ne $die_setting} {
+    fail "DIE_AREA is '[setting DIE_AREA]', the release's outline is $die_setting"
+  }
+
+  # Core, as the rows span it
+  set rows_now [lsort [lmap row [$block getRows] {
+    lassign [$row getOrigin] x y
+    list $x $y
+  }]]
+  if {$rows_now ne [lsort [dict get $release rows]]} {
+    fail "[llength $rows_now] rows, not at the release's [llength [dict get $release rows]] row origins"
+  } else {
+    pass "core [um [$core dx]] x [um [$core dy]] um at ([um [$core xMin]], [um [$core yMin]]), the release's rows"
+  }
+
+  # Pins by name, layer and place
+  set release_pins [dict get $release pins]
+  set moved {}
+  set names {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    lappend names $name
+    set shapes {}
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {![dict exists $release_pins $name]} {
+      lappend moved "$name (not in the release)"
+    } elseif {[lsort $shapes] ne [dict get $release_pins $name]} {
+      set was [lindex [dict get $release_pins $name] 0]
+      set now [lindex [lsort $shapes] 0]
+      lappend moved [format "%s (%s at %s %s um, release %s at %s %s um)" $name \
+        [lindex $now 0] [um [lindex $now 1]] [um [lindex $now 2]] [lindex $was 0] [um [lindex $was 1]] [um [lindex $was 2]]]
+    }
+  }
+  foreach name [dict keys $release_pins] {
+    if {$name ni $names} {
+      lappend moved "$name (missing)"
+    }
+  }
+  if {[llength $moved] > 0} {
+    fail "[llength $moved] pins differ from the release's, such as [lrange $moved 0 3]"
+  } else {
+    pass "[llength $names] pins on the release's layers and places"
+  }
+
+  # Tables where the release has them
+  set tables_now [dict create]
+  foreach inst [instances_of fakeregfile_128x64] {
+    lassign [$inst getLocation] x y
+    dict set tables_now [$inst getName] [list $x $y [$inst getOrient]]
+  }
+  if {[lsort -stride 2 $tables_now] ne [lsort -stride 2 [dict get $release tables]]} {
+    fail "tables at '$tables_now', the release has '[dict get $release tables]'"
+  } else {
+    pass "tables at the release's places and orientations"
+  }
+
+  # Keep-out: no cell within the rows' halo around a table
+  lassign [dict get $target keepout] halo_x halo_y
+  foreach table [instances_of fakeregfile_128x64] {
+    set box [$table getBBox]
+    set x0 [expr {[$box xMin] - round($halo_x * $dbu)}]
+    set x1 [expr {[$box xMax] + round($halo_x * $dbu)}]
+    set y0 [expr {[$box yMin] - round($halo_y * $dbu)}]
+    set y1 [expr {[$box yMax] + round($halo_y * $dbu)}]
+    set inside {}
+    foreach inst [$block getInsts] {
+      set cell [$inst getBBox]
+      if {$inst ne $table && [$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
+        lappend inside [$inst getName]
+      }
+    }
+    if {[llength $inside] > 0} {
+      fail "[llength $inside] cells within $halo_x x $halo_y um of [$table getName], such as [lrange $inside 0 3]"
+    } else {
+      pass "keep-out of $halo_x x $halo_y um around [$table getName] clear"
+    }
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Outline, macros and keep-outs
 # ------------------------------------------------------------------------------
 
-if {$level eq "dtx_lane"} {
+if {$design eq "dtx_lane"} {
   set tables [instances_of fakeregfile_128x64]
   if {[llength $tables] != 2} {
     fail "[llength $tables] tables, 2 expected"
@@ -279,7 +470,7 @@ foreach bterm [$block getBTerms] {
   }
   set edge [edge_of $bterm]
   set x [mid_x [$bterm getBBox]]
-  if {$level eq "dtx_lane"} {
+  if {$design eq "dtx_lane"} {
     switch -glob -- $name {
       lclk      { set ok [expr {$edge eq "south" && abs($x - [$die xCenter]) <= $width / 10}] }
       dac_*     { set ok [expr {$edge eq "south" && abs($x - [$die xCenter]) <= $width / 4}] }
