@@ -84,7 +84,8 @@ if {[llength $lo_clocks] == 0} {
 foreach clock $lo_clocks {
   set period [expr {[get_property $clock period] / [sta::time_sta_ui 1e-9]}]
   if {abs($period - $lclk_ns) > 0.001} {
-    cannot_run "[get_name $clock] has a period of $period ns in $sdc, the bench ran at $lclk_ns ns"
+    cannot_run [format "%s has a period of %.6f ns in %s, the bench ran at %s ns" \
+                  [get_name $clock] $period $sdc $lclk_ns]
   }
 }
 
