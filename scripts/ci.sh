@@ -49,6 +49,12 @@ miss() {
 ) &
 function_job=$!
 
+# The 1.6 GHz grade's lane runs beside them, since its bench needs no layout
+(
+    step function-lane-1600 make function-dtx_lane_1600 THREADS=4
+) &
+grade_function_job=$!
+
 step model            make model
 step vectors          make vectors
 
@@ -68,6 +74,16 @@ step flow-top         make final-dtx_top
 step eco1             make eco1
 step floorplan-lane   make check-floorplan-dtx_lane
 step floorplan-top    make check-floorplan-dtx_top
+
+# The grade's lane starts from the release's netlist, die and pins. Its own
+# checks on the routed lane are mostly simulation, so they run beside the
+# routed checks below.
+step flow-lane-1600      make g1600-lane THREADS=4
+step floorplan-lane-1600 make check-floorplan-g1600-lane
+(
+    step checks-lane-1600 make final-checks-g1600-lane
+) &
+grade_checks_job=$!
 
 # The routed levels must have no unconstrained endpoint, unmatched constraint,
 # illegal macro, unconnected supply, unrouted net, router violation or negative
@@ -99,7 +115,14 @@ step four-state-lane  make four-state-dtx_lane
 step four-state-top   make four-state-dtx_top
 step latency          make latency
 
+# The grade's own checks at lclk 625 ps. The four-state run on the grade's
+# netlist writes where the one on its RTL does, so it must have ended.
+wait $grade_checks_job
+step four-state-1600  make four-state-g1600
+step latency-1600     make latency-g1600
+
 wait $function_job
+wait $grade_function_job
 
 # ------------------------------------------------------------------------------
 # Verdict
