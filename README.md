@@ -346,7 +346,9 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model's self-test, the vector check, the sign-off command's function checks (design,
 bench, coverage, mutants) at both levels, the flow at full size through detailed routing at both
 levels, the routed-level checks of the sign-off command, its early checks on the placed levels, the
-floorplan check, equivalence of the final netlists to the RTL, and the project's own checks.
+floorplan check, equivalence of the final netlists to the RTL, and the project's own checks. The
+1.6 GHz grade's lane runs beside the release's: its flow, floorplan check, function checks and own
+checks at lclk 625 ps.
 
 Other targets:
 
@@ -361,6 +363,9 @@ Other targets:
 | `make bench-rates` | both levels' benches on the RTL with every lclk at 0.678168, 0.65 and 0.625 ns (`BENCH_RATES`), from copies of the design files in `build/rates/` |
 | `make trial-lane LCLK_PS=625` | the lane's flow through global route with the lclk family at another period, in `build/trial-lclk625/`, on a copy of its constraints |
 | `make final-checks-dtx_lane`, `make final-checks-dtx_top` | the own checks on a routed level |
+| `make g1600-lane` | the 1.6 GHz grade's lane to GDS and views, in `build/g1600/dtx_lane/`, from the release's netlist, die and pins |
+| `make function-dtx_lane_1600`, `make check-floorplan-g1600-lane`, `make final-checks-g1600-lane` | the grade's lane: function checks at lclk 625 ps, the placed lane against the release's die, core, pins and tables, and the own checks on the routed lane at 625 ps |
+| `make latency-g1600`, `make four-state-g1600` | latency and four-state on the RTL at lclk 625 ps (the scripts take the period from `LCLK_NS`, 0.678168 ns unless set) |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty at SS, FF and typical, netlist, SPEF, DEF and both modes' SDC of each level, and the top's RF-DAC timing view |
 | `make check-views` | loads every hand-off view in the tool that reads it and writes `doc/handoff_views.rst` |
 | `make generated-docs RUN=run` | the load check, RF-DAC timing, port slacks, layout and scan tables, and unit pictures, from the routed levels |
