@@ -495,9 +495,14 @@ ci:
 # ------------------------------------------------------------------------------
 
 # Release 1.0's top is rebuilt as the ECO's start, and the ECO'd top is the
-# one signed off
-signoff: final-dtx_lane abstract-dtx_lane final-dtx_top eco1
+# one signed off. The 1.6 GHz grade's lane starts from the release lane's
+# netlist, die and pins, and its top from the ECO'd top.
+signoff: final-dtx_lane abstract-dtx_lane final-dtx_top eco1 g1600-lane g1600-top
 	$(SIGNOFF) run signoff/dtx_lane.toml -j $(THREADS)
 	$(MAKE) final-checks-dtx_lane
 	$(SIGNOFF) run signoff/dtx_top_eco1.toml -j $(THREADS)
 	$(MAKE) final-checks-eco1
+	$(SIGNOFF) run signoff/dtx_lane_1600.toml -j $(THREADS)
+	$(MAKE) final-checks-g1600-lane
+	$(SIGNOFF) run signoff/dtx_top_1600.toml -j $(THREADS)
+	$(MAKE) final-checks-g1600-top

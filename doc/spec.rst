@@ -697,6 +697,41 @@ Clock tree at SS                              250
 An early estimate had about 350 ps of tree and missed this window by about 105 ps. The target is
 therefore set at about 250 ps for all three lane trees.
 
+At the 1.6 GHz grade the period is 625 ps and the window from the lclkN pin is 335 ps. The top's
+own part of the path is the lclk feed from the lclkN pin to the lane's lclk pin and the buffer and
+wire from the lane's ``dac_`` pin to the top's. Release 1.3's top took about 42 to 53 ps there, far
+more than the 10 ps allowed above, so the grade splits the window as given below. The budgets are
+the grade's, and the measured figures come from the grade's routed levels timed flat at SS (runs
+g1600-lane-1 and g1600-top-1).
+
+==========================================  ======  ========
+Term                                        Budget  Measured
+==========================================  ======  ========
+lclk period                                    625
+Setup uncertainty                              -20
+Output delay at the top's pins                -270
+Window from the top's lclkN pin                335
+Top's lclk feed and output buffer and wire     -42      28.1
+Window at the lane (output delay 312 ps)       293     238.1
+Same, less the 5% late derate                  279
+Flop, output inverter, buffer and wire        -104      70.7
+Clock tree to the output registers             175     164.5
+==========================================  ======  ========
+
+The lane's constraints therefore carry an output delay of 312 ps on its ``dac_`` outputs, which
+meets the floor of 280 ps in the limits. A lane that met only 280 ps would deliver its outputs up
+to 32 ps later, and would leave the top short. Release 1.3's lane, which signed off against 280 ps
+at 678 ps, missed by 23.3 ps in the grade's top. The top's repair sizes its RF-DAC port buffers to
+keep its part within 42 ps.
+
+The flop, inverter, buffer and wire figure is the trial's estimate at global route with the
+derate. The insertion target of the output registers follows as 279 - 104 = 175 ps. Those
+registers hang on four buffers of their own, fed two levels below the lane's branch gate, so that
+they come earlier than the rest of the lclk family (188 ps at the latest), while the skew across the
+lane's lclk trees stays within the 60 ps limit. Placement sees the window from the start, since
+before the tree is built the output registers take 175 ps of ideal latency and the capturing edge
+at the pin takes none.
+
 9.4 Limits
 ----------
 
