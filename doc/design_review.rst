@@ -416,3 +416,96 @@ W11  Before the tree, the 250 ps ideal         low       The release's constrain
 
 No limit of the release was changed. The lane's trial was not routed in detail, extracted or signed
 off, so W9 and W10 rest on global-route estimates.
+
+7. Release 2.0: 1.6 GHz Grade
+=============================
+
+The lane and the ECO'd top were built again for lclk at 1.6 GHz with the testbench of release 1.3
+held fixed, and both grades were signed off by one ``make signoff``. X1 to X3 close W9 to W11, X4 to
+X7 record the decisions of the grade, and X8 to X12 the grade's own findings. The runs are
+g1600-lane-1 (the lane's levers and routed lane) and g1600-top-1 (the top's stage and flat timing).
+
+===  ========================================  ========  ==================================  ========================
+No.  Failing case                              Severity  Fix                                 Covered by
+===  ========================================  ========  ==================================  ========================
+X1   W9: at 1.6 GHz the top's ``dac0`` to      medium    The grade's lane meets an output    flat timing of the
+     ``dac3`` outputs missed by 23.3 ps with             delay of 312 ps with +48.1 ps, and  grade's top
+     release 1.3's lane (measured on the                 the top keeps its part within 42    (``final-checks-g1600-
+     grade's top, run g1600-top-1).                      ps. The four outputs keep about     top``), sign-off of
+                                                         +69 ps at SS.                       ``dtx_top_1600``
+
+X2   W10: the trial's die came out 1.2%        medium    The grade takes the release's die,  ``check-floorplan-g1600-
+     larger than the release's, with the                 core and pin file, and starts from  lane``, the LEF check of
+     pins moved.                                         the release's netlist. Its LEF      ``make g1600-top``,
+                                                         equals the release's byte for       frozen ports, pins and
+                                                         byte.                               outline of the top
+
+X3   W11: before the tree the capture edge     low       Before the tree the grade's         run g1600-lane-1,
+     of the ``dac_`` outputs took the ideal              constraints time the outputs from   section 2
+     latency, so placement did not see the               the pin (no latency on the capture
+     window.                                             edge) and give the output
+                                                         registers 175 ps of ideal latency.
+
+X4   A lane that meets 280 ps at 625 ps        medium    The window is split as the          specification, section
+     leaves the top up to about 30 ps short,             specification, section 9.3 gives    9.3; run g1600-top-1
+     since the top's part of the path is                 it: 312 ps at the lane, 42 ps for
+     about 42 to 53 ps, not 10.                          the top. The top's RF-DAC port
+                                                         buffers are sized to keep its part
+                                                         at 29.9 ps flat.
+
+X5   The tree builder gives no insertion       low       The output registers hang on four   run g1600-lane-1
+     target per register, and the trial's                buffers two levels below their
+     tree clocked the output registers at                branch gate, at 170.5 ps, inside
+     198 ps against the target of 175 ps.                the target. Skew across the lclk
+                                                         trees is 19.0 ps, and the clocks
+                                                         check lists the 60 registers as
+                                                         clocked apart.
+
+X6   The grade must not change release 1.3.    medium    The grade's settings, constraints   release sign-off with
+                                                         and hooks are files of their own,   the record check, and
+                                                         and the flow names them on make's   the release lane
+                                                         command line. The release lane      rebuilt byte for byte
+                                                         rebuilt from the changed flow
+                                                         gave databases equal to run
+                                                         signoff-6's.
+
+X7   The grade's starting utilization.         low       The grade synthesizes with the      run g1600-lane-1,
+                                                         release's constraints, so it        section 1
+                                                         starts from the release's netlist
+                                                         at 64.2% of the release's core.
+                                                         Repair at 625 ps took it to 76%.
+
+X8   The top's flat timing missed lclk/4       medium    The lanes' views time a scan input  flat timing of the
+     setup by up to 11.5 ps on scan inputs               against lclk with lclk's            grade's top
+     of the lclk chains, which the lane's                uncertainty and no derate on the
+     view passed by 49.8 ps.                             lane's cells. The top's repair
+                                                         keeps a setup target 75 ps larger
+                                                         on paths into a lane on an lclk,
+                                                         and the scan inputs now keep +18.2
+                                                         ps flat.
+
+X9   Three pins of the top broke their slew    low       The top's repair sizes the driver   electrical check of
+     limit at SS, the worst at the grade                 of each net beyond a limit, within  ``dtx_top_1600``
+     lane's ``bb_tdata[12]``, which loads                its function, to 10% below the
+     the net with 13.3 fF against 0.69 fF in             limit.
+     the release lane.
+
+X10  The release's repair margin of 10 ps      low       The grade's lane repairs with a     run g1600-lane-1,
+     left the multiply at +16.5 ps at global             margin of 40 ps, which took the     section 2
+     route, with slack that threshold swaps              registers to +40.7 ps at 27.6%
+     could take.                                         SLVT. A margin of 50 ps gave +51.5
+                                                         ps at 30.8% and was not taken.
+
+X11  Hold in the grade's lane is +10.1 ps at   low       Not changed. The top's flat hold    sign-off of both grade
+     sign-off against +14.8 ps in the                    reads +13.8 ps on lclk and +10.1    levels
+     release, because repair at 625 ps used              ps on bbclk at FF.
+     faster cells.
+
+X12  The sector sequencer's paths into the     low       Not changed. They keep +141.0 ps    run g1600-lane-1,
+     output registers lost 35.7 ps to the                on the routed lane.                 section 3
+     early branch, and the table read 74.7
+     ps to the shorter tree.
+===  ========================================  ========  ==================================  ========================
+
+No limit was changed, and the RTL of release 1.3 is the grade's. The floorplan and RTL levers of
+run trial-1600-1 were not needed.

@@ -711,8 +711,8 @@ lclk period                                    625
 Setup uncertainty                              -20
 Output delay at the top's pins                -270
 Window from the top's lclkN pin                335
-Top's lclk feed and output buffer and wire     -42      28.1
-Window at the lane (output delay 312 ps)       293     238.1
+Top's lclk feed and output buffer and wire     -42      29.9
+Window at the lane (output delay 312 ps)       293     235.5
 Same, less the 5% late derate                  279
 Flop, output inverter, buffer and wire        -104      70.7
 Clock tree to the output registers             175     164.5
