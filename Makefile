@@ -194,6 +194,21 @@ G1600_CHECK_LANE     := $(patsubst $(ROOT)/%,%,$(G1600_TOP_LANE)/final/dtx_lane.
 G1600_CHECK_NETLISTS := $(G1600_CHECK_LANE) $(G1600_CHECK_FINAL)/dtx_top.v
 G1600_CHECK_LCLK_NS  := 0.625
 
+# The grade's top: its function at lclk 625 ps on the ECO's patched copy, and
+# the routed checks of both grade levels
+.PHONY: function-dtx_top_1600 routed-g1600-lane routed-g1600-top
+function-dtx_top_1600: eco1-tree
+	$(SIGNOFF) run signoff/dtx_top_1600.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out build/signoff/dtx_top_1600-function
+
+routed-g1600-lane:
+	$(SIGNOFF) run signoff/dtx_lane_1600.toml --only $(ROUTED_CHECKS) -j $(THREADS) \
+	  --out build/signoff/dtx_lane_1600-routed
+
+routed-g1600-top:
+	$(SIGNOFF) run signoff/dtx_top_1600.toml --only $(ROUTED_CHECKS),frozen -j $(THREADS) \
+	  --out build/signoff/dtx_top_1600-routed
+
 .PHONY: final-checks-g1600-top dac-paths-g1600-top miter-g1600-top
 final-checks-g1600-top:
 	status=0; \

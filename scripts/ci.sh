@@ -52,6 +52,7 @@ function_job=$!
 # The 1.6 GHz grade's lane runs beside them, since its bench needs no layout
 (
     step function-lane-1600 make function-dtx_lane_1600 THREADS=4
+    step function-top-1600  make function-dtx_top_1600 THREADS=4
 ) &
 grade_function_job=$!
 
@@ -80,8 +81,12 @@ step floorplan-top    make check-floorplan-dtx_top
 # routed checks below.
 step flow-lane-1600      make g1600-lane THREADS=4
 step floorplan-lane-1600 make check-floorplan-g1600-lane
+step flow-top-1600       make g1600-top THREADS=4
 (
     step checks-lane-1600 make final-checks-g1600-lane
+    step routed-lane-1600 make routed-g1600-lane THREADS=4
+    step checks-top-1600  make final-checks-g1600-top
+    step routed-top-1600  make routed-g1600-top THREADS=4
 ) &
 grade_checks_job=$!
 
