@@ -286,3 +286,48 @@ sign-off command reads +30.2 ps for the dac0 port on its own extraction. Port sk
 registers is 16.2 ps on bbclk and 15.3 ps on pclk at SS.
 
 .. include:: port_slacks.rst
+
+12. The 1.6 GHz Grade
+=====================
+
+The 1.6 GHz grade of ``dtx_top`` takes lclk0 to lclk3 at 1.6 GHz (625 ps, 3.2 GS/s at each RF-DAC)
+with bbclk at 491.52 MHz and pclk at 100 MHz, and has the same function cycle for cycle at every
+port. It drops into the chip's floorplan in place of release 1.3.
+
+12.1 What Stays
+---------------
+
+The block's outline (371.034 x 153.360 um), its pins, their layers and places, the lanes' origins
+and the lane's outline and pins are release 1.3's, so the LEF of both levels is unchanged, and the
+lane's LEF equals release 1.3's byte for byte. The clocks, resets, bring-up, supplies, scan chains and
+the budgets of section 6 are unchanged, except that the ``dacN_`` budget of 270 ps now holds at
+625 ps. The scan chains of section 8 keep their order and length.
+
+12.2 What Changes
+-----------------
+
+The grade delivers its own GDS, netlist, DEF, SPEF and timing views. The lanes are built again at
+625 ps from the same RTL and netlist, with their RF-DAC output registers on an early branch of the
+clock tree, and the top is release 1.3's routed top with the new lanes in place and 456 of its
+buffers resized, the 240 RF-DAC port buffers among them. The table below lists the differences
+that an integrator sees.
+
+=============================================  ===================  ===================
+Item                                           Release 1.3          1.6 GHz grade
+=============================================  ===================  ===================
+lclk0 to lclk3                                 1.47456 GHz          1.6 GHz
+``dacN_`` window at the pins (setup, SS)       388 ps               335 ps
+``dacN_`` setup slack at SS, flat              +32.0 ps             +69.5 ps
+``dacN_`` hold margin at FF, flat              +153.8 ps            +130.1 ps
+Insertion, lclk0 to lclk3                      200.2 ps             189.7 ps
+Full-load power, top with four lanes, TT       191.0 mW             209 mW
+Full-load power, one lane alone, TT            42.0 mW              46.6 mW
+Static IR drop, top, worse rail                2.19%                2.43%
+Static IR drop, lane, worse rail               0.26%                0.36%
+=============================================  ===================  ===================
+
+The RF-DAC view of the grade is written at 625 ps (RF-DAC Output Timing, 1.6 GHz Grade). The
+retiming flops must meet the same conditions as in release 1.3, and the window that the block
+leaves them is given there. Timing at 1.47456 GHz is not signed off for the grade's databases. The
+function holds over the whole LO range in both releases, and each release's testbench runs at both
+ends of it.
