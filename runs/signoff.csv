@@ -53,6 +53,24 @@ dtx_top,setup_slack_ns,0.030155
 dtx_top,synth_cells,17899
 dtx_top,timed_endpoints,17070
 dtx_top,wire_length_um,299497
+dtx_top_1600,bench_dac_samples_per_kcycle,2000
+dtx_top_1600,bench_idle_from_ns,452
+dtx_top_1600,bench_idle_to_ns,1992
+dtx_top_1600,bench_load_from_ns,448
+dtx_top_1600,bench_load_to_ns,5369
+dtx_top_1600,cell_area_um2,3213.1
+dtx_top_1600,core_area_um2,54687.2
+dtx_top_1600,die_area_um2,56901.8
+dtx_top_1600,excepted_endpoints,488
+dtx_top_1600,exceptions,16
+dtx_top_1600,hold_slack_ns,0.009183
+dtx_top_1600,max_delays_ns,12.659
+dtx_top_1600,period_ns,0.625
+dtx_top_1600,power_mw,209.395
+dtx_top_1600,setup_slack_ns,0.050923
+dtx_top_1600,synth_cells,17362
+dtx_top_1600,timed_endpoints,16590
+dtx_top_1600,wire_length_um,314816
 dtx_top_eco1,bench_dac_samples_per_kcycle,2000
 dtx_top_eco1,bench_idle_from_ns,452
 dtx_top_eco1,bench_idle_to_ns,1992
