@@ -64,3 +64,20 @@ g1600-rfdac-doc: g1600-rfdac-view
 	  $(foreach corner,$(G1600_CORNERS),--$(corner) $(G1600_VIEW_DIR)/dtx_top_rfdac_$(corner).csv) \
 	  --run $(RUN) --commit $(COMMIT) --lclk-period 625 --title "RF-DAC Output Timing, 1.6 GHz Grade" \
 	  --out $(DOC_DIR)/rfdac_timing_1600.rst
+
+# ------------------------------------------------------------------------------
+# Pictures of the grade's levels
+# ------------------------------------------------------------------------------
+
+$(G1600_TOP_FINAL)/dtx_top_units.png: $(G1600_TOP_FINAL)/dtx_top.gds $(G1600_LANE)/final/dtx_lane.gds \
+  $(FLOW_DIR)/scripts/unit_image.py
+	klayout -zz -rd def_file=$(G1600_TOP_FINAL)/dtx_top.def -rd lefs='$(dtx_top_UNIT_LEFS)' \
+	  -rd block_defs='$(G1600_LANE)/final/dtx_lane.def' -rd image=$@ -rd pixels=$(dtx_top_UNIT_PIXELS) \
+	  -r $(FLOW_DIR)/scripts/unit_image.py
+
+.PHONY: g1600-images
+g1600-images: g1600-lane-images $(G1600_TOP_FINAL)/dtx_top_units.png
+	mkdir -p $(DOC_DIR)/images
+	cp $(G1600_LANE)/final/dtx_lane_units.png $(DOC_DIR)/images/dtx_lane_1600_units.png
+	cp $(G1600_LANE)/final/dtx_lane.png $(DOC_DIR)/images/dtx_lane_1600.png
+	cp $(G1600_TOP_FINAL)/dtx_top_units.png $(DOC_DIR)/images/dtx_top_1600_units.png
