@@ -212,6 +212,16 @@ routed-g1600-top:
 .PHONY: final-checks-g1600-top dac-paths-g1600-top miter-g1600-top
 final-checks-g1600-top:
 	status=0; \
+	$(MAKE) --no-print-directory layout-checks-g1600-top || status=1; \
+	LCLK_NS=$(G1600_CHECK_LCLK_NS) NETLISTS="$(G1600_CHECK_NETLISTS)" SPEF=$(G1600_CHECK_FINAL)/dtx_top.spef \
+	  SDC=constraints/dtx_top_1600.func.sdc scripts/idle_power.sh dtx_top || status=1; \
+	exit $$status
+
+# The same without idle power, whose gate-level workload run takes most of the
+# time, for CI
+.PHONY: layout-checks-g1600-top
+layout-checks-g1600-top:
+	status=0; \
 	LCLK_NS=$(G1600_CHECK_LCLK_NS) scripts/four_state.sh dtx_top $(G1600_CHECK_NETLISTS) || status=1; \
 	scripts/slvt_share.py --level dtx_top $(G1600_CHECK_FINAL)/dtx_top.def || status=1; \
 	LEVEL=dtx_top NETLISTS="$(G1600_CHECK_NETLISTS)" SPEF=$(G1600_CHECK_FINAL)/dtx_top.spef \
@@ -222,8 +232,6 @@ final-checks-g1600-top:
 	  SDC_FUNC=constraints/dtx_top_1600.flat.func.sdc SDC_SHIFT=constraints/dtx_top.flat.shift.sdc \
 	  $(STA) scripts/flat_timing.tcl || status=1; \
 	scripts/scan_flush.sh $(G1600_CHECK_FINAL)/dtx_top.v 72 $(G1600_CHECK_LANE) || status=1; \
-	LCLK_NS=$(G1600_CHECK_LCLK_NS) NETLISTS="$(G1600_CHECK_NETLISTS)" SPEF=$(G1600_CHECK_FINAL)/dtx_top.spef \
-	  SDC=constraints/dtx_top_1600.func.sdc scripts/idle_power.sh dtx_top || status=1; \
 	$(MAKE) --no-print-directory miter-g1600-top || status=1; \
 	$(MAKE) --no-print-directory equiv-g1600-top || status=1; \
 	exit $$status

@@ -76,19 +76,26 @@ step eco1             make eco1
 step floorplan-lane   make check-floorplan-dtx_lane
 step floorplan-top    make check-floorplan-dtx_top
 
-# The grade's lane starts from the release's netlist, die and pins. Its own
-# checks on the routed lane are mostly simulation, so they run beside the
-# routed checks below.
-step flow-lane-1600      make g1600-lane THREADS=4
+# The grade's lane starts from the release's netlist, die and pins, and its
+# top from the ECO'd top. The grade's repair gives another layout with another
+# thread count, so the grade is built with the sign-off's THREADS=8. Its own
+# checks are mostly simulation and flat timing, so they run beside the
+# release's routed checks below, each level on its own. The top's idle power,
+# a gate-level run of the whole top, is left to make signoff, as the release's
+# is.
+step flow-lane-1600      make g1600-lane THREADS=8
 step floorplan-lane-1600 make check-floorplan-g1600-lane
-step flow-top-1600       make g1600-top THREADS=4
+step flow-top-1600       make g1600-top THREADS=8
 (
     step checks-lane-1600 make final-checks-g1600-lane
     step routed-lane-1600 make routed-g1600-lane THREADS=4
-    step checks-top-1600  make final-checks-g1600-top
     step routed-top-1600  make routed-g1600-top THREADS=4
 ) &
-grade_checks_job=$!
+grade_lane_job=$!
+(
+    step checks-top-1600  make layout-checks-g1600-top
+) &
+grade_top_job=$!
 
 # The routed levels must have no unconstrained endpoint, unmatched constraint,
 # illegal macro, unconnected supply, unrouted net, router violation or negative
@@ -122,7 +129,8 @@ step latency          make latency
 
 # The grade's own checks at lclk 625 ps. The four-state run on the grade's
 # netlist writes where the one on its RTL does, so it must have ended.
-wait $grade_checks_job
+wait $grade_lane_job
+wait $grade_top_job
 step four-state-1600  make four-state-g1600
 step latency-1600     make latency-g1600
 
