@@ -422,7 +422,7 @@ off, so W9 and W10 rest on global-route estimates.
 
 The lane and the ECO'd top were built again for lclk at 1.6 GHz with the testbench of release 1.3
 held fixed, and both grades were signed off by one ``make signoff``. X1 to X3 close W9 to W11, X4 to
-X7 record the decisions of the grade, and X8 to X12 the grade's own findings. The runs are
+X7 record the decisions of the grade, and X8 to X13 the grade's own findings. The runs are
 g1600-lane-1 (the lane's levers and routed lane) and g1600-top-1 (the top's stage and flat timing).
 
 ===  ========================================  ========  ==================================  ========================
@@ -461,11 +461,11 @@ X5   The tree builder gives no insertion       low       The output registers ha
                                                          check lists the 60 registers as
                                                          clocked apart.
 
-X6   The grade must not change release 1.3.    medium    The grade's settings, constraints   release sign-off with
-                                                         and hooks are files of their own,   the record check, and
-                                                         and the flow names them on make's   the release lane
-                                                         command line. The release lane      rebuilt byte for byte
-                                                         rebuilt from the changed flow
+X6   The grade must not change release 1.3.    medium    The grade's settings, constraints   run signoff-7: release
+                                                         and hooks are files of their own,   1.3's sign-off with the
+                                                         and the flow names them on make's   record check, and its
+                                                         command line. The release lane      routed DEFs equal to
+                                                         rebuilt from the changed flow       signoff-6's
                                                          gave databases equal to run
                                                          signoff-6's.
 
@@ -505,6 +505,12 @@ X12  The sector sequencer's paths into the     low       Not changed. They keep 
      output registers lost 35.7 ps to the                on the routed lane.                 section 3
      early branch, and the table read 74.7
      ps to the shorter tree.
+
+X13  The grade's repair gives another layout   low       Not changed. The grade is built     run signoff-7 and CI,
+     with another thread count (at the                   with THREADS=8 in ``make signoff``  both with THREADS=8 for
+     floorplan already, 32,013 against                   and in CI, and its layout repeats   the grade
+     31,889 instances with 8 and 4 threads),             exactly at that count.
+     while release 1.3's does not.
 ===  ========================================  ========  ==================================  ========================
 
 No limit was changed, and the RTL of release 1.3 is the grade's. The floorplan and RTL levers of

@@ -41,3 +41,9 @@ bench-rates-top-1,3146971,dtx_top_eco1,bench,-,-,-,-,-,-,-,ECO'd top bench at lc
 signoff-6,c2d8e2d,dtx_lane,signoff,0.0276,0.000,0.0148,0,0,5141,-,whole make signoff THREADS=8 from a fresh clone (3237 s); SIGNOFF PASS (29 checks); own checks pass; bench 12 runs 0.38 s incl. range at 0.625 ns; mutants 29/30 all 19/20 control (survivors 9 94); layout equals signoff-5
 signoff-6,c2d8e2d,dtx_top_eco1,signoff,0.0302,0.000,0.0092,-,0,3190,-,same run; SIGNOFF PASS (31 checks incl. levels frozen goals record); layout figures equal signoff-5; bench 12 runs 12.9 s incl. adapt_live at 0.625 ns; mutants 28/30 all 18/20 control (survivors 6 7 95 110); own checks pass incl. miter-eco1 equiv-eco1-synth equiv-eco1
 g1600-top-1,214d461,dtx_top_1600,eco,0.0467,0.000,0.0092,-,0,3195.6,23072,ECO'd top with the grade lanes at lclk 0.625 ns; 216 top cells resized for 3 slew misses and flat lclkN_div4 -11.5 ps on scan inputs; flat div4 +18.3 ps after; dac +46.8 to +47.0 ps SS and +137.8 ps FF flat; sign-off --only 8 checks pass; own checks pass
+g1600-lane-1,799079b,dtx_lane_1600,route,0.0448,0.000,0.0101,0,0,5278,-,grade lane at lclk 0.625 ns from the release netlist die and pins; root beside the pin; dac_ registers on four early-branch buffers at 170.5 ps; repair margin 40 ps; SLVT 27.6%; dac_ +48.1 ps against 312 ps; sign-off setup and hold
+g1600-top-2,f3e779f,dtx_top_1600,eco,0.0509,0.000,0.0092,-,0,3213,-,the 240 RF-DAC port buffers sized for the top's part of the window (51 to 29.9 ps flat); dac groups +69.5 ps SS and +130.1 ps FF flat; SLVT 6.07%
+signoff-7,357a7f4,dtx_lane,signoff,0.0276,0.000,0.0148,0,0,5141,-,whole make signoff THREADS=8 from a fresh clone with four configurations (7576 s); SIGNOFF PASS (29 checks); routed DEF equal to signoff-6
+signoff-7,357a7f4,dtx_top_eco1,signoff,0.0302,0.000,0.0092,-,0,3190,-,same run; SIGNOFF PASS (31 checks); routed DEF equal to signoff-6; own checks pass
+signoff-7,357a7f4,dtx_lane_1600,signoff,0.0448,0.000,0.0101,0,0,5278,-,same run; SIGNOFF PASS (29 checks incl. record); lclk 0.625 ns; power 46.6 mW; drop 0.36%; own checks pass (idle 3.40%)
+signoff-7,357a7f4,dtx_top_1600,signoff,0.0509,0.000,0.0092,-,0,3213,-,same run; SIGNOFF PASS (31 checks incl. frozen levels goals record); power 209.4 mW; drop 2.43%; flat setup +18.2 ps hold +10.1 ps; dac +69.5 ps; own proof equivalent

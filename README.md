@@ -3,7 +3,8 @@
 Biella-DTX is the digital quadrature-polar RF-DAC modulator of a four-chain handset transmitter, in
 ASAP7. Each transmit chain has one lane (`dtx_lane`, hardened once and placed four times along the
 south edge) that takes 16+16-bit baseband I/Q on AXI4-Stream, interpolates by 12 and drives its
-RF-DAC with two samples per 1.47456 GHz lclk cycle (2.949 GS/s). For every sample the lane forms the
+RF-DAC with two samples per 1.47456 GHz lclk cycle (2.949 GS/s), or per 1.6 GHz cycle (3.2 GS/s) in
+the 1.6 GHz grade. For every sample the lane forms the
 squared envelope, reads the AM-AM/AM-PM gain of the sample's sector and bin from its own two-clock
 table, interpolates between bins, multiplies, and maps the result onto the two adjacent of eight LO
 phases with two amplitude weights. The top (`dtx_top`) holds the four lanes, the APB registers and the
@@ -17,6 +18,67 @@ by unit: the four lanes along the south edge in chain order, each with its two s
 their tables, and the top's band along the north edge with the capture RAMs and LMS accumulators at
 both ends. The lane alone is in `doc/images/dtx_lane_units.png`, and the routed layers in
 `doc/images/dtx_top.png` (release 1.0's top, run signoff-1) and `doc/images/dtx_lane.png`.
+
+## Release 2.0
+
+Release 2.0 adds the 1.6 GHz speed grade to release 1.3: lclk at 625 ps (3.2 GS/s at each RF-DAC),
+bbclk and pclk at their own rates, the same function cycle for cycle at every port, and the same
+outline and pins at both levels. It is the design of commit 357a7f4, signed off in run signoff-7:
+one `make signoff THREADS=8` from a fresh clone with an empty build folder, which took 126 minutes (7,576 s, own checks included) and
+gave SIGNOFF PASS for all four configurations, with every own check passing (`runs/signoff-7.rst`).
+Later commits change documents, run records and CI, and split the grade top's own checks so that CI
+can leave out its idle power.
+
+| Configuration | Lclk | Sign-off | Checks |
+|---|---|---|---|
+| `dtx_lane` (release 1.3) | 678.168 ps | **SIGNOFF PASS** | 29 |
+| `dtx_top_eco1` (release 1.3) | 678.168 ps | **SIGNOFF PASS** | 31 |
+| `dtx_lane_1600` (grade) | 625 ps | **SIGNOFF PASS** | 29 |
+| `dtx_top_1600` (grade) | 625 ps | **SIGNOFF PASS** | 31 |
+
+<img src="doc/images/dtx_top_1600_units.png" width="600" alt="dtx_top of the 1.6 GHz grade by unit">
+
+The grade's top by unit (`make g1600-images`); the lane alone is in
+`doc/images/dtx_lane_1600_units.png` and its routed layers in `doc/images/dtx_lane_1600.png`.
+
+* Release 1.3 is unchanged. Its RTL, constraints, settings and scripts are the same, the flow names
+  the grade's files on make's command line, and the release's lane rebuilt from the changed flow
+  equals run signoff-6's byte for byte.
+* Testbench. The grade's design files take the bench sections of release 1.3's unchanged, with lclk at
+  0.625 ns, so eleven runs of each level run at 1.6 GHz and the run with `+lclk_end=other` at
+  1.47456 GHz. No bench file changed, and every run passes at both levels.
+* Lane (`make g1600-lane`, run g1600-lane-1). The grade starts from the release's netlist,
+  die, core and pin file (the LEF equals the release's byte for byte) and repairs at 625 ps with a
+  margin of 40 ps. Its constraints time the `dac_` outputs against the lclk pin from placement on, with
+  an output delay of 312 ps. The lclk root buffer stands beside the pin, and the 60 output registers
+  hang on four buffers two levels below their branch gate, clocked at 170.5 ps against 188 ps for the
+  rest of lclk. Measured at global route, the levers gave: outline, netlist and pin window with the
+  root at the pin +26.5 ps on `dac_` over the trial (the root alone +5.2 ps), the early branch +13.2
+  ps on `dac_`, and the repair margin +17.3 ps on the registers alone (+24.1 ps with the branch, SLVT 27.6%). The floorplan and RTL levers
+  were not needed, and the RTL is release 1.3's.
+* Top (`make g1600-top`, run g1600-top-1). The ECO'd top's routed database takes the grade's lanes
+  (same footprint and pins), and a scripted stage sizes the top's own buffers: 216 on scan inputs
+  and slew-bound nets that flat timing at 625 ps missed (lclk/4 at the lanes' first scan registers,
+  -11.5 ps, and three slews at the grade lane's heavier inputs), and the 240 RF-DAC port buffers,
+  which keep the top's part of the RF-DAC window at 29.9 ps against its budget of 42 ps
+  (specification, section 9.3). The four `dac` groups keep +69.5 ps at SS, flat.
+* Review rows X1 to X12 (`doc/design_review.rst`, section 7) close W9 to W11 and record the
+  grade's decisions and findings. The integration notes, section 12, give what the chip gets.
+
+Open, with figure and cause:
+
+* Hold is the smallest margin of the grade: +10.1 ps in the lane at sign-off (release 1.3: +14.8
+  ps) and +9.2 ps at the top.
+* The top's IR drop is 2.43% on VSS against its 2.5% share, and 2.79% with the lane's 0.36%
+  against 3% (release 1.3: 2.19% and 2.45%), from the grade's own power (209.4 mW at TT).
+* The grade's layout depends on the thread count (release 1.3's does not), so `make signoff` and CI
+  build it with THREADS=8, at which it repeats exactly (review row X13).
+* Timing of the grade's databases is signed off at 1.6 GHz only. Its function holds over the LO
+  range, and each bench runs at both ends of it.
+* The open items of release 1.3 below stand for both grades: the six mutant survivors with their
+  arguments, r = 3.0 never simulated exactly, the 56 compare points of the top left to random
+  cycles, the fakeram estimates and the derated global-route edges.
+* `signoff/pending` is empty, and no limit was found to misstate the requirements.
 
 ## Release 1.3
 
@@ -271,68 +333,73 @@ Open, with figure and cause:
 
 ## Targets and results
 
-The table gives release 1.3, the signed-off release: the lane and the ECO'd top. Every figure comes
-from run signoff-6 at commit c2d8e2d (its sign-off commands and the own checks that `make signoff`
-runs) unless the last column names another run. The layout is release 1.1's, and every layout figure
+The table gives release 2.0: release 1.3's lane and ECO'd top, and the 1.6 GHz grade of both. Every
+figure of release 1.3 comes from run signoff-6 at commit c2d8e2d, and every figure of the grade from
+run signoff-7 at commit 357a7f4 (the sign-off commands and the own checks that `make signoff`
+runs), unless the last column names another run. The layout is release 1.1's, and every layout figure
 of signoff-6 equals signoff-5's and signoff-4's (`runs/signoff-4.rst`). Release 1.0's figures are in
 `runs/signoff-1.rst`.
 Runs are recorded in `runs/` (`runs/runs.csv` and a record per run).
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Sign-off, dtx_lane | SIGNOFF PASS | **SIGNOFF PASS** (29 checks) | signoff-6 |
-| Sign-off, dtx_top (the ECO'd top, `signoff/dtx_top_eco1.toml`) | SIGNOFF PASS | **SIGNOFF PASS** (31 checks, levels and the frozen comparison included) | signoff-6 |
-| ECO: ports, pins, pin order, outline, placement outside the unit | unchanged | unchanged | signoff-6 |
-| ECO: cells added / removed / resized / moved, nets rerouted | at most 2,000 / 2,500 / 6,500 / 6,500, 12,500 | 1,886 / 2,095 / 5,263 / 5,978 (all of the unit), 12,154 | signoff-6 |
-| Full-band adaptation (+-0.4 Fs0, 20.3 samples), run 12, model | -19 dB or better | -20.49 dB | lag-sweep-1 |
-| Setup, lane, func SS | >= 0 | +27.6 ps | signoff-6 |
-| Hold, lane, func and shift, FF | >= 0 | +14.8 ps | signoff-6 |
-| Setup, top, func SS (worst: dac0 outputs) | >= 0 | +30.2 ps | signoff-6 |
-| Hold, top, func and shift | >= 0 | +9.2 ps | signoff-6 |
-| RF-DAC outputs, 270 ps against the lclkN pin | met | setup +32.0 ps at SS, hold +153.8 ps at FF, flat (`doc/rfdac_timing.rst`) | signoff-6 |
-| Flat timing across the hierarchy, both modes, SS and FF | no negative slack | setup +23.4 ps, hold +10.1 ps at FF | signoff-6 |
-| Flat figures against sign-off's extraction | | within 3 ps where it costs slack | flat-2, e0e5c04 (release 1.0) |
-| RF-DAC samples per 1,000 lclk cycles | 2000 | 2000 (lane bench and top bench) | signoff-6 |
-| Bench runs together, lane / ECO'd top | under 40 s (about 35 s asked) | 0.38 s (12 runs) / 12.9 s (12 runs), the twelfth of each at lclk 0.625 ns | signoff-6 |
-| Every bench run at lclk 0.678168, 0.65 and 0.625 ns, both levels | pass | 12 of 12 at each rate and level | bench-rates, cdf8bd4 |
-| Lane at lclk 1.6 GHz, global route (trial, not signed off) | | lclk +16.5, lclk_div2 +102.1, lclk_div4 +57.4, bbclk +487.7 ps at SS; hold +19.1 ps at FF; overflow 0; SLVT 19.9% (estimates) | trial-1600-1 |
-| Coverage, lane / ECO'd top | >= 90% lines and branches | 515 of 515 and 164 of 166 / 1,605 of 1,637 and 686 of 707 | signoff-6 |
-| Mutants caught, all / control, lane | >= 85% / 70% | 29 of 30 / 19 of 20 (survivors 9, 94, argued in mutants-2) | signoff-6 |
-| Mutants caught, all / control, ECO'd top | >= 85% / 70% | 28 of 30 / 18 of 20 (survivors 6, 7, 95, 110, argued in mutants-2) | signoff-6 |
-| Own proof, ECO'd top's synthesized and routed netlists against the patched RTL | equivalent | equivalent, and exit 1 on a changed gate | signoff-5, CI run at 80f300e |
-| Last half-band to RF-DAC pins | <= 20 lclk cycles | 16 | signoff-1 (`make checks`; lanes unchanged) |
-| Skew across a lane's lclk, lclk_div2, lclk_div4 flops | <= 60 ps | 11.3 ps in the top and alone | signoff-6 |
-| Insertion, lclk (in the top) / lane alone lclk, lclk_div2, lclk_div4 | <= 650 / 765 ps | 200.1 / 198.4, 195.3, 200.0 ps | signoff-6 |
-| Skew across all bbclk flops, top and lanes, flat | <= 120 ps | 27.2 ps | signoff-6 |
-| Insertion, bbclk, top and lanes, flat | <= 650 ps | 279.7 ps | signoff-6 |
-| Clock slew, top | <= 60 ps at TT | 35.4 ps | signoff-6 |
-| Idle standard-cell power against full load | <= 15% | 5.94% at the top, 3.93% for a lane alone (estimates) | signoff-6 |
-| Full-load power at TT | | 191.0 mW top with lanes, 42.0 mW a lane (estimates) | signoff-6 |
-| SLVT share of cells | <= 32% | lane 15.1%, top 4.7% | signoff-6 |
-| Static IR drop, lane / top | <= 0.5% / 2.5% | 0.26% / 2.19% (estimates) | signoff-6 |
-| Static IR drop, lane and top together | <= 3.0% | 2.45% (estimate) | signoff-1 (release 1.0) |
-| Die area, lane / top | <= 8,150 / 57,000 um2 | 8,132 / 56,902 um2 | signoff-6 |
-| Outline | about 2.4:1 | 371.0 x 153.4 um, 2.42:1 | signoff-6 |
-| Lane utilization at the floorplan | 64% | 64% (74% after the tree and repair) | place-2, signoff-1 |
-| Channels between lanes | <= 12 um | 10.0 um | signoff-1 (placement unchanged) |
-| Routing layers | lane M6, top M7 | lane M6, top M7 | signoff-6 |
-| Router and DRC deck violations | 0 | 0 at both levels | signoff-6 |
-| Global-route overflow of the top | 0 edges short of tracks | 1 edge over the derated capacity, with free tracks | top-route-7c, 11de665 (release 1.0) |
-| Scan chains flushed | every chain | lane 16 of 16, top 72 of 72 | signoff-6 |
-| Control outputs known after reset, four states | none unknown | none, on RTL and routed netlists | signoff-6 |
-| Cells, all levels | 310,000 estimated | 140,034 after synthesis (lane 30,668 x 4, top 17,362 synthesized cells) | signoff-6 |
-| CI from an empty build folder in a fresh clone | about 30 minutes | 20 minutes (1,209 s, 29 passed, 1 listed miss) | CI run at ada12de |
+| Target | Limit | Release 1.3, lclk 678.168 ps | 1.6 GHz grade, lclk 625 ps | Run |
+|---|---|---|---|---|
+| Sign-off, dtx_lane | SIGNOFF PASS | **SIGNOFF PASS** (29 checks) | **SIGNOFF PASS** (`dtx_lane_1600`, 29 checks) | signoff-6, signoff-7 |
+| Sign-off, dtx_top (the ECO'd top, `signoff/dtx_top_eco1.toml`) | SIGNOFF PASS | **SIGNOFF PASS** (31 checks, levels and the frozen comparison included) | **SIGNOFF PASS** (`dtx_top_1600`, 31 checks, the frozen comparison with the ECO'd top included) | signoff-6, signoff-7 |
+| ECO: ports, pins, pin order, outline, placement outside the unit | unchanged | unchanged | ports, pins, pin order and outline of the ECO'd top unchanged; 456 of the top's buffers resized | signoff-6, signoff-7 |
+| ECO: cells added / removed / resized / moved, nets rerouted | at most 2,000 / 2,500 / 6,500 / 6,500, 12,500 | 1,886 / 2,095 / 5,263 / 5,978 (all of the unit), 12,154 | - | signoff-6, signoff-7 |
+| Full-band adaptation (+-0.4 Fs0, 20.3 samples), run 12, model | -19 dB or better | -20.49 dB | the same model | lag-sweep-1 |
+| Setup, lane, func SS | >= 0 | +27.6 ps | +44.8 ps | signoff-6, signoff-7 |
+| Hold, lane, func and shift, FF | >= 0 | +14.8 ps | +10.1 ps | signoff-6, signoff-7 |
+| Setup, top, func SS (worst: dac0 outputs) | >= 0 | +30.2 ps | +50.9 ps | signoff-6, signoff-7 |
+| Hold, top, func and shift | >= 0 | +9.2 ps | +9.2 ps | signoff-6, signoff-7 |
+| RF-DAC outputs, 270 ps against the lclkN pin | met | setup +32.0 ps at SS, hold +153.8 ps at FF, flat (`doc/rfdac_timing.rst`) | setup +69.5 ps at SS, hold +130.1 ps at FF, flat; the top's part 29.9 ps of its 42 (`make dac-paths-g1600-top`) | signoff-6, signoff-7 |
+| Flat timing across the hierarchy, both modes, SS and FF | no negative slack | setup +23.4 ps, hold +10.1 ps at FF | setup +18.2 ps (lclk1_div4), hold +10.1 ps at FF | signoff-6, signoff-7 |
+| Flat figures against sign-off's extraction |  | within 3 ps where it costs slack | not compared | flat-2, e0e5c04 (release 1.0) |
+| RF-DAC samples per 1,000 lclk cycles | 2000 | 2000 (lane bench and top bench) | 2000 (lane bench and top bench) | signoff-6, signoff-7 |
+| Bench runs together, lane / ECO'd top | under 40 s (about 35 s asked) | 0.38 s (12 runs) / 12.9 s (12 runs), the twelfth of each at lclk 0.625 ns | 0.32 s / 12.3 s (12 runs each, the twelfth at 0.678168 ns) | signoff-6, signoff-7 |
+| Every bench run at lclk 0.678168, 0.65 and 0.625 ns, both levels | pass | 12 of 12 at each rate and level | the same benches | bench-rates, cdf8bd4 |
+| Lane at lclk 1.6 GHz, global route (trial, not signed off) |  | lclk +16.5, lclk_div2 +102.1, lclk_div4 +57.4, bbclk +487.7 ps at SS; hold +19.1 ps at FF; overflow 0; SLVT 19.9% (estimates) | routed and signed off; levers in g1600-lane-1 | trial-1600-1 |
+| Coverage, lane / ECO'd top | >= 90% lines and branches | 515 of 515 and 164 of 166 / 1,605 of 1,637 and 686 of 707 | 515 of 515 and 164 of 166 / 1,605 of 1,637 and 686 of 707 | signoff-6, signoff-7 |
+| Mutants caught, all / control, lane | >= 85% / 70% | 29 of 30 / 19 of 20 (survivors 9, 94, argued in mutants-2) | 29 of 30 / 19 of 20 (survivors 9, 94) | signoff-6, signoff-7 |
+| Mutants caught, all / control, ECO'd top | >= 85% / 70% | 28 of 30 / 18 of 20 (survivors 6, 7, 95, 110, argued in mutants-2) | 28 of 30 / 18 of 20 (survivors 6, 7, 95, 110) | signoff-6, signoff-7 |
+| Own proof, ECO'd top's synthesized and routed netlists against the patched RTL | equivalent | equivalent, and exit 1 on a changed gate | equivalent (the grade top's routed netlist, `equiv-g1600-top`), miter equal | signoff-5, CI run at 80f300e |
+| Last half-band to RF-DAC pins | <= 20 lclk cycles | 16 | 16 (`make latency-g1600`) | signoff-1 (`make checks`; lanes unchanged) |
+| Skew across a lane's lclk, lclk_div2, lclk_div4 flops | <= 60 ps | 11.3 ps in the top and alone | 19.0 ps in the top and alone | signoff-6, signoff-7 |
+| Insertion, lclk (in the top) / lane alone lclk, lclk_div2, lclk_div4 | <= 650 / 765 ps | 200.1 / 198.4, 195.3, 200.0 ps | 189.7 / 188.0, 177.8, 184.3 ps | signoff-6, signoff-7 |
+| Skew across all bbclk flops, top and lanes, flat | <= 120 ps | 27.2 ps | 35.7 ps | signoff-6, signoff-7 |
+| Insertion, bbclk, top and lanes, flat | <= 650 ps | 279.7 ps | 288.2 ps | signoff-6, signoff-7 |
+| Clock slew, top | <= 60 ps at TT | 35.4 ps | 35.4 ps | signoff-6, signoff-7 |
+| Idle standard-cell power against full load | <= 15% | 5.94% at the top, 3.93% for a lane alone (estimates) | 5.26% at the top, 3.40% for a lane alone (estimates) | signoff-6, signoff-7 |
+| Full-load power at TT |  | 191.0 mW top with lanes, 42.0 mW a lane (estimates) | 209.4 mW top with lanes, 46.6 mW a lane (estimates) | signoff-6, signoff-7 |
+| SLVT share of cells | <= 32% | lane 15.1%, top 4.7% | lane 27.6%, top 6.1% | signoff-6, signoff-7 |
+| Static IR drop, lane / top | <= 0.5% / 2.5% | 0.26% / 2.19% (estimates) | 0.36% / 2.43% (estimates) | signoff-6, signoff-7 |
+| Static IR drop, lane and top together | <= 3.0% | 2.45% (estimate) | 2.79% (estimate) | signoff-1 (release 1.0) |
+| Die area, lane / top | <= 8,150 / 57,000 um2 | 8,132 / 56,902 um2 | 8,132 / 56,902 um2 | signoff-6, signoff-7 |
+| Outline | about 2.4:1 | 371.0 x 153.4 um, 2.42:1 | 371.0 x 153.4 um, 2.42:1, release 1.3's | signoff-6, signoff-7 |
+| Lane utilization at the floorplan | 64% | 64% (74% after the tree and repair) | 64.2%, release 1.3's netlist and core (76% after repair) | place-2, signoff-1 |
+| Channels between lanes | <= 12 um | 10.0 um | 10.0 um | signoff-1 (placement unchanged) |
+| Routing layers | lane M6, top M7 | lane M6, top M7 | lane M6, top M7 | signoff-6, signoff-7 |
+| Router and DRC deck violations | 0 | 0 at both levels | 0 at both levels | signoff-6, signoff-7 |
+| Global-route overflow of the top | 0 edges short of tracks | 1 edge over the derated capacity, with free tracks | the ECO'd top's routes; the lane has 1 edge over the derated capacity, with free tracks | top-route-7c, 11de665 (release 1.0) |
+| Scan chains flushed | every chain | lane 16 of 16, top 72 of 72 | lane 16 of 16, top 72 of 72 | signoff-6, signoff-7 |
+| Control outputs known after reset, four states | none unknown | none, on RTL and routed netlists | none, on RTL and routed netlists at 625 ps | signoff-6, signoff-7 |
+| Cells, all levels | 310,000 estimated | 140,034 after synthesis (lane 30,668 x 4, top 17,362 synthesized cells) | the same synthesized netlists | signoff-6, signoff-7 |
+| CI from an empty build folder in a fresh clone | about 30 minutes | 20 minutes (1,209 s, 29 passed, 1 listed miss) | 27 minutes (1,638 s, 40 passed, 1 listed miss), with the grade's steps | CI runs at ada12de and f1cb13d |
 
 ## Status
 
-Both levels are signed off at one commit (release 1.3 above, and releases 1.2, 1.1 and 1.0 before it). RTL freeze:
-release 1.0's RTL is frozen at commit 755d3f7; release 1.1 changes it only by the patches in
-`eco/eco1/`, and releases 1.2 and 1.3 change no RTL. The die outline that the lanes' 64% utilization and the top band give is derived in the
+Both levels are signed off at one commit in both grades (release 2.0 above, and releases 1.3, 1.2,
+1.1 and 1.0 before it). RTL freeze: release 1.0's RTL is frozen at commit 755d3f7; release 1.1
+changes it only by the patches in `eco/eco1/`, and releases 1.2, 1.3 and 2.0 change no RTL. The die outline that the lanes' 64% utilization and the top band give is derived in the
 specification, section 10, and stands in the limits as a goal on die area.
 
-CI starts from an empty build folder that it removes at the end. In a fresh clone at commit ada12de,
-with an empty HOME, it took 1,209 s with 29 steps passing and 1 listed miss (release 1.0's full-band
-case, kept to show the stall that release 1.1 fixed). The steps include the ECO'd top's combinational
+CI starts from an empty build folder that it removes at the end. In a fresh clone at commit f1cb13d,
+with an empty HOME, it took 1,638 s with 40 steps passing and 1 listed miss (release 1.0's full-band
+case, kept to show the stall that release 1.1 fixed), running at a lower priority beside the last 28
+minutes of run signoff-7. Beside release 1.3's steps it builds the 1.6 GHz grade's lane and top and
+runs their function checks at 625 ps, floorplan and routed checks, own checks (the top's idle power,
+a gate-level run of the whole top, is left to `make signoff`, as release 1.3's is) and the own proof
+of the grade top's netlist. An earlier run at 357a7f4, with the grade's checks in one job, took 2,973 s. The steps include the ECO'd top's combinational
 miter and the project's own proofs of its synthesized and routed netlists, each with its check on a
 changed gate. Most of the time is the function checks of the lane, the top and the ECO'd top with
 their mutant draws, which run beside the flow.
@@ -355,7 +422,7 @@ Other targets:
 | Target | Does |
 |---|---|
 | `make final-dtx_lane`, `make abstract-dtx_lane`, `make final-dtx_top` | the flow of each level to GDS, and the lane's views for the top |
-| `make signoff` | rebuilds the lane, release 1.0's top and the ECO on it, and runs the sign-off command and the own checks on the lane and the ECO'd top |
+| `make signoff` | rebuilds the lane, release 1.0's top and the ECO on it, and the 1.6 GHz grade's lane and top, and runs the sign-off command and the own checks on all four configurations |
 | `make eco1`, `make final-checks-eco1` | the ECO on release 1.0's routed top, and the own checks on its result |
 | `make equiv-eco1-synth`, `make equiv-eco1`, `make equiv-eco1-fault` | the project's own proof of the ECO's synthesized and routed netlists against the patched RTL, and the same proof on one changed gate, which must fail |
 | `make miter-eco1`, `make miter-fault` | the ECO'd top against the ECO's synthesized netlist as one combinational miter (Yosys and ABC), and the same comparison on one changed gate, which must fail |
@@ -363,6 +430,8 @@ Other targets:
 | `make bench-rates` | both levels' benches on the RTL with every lclk at 0.678168, 0.65 and 0.625 ns (`BENCH_RATES`), from copies of the design files in `build/rates/` |
 | `make trial-lane LCLK_PS=625` | the lane's flow through global route with the lclk family at another period, in `build/trial-lclk625/`, on a copy of its constraints |
 | `make final-checks-dtx_lane`, `make final-checks-dtx_top` | the own checks on a routed level |
+| `make g1600-top`, `make final-checks-g1600-top`, `make dac-paths-g1600-top` | the grade's top from the ECO'd top's routed database with the grade's lanes, its own checks at 625 ps, and its four RF-DAC paths flat, split at the lanes' pins |
+| `make g1600-rfdac-doc RUN=run`, `make g1600-images` | the grade's RF-DAC timing document and its pictures by unit |
 | `make g1600-lane` | the 1.6 GHz grade's lane to GDS and views, in `build/g1600/dtx_lane/`, from the release's netlist, die and pins |
 | `make function-dtx_lane_1600`, `make check-floorplan-g1600-lane`, `make final-checks-g1600-lane` | the grade's lane: function checks at lclk 625 ps, the placed lane against the release's die, core, pins and tables, and the own checks on the routed lane at 625 ps |
 | `make latency-g1600`, `make four-state-g1600` | latency and four-state on the RTL at lclk 625 ps (the scripts take the period from `LCLK_NS`, 0.678168 ns unless set) |
