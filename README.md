@@ -42,8 +42,8 @@ The grade's top by unit (`make g1600-images`); the lane alone is in
 `doc/images/dtx_lane_1600_units.png` and its routed layers in `doc/images/dtx_lane_1600.png`.
 
 * Release 1.3 is unchanged. Its RTL, constraints, settings and scripts are the same, the flow names
-  the grade's files on make's command line, and the release's lane rebuilt from the changed flow
-  equals run signoff-6's byte for byte.
+  the grade's files on make's command line, and the routed DEFs of release 1.3's lane and ECO'd top
+  in run signoff-7 equal run signoff-6's byte for byte.
 * Testbench. The grade's design files take the bench sections of release 1.3's unchanged, with lclk at
   0.625 ns, so eleven runs of each level run at 1.6 GHz and the run with `+lclk_end=other` at
   1.47456 GHz. No bench file changed, and every run passes at both levels.
@@ -62,7 +62,7 @@ The grade's top by unit (`make g1600-images`); the lane alone is in
   -11.5 ps, and three slews at the grade lane's heavier inputs), and the 240 RF-DAC port buffers,
   which keep the top's part of the RF-DAC window at 29.9 ps against its budget of 42 ps
   (specification, section 9.3). The four `dac` groups keep +69.5 ps at SS, flat.
-* Review rows X1 to X12 (`doc/design_review.rst`, section 7) close W9 to W11 and record the
+* Review rows X1 to X13 (`doc/design_review.rst`, section 7) close W9 to W11 and record the
   grade's decisions and findings. The integration notes, section 12, give what the chip gets.
 
 Open, with figure and cause:
@@ -356,7 +356,7 @@ Runs are recorded in `runs/` (`runs/runs.csv` and a record per run).
 | Flat timing across the hierarchy, both modes, SS and FF | no negative slack | setup +23.4 ps, hold +10.1 ps at FF | setup +18.2 ps (lclk1_div4), hold +10.1 ps at FF | signoff-6, signoff-7 |
 | Flat figures against sign-off's extraction |  | within 3 ps where it costs slack | not compared | flat-2, e0e5c04 (release 1.0) |
 | RF-DAC samples per 1,000 lclk cycles | 2000 | 2000 (lane bench and top bench) | 2000 (lane bench and top bench) | signoff-6, signoff-7 |
-| Bench runs together, lane / ECO'd top | under 40 s (about 35 s asked) | 0.38 s (12 runs) / 12.9 s (12 runs), the twelfth of each at lclk 0.625 ns | 0.32 s / 12.3 s (12 runs each, the twelfth at 0.678168 ns) | signoff-6, signoff-7 |
+| Bench runs together, lane / ECO'd top | under 40 s (about 35 s asked) | 0.38 s (12 runs) / 12.9 s (12 runs), the twelfth of each at lclk 0.625 ns | 0.40 s / 20.5 s (12 runs each, the twelfth at 0.678168 ns), beside a CI run; the top's 12.3 s alone in its recording run | signoff-6, signoff-7 |
 | Every bench run at lclk 0.678168, 0.65 and 0.625 ns, both levels | pass | 12 of 12 at each rate and level | the same benches | bench-rates, cdf8bd4 |
 | Lane at lclk 1.6 GHz, global route (trial, not signed off) |  | lclk +16.5, lclk_div2 +102.1, lclk_div4 +57.4, bbclk +487.7 ps at SS; hold +19.1 ps at FF; overflow 0; SLVT 19.9% (estimates) | routed and signed off; levers in g1600-lane-1 | trial-1600-1 |
 | Coverage, lane / ECO'd top | >= 90% lines and branches | 515 of 515 and 164 of 166 / 1,605 of 1,637 and 686 of 707 | 515 of 515 and 164 of 166 / 1,605 of 1,637 and 686 of 707 | signoff-6, signoff-7 |
