@@ -191,8 +191,12 @@ $(call save_stage,$1,5_route,$(FLOW_BUILD)/$1/5_3_fillcell.odb,route)
 .PHONY: grt-$1
 grt-$1: $(FLOW_BUILD)/$1/5_1_grt.odb
 
-$(FLOW_BUILD)/$1/6_final.odb: $(FLOW_BUILD)/$1/5_route.odb
-	$$(call orfs,$1) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+# A level may name a recovery script, which works on the filled database
+# before the final report
+$(FLOW_BUILD)/$1/6_final.odb: $(FLOW_BUILD)/$1/5_route.odb $(if $($1_RECOVER_SCRIPT),$($1_RECOVER_SCRIPT) $(call level_config,$1))
+	$$(call orfs,$1) do-6_1_fill do-6_1_fill.sdc
+	$(if $($1_RECOVER_SCRIPT),$$(call orfs,$1) run RUN_SCRIPT=$($1_RECOVER_SCRIPT) RUN_LOG_NAME_STEM=6_0_recover)
+	$$(call orfs,$1) do-6_final.sdc do-6_report
 	$$(call orfs,$1) do-gds
 
 # The hand-off copies carry the level's name, as sign-off and the top expect

@@ -17,6 +17,7 @@ G1600_LANE_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(G1600_BUILD) \
   dtx_lane_SYNTH_SDC=$(FLOW_ROOT)/constraints/dtx_lane.func.sdc \
   dtx_lane_PIN_SCRIPTS='$(FLOW_DIR)/scripts/lane_pins_1600.tcl $(FLOW_BUILD)/dtx_lane/3_2_place_iop.tcl' \
   dtx_lane_CTS_SCRIPTS='$(FLOW_DIR)/scripts/lane_cts.tcl $(FLOW_DIR)/scripts/lane_post_cts_1600.tcl' \
+  dtx_lane_RECOVER_SCRIPT=$(FLOW_DIR)/scripts/lane_recover.tcl \
   RELEASE_LANE_DIR=$(FLOW_BUILD)/dtx_lane
 
 .PHONY: g1600-lane g1600-lane-grt g1600-lane-place

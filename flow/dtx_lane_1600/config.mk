@@ -33,6 +33,19 @@ export DAC_BRANCH_LEVEL  ?= 2
 export DAC_BRANCH_GROUPS ?= 4
 export DAC_BRANCH_BUFFER  = BUFx12f_ASAP7_75t_SL
 
-# Repair keeps 40 ps in hand where the paths allow it, which takes threshold
-# swaps to about 28% SLVT against the cap of 32%
-export SETUP_SLACK_MARGIN = 40
+# Repair keeps 10 ps in hand. The 40 ps of release 2.0 took threshold swaps
+# to 28% SLVT and cost power that the recovery below could not take back.
+export SETUP_SLACK_MARGIN = 10
+
+# ------------------------------------------------------------------------------
+# Threshold recovery
+# ------------------------------------------------------------------------------
+
+# After routing, cells whose paths keep more than the margin go back to a
+# slower threshold, in rounds whose thresholds lie the given steps above it.
+# The leaf buffers of the register trees go to LVT, which moves the
+# registers' clock about 10 ps later and leaves the RF-DAC branch as it is.
+export RECOVER_SETUP_MARGIN       ?= 10
+export RECOVER_HOLD_MARGIN        ?= 10
+export RECOVER_STEPS              ?= 100 40 20 10 5
+export RECOVER_CLOCK_LEAF_FLAVOUR ?= L
