@@ -43,11 +43,13 @@ g1600-top-force: ;
 
 # The ECO'd top is read, never made, as the ECO reads the release. Margins of
 # the repair of the top's own nets: setup, hold and the further setup of
-# paths into a lane on an lclk in ps, slew in percent of each pin's limit.
+# paths into a lane on an lclk in ps, slew in percent of each pin's limit,
+# and the setup that the threshold recovery leaves on the ends it touches.
 G1600_TOP_SETUP_MARGIN      ?= 5
 G1600_TOP_HOLD_MARGIN       ?= 10
 G1600_TOP_LANE_INPUT_MARGIN ?= 75
 G1600_TOP_SLEW_MARGIN       ?= 10
+G1600_TOP_RECOVER_MARGIN    ?= 25
 
 # The top's part of the RF-DAC window in ps (specification, section 9.3)
 G1600_TOP_DAC_BUDGET        ?= 42
@@ -57,7 +59,7 @@ $(G1600_TOP)/g1600_1_repair.sums: g1600-top-force
 	  $(G1600_TOP_LANE_FILES) $(LANE_VIEW_DIR)/dtx_lane.lef $(G1600_TOP_SDC) \
 	  $(G1600_SCRIPTS)/g1600_top_repair.tcl $(FLOW_DIR)/dtx_top/config.mk,\
 	  $(G1600_TOP_SETUP_MARGIN) $(G1600_TOP_HOLD_MARGIN) $(G1600_TOP_LANE_INPUT_MARGIN) $(G1600_TOP_SLEW_MARGIN) \
-	  $(G1600_TOP_DAC_BUDGET))
+	  $(G1600_TOP_DAC_BUDGET) $(G1600_TOP_RECOVER_MARGIN))
 
 $(G1600_TOP)/g1600_1_repair.odb: $(G1600_TOP)/g1600_1_repair.sums
 	mkdir -p $(G1600_TOP)/logs $(G1600_TOP)/reports $(G1600_TOP)/objects
@@ -69,7 +71,7 @@ $(G1600_TOP)/g1600_1_repair.odb: $(G1600_TOP)/g1600_1_repair.sums
 	  G1600_LANE_LEF=$(G1600_TOP_VIEWS)/dtx_lane.lef G1600_RELEASE_LEF=$(LANE_VIEW_DIR)/dtx_lane.lef \
 	  G1600_SETUP_MARGIN=$(G1600_TOP_SETUP_MARGIN) G1600_HOLD_MARGIN=$(G1600_TOP_HOLD_MARGIN) \
 	  G1600_LANE_INPUT_MARGIN=$(G1600_TOP_LANE_INPUT_MARGIN) G1600_SLEW_MARGIN=$(G1600_TOP_SLEW_MARGIN) \
-	  G1600_DAC_TOP_BUDGET=$(G1600_TOP_DAC_BUDGET)
+	  G1600_DAC_TOP_BUDGET=$(G1600_TOP_DAC_BUDGET) G1600_RECOVER_MARGIN=$(G1600_TOP_RECOVER_MARGIN)
 	test -f $@.new
 	$(call g1600_keep,$@)
 	$(call g1600_keep,$(@:.odb=.sdc))

@@ -484,6 +484,77 @@ if {[llength $left]} {
   utl::warn FLW 1151 "g1600: [llength $left] pins keep a slew or load beyond the limit, first [lrange $left 0 4]"
 }
 
+# ------------------------------------------------------------------------------
+# Threshold recovery
+# ------------------------------------------------------------------------------
+
+# A cell of the top takes the next slower threshold where every end through
+# it keeps its setup target plus the recovery's margin and hold keeps its
+# margin, first SLVT to LVT and then LVT to RVT. The flavours share footprint
+# and pins, so nothing moves. The clock network and the RF-DAC port buffers
+# keep theirs. A swap also changes the load on its inputs' nets, which the
+# test through the cell does not see, so the margin stays above the repair's.
+set recover_extra [expr {$::env(G1600_RECOVER_MARGIN) - $::env(G1600_SETUP_MARGIN)}]
+set dac_drivers [dict create]
+foreach port [get_ports dac*] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
+    dict set dac_drivers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+
+proc in_clock_network {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    if {[llength [get_property $pin clocks]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set recovered [dict create SL 0 L 0]
+foreach {from to} {SL L L R} {
+  foreach db_inst [$block getInsts] {
+    set master [[$db_inst getMaster] getName]
+    if {![regexp "^(.+)_ASAP7_75t_${from}\$" $master -> base]
+        || [regexp {^(TAPCELL|FILLER|DECAP|ICG|TIE)} $master]} {
+      continue
+    }
+    set name [$db_inst getName]
+    if {[dict exists $dac_drivers $name] || [regexp {^(clkbuf|clkload)} $name]
+        || [in_clock_network $db_inst]} {
+      continue
+    }
+    set target [lindex [get_lib_cells -quiet *_SS_*/${base}_ASAP7_75t_$to] 0]
+    if {$target eq "" || [get_property $target dont_use]} {
+      continue
+    }
+    set inst [get_cells $name]
+    set pins [get_pins -of_objects $inst -filter "is_clock == 0"]
+    if {[llength $pins] == 0 || [setup_excess $pins] < $recover_extra} {
+      continue
+    }
+    set hold_floor [expr {min($hold_margin, [worst_slack $pins min slow], [worst_slack $pins min fast])}]
+    replace_cell $inst $target
+    if {[setup_excess $pins] < $recover_extra
+        || min([worst_slack $pins min slow], [worst_slack $pins min fast]) < $hold_floor} {
+      replace_cell $inst [lindex [get_lib_cells *_SS_*/$master] 0]
+      continue
+    }
+    if {![dict exists $resized $name]} {
+      dict set resized $name start $master
+    }
+    dict set resized $name now [get_name $target]
+    dict incr recovered $from
+  }
+}
+note "threshold recovery: [dict get $recovered SL] cells from SLVT to LVT, [dict get $recovered L] from LVT to RVT"
+
 set changed {}
 dict for {name entry} $resized {
   if {[dict get $entry now] ne [dict get $entry start]} {

@@ -295,6 +295,29 @@ for {set pass 0} {$pass < 20} {incr pass} {
   utl::info FLW 1167 "recover: $back swaps taken back on paths below the margin"
 }
 
+# A swapped register also moves its leaf's load and so the clock of its
+# neighbours. A swapped capture register on a hold path below the margin
+# goes back, and what stays below it is reported.
+for {set pass 0} {$pass < 20} {incr pass} {
+  set back 0
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set name [db_name [get_property [get_property $path endpoint] instance]]
+    if {[dict exists $changed $name]} {
+      replace_cell $name [dict get $changed $name]
+      dict unset changed $name
+      incr back
+    }
+  }
+  if {$back == 0} break
+  utl::info FLW 1170 "recover: $back capture registers taken back for hold"
+}
+set short [llength [find_timing_paths -path_delay min -slack_max $hold_margin \
+                      -group_path_count 100000 -endpoint_path_count 1]]
+if {$short > 0} {
+  utl::warn FLW 1171 "recover: $short ends keep less than $hold_margin ps of hold"
+}
+
 # ------------------------------------------------------------------------------
 # Slew, capacitance and fanout
 # ------------------------------------------------------------------------------
