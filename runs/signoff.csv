@@ -22,19 +22,19 @@ dtx_lane_1600,bench_idle_from_ns,335.3
 dtx_lane_1600,bench_idle_to_ns,4408.4
 dtx_lane_1600,bench_steady_from_ns,3439.7
 dtx_lane_1600,bench_steady_to_ns,7029.7
-dtx_lane_1600,cell_area_um2,5277.89
+dtx_lane_1600,cell_area_um2,5217.69
 dtx_lane_1600,core_area_um2,7744.58
 dtx_lane_1600,die_area_um2,8132.24
 dtx_lane_1600,excepted_endpoints,768
 dtx_lane_1600,exceptions,16
-dtx_lane_1600,hold_slack_ns,0.010146
+dtx_lane_1600,hold_slack_ns,0.011221
 dtx_lane_1600,max_delays_ns,10.625
 dtx_lane_1600,period_ns,0.625
-dtx_lane_1600,power_mw,46.5973
-dtx_lane_1600,setup_slack_ns,0.044785
+dtx_lane_1600,power_mw,44.947
+dtx_lane_1600,setup_slack_ns,0.012004
 dtx_lane_1600,synth_cells,30668
 dtx_lane_1600,timed_endpoints,22216
-dtx_lane_1600,wire_length_um,137015
+dtx_lane_1600,wire_length_um,128774
 dtx_top,bench_dac_samples_per_kcycle,2000
 dtx_top,bench_idle_from_ns,452
 dtx_top,bench_idle_to_ns,1992
@@ -58,19 +58,19 @@ dtx_top_1600,bench_idle_from_ns,452
 dtx_top_1600,bench_idle_to_ns,1992
 dtx_top_1600,bench_load_from_ns,448
 dtx_top_1600,bench_load_to_ns,5369
-dtx_top_1600,cell_area_um2,3213.1
+dtx_top_1600,cell_area_um2,3212.76
 dtx_top_1600,core_area_um2,54687.2
 dtx_top_1600,die_area_um2,56901.8
 dtx_top_1600,excepted_endpoints,488
 dtx_top_1600,exceptions,16
-dtx_top_1600,hold_slack_ns,0.009183
+dtx_top_1600,hold_slack_ns,0.010296
 dtx_top_1600,max_delays_ns,12.659
 dtx_top_1600,period_ns,0.625
-dtx_top_1600,power_mw,209.395
-dtx_top_1600,setup_slack_ns,0.050923
+dtx_top_1600,power_mw,202.762
+dtx_top_1600,setup_slack_ns,0.021822
 dtx_top_1600,synth_cells,17362
 dtx_top_1600,timed_endpoints,16590
-dtx_top_1600,wire_length_um,314816
+dtx_top_1600,wire_length_um,315056
 dtx_top_eco1,bench_dac_samples_per_kcycle,2000
 dtx_top_eco1,bench_idle_from_ns,452
 dtx_top_eco1,bench_idle_to_ns,1992
