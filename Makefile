@@ -416,6 +416,48 @@ port-slacks-doc: port-slacks
 	  --run $(RUN) --commit $(COMMIT) --out $(DOC_DIR)/port_slacks.rst
 
 # ------------------------------------------------------------------------------
+# Power breakdown
+# ------------------------------------------------------------------------------
+
+# Standard-cell power of one sign-off folder by group, unit and threshold,
+# from its power check's own inputs: what-ifs at TT, leakage and slack at SS.
+# The two sessions are independent, so make -j2 runs them side by side.
+# REPAIR_MARGINS takes LEVEL=CURRENT[:LOWER], the level's setup repair margin
+# and one to try, in ps.
+SIGNOFF_OUT    ?= build/signoff/dtx_lane_1600
+BREAKDOWN_OUT  ?= build/power/$(notdir $(SIGNOFF_OUT))
+BREAKDOWN_RST  ?= $(BREAKDOWN_OUT)/breakdown.rst
+BREAKDOWN_ROOT ?= build/power
+REPAIR_MARGINS ?=
+
+$(BREAKDOWN_OUT)/%.tsv: $(SIGNOFF_OUT)/power/instances.tsv scripts/power_breakdown.tcl
+	mkdir -p $(BREAKDOWN_OUT)
+	SIGNOFF_OUT=$(SIGNOFF_OUT) TABLE=$@.new CORNER=$* \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/power_breakdown.tcl > $(BREAKDOWN_OUT)/$*.log 2>&1 \
+	  || { tail -3 $(BREAKDOWN_OUT)/$*.log; exit 1; }
+	mv $@.new $@
+
+.PHONY: power-breakdown power-breakdown-record
+power-breakdown: $(BREAKDOWN_OUT)/TT.tsv $(BREAKDOWN_OUT)/SS.tsv
+	python3 scripts/power_breakdown.py $(BREAKDOWN_OUT) $(addprefix --margin ,$(REPAIR_MARGINS)) \
+	  --out $(BREAKDOWN_RST)
+
+# RUN names the sign-off run whose grade lane and top the record breaks down.
+# The margin lever tries the release lane's repair margin on the grade's.
+setup_margin = $(shell sed -n 's/^export SETUP_SLACK_MARGIN *= *//p' $(FLOW_DIR)/$(1)/config.mk)
+
+power-breakdown-record:
+	$(if $(RUN),,$(error RUN names the sign-off run that the record breaks down))
+	for level in dtx_lane_1600 dtx_top_1600; do \
+	  $(MAKE) --no-print-directory $(BREAKDOWN_ROOT)/$$level/TT.tsv $(BREAKDOWN_ROOT)/$$level/SS.tsv \
+	    SIGNOFF_OUT=build/signoff/$$level BREAKDOWN_OUT=$(BREAKDOWN_ROOT)/$$level || exit 1; \
+	done
+	python3 scripts/power_breakdown.py $(BREAKDOWN_ROOT)/dtx_lane_1600 $(BREAKDOWN_ROOT)/dtx_top_1600 \
+	  --margin dtx_lane_1600=$(call setup_margin,dtx_lane_1600):$(call setup_margin,dtx_lane) \
+	  --margin dtx_top_1600=$(G1600_TOP_SETUP_MARGIN) \
+	  --run $(RUN) --command 'make power-breakdown-record RUN=$(RUN)' --out runs/power-breakdown-$(RUN).rst
+
+# ------------------------------------------------------------------------------
 # Hand-off
 # ------------------------------------------------------------------------------
 

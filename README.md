@@ -438,6 +438,7 @@ Other targets:
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty at SS, FF and typical, netlist, SPEF, DEF and both modes' SDC of each level, and the top's RF-DAC timing view |
 | `make check-views` | loads every hand-off view in the tool that reads it and writes `doc/handoff_views.rst` |
 | `make generated-docs RUN=run` | the load check, RF-DAC timing, port slacks, layout and scan tables, and unit pictures, from the routed levels |
+| `make power-breakdown SIGNOFF_OUT=build/signoff/NAME`, `make power-breakdown-record RUN=run` | standard-cell power of one sign-off folder by group, unit and threshold, with what-ifs, leakage at SS and the expected gains of the power levers, and the record of the grade's lane and top in `runs/` |
 | `make function-dtx_lane`, `make early-dtx_top`, ... | single groups of checks |
 
 The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts with its ASAP7
