@@ -4,10 +4,12 @@
 # ==============================================================================
 
 import argparse
+import hashlib
 import os
 import re
 import subprocess
 import sys
+import tomllib
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -493,6 +495,116 @@ def liberty_nominal(path):
 
 
 # ------------------------------------------------------------------------------
+# Signed-off files
+# ------------------------------------------------------------------------------
+
+# Each hand-off file that a sign-off configuration names must be that file,
+# byte for byte. The lane's own configuration names its GDS, DEF and SDCs,
+# and the top's names its own and, under the lane's macro, the lane's GDS,
+# LEF and Liberty views.
+LANE_MACRO = "dtx_lane"
+MODES = ("func", "shift")
+
+
+def read_config(path, root, seen=()):
+    if path in seen:
+        raise CannotRun(f"{path} includes itself")
+    if not path.is_file():
+        raise CannotRun(f"no configuration {path}")
+    try:
+        config = tomllib.loads(path.read_text())
+    except tomllib.TOMLDecodeError as error:
+        raise CannotRun(f"{path}: {error}") from None
+    includes = config.get("include", [])
+    for include in [includes] if isinstance(includes, str) else includes:
+        added = read_config(root / include, root, (*seen, path))
+        for key in ("macro", "mode"):
+            config[key] = config.get(key, []) + added.get(key, [])
+        for key in ("files", "vars"):
+            for name, value in added.get(key, {}).items():
+                config.setdefault(key, {}).setdefault(name, value)
+    return config
+
+
+def config_path(text, config, root, where):
+    """One file that an entry names, with its variables and any * resolved."""
+    for name, value in config.get("vars", {}).items():
+        text = text.replace(f"${name}", str(value))
+    text = os.path.expandvars(text)
+    if "$" in text:
+        raise CannotRun(f"{where}: unresolved variable in {text}")
+    if "*" in text:
+        matches = sorted(root.glob(text))
+        if len(matches) != 1:
+            raise CannotRun(f"{where}: {text} matches {len(matches)} files, not one")
+        return matches[0]
+    return root / text
+
+
+def signed_off(grade_folder, lane_config, top_config, root):
+    """Pairs of (level, key, hand-off file, signed-off file, entry)."""
+    pairs = []
+    for level, config_file in zip(LEVELS, (lane_config, top_config)):
+        config = read_config(config_file, root)
+        name = config_file.stem
+
+        def add(owner, key, file, entry, value):
+            if not isinstance(value, str) or not value:
+                raise CannotRun(f"{config_file}: no {entry}")
+            path = config_path(value, config, root, f"{config_file} {entry}")
+            pairs.append((owner, key, grade_folder / owner / file, path, f"{name} {entry}"))
+
+        files = config.get("files", {})
+        for kind in ("gds", "def"):
+            add(level, kind, f"{level}.{kind}", f"[files] {kind}", files.get(kind))
+        for mode in MODES:
+            entries = [entry for entry in config.get("mode", []) if entry.get("name") == mode]
+            sdc = entries[0].get("sdc", []) if len(entries) == 1 else []
+            if len(sdc) != 1:
+                raise CannotRun(f"{config_file}: mode {mode} must be given once with one SDC")
+            add(level, f"sdc_{mode}", f"{level}.{mode}.sdc", f"[[mode]] {mode} sdc", sdc[0])
+        if level == "dtx_top":
+            macros = [entry for entry in config.get("macro", []) if entry.get("name") == LANE_MACRO]
+            if len(macros) != 1:
+                raise CannotRun(f"{config_file}: {len(macros)} [[macro]] entries named {LANE_MACRO}")
+            macro = macros[0]
+            add(LANE_MACRO, "gds", f"{LANE_MACRO}.gds", f"[[macro]] {LANE_MACRO} gds", macro.get("gds"))
+            add(LANE_MACRO, "lef", f"{LANE_MACRO}.lef", f"[[macro]] {LANE_MACRO} lef", macro.get("lef"))
+            libraries = macro.get("lib", {})
+            for corner in CORNERS:
+                add(LANE_MACRO, f"lib_{corner}", f"{LANE_MACRO}_{corner}.lib",
+                    f"[[macro]] {LANE_MACRO} lib {corner}", libraries.get(corner))
+    return pairs
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with path.open("rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def compare(pairs):
+    """Comparison rows, and the failures of each (level, key) of the grade."""
+    rows = []
+    failures = {}
+    for level, key, handed, original, entry in pairs:
+        if not handed.is_file():
+            ok, text = False, "hand-off file missing"
+        elif not original.is_file():
+            ok, text = False, f"signed-off file {original} missing"
+        else:
+            mine, theirs = digest(handed), digest(original)
+            ok = mine == theirs
+            text = f"equal, sha256 {mine[:12]}" if ok else f"differs, sha256 {mine[:12]} against {theirs[:12]}"
+        rows.append((level, handed.name, entry, ok, text))
+        if not ok:
+            failures.setdefault((level, key), []).append(f"{entry}: {text}")
+    return rows, failures
+
+
+# ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
 
@@ -509,66 +621,80 @@ def simple_table(header, rows, right=()):
     return [rule, line(header), rule, *[line(row) for row in rows], rule]
 
 
-def write_report(path, rows, outlines, commit):
-    failed = sum(1 for row in rows if not row[5])
-    views = simple_table(
-        ("Level", "File", "Kind", "Corner or mode", "Bytes", "Result"),
-        [(level, f"``{file}``", kind, corner, str(size), ("pass: " if ok else "FAIL: ") + text)
-         for level, file, kind, corner, size, ok, text in rows],
-        right=(4,))
+def heading(text, mark):
+    return [text, mark * len(text), ""]
 
-    def outline(level):
-        figures = outlines.get(level, {})
-        lef = "{:.3f} x {:.3f}".format(*figures["lef"]) if "lef" in figures else "none"
-        gds = "{:.3f} {:.3f} {:.3f} {:.3f}".format(*figures["gds"]) if "gds" in figures else "none"
-        grid = f"{figures['grid']:g}" if "grid" in figures else "none"
-        return (level, lef, figures.get("die", "none"), gds, grid)
 
-    sizes = simple_table(("Level", "LEF SIZE (um)", "DEF DIEAREA", "GDS box (um)", "Grid (um)"),
-                         [outline(level) for level in LEVELS])
+def write_report(path, grades, commit):
+    failed = sum(1 for grade in grades for row in grade["rows"] if not row[5])
+    total = sum(len(grade["rows"]) for grade in grades)
+    differ = sum(1 for grade in grades for row in grade["comparisons"] if not row[3])
+    compared = sum(len(grade["comparisons"]) for grade in grades)
     text = [
-        f".. Generated by scripts/check_views.py from the hand-off folder at commit {commit}.",
+        f".. Generated by scripts/check_views.py from the hand-off folders at commit {commit}.",
         "   Edit the script, not this file, and run make check-views to write it again.",
         "",
         "===============",
         "Hand-off Views",
         "===============",
         "",
-        "1. Views",
-        "========",
+        f"The hand-off views of every grade at commit ``{commit}`` are listed below, each with the",
+        "result of loading it in the tool that reads it. The typical Liberty views are for reference",
+        "only, because timing is signed off at the slow and fast corners.",
         "",
-        f"The hand-off views of commit ``{commit}`` are listed below, each with the result of",
-        "loading it in the tool that reads it. The typical Liberty views are for reference only,",
-        "because timing is signed off at the slow and fast corners.",
-        "",
-        *views,
-        "",
-        f"{len(rows) - failed} of {len(rows)} views passed.",
-        "",
-        "2. Outlines",
-        "===========",
-        "",
-        "The outline of each level is given below as its three views carry it. The GDS box must",
-        "match the LEF size and the DEF die area within the grid unit, which is the coarser of the",
-        "GDS and DEF database units.",
-        "",
-        *sizes,
-        "",
-        "3. Checks",
-        "=========",
-        "",
+    ]
+    for number, grade in enumerate(grades, start=1):
+        passed = sum(1 for row in grade["rows"] if row[5])
+        text += heading(f"{number}. {grade['title']}", "=")
+        text += [f"The views below are taken from ``{grade['shown']}``.", ""]
+        text += simple_table(
+            ("Level", "File", "Kind", "Corner or mode", "Bytes", "Result"),
+            [(level, f"``{file}``", kind, corner, str(size), ("pass: " if ok else "FAIL: ") + result)
+             for level, file, kind, corner, size, ok, result in grade["rows"]],
+            right=(4,))
+        text += ["", f"{passed} of {len(grade['rows'])} views passed.", ""]
+
+    number = len(grades) + 1
+    text += heading(f"{number}. Signed-off Files", "=")
+    text += ["Each file below must equal, byte for byte, the file that the named entry of a sign-off",
+             "configuration gives. A view whose file differs fails above.", ""]
+    text += simple_table(
+        ("Grade", "Level", "File", "Entry", "Result"),
+        [(grade["name"], level, f"``{file}``", f"``{entry}``", ("pass: " if ok else "FAIL: ") + result)
+         for grade in grades for level, file, entry, ok, result in grade["comparisons"]])
+    text += ["", f"{compared - differ} of {compared} files are equal to the signed-off ones.", ""]
+
+    def outline(grade, level):
+        figures = grade["outlines"].get(level, {})
+        lef = "{:.3f} x {:.3f}".format(*figures["lef"]) if "lef" in figures else "none"
+        gds = "{:.3f} {:.3f} {:.3f} {:.3f}".format(*figures["gds"]) if "gds" in figures else "none"
+        grid = f"{figures['grid']:g}" if "grid" in figures else "none"
+        return (grade["name"], level, lef, figures.get("die", "none"), gds, grid)
+
+    text += heading(f"{number + 1}. Outlines", "=")
+    text += ["The outline of each level is given below as its three views carry it. The GDS box must",
+             "match the LEF size and the DEF die area within the grid unit, which is the coarser of the",
+             "GDS and DEF database units.", ""]
+    text += simple_table(("Grade", "Level", "LEF SIZE (um)", "DEF DIEAREA", "GDS box (um)", "Grid (um)"),
+                         [outline(grade, level) for grade in grades for level in LEVELS])
+    text += [""]
+    text += heading(f"{number + 2}. Checks", "=")
+    text += [
         "Every LEF is read in openroad after the technology, cell and macro LEFs, and its macro",
         "must carry the level's name. Each Liberty view is read alone in openroad and in sta, and",
         "its nominal voltage and temperature must match its corner. The netlist is linked in sta",
-        "on the kit's SS libraries, the macros and, for the top, the lane's slow view. Its SPEF",
-        "must annotate every driver whose net has a load. Drivers with no net or with a net that",
-        "has no load are left out by the extraction, so they are counted but pass. Both",
-        "constraint files are read in sta on the annotated netlist. The DEF is read in openroad",
-        "with the same LEFs, and for the top with the lane's hand-off LEF. The GDS must hold",
-        "exactly one top cell, named after the level.",
+        "on the kit's SS libraries, the macros and, for the top, the lane's slow view of the same",
+        "grade. Its SPEF must annotate every driver whose net has a load. Drivers with no net or",
+        "with a net that has no load are left out by the extraction, so they are counted but pass.",
+        "Both constraint files are read in sta on the annotated netlist. The DEF is read in",
+        "openroad with the same LEFs, and for the top with the lane's hand-off LEF of the same",
+        "grade. The GDS must hold exactly one top cell, named after the level.",
         "",
         "Any warning, error, unparsed line, missing file, time-out or unfinished session fails",
-        "the view.",
+        "the view. The check stops without a report when a sign-off configuration cannot be read",
+        f"or does not name every file of section {number}.",
+        "",
+        f"{total - failed} of {total} views passed in all.",
         "",
     ]
     path.write_text("\n".join(text))
@@ -582,35 +708,63 @@ def write_report(path, rows, outlines, commit):
 def main():
     parser = argparse.ArgumentParser(description="Load every hand-off view in the tool that reads it.")
     parser.add_argument("--commit", required=True)
-    parser.add_argument("--handoff", type=Path, default=Path("build/handoff"))
+    parser.add_argument("--grade", nargs=5, action="append", required=True,
+                        metavar=("NAME", "TITLE", "FOLDER", "LANE_CONFIG", "TOP_CONFIG"),
+                        help="a grade's name, section title, hand-off folder and sign-off configurations")
+    parser.add_argument("--root", type=Path, default=Path("."), help="folder that the configurations count from")
     parser.add_argument("--work", type=Path, default=Path("build/check_views"))
     parser.add_argument("--report", type=Path, default=Path("doc/handoff_views.rst"))
     parser.add_argument("--jobs", type=int, default=6)
     arguments = parser.parse_args()
 
+    root = arguments.root.resolve()
+    grades = []
     try:
         kit = kit_files()
-        if not arguments.handoff.is_dir():
-            raise CannotRun(f"no folder {arguments.handoff}")
+        for name, title, folder, lane_config, top_config in arguments.grade:
+            folder = Path(folder)
+            if not folder.is_dir():
+                raise CannotRun(f"no folder {folder}")
+            slug = re.sub(r"\W+", "_", name).strip("_")
+            if any(grade["slug"] == slug for grade in grades):
+                raise CannotRun(f"grade {name} given twice")
+            pairs = signed_off(folder.resolve(), root / lane_config, root / top_config, root)
+            shown = os.path.relpath(folder.absolute(), root)
+            grades.append(dict(name=name, title=title, folder=folder, slug=slug, pairs=pairs,
+                               shown=folder if shown.startswith("..") else shown))
     except CannotRun as problem:
         print(f"check_views: cannot run: {problem}", file=sys.stderr)
         return 2
 
-    handoff = arguments.handoff.resolve()
     arguments.work.mkdir(parents=True, exist_ok=True)
-    work = arguments.work.resolve()
-    rows = []
     with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
-        plans = [start_level(level, handoff, kit, work, pool) for level in LEVELS]
-        outlines = {}
-        for plan in plans:
-            level_rows, outlines[plan["level"]] = finish_level(plan)
-            rows += level_rows
+        for grade in grades:
+            work = arguments.work.resolve() / grade["slug"]
+            work.mkdir(parents=True, exist_ok=True)
+            handoff = grade["folder"].resolve()
+            grade["plans"] = [start_level(level, handoff, kit, work, pool) for level in LEVELS]
+        for grade in grades:
+            grade["comparisons"], failures = compare(grade["pairs"])
+            grade["rows"], grade["outlines"] = [], {}
+            for plan in grade["plans"]:
+                level_rows, grade["outlines"][plan["level"]] = finish_level(plan)
+                grade["rows"] += level_rows
+            keys = {file: key for file, _, _, key in
+                    (view for level in LEVELS for view in level_views(level))}
+            for index, (level, file, kind, corner, size, ok, text) in enumerate(grade["rows"]):
+                found = failures.get((level, keys.get(file)), [])
+                if found:
+                    text = "; ".join(found) + ("" if not ok else f" ({text})")
+                    grade["rows"][index] = (level, file, kind, corner, size, False, text)
 
-    for level, file, kind, corner, size, ok, text in rows:
-        print(f"{'PASS' if ok else 'FAIL'}  {level:<9} {file:<22} {text}")
-    failed = write_report(arguments.report, rows, outlines, arguments.commit)
-    print(f"check_views: {len(rows) - failed} of {len(rows)} views pass, report {arguments.report}")
+    for grade in grades:
+        for level, file, kind, corner, size, ok, text in grade["rows"]:
+            print(f"{'PASS' if ok else 'FAIL'}  {grade['slug']:<8} {level:<9} {file:<26} {text}")
+        for level, file, entry, ok, text in grade["comparisons"]:
+            print(f"{'PASS' if ok else 'FAIL'}  {grade['slug']:<8} {level:<9} {file:<26} {entry}: {text}")
+    failed = write_report(arguments.report, grades, arguments.commit)
+    total = sum(len(grade["rows"]) for grade in grades)
+    print(f"check_views: {total - failed} of {total} views pass, report {arguments.report}")
     return 1 if failed else 0
 
 
