@@ -355,6 +355,37 @@ $(TOP_VIEWS) &: $(TOP_VIEW_DIR)/inputs.sums
 .PHONY: top-views
 top-views: $(TOP_VIEWS)
 
+# The grade's top takes its views the same way, from its own results folder
+# with the grade lane's views in place. Its RF-DAC views come from the grade's
+# flow rules.
+G1600_TOP_CORNERS      := slow fast typical
+G1600_TOP_VIEW_FILES   := $(G1600_VIEW_DIR)/dtx_top.lef \
+                          $(foreach corner,$(G1600_TOP_CORNERS),$(G1600_VIEW_DIR)/dtx_top_$(corner).lib)
+G1600_TOP_VIEW_INPUTS  := $(addprefix $(G1600_TOP)/6_final.,odb spef sdc) $(G1600_TOP_LANE_FILES) \
+                          $(G1600_TOP_VIEWS)/dtx_lane_typical.lib $(FLOW_DIR)/dtx_top/config.mk
+G1600_TOP_TYPICAL_LIBS  = $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(G1600_TOP_VIEWS)/dtx_lane_typical.lib
+
+# The grade's databases are read here, never made, since they are built with
+# a pinned thread count (g1600-layout below)
+$(G1600_VIEW_DIR)/inputs.sums: views-force
+	mkdir -p $(G1600_VIEW_DIR)
+	{ sha256sum $(G1600_TOP_VIEW_INPUTS) && echo '$(G1600_TOP_CORNERS)'; } > $@.new || { rm -f $@.new; exit 1; }
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(G1600_TOP_VIEW_FILES) &: $(G1600_VIEW_DIR)/inputs.sums
+	cp $(G1600_TOP)/6_final.odb $(G1600_TOP)/6_final_views.odb
+	cp $(G1600_TOP)/6_final.spef $(G1600_TOP)/6_final_views.spef
+	grep -v '^set_driving_cell' $(G1600_TOP)/6_final.sdc > $(G1600_TOP)/6_final_views.sdc
+	for corner in $(G1600_TOP_CORNERS); do \
+	  $(g1600_top_orfs) do-generate_abstract ABSTRACT_SOURCE=6_final_views CORNERS=$$corner \
+	    TYPICAL_LIB_FILES='$(G1600_TOP_TYPICAL_LIBS)' || exit 1; \
+	  mv $(G1600_TOP)/dtx_top_$$corner.lib $(G1600_VIEW_DIR)/; \
+	done
+	mv $(G1600_TOP)/dtx_top.lef $(G1600_VIEW_DIR)/
+
+.PHONY: g1600-top-views
+g1600-top-views: $(G1600_TOP_VIEW_FILES)
+
 # ------------------------------------------------------------------------------
 # RF-DAC timing view
 # ------------------------------------------------------------------------------
@@ -432,12 +463,43 @@ handoff: final-dtx_lane abstract-dtx_lane $(TOP_FINAL)/dtx_top.gds $(TOP_VIEWS) 
 	cp $(TOP_VIEW_DIR)/dtx_top.lef $(TOP_VIEW_DIR)/dtx_top_*.lib $(HANDOFF)/dtx_top/
 	ls -l $(HANDOFF)/*
 
-# Every view is loaded in the tool that reads it, and the results are written
-# under the commit that the views were built from
-check-views: handoff
-	scripts/check_views.py --handoff $(HANDOFF) --work $(FLOW_BUILD)/check_views \
-	  --report $(DOC_DIR)/handoff_views.rst --jobs $(THREADS) \
-	  --commit $$(git describe --always --dirty --abbrev=12)
+# The 1.6 GHz grade's hand-off, in a folder of its own. Its layout depends on
+# the thread count, so it is brought up to date at the sign-off's thread count
+# first, and its views are then made from the files in a make of their own.
+G1600_THREADS := 8
+G1600_HANDOFF := $(HANDOFF)/g1600
+
+.PHONY: g1600-layout g1600-views handoff-g1600
+g1600-layout:
+	$(MAKE) --no-print-directory g1600-lane g1600-top THREADS=$(G1600_THREADS)
+
+g1600-views: $(G1600_TOP_VIEW_FILES) $(G1600_RFDAC_VIEWS)
+
+handoff-g1600: g1600-layout
+	$(MAKE) --no-print-directory g1600-views
+	rm -rf $(addprefix $(G1600_HANDOFF)/,$(LEVELS))
+	mkdir -p $(addprefix $(G1600_HANDOFF)/,$(LEVELS))
+	cp $(addprefix $(G1600_LANE)/final/dtx_lane.,gds v spef def) $(G1600_HANDOFF)/dtx_lane/
+	cp $(addprefix $(G1600_TOP_FINAL)/dtx_top.,gds v spef def) $(G1600_HANDOFF)/dtx_top/
+	cp $(G1600_LANE_SDC_FUNC) $(G1600_HANDOFF)/dtx_lane/dtx_lane.func.sdc
+	cp $(G1600_TOP_SDC) $(G1600_HANDOFF)/dtx_top/dtx_top.func.sdc
+	for level in $(LEVELS); do \
+	  cp constraints/$$level.shift.sdc $(G1600_HANDOFF)/$$level/ || exit 1; \
+	done
+	cp $(G1600_LANE)/views/dtx_lane.lef $(G1600_LANE)/views/dtx_lane_*.lib $(G1600_HANDOFF)/dtx_lane/
+	cp $(G1600_VIEW_DIR)/dtx_top.lef $(G1600_VIEW_DIR)/dtx_top_*.lib $(G1600_HANDOFF)/dtx_top/
+	ls -l $(G1600_HANDOFF)/*
+
+# Every view of both grades is loaded in the tool that reads it and held to
+# the files that each grade's sign-off configurations name, and the results
+# are written under the commit that the views were built from
+TOP_CONFIG := $(if $(filter $(ECO1_DIR),$(TOP_RESULTS)),signoff/dtx_top_eco1.toml,signoff/dtx_top.toml)
+
+check-views: handoff handoff-g1600
+	scripts/check_views.py --work $(FLOW_BUILD)/check_views --report $(DOC_DIR)/handoff_views.rst \
+	  --grade "release 1.3" "Release 1.3" $(HANDOFF) signoff/dtx_lane.toml $(TOP_CONFIG) \
+	  --grade "1.6 GHz" "1.6 GHz Grade" $(G1600_HANDOFF) signoff/dtx_lane_1600.toml signoff/dtx_top_1600.toml \
+	  --jobs $(THREADS) --commit $$(git describe --always --dirty --abbrev=12)
 
 # Scan chains, outline, lane origins and pin groups, read from the routed
 # netlists and the hand-off LEFs
