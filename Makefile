@@ -446,6 +446,39 @@ port-slacks-doc: port-slacks
 	  --shift-fast $(PORT_SLACK_DIR)/dtx_top_port_slacks_shift_fast.csv \
 	  --run $(RUN) --commit $(COMMIT) --out $(DOC_DIR)/port_slacks.rst
 
+# The grade's top with the grade's lanes, timed flat with the grade's
+# functional constraints and the release's shift constraints, as its
+# sign-off configuration names them
+G1600_PORT_SLACK_DIR       := $(G1600_TOP)/port_slacks
+G1600_PORT_SLACK_SDC_func  := $(G1600_FLAT_FUNC)
+G1600_PORT_SLACK_SDC_shift := constraints/dtx_top.flat.shift.sdc
+G1600_PORT_SLACK_TABLES    := $(foreach session,$(PORT_SLACK_SESSIONS),\
+                                $(G1600_PORT_SLACK_DIR)/dtx_top_port_slacks_$(session).csv)
+
+$(G1600_PORT_SLACK_DIR)/dtx_top_port_slacks_%.csv: $(G1600_LANE)/final/dtx_lane.gds \
+  $(G1600_TOP_FINAL)/dtx_top.gds scripts/port_slacks.tcl scripts/spef_join.tcl \
+  $(G1600_FLAT_FUNC) constraints/dtx_top_1600.func.sdc constraints/dtx_top.flat.shift.sdc constraints/dtx_top.shift.sdc
+	mkdir -p $(G1600_PORT_SLACK_DIR)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) THREADS=1 \
+	  NETLISTS="$(G1600_NETLISTS)" SPEF=$(G1600_TOP_FINAL)/dtx_top.spef \
+	  LANE_SPEF=$(G1600_LANE)/final/dtx_lane.spef \
+	  SDC=$(G1600_PORT_SLACK_SDC_$(word 1,$(subst _, ,$*))) \
+	  REPORT_DIR=$(G1600_PORT_SLACK_DIR) COMMIT=$(COMMIT) $(STA) scripts/port_slacks.tcl
+
+.PHONY: port-slacks-g1600 port-slacks-doc-g1600
+port-slacks-g1600: $(G1600_PORT_SLACK_TABLES)
+
+# RUN names the sign-off run whose databases the document records
+port-slacks-doc-g1600: port-slacks-g1600
+	$(if $(RUN),,$(error RUN names the run that the document records))
+	python3 scripts/port_slacks.py \
+	  --slow $(G1600_PORT_SLACK_DIR)/dtx_top_port_slacks_func_slow.csv \
+	  --fast $(G1600_PORT_SLACK_DIR)/dtx_top_port_slacks_func_fast.csv \
+	  --shift-slow $(G1600_PORT_SLACK_DIR)/dtx_top_port_slacks_shift_slow.csv \
+	  --shift-fast $(G1600_PORT_SLACK_DIR)/dtx_top_port_slacks_shift_fast.csv \
+	  --run $(RUN) --commit $(COMMIT) --title "Port Slacks, 1.6 GHz Grade" \
+	  --out $(DOC_DIR)/port_slacks_1600.rst
+
 # ------------------------------------------------------------------------------
 # Hand-off
 # ------------------------------------------------------------------------------
@@ -503,10 +536,15 @@ check-views: handoff handoff-g1600
 
 # Scan chains, outline, lane origins and pin groups, read from the routed
 # netlists and the hand-off LEFs
-.PHONY: integration-tables
+.PHONY: integration-tables integration-tables-g1600
 integration-tables: handoff
 	python3 scripts/integration_tables.py $(COMMIT) --top $(patsubst $(ROOT)/%,%,$(TOP_RESULTS)) \
 	  --out $(DOC_DIR)/integration_tables.rst
+
+# The grade's tables go to section 13 of the integration notes
+integration-tables-g1600: g1600-top-views
+	python3 scripts/integration_tables.py $(COMMIT) --build $(patsubst $(ROOT)/%,%,$(G1600_BUILD)) \
+	  --top $(patsubst $(ROOT)/%,%,$(G1600_TOP)) --section 13 --out $(DOC_DIR)/integration_tables_1600.rst
 
 # Unit pictures of both levels into the documents. The ECO'd top is drawn
 # from its own final folder.
@@ -525,8 +563,17 @@ images: units-image-dtx_lane $(TOP_FINAL)/dtx_top_units.png
 
 # Every document that is generated from the routed levels, named after the
 # sign-off run whose databases it records
-.PHONY: generated-docs
+.PHONY: generated-docs generated-docs-g1600
 generated-docs: check-views rfdac-doc port-slacks-doc integration-tables images
+
+# The load check of both grades and the grade's documents. The documents are
+# made once the hand-off has brought the grade's layout up to date, so that
+# nothing of it is built again at another thread count. The grade's pictures
+# are left to make g1600-images.
+generated-docs-g1600:
+	$(if $(RUN),,$(error RUN names the run that the documents record))
+	$(MAKE) --no-print-directory check-views
+	$(MAKE) --no-print-directory g1600-rfdac-doc port-slacks-doc-g1600 integration-tables-g1600
 
 # ------------------------------------------------------------------------------
 # Benches over the LO range
