@@ -628,13 +628,23 @@ ci:
 
 # Release 1.0's top is rebuilt as the ECO's start, and the ECO'd top is the
 # one signed off. The 1.6 GHz grade's lane starts from the release lane's
-# netlist, die and pins, and its top from the ECO'd top.
-signoff: final-dtx_lane abstract-dtx_lane final-dtx_top eco1 g1600-lane g1600-top
-	$(SIGNOFF) run signoff/dtx_lane.toml -j $(THREADS)
+# netlist, die and pins, and its top from the ECO'd top, both at the grade's
+# own thread count. Every configuration takes the release bars, and the
+# grade's hand-off, the load check of both grades and the grade's documents
+# follow. RUN names the run, and is checked before anything is built.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifeq ($(RUN),)
+$(error make signoff takes RUN, the name of the run that the grade's documents record)
+endif
+endif
+
+signoff: final-dtx_lane abstract-dtx_lane final-dtx_top eco1 g1600-layout
+	$(SIGNOFF) run signoff/dtx_lane.toml --release -j $(THREADS)
 	$(MAKE) final-checks-dtx_lane
-	$(SIGNOFF) run signoff/dtx_top_eco1.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/dtx_top_eco1.toml --release -j $(THREADS)
 	$(MAKE) final-checks-eco1
-	$(SIGNOFF) run signoff/dtx_lane_1600.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/dtx_lane_1600.toml --release -j $(THREADS)
 	$(MAKE) final-checks-g1600-lane
-	$(SIGNOFF) run signoff/dtx_top_1600.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/dtx_top_1600.toml --release -j $(THREADS)
 	$(MAKE) final-checks-g1600-top
+	$(MAKE) generated-docs-g1600 RUN=$(RUN)
