@@ -192,8 +192,10 @@ shift         1          1  every clock port at 10 ns, every clock gate open,
 9. Hand-off Views
 =================
 
-``make handoff`` builds the views below for ``dtx_top`` and for ``dtx_lane`` from a clean checkout,
-and ``make check-views`` loads each of them in the tool that reads it.
+``make handoff`` builds the views below for ``dtx_top`` and for ``dtx_lane`` of release 1.3 from a
+clean checkout, in ``build/handoff/``, and ``make handoff-g1600`` builds the same set for the
+1.6 GHz grade in ``build/handoff/g1600/`` (section 12.3). ``make check-views`` loads every view of
+both grades in the tool that reads it.
 
 ==============  ================================================================
 View            Content
@@ -212,8 +214,10 @@ SDC             constraints of the func and shift modes
 Timing in the Liberty views that rests on the fakeram macros is an estimate, because those macros
 have a typical view only. No ``dacN_`` path passes through a RAM, so the RF-DAC view holds no such
 estimate. The window that it describes, and what the retiming flops must meet, are given in RF-DAC
-Output Timing, sections 1 to 3. The views of release run signoff-4 (release 1.1, with the ECO'd
-top), with their sizes and the result of the load check, are listed below.
+Output Timing, sections 1 to 3. The views of both grades from the databases of run signoff-7, with
+their sizes and the result of the load check, are listed below. The GDS, DEF, constraints and the
+lane's LEF and Liberty views of each grade must also equal, byte for byte, the files that the
+grade's sign-off configurations name.
 
 .. include:: handoff_views.rst
 
@@ -331,3 +335,45 @@ retiming flops must meet the same conditions as in release 1.3, and the window t
 leaves them is given there. Timing at 1.47456 GHz is not signed off for the grade's databases. The
 function holds over the whole LO range in both releases, and each release's testbench runs at both
 ends of it.
+
+12.3 Hand-off of the Grade
+--------------------------
+
+``make handoff-g1600`` writes the grade's views to ``build/handoff/g1600/dtx_lane/`` and
+``build/handoff/g1600/dtx_top/`` with the names of section 9, so the grade's constraints keep the
+level's name there. The table below gives the source of each constraint file.
+
+=========================  ======================================
+Hand-off file              Source
+=========================  ======================================
+``dtx_lane.func.sdc``      ``constraints/dtx_lane_1600.func.sdc``
+``dtx_lane.shift.sdc``     ``constraints/dtx_lane.shift.sdc``
+``dtx_top.func.sdc``       ``constraints/dtx_top_1600.func.sdc``
+``dtx_top.shift.sdc``      ``constraints/dtx_top.shift.sdc``
+=========================  ======================================
+
+The grade's layout depends on the thread count of the flow, so the hand-off first brings the grade's
+lane and top up to date with eight threads, as ``make signoff`` builds them, and then takes every
+view from their files. The views of a lane built again (for example by a further stage) are
+therefore taken together with a top built on that lane. The top's LEF and Liberty views are written
+one corner a session from the routed top's constraints without ``set_driving_cell``, as release
+1.3's are.
+
+12.4 Port Slacks of the Grade
+-----------------------------
+
+The worst port of every pin group of the grade is given in Port Slacks, 1.6 GHz Grade, timed flat
+on the routed levels of run signoff-7. In the functional mode the worst setup slack at a port is
++18.2 ps (``scan_in[38]`` against lclk1), since the scan inputs keep their 300 ps budget in a
+shorter period, and the ``dacN_`` groups keep +69.5 ps. The worst hold slack is +11.4 ps
+(``apb_pwdata[2]``), as in release 1.3.
+
+.. include:: port_slacks_1600.rst
+
+13. Layout and Scan Tables of the Grade
+=======================================
+
+The tables below are generated from the grade's routed top and lane as in section 10. They equal
+section 10 row for row, since the grade keeps release 1.3's outline, pins and scan chains.
+
+.. include:: integration_tables_1600.rst
