@@ -19,6 +19,23 @@ their tables, and the top's band along the north edge with the capture RAMs and 
 both ends. The lane alone is in `doc/images/dtx_lane_units.png`, and the routed layers in
 `doc/images/dtx_top.png` (release 1.0's top, run signoff-1) and `doc/images/dtx_lane.png`.
 
+## Release 2.1, in preparation
+
+Release 2.1 hands off the 1.6 GHz grade of release 2.0 and leaves its RTL, constraints and layout
+as they are. `make handoff-g1600` writes the grade's GDS, LEF, Liberty at SS, FF and typical,
+netlist, SPEF, DEF and both modes' SDC of the lane and the top, and the top's RF-DAC views, to
+`build/handoff/g1600/`, from the grade's own files once its layout is up to date at eight threads.
+`make check-views` loads the views of both grades and fails on any GDS, DEF, SDC or lane view that
+differs from the file named by that grade's sign-off configuration (Integration Notes, sections 9
+and 12.3). `make signoff RUN=run` now runs all four configurations with the release bars and ends
+with the grade's hand-off and documents.
+
+On the databases of run signoff-7 (run handoff-g1600-1), 46 of 46 views of both grades load, 26 of
+26 files equal the signed-off ones, and a GDS changed in one byte fails the check. The grade's port
+slacks keep +18.2 ps at the worst port (a scan input on lclk1) and +69.5 ps on the `dac` groups at
+SS, with +11.4 ps of hold at FF, and its layout and scan tables equal release 1.3's. No whole sign-off
+with the release bars has been run yet, so release 2.1 is not signed off.
+
 ## Release 2.0
 
 Release 2.0 adds the 1.6 GHz speed grade to release 1.3: lclk at 625 ps (3.2 GS/s at each RF-DAC),
@@ -422,7 +439,7 @@ Other targets:
 | Target | Does |
 |---|---|
 | `make final-dtx_lane`, `make abstract-dtx_lane`, `make final-dtx_top` | the flow of each level to GDS, and the lane's views for the top |
-| `make signoff` | rebuilds the lane, release 1.0's top and the ECO on it, and the 1.6 GHz grade's lane and top, and runs the sign-off command and the own checks on all four configurations |
+| `make signoff RUN=run` | rebuilds the lane, release 1.0's top and the ECO on it, and the 1.6 GHz grade's lane and top (always with eight threads), runs the sign-off command with the release bars and the own checks on all four configurations, and ends with `make generated-docs-g1600` under the run's name |
 | `make eco1`, `make final-checks-eco1` | the ECO on release 1.0's routed top, and the own checks on its result |
 | `make equiv-eco1-synth`, `make equiv-eco1`, `make equiv-eco1-fault` | the project's own proof of the ECO's synthesized and routed netlists against the patched RTL, and the same proof on one changed gate, which must fail |
 | `make miter-eco1`, `make miter-fault` | the ECO'd top against the ECO's synthesized netlist as one combinational miter (Yosys and ABC), and the same comparison on one changed gate, which must fail |
@@ -436,8 +453,10 @@ Other targets:
 | `make function-dtx_lane_1600`, `make check-floorplan-g1600-lane`, `make final-checks-g1600-lane` | the grade's lane: function checks at lclk 625 ps, the placed lane against the release's die, core, pins and tables, and the own checks on the routed lane at 625 ps |
 | `make latency-g1600`, `make four-state-g1600` | latency and four-state on the RTL at lclk 625 ps (the scripts take the period from `LCLK_NS`, 0.678168 ns unless set) |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty at SS, FF and typical, netlist, SPEF, DEF and both modes' SDC of each level, and the top's RF-DAC timing view |
-| `make check-views` | loads every hand-off view in the tool that reads it and writes `doc/handoff_views.rst` |
+| `make handoff-g1600` | the same views of the 1.6 GHz grade in `build/handoff/g1600/`, taken once the grade's layout is up to date at eight threads |
+| `make check-views` | loads every hand-off view of both grades in the tool that reads it, holds the GDS, DEF, SDC and lane views to the files that each grade's sign-off configurations name, and writes `doc/handoff_views.rst` |
 | `make generated-docs RUN=run` | the load check, RF-DAC timing, port slacks, layout and scan tables, and unit pictures, from the routed levels |
+| `make generated-docs-g1600 RUN=run` | the load check of both grades and the grade's RF-DAC timing, port slacks (`doc/port_slacks_1600.rst`) and layout and scan tables (`doc/integration_tables_1600.rst`) |
 | `make function-dtx_lane`, `make early-dtx_top`, ... | single groups of checks |
 
 The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts with its ASAP7
