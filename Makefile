@@ -680,13 +680,22 @@ $(error make signoff takes RUN, the name of the run that the grade's documents r
 endif
 endif
 
+# The sign-off runs of the two grades go side by side, each lane ahead of its
+# top, whose power counts the lane's run. The own checks then run one level
+# at a time, since they share their work folders.
 signoff: final-dtx_lane abstract-dtx_lane final-dtx_top eco1 g1600-layout
-	$(SIGNOFF) run signoff/dtx_lane.toml --release -j $(THREADS)
+	$(MAKE) --no-print-directory -j 2 signoff-runs-release signoff-runs-g1600
 	$(MAKE) final-checks-dtx_lane
-	$(SIGNOFF) run signoff/dtx_top_eco1.toml --release -j $(THREADS)
 	$(MAKE) final-checks-eco1
-	$(SIGNOFF) run signoff/dtx_lane_1600.toml --release -j $(THREADS)
 	$(MAKE) final-checks-g1600-lane
-	$(SIGNOFF) run signoff/dtx_top_1600.toml --release -j $(THREADS)
 	$(MAKE) final-checks-g1600-top
 	$(MAKE) generated-docs-g1600 RUN=$(RUN)
+
+.PHONY: signoff-runs-release signoff-runs-g1600
+signoff-runs-release:
+	$(SIGNOFF) run signoff/dtx_lane.toml --release -j $(THREADS)
+	$(SIGNOFF) run signoff/dtx_top_eco1.toml --release -j $(THREADS)
+
+signoff-runs-g1600:
+	$(SIGNOFF) run signoff/dtx_lane_1600.toml --release -j $(THREADS)
+	$(SIGNOFF) run signoff/dtx_top_1600.toml --release -j $(THREADS)
