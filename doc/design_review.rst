@@ -515,3 +515,80 @@ X13  The grade's repair gives another layout   low       Not changed. The grade 
 
 No limit was changed, and the RTL of release 1.3 is the grade's. The floorplan and RTL levers of
 run trial-1600-1 were not needed.
+
+8. Release 2.1: Power Recovery and Hand-off of the Grade
+========================================================
+
+The 1.6 GHz grade was built again for power on its function, outline and pins, with the testbench
+held fixed, and handed off in full. Y1 to Y5 record the plan's findings, Y6 and Y7 the two
+statements about the grade lane that disagreed, and Y8 to Y13 the job's own findings and the
+levers left. The runs are g1600-recover-1 (the levers and their gains) and signoff-8 (the release).
+
+===  ========================================  ========  ==================================  ========================
+No.  Failing case                              Severity  Fix                                 Covered by
+===  ========================================  ========  ==================================  ========================
+Y1   The top's total follows from its lanes'   medium    The targets are on standard-cell    runs power-breakdown-
+     runs and its macros' stated power, so a             power: the lane's and the top's     signoff-7 and -8
+     target on it cannot show what the top's             own, from the breakdown of the
+     own cells draw.                                     sign-off power check.
+Y2   Leakage is not the main lever: 0.12 mW    low       Threshold swaps are judged by the   run power-breakdown-
+     of the lane's 29.07 mW at TT (0.74 mW at            internal power they save, which     signoff-7
+     SS and 100 C).                                      the breakdown gives.
+Y3   An estimate of a lever's gain from a      medium    Every lever was measured by the     run g1600-recover-1,
+     model or placement does not show what               sign-off power check on its routed  section 3
+     sign-off will count.                                database, each into its own
+                                                         folder, and the grade's rows in
+                                                         runs/signoff.csv were written
+                                                         again by full record runs before
+                                                         the release run.
+Y4   A recovery inside the lane can spend      high      Port cones, the clock network and   run g1600-recover-1,
+     slack that flat timing at the top needs             the RF-DAC registers with their     section 6; signoff-8
+     (X8).                                               buffers keep their masters, and     flat timing
+                                                         lane paths keep 10 ps. Flat timing
+                                                         at the top keeps +10.0 ps.
+Y5   Views from another database or thread     medium    make handoff-g1600 builds the       run signoff-8, hand-off
+     count than the signed-off ones would not            grade at eight threads and takes
+     match sign-off.                                     every view from its files, and
+                                                         make check-views holds each GDS,
+                                                         DEF, SDC and lane view byte for
+                                                         byte to the sign-off
+                                                         configurations' files.
+Y6   The README and X2 say the grade lane's    low       The LEFs are byte-equal in          cmp of the views in
+     LEF equals the release's byte for byte,             signoff-7 and in release 2.1, and   signoff-7 and signoff-8
+     run g1600-lane-1 says the obstructions              the record of g1600-lane-1 was
+     differ.                                             wrong. The obstructions cover the
+                                                         whole lane on M1 to M6, so the
+                                                         chip's routing over a lane has M7
+                                                         and above.
+Y7   The grade lane's cell area is 5,874 um2   low       Both hold. The first is the flow's  runs g1600-lane-1 and
+     in run g1600-lane-1 and 5,278 um2 in run            design area with the two table      signoff-8
+     signoff-7.                                          macros (561.8 um2) and 1,161 tap
+                                                         cells (33.9 um2), the second sign-
+                                                         off's standard cells alone.
+                                                         Release 2.1 has 5,217.7 um2.
+Y8   The repair margin alone saved 0.9% (20    low       Kept at 10 ps, since with the       run g1600-recover-1,
+     ps) and 1.9% (10 ps) of standard-cell               recovery it saves 1.9 points more   section 3
+     power.                                              than the recovery alone.
+Y9   The recovery's first version left +2.3    medium    The stage ends with a hold pass     run g1600-recover-1,
+     ps of hold on release 2.0's layout: a               that takes back swapped capture     section 3
+     swapped register moves its leaf's load              registers under its 10 ps margin
+     and the clock of its neighbours.                    and reports what stays under it.
+                                                         On the grade's layout it changes
+                                                         nothing, and hold is +11.2 ps.
+Y10  The top's recovery at the repair's 5 ps   low       The top's recovery keeps 25 ps;     run g1600-recover-1,
+     target left bbclk at +3.6 ps, since a               bbclk keeps +27.8 ps flat.          section 3
+     swap changes the load on its input nets.
+Y11  The lower repair margin left the dac_     low       Not changed: the lane keeps +31.7   run g1600-recover-1,
+     registers and output buffers small: the             ps against its 312 ps budget and    sections 5 and 6
+     lane's part of the window grew by 17 ps.            the dac groups +53.4 ps flat.
+Y12  The leaf buffers in LVT clock the lanes'  low       Taken for 0.33 mW. The skew stays   run g1600-recover-1,
+     registers 10 ps later than the top's                under 60 ps, and flat timing        section 6
+     trunks were balanced for, and the lane's            covers the shift in both
+     lclk skew rises to 34.7 ps.                         directions.
+Y13  RTL clock gating (up to 1.95 mW), flop    low       Not needed for the target. Clock    run g1600-recover-1,
+     drive and clock buffer sizes were not               gating is the largest lever left    section 7
+     tried.                                              and needs an RTL change and its
+                                                         proof.
+===  ========================================  ========  ==================================  ========================
+
+No limit was changed, and the RTL of release 1.3 is the grade's.

@@ -144,14 +144,20 @@ Clock skew, lclk family             -                 19.0 ps (limit 60)
 Insertion, lclk / div2 / div4       -                 188.0 / 177.8 / 184.3 ps
 Insertion, bbclk                    -                 127.8 ps
 SLVT share                          15.07%            27.58% (cap 32%)
-Cell area, utilization              5,141 um2         5,874 um2, 76%
+Design area, utilization (1)        5,737 um2, 74%    5,874 um2, 76%
 Die                                 84.223 x 96.556   84.223 x 96.556
 Pins                                -                 the release's, all 229
 ==================================  ================  ================
 
 The clocks check passed with the 60 ``dac_`` output registers listed as clocked apart for pin
-timing. The lane's LEF has the release's size and pins (the files differ only in the obstructions).
+timing. The lane's LEF has the release's size and pins, and equals the release's byte for byte in
+run signoff-7. An earlier version of this record said that the obstructions differed, which the
+files do not show (review row Y6).
 The skew and insertion figures come from the project's clock tree check at SS.
+
+(1) The flow's design area counts the standard cells, the two table macros (561.8 um2) and the
+1,161 tap cells (33.9 um2). Sign-off's cell area counts standard cells alone: 5,141 um2 for release
+1.3 and 5,278 um2 for the grade in run signoff-7 (review row Y7).
 
 The full sign-off of the grade lane is recorded in the release's sign-off run.
 
