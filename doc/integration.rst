@@ -303,7 +303,8 @@ port. It drops into the chip's floorplan in place of release 1.3.
 
 The block's outline (371.034 x 153.360 um), its pins, their layers and places, the lanes' origins
 and the lane's outline and pins are release 1.3's, so the LEF of both levels is unchanged, and the
-lane's LEF equals release 1.3's byte for byte. The clocks, resets, bring-up, supplies, scan chains and
+lane's LEF equals release 1.3's byte for byte. Its obstructions cover the whole lane on M1 to M6, so
+the chip's routing crosses a lane on M7 and above only. The clocks, resets, bring-up, supplies, scan chains and
 the budgets of section 6 are unchanged, except that the ``dacN_`` budget of 270 ps now holds at
 625 ps. The scan chains of section 8 keep their order and length.
 
@@ -312,23 +313,24 @@ the budgets of section 6 are unchanged, except that the ``dacN_`` budget of 270 
 
 The grade delivers its own GDS, netlist, DEF, SPEF and timing views. The lanes are built again at
 625 ps from the same RTL and netlist, with their RF-DAC output registers on an early branch of the
-clock tree, and the top is release 1.3's routed top with the new lanes in place and 456 of its
-buffers resized, the 240 RF-DAC port buffers among them. The table below lists the differences
-that an integrator sees.
+clock tree, and the top is release 1.3's routed top with the new lanes in place and 2,167 of its
+cells resized or swapped by threshold in release 2.1 (456 buffers in release 2.0), the 240 RF-DAC
+port buffers among them. No cell of the top moved. The table below lists the differences that an
+integrator sees.
 
-=============================================  ===================  ===================
-Item                                           Release 1.3          1.6 GHz grade
-=============================================  ===================  ===================
-lclk0 to lclk3                                 1.47456 GHz          1.6 GHz
-``dacN_`` window at the pins (setup, SS)       388 ps               335 ps
-``dacN_`` setup slack at SS, flat              +32.0 ps             +69.5 ps
-``dacN_`` hold margin at FF, flat              +153.8 ps            +130.1 ps
-Insertion, lclk0 to lclk3                      200.2 ps             189.7 ps
-Full-load power, top with four lanes, TT       191.0 mW             209 mW
-Full-load power, one lane alone, TT            42.0 mW              46.6 mW
-Static IR drop, top, worse rail                2.19%                2.43%
-Static IR drop, lane, worse rail               0.26%                0.36%
-=============================================  ===================  ===================
+=============================================  ============  ============  ============
+Item                                           Release 1.3   Release 2.0   Release 2.1
+=============================================  ============  ============  ============
+lclk0 to lclk3                                 1.47456 GHz   1.6 GHz       1.6 GHz
+``dacN_`` window at the pins (setup, SS)       388 ps        335 ps        335 ps
+``dacN_`` setup slack at SS, flat              +32.0 ps      +69.5 ps      +53.4 ps
+``dacN_`` hold margin at FF, flat              +153.8 ps     +130.1 ps     +132.3 ps
+Insertion, lclk0 to lclk3                      200.2 ps      189.7 ps      199.1 ps
+Full-load power, top with four lanes, TT       191.0 mW      209.4 mW      202.8 mW
+Full-load power, one lane alone, TT            42.0 mW       46.6 mW       44.9 mW
+Static IR drop, top, worse rail                2.19%         2.43%         2.34%
+Static IR drop, lane, worse rail               0.26%         0.36%         0.34%
+=============================================  ============  ============  ============
 
 The RF-DAC view of the grade is written at 625 ps (RF-DAC Output Timing, 1.6 GHz Grade). The
 retiming flops must meet the same conditions as in release 1.3, and the window that the block
@@ -369,6 +371,24 @@ shorter period, and the ``dacN_`` groups keep +69.5 ps. The worst hold slack is 
 (``apb_pwdata[2]``), as in release 1.3.
 
 .. include:: port_slacks_1600.rst
+
+12.5 Release 2.1
+----------------
+
+Release 2.1 is the grade of release 2.0 built again for power, on the same RTL, outline, pins, pin
+order, routing layers, scan chains and budgets, so the chip's floorplan and constraints do not
+change. The lane's cells on paths with slack to spare take slower thresholds and its register trees'
+leaf buffers are LVT, and the top's own cells are swapped back by threshold in the same way. The
+chip sees the following differences from release 2.0.
+
+* Each lane draws 44.9 mW at TT against 46.6 mW, and the top with four lanes 202.8 mW against
+  209.4 mW (estimates through the RAMs), so the supply's static drop falls to 2.34% at the top.
+* The lanes' registers are clocked about 10 ps later behind the lclkN pins (insertion 199.1 ps
+  against 189.7 ps), while the RF-DAC output registers keep their early branch. The ``dacN_``
+  outputs keep +53.4 ps of setup against the 270 ps window and +132.3 ps of hold, flat.
+* Setup margins inside the block are smaller (+10.0 ps flat on the lclk family against +42.7 ps),
+  and hold is +10.3 ps at the top's sign-off against +9.2 ps.
+* The grade is handed off with its own views and generated documents, section 12.3.
 
 13. Layout and Scan Tables of the Grade
 =======================================
