@@ -48,3 +48,7 @@ signoff-7,357a7f4,dtx_top_eco1,signoff,0.0302,0.000,0.0092,-,0,3190,-,same run; 
 signoff-7,357a7f4,dtx_lane_1600,signoff,0.0448,0.000,0.0101,0,0,5278,-,same run; SIGNOFF PASS (29 checks incl. record); lclk 0.625 ns; power 46.6 mW; drop 0.36%; own checks pass (idle 3.40%)
 signoff-7,357a7f4,dtx_top_1600,signoff,0.0509,0.000,0.0092,-,0,3213,-,same run; SIGNOFF PASS (31 checks incl. frozen levels goals record); power 209.4 mW; drop 2.43%; flat setup +18.2 ps hold +10.1 ps; dac +69.5 ps; own proof equivalent
 handoff-g1600-1,728f141,dtx_top_1600,handoff,0.0182,0.000,0.0114,-,-,-,-,hand-off of the grade from signoff-7's databases; 46 of 46 views of both grades load; 26 of 26 files equal to the sign-off configurations' files; a GDS changed in one byte fails; dac +69.5 ps; layout tables equal to release 1.3
+signoff-8,a0e1d2e,dtx_lane,signoff,0.0276,0.000,0.0148,0,0,5141,-,whole make signoff THREADS=8 RUN=signoff-8 from a fresh clone (9797 s) with the release bars on four configurations; SIGNOFF PASS (29 checks); routed DEF equal to signoff-7
+signoff-8,a0e1d2e,dtx_top_eco1,signoff,0.0302,0.000,0.0092,-,0,3190,-,same run; SIGNOFF PASS with the release bars (31 checks); routed DEF equal to signoff-7; own checks pass
+signoff-8,a0e1d2e,dtx_lane_1600,signoff,0.0120,0.000,0.0112,0,0,5218,-,same run; SIGNOFF PASS with the release bars (29 checks); power 44.9 mW (standard cells 27.43 mW); SLVT 8.23%; drop 0.34%; idle 3.12%
+signoff-8,a0e1d2e,dtx_top_1600,signoff,0.0218,0.000,0.0103,-,0,3213,-,same run; SIGNOFF PASS with the release bars (31 checks); power 202.8 mW; SLVT 2.01%; drop 2.34%; flat setup +10.0 ps hold +10.4 ps; dac +53.4 ps; idle 4.84%; hand-off 46 of 46 views

@@ -19,22 +19,76 @@ their tables, and the top's band along the north edge with the capture RAMs and 
 both ends. The lane alone is in `doc/images/dtx_lane_units.png`, and the routed layers in
 `doc/images/dtx_top.png` (release 1.0's top, run signoff-1) and `doc/images/dtx_lane.png`.
 
-## Release 2.1, in preparation
+## Release 2.1
 
-Release 2.1 hands off the 1.6 GHz grade of release 2.0 and leaves its RTL, constraints and layout
-as they are. `make handoff-g1600` writes the grade's GDS, LEF, Liberty at SS, FF and typical,
-netlist, SPEF, DEF and both modes' SDC of the lane and the top, and the top's RF-DAC views, to
-`build/handoff/g1600/`, from the grade's own files once its layout is up to date at eight threads.
-`make check-views` loads the views of both grades and fails on any GDS, DEF, SDC or lane view that
-differs from the file named by that grade's sign-off configuration (Integration Notes, sections 9
-and 12.3). `make signoff RUN=run` now runs all four configurations with the release bars and ends
-with the grade's hand-off and documents.
+Release 2.1 recovers the power of the 1.6 GHz grade on release 2.0's function, outline, pins and
+RTL, and hands the grade off in full. It is the design of commit a0e1d2e, signed off in run
+signoff-8: one `make signoff THREADS=8 RUN=signoff-8` from a fresh clone with an empty build folder,
+which took 163 minutes (9,797 s, own checks, hand-off and documents included) and gave SIGNOFF PASS with the release bars (`--release`) for all four
+configurations, with every own check passing, and ended with the grade's hand-off, the load check
+of both grades' views and the grade's generated documents (`runs/signoff-8.rst`). Later commits
+change documents and run records only.
 
-On the databases of run signoff-7 (run handoff-g1600-1), 46 of 46 views of both grades load, 26 of
-26 files equal the signed-off ones, and a GDS changed in one byte fails the check. The grade's port
-slacks keep +18.2 ps at the worst port (a scan input on lclk1) and +69.5 ps on the `dac` groups at
-SS, with +11.4 ps of hold at FF, and its layout and scan tables equal release 1.3's. No whole sign-off
-with the release bars has been run yet, so release 2.1 is not signed off.
+| Configuration | Lclk | Sign-off with release bars | Checks |
+|---|---|---|---|
+| `dtx_lane` (release 1.3) | 678.168 ps | **SIGNOFF PASS** | 29 |
+| `dtx_top_eco1` (release 1.3) | 678.168 ps | **SIGNOFF PASS** | 31 |
+| `dtx_lane_1600` (grade, release 2.1) | 625 ps | **SIGNOFF PASS** | 29 |
+| `dtx_top_1600` (grade, release 2.1) | 625 ps | **SIGNOFF PASS** | 31 |
+
+Power at TT and SLVT share of the three releases are given below. Standard-cell power is the sign-off
+power figure less the macros' part (the lane's two tables, 17.5 mW with their stated power; the top's
+RAMs and its four lanes, each lane counted at its own run), from the breakdowns
+`runs/power-breakdown-signoff-7.rst` and `runs/power-breakdown-signoff-8.rst`. The activity comes from
+a run without cell delays, so glitch power is in no figure.
+
+| Figure | Release 1.3 (signoff-6 and signoff-8, 678.168 ps) | Release 2.0 (signoff-7) | Release 2.1 (signoff-8) |
+|---|---|---|---|
+| Lane power, all | 42.0 mW | 46.60 mW | 44.95 mW |
+| Lane standard cells | 25.19 mW | 29.07 mW | 27.43 mW (-5.6%) |
+| Top power with four lanes | 191.0 mW | 209.4 mW | 202.8 mW |
+| Top's own standard cells | 1.213 mW | 1.396 mW | 1.365 mW (-2.2%) |
+| SLVT share, lane / top | 15.07% / 4.72% | 27.58% / 6.07% | 8.23% / 2.01% |
+| Lane leakage at SS and 100 C (estimate) | - | 0.74 mW | 0.32 mW |
+
+* Lane (run g1600-recover-1). The repair margin falls from 40 to 10 ps, and a scripted stage on the
+  routed lane (`flow/scripts/lane_recover.tcl`) swaps every cell whose paths keep more than 10 ps
+  from SLVT to LVT and from LVT to RVT. The flavours share footprint and pins, so the routing stays.
+  Port cones, the clock network, the RF-DAC output registers with their branch and output buffers
+  keep their masters, except the register trees' leaf buffers, which go to LVT. Measured by the
+  sign-off power check on each routed lane: margin 20 ps -0.9%, margin 10 ps -1.9%, the stage alone
+  -2.6%, margin and stage -4.5%, and with the leaf buffers -5.6% of standard-cell power.
+* Top. The grade top's stage runs again on the recovered lanes' views and now also swaps the top's
+  own cells back by threshold where every end through them keeps 25 ps of setup (a first try at its
+  5 ps repair target left bbclk at +3.6 ps). The RF-DAC port buffers keep the top's part of the
+  window within its 42 ps.
+* Timing gives back slack down to the margin: the lane's lclk from +42.7 to +10.0 ps, lclk_div2
+  from +108.1 to +12.4 ps, lclk_div4 from +63.8 to +10.5 ps and bbclk from +468.6 to +460.0 ps. Hold
+  rises from +10.1 to +11.2 ps in the lane and from +9.2 to +10.3 ps at the top.
+* Hand-off (Integration Notes, sections 12.3 and 13). `make handoff-g1600` writes the grade's GDS,
+  LEF, Liberty at SS, FF and typical, netlist, SPEF, DEF and both modes' SDC of the lane and the top,
+  and the top's RF-DAC views, from the release run's own databases at eight threads. `make
+  check-views` loads 46 views of both grades and holds 26 files byte for byte to the files
+  that the sign-off configurations name. The grade's RF-DAC timing, port slacks and layout tables are
+  generated from run signoff-8.
+* The grade lane's LEF equals the release's byte for byte in signoff-7 and in signoff-8. Run
+  g1600-lane-1 had said that the obstructions differed, which was wrong; the obstructions cover the
+  whole lane on M1 to M6, so the chip's routing over a lane has M7 and above. Its cell area of
+  5,874 um2 there is the flow's design area with the two table macros and the tap cells, and
+  sign-off's 5,278 um2 counts standard cells alone (review rows Y6 and Y7).
+* Review rows Y1 to Y13 (`doc/design_review.rst`, section 8) record the plan's findings, the job's
+  own and the levers left.
+
+Open, with figure and cause:
+
+* Setup margins are now small by design: +10.0 ps on the lane's lclk family flat at the top and
+  +12.0 ps at the lane's sign-off, the recovery's 10 ps margin. Hold stays the grade's smallest
+  figure: +11.2 ps in the lane and +10.3 ps at the top.
+* RTL clock gating (up to 1.95 mW of the lane's flop clock-pin power, an estimate), flop drive and
+  clock buffer sizes were not tried.
+* The open items of release 2.0 below stand, except the release bars and hand-off of the grade,
+  which this release closes, and the top's IR drop, now 2.34% against its 2.5% share.
+* `signoff/pending` is empty, and no limit was found to misstate the requirements.
 
 ## Release 2.0
 
@@ -350,76 +404,80 @@ Open, with figure and cause:
 
 ## Targets and results
 
-The table gives release 2.0: release 1.3's lane and ECO'd top, and the 1.6 GHz grade of both. Every
-figure of release 1.3 comes from run signoff-6 at commit c2d8e2d, and every figure of the grade from
-run signoff-7 at commit 357a7f4 (the sign-off commands and the own checks that `make signoff`
-runs), unless the last column names another run. The layout is release 1.1's, and every layout figure
+The table gives release 2.1: release 1.3's lane and ECO'd top, and the 1.6 GHz grade of both. Every
+figure of release 1.3 comes from run signoff-6 at commit c2d8e2d and equals run signoff-8's, and
+every figure of the grade comes from run signoff-8 at commit a0e1d2e (the sign-off commands and the
+own checks that `make signoff` runs), unless the last column names another run. Release 2.0's
+figures of the grade are in its section above and in `runs/signoff-7.rst`. The layout is release 1.1's, and every layout figure
 of signoff-6 equals signoff-5's and signoff-4's (`runs/signoff-4.rst`). Release 1.0's figures are in
 `runs/signoff-1.rst`.
 Runs are recorded in `runs/` (`runs/runs.csv` and a record per run).
 
 | Target | Limit | Release 1.3, lclk 678.168 ps | 1.6 GHz grade, lclk 625 ps | Run |
 |---|---|---|---|---|
-| Sign-off, dtx_lane | SIGNOFF PASS | **SIGNOFF PASS** (29 checks) | **SIGNOFF PASS** (`dtx_lane_1600`, 29 checks) | signoff-6, signoff-7 |
-| Sign-off, dtx_top (the ECO'd top, `signoff/dtx_top_eco1.toml`) | SIGNOFF PASS | **SIGNOFF PASS** (31 checks, levels and the frozen comparison included) | **SIGNOFF PASS** (`dtx_top_1600`, 31 checks, the frozen comparison with the ECO'd top included) | signoff-6, signoff-7 |
-| ECO: ports, pins, pin order, outline, placement outside the unit | unchanged | unchanged | ports, pins, pin order and outline of the ECO'd top unchanged; 456 of the top's buffers resized | signoff-6, signoff-7 |
-| ECO: cells added / removed / resized / moved, nets rerouted | at most 2,000 / 2,500 / 6,500 / 6,500, 12,500 | 1,886 / 2,095 / 5,263 / 5,978 (all of the unit), 12,154 | - | signoff-6, signoff-7 |
+| Sign-off, dtx_lane | SIGNOFF PASS | **SIGNOFF PASS** (29 checks) | **SIGNOFF PASS** (`dtx_lane_1600`, 29 checks), both with the release bars | signoff-6, signoff-8 |
+| Sign-off, dtx_top (the ECO'd top, `signoff/dtx_top_eco1.toml`) | SIGNOFF PASS | **SIGNOFF PASS** (31 checks, levels and the frozen comparison included) | **SIGNOFF PASS** (`dtx_top_1600`, 31 checks, the frozen comparison with the ECO'd top included), both with the release bars | signoff-6, signoff-8 |
+| ECO: ports, pins, pin order, outline, placement outside the unit | unchanged | unchanged | ports, pins, pin order and outline of the ECO'd top unchanged; 2,167 of the top's cells resized or swapped by threshold, none moved | signoff-6, signoff-8 |
+| ECO: cells added / removed / resized / moved, nets rerouted | at most 2,000 / 2,500 / 6,500 / 6,500, 12,500 | 1,886 / 2,095 / 5,263 / 5,978 (all of the unit), 12,154 | - | signoff-6, signoff-8 |
 | Full-band adaptation (+-0.4 Fs0, 20.3 samples), run 12, model | -19 dB or better | -20.49 dB | the same model | lag-sweep-1 |
-| Setup, lane, func SS | >= 0 | +27.6 ps | +44.8 ps | signoff-6, signoff-7 |
-| Hold, lane, func and shift, FF | >= 0 | +14.8 ps | +10.1 ps | signoff-6, signoff-7 |
-| Setup, top, func SS (worst: dac0 outputs) | >= 0 | +30.2 ps | +50.9 ps | signoff-6, signoff-7 |
-| Hold, top, func and shift | >= 0 | +9.2 ps | +9.2 ps | signoff-6, signoff-7 |
-| RF-DAC outputs, 270 ps against the lclkN pin | met | setup +32.0 ps at SS, hold +153.8 ps at FF, flat (`doc/rfdac_timing.rst`) | setup +69.5 ps at SS, hold +130.1 ps at FF, flat; the top's part 29.9 ps of its 42 (`make dac-paths-g1600-top`) | signoff-6, signoff-7 |
-| Flat timing across the hierarchy, both modes, SS and FF | no negative slack | setup +23.4 ps, hold +10.1 ps at FF | setup +18.2 ps (lclk1_div4), hold +10.1 ps at FF | signoff-6, signoff-7 |
+| Setup, lane, func SS | >= 0 | +27.6 ps | +12.0 ps (recovery margin 10 ps) | signoff-6, signoff-8 |
+| Hold, lane, func and shift, FF | >= 0 | +14.8 ps | +11.2 ps | signoff-6, signoff-8 |
+| Setup, top, func SS | >= 0 | +30.2 ps (worst: dac0 outputs) | +21.8 ps | signoff-6, signoff-8 |
+| Hold, top, func and shift | >= 0 | +9.2 ps | +10.3 ps | signoff-6, signoff-8 |
+| RF-DAC outputs, 270 ps against the lclkN pin | met | setup +32.0 ps at SS, hold +153.8 ps at FF, flat (`doc/rfdac_timing.rst`) | setup +53.4 ps at SS, hold +132.3 ps at FF, flat; the top's part 29.0 ps of its 42, the output registers clocked 162.5 ps after the lane's pin against 175 (`make dac-paths-g1600-top`, `doc/rfdac_timing_1600.rst`) | signoff-6, signoff-8 |
+| Flat timing across the hierarchy, both modes, SS and FF | no negative slack | setup +23.4 ps, hold +10.1 ps at FF | setup +10.0 ps (lclkN), hold +10.4 ps at FF (bbclk) | signoff-6, signoff-8 |
 | Flat figures against sign-off's extraction |  | within 3 ps where it costs slack | not compared | flat-2, e0e5c04 (release 1.0) |
-| RF-DAC samples per 1,000 lclk cycles | 2000 | 2000 (lane bench and top bench) | 2000 (lane bench and top bench) | signoff-6, signoff-7 |
-| Bench runs together, lane / ECO'd top | under 40 s (about 35 s asked) | 0.38 s (12 runs) / 12.9 s (12 runs), the twelfth of each at lclk 0.625 ns | 0.40 s / 20.5 s (12 runs each, the twelfth at 0.678168 ns), beside a CI run; the top's 12.3 s alone in its recording run | signoff-6, signoff-7 |
+| RF-DAC samples per 1,000 lclk cycles | 2000 | 2000 (lane bench and top bench) | 2000 (lane bench and top bench) | signoff-6, signoff-8 |
+| Bench runs together, lane / ECO'd top | under 40 s (about 35 s asked) | 0.38 s (12 runs) / 12.9 s (12 runs), the twelfth of each at lclk 0.625 ns | 0.39 s / 16.6 s (12 runs each, the twelfth at 0.678168 ns), with the release's sign-off runs beside them | signoff-6, signoff-8 |
 | Every bench run at lclk 0.678168, 0.65 and 0.625 ns, both levels | pass | 12 of 12 at each rate and level | the same benches | bench-rates, cdf8bd4 |
 | Lane at lclk 1.6 GHz, global route (trial, not signed off) |  | lclk +16.5, lclk_div2 +102.1, lclk_div4 +57.4, bbclk +487.7 ps at SS; hold +19.1 ps at FF; overflow 0; SLVT 19.9% (estimates) | routed and signed off; levers in g1600-lane-1 | trial-1600-1 |
-| Coverage, lane / ECO'd top | >= 90% lines and branches | 515 of 515 and 164 of 166 / 1,605 of 1,637 and 686 of 707 | 515 of 515 and 164 of 166 / 1,605 of 1,637 and 686 of 707 | signoff-6, signoff-7 |
-| Mutants caught, all / control, lane | >= 85% / 70% | 29 of 30 / 19 of 20 (survivors 9, 94, argued in mutants-2) | 29 of 30 / 19 of 20 (survivors 9, 94) | signoff-6, signoff-7 |
-| Mutants caught, all / control, ECO'd top | >= 85% / 70% | 28 of 30 / 18 of 20 (survivors 6, 7, 95, 110, argued in mutants-2) | 28 of 30 / 18 of 20 (survivors 6, 7, 95, 110) | signoff-6, signoff-7 |
+| Coverage, lane / ECO'd top | >= 90% lines and branches | 515 of 515 and 164 of 166 / 1,605 of 1,637 and 686 of 707 | 515 of 515 and 164 of 166 / 1,605 of 1,637 and 686 of 707 | signoff-6, signoff-8 |
+| Mutants caught, all / control, lane | >= 85% / 70% | 29 of 30 / 19 of 20 (survivors 9, 94, argued in mutants-2) | 29 of 30 / 19 of 20 (survivors 9, 94) | signoff-6, signoff-8 |
+| Mutants caught, all / control, ECO'd top | >= 85% / 70% | 28 of 30 / 18 of 20 (survivors 6, 7, 95, 110, argued in mutants-2) | 28 of 30 / 18 of 20 (survivors 6, 7, 95, 110) | signoff-6, signoff-8 |
 | Own proof, ECO'd top's synthesized and routed netlists against the patched RTL | equivalent | equivalent, and exit 1 on a changed gate | equivalent (the grade top's routed netlist, `equiv-g1600-top`), miter equal | signoff-5, CI run at 80f300e |
 | Last half-band to RF-DAC pins | <= 20 lclk cycles | 16 | 16 (`make latency-g1600`) | signoff-1 (`make checks`; lanes unchanged) |
-| Skew across a lane's lclk, lclk_div2, lclk_div4 flops | <= 60 ps | 11.3 ps in the top and alone | 19.0 ps in the top and alone | signoff-6, signoff-7 |
-| Insertion, lclk (in the top) / lane alone lclk, lclk_div2, lclk_div4 | <= 650 / 765 ps | 200.1 / 198.4, 195.3, 200.0 ps | 189.7 / 188.0, 177.8, 184.3 ps | signoff-6, signoff-7 |
-| Skew across all bbclk flops, top and lanes, flat | <= 120 ps | 27.2 ps | 35.7 ps | signoff-6, signoff-7 |
-| Insertion, bbclk, top and lanes, flat | <= 650 ps | 279.7 ps | 288.2 ps | signoff-6, signoff-7 |
-| Clock slew, top | <= 60 ps at TT | 35.4 ps | 35.4 ps | signoff-6, signoff-7 |
-| Idle standard-cell power against full load | <= 15% | 5.94% at the top, 3.93% for a lane alone (estimates) | 5.26% at the top, 3.40% for a lane alone (estimates) | signoff-6, signoff-7 |
-| Full-load power at TT |  | 191.0 mW top with lanes, 42.0 mW a lane (estimates) | 209.4 mW top with lanes, 46.6 mW a lane (estimates) | signoff-6, signoff-7 |
-| SLVT share of cells | <= 32% | lane 15.1%, top 4.7% | lane 27.6%, top 6.1% | signoff-6, signoff-7 |
-| Static IR drop, lane / top | <= 0.5% / 2.5% | 0.26% / 2.19% (estimates) | 0.36% / 2.43% (estimates) | signoff-6, signoff-7 |
-| Static IR drop, lane and top together | <= 3.0% | 2.45% (estimate) | 2.79% (estimate) | signoff-1 (release 1.0) |
-| Die area, lane / top | <= 8,150 / 57,000 um2 | 8,132 / 56,902 um2 | 8,132 / 56,902 um2 | signoff-6, signoff-7 |
-| Outline | about 2.4:1 | 371.0 x 153.4 um, 2.42:1 | 371.0 x 153.4 um, 2.42:1, release 1.3's | signoff-6, signoff-7 |
-| Lane utilization at the floorplan | 64% | 64% (74% after the tree and repair) | 64.2%, release 1.3's netlist and core (76% after repair) | place-2, signoff-1 |
+| Skew across a lane's lclk, lclk_div2, lclk_div4 flops | <= 60 ps | 11.3 ps in the top and alone | 34.7 ps in the top and alone | signoff-6, signoff-8 |
+| Insertion, lclk (in the top) / lane alone lclk, lclk_div2, lclk_div4 | <= 650 / 765 ps | 200.1 / 198.4, 195.3, 200.0 ps | 199.1 / 197.4, 201.0, 195.9 ps | signoff-6, signoff-8 |
+| Skew across all bbclk flops, top and lanes, flat | <= 120 ps | 27.2 ps | 34.9 ps | signoff-6, signoff-8 |
+| Insertion, bbclk, top and lanes, flat | <= 650 ps | 279.7 ps | 287.5 ps | signoff-6, signoff-8 |
+| Clock slew, top | <= 60 ps at TT | 35.4 ps | 35.5 ps | signoff-6, signoff-8 |
+| Idle standard-cell power against full load | <= 15% | 5.94% at the top, 3.93% for a lane alone (estimates) | 4.84% at the top, 3.12% for a lane alone (estimates) | signoff-6, signoff-8 |
+| Full-load power at TT |  | 191.0 mW top with lanes, 42.0 mW a lane (estimates) | 202.8 mW top with lanes, 44.9 mW a lane (estimates); standard cells of a lane 27.43 mW, 5.6% under release 2.0 | signoff-6, signoff-8 |
+| SLVT share of cells | <= 32% | lane 15.1%, top 4.7% | lane 8.2%, top 2.0% | signoff-6, signoff-8 |
+| Static IR drop, lane / top | <= 0.5% / 2.5% | 0.26% / 2.19% (estimates) | 0.34% / 2.34% (estimates) | signoff-6, signoff-8 |
+| Static IR drop, lane and top together | <= 3.0% | 2.45% (estimate) | 2.68% (estimate) | signoff-1 (release 1.0), signoff-8 |
+| Die area, lane / top | <= 8,150 / 57,000 um2 | 8,132 / 56,902 um2 | 8,132 / 56,902 um2 | signoff-6, signoff-8 |
+| Outline | about 2.4:1 | 371.0 x 153.4 um, 2.42:1 | 371.0 x 153.4 um, 2.42:1, release 1.3's | signoff-6, signoff-8 |
+| Lane utilization at the floorplan | 64% | 64% (74% after the tree and repair) | 64.2%, release 1.3's netlist and core (75% after repair) | place-2, signoff-1, signoff-8 |
 | Channels between lanes | <= 12 um | 10.0 um | 10.0 um | signoff-1 (placement unchanged) |
-| Routing layers | lane M6, top M7 | lane M6, top M7 | lane M6, top M7 | signoff-6, signoff-7 |
-| Router and DRC deck violations | 0 | 0 at both levels | 0 at both levels | signoff-6, signoff-7 |
+| Routing layers | lane M6, top M7 | lane M6, top M7 | lane M6, top M7 | signoff-6, signoff-8 |
+| Router and DRC deck violations | 0 | 0 at both levels | 0 at both levels | signoff-6, signoff-8 |
 | Global-route overflow of the top | 0 edges short of tracks | 1 edge over the derated capacity, with free tracks | the ECO'd top's routes; the lane has 1 edge over the derated capacity, with free tracks | top-route-7c, 11de665 (release 1.0) |
-| Scan chains flushed | every chain | lane 16 of 16, top 72 of 72 | lane 16 of 16, top 72 of 72 | signoff-6, signoff-7 |
-| Control outputs known after reset, four states | none unknown | none, on RTL and routed netlists | none, on RTL and routed netlists at 625 ps | signoff-6, signoff-7 |
-| Cells, all levels | 310,000 estimated | 140,034 after synthesis (lane 30,668 x 4, top 17,362 synthesized cells) | the same synthesized netlists | signoff-6, signoff-7 |
-| CI from an empty build folder in a fresh clone | about 30 minutes | 20 minutes (1,209 s, 29 passed, 1 listed miss) | 27 minutes (1,638 s, 40 passed, 1 listed miss), with the grade's steps | CI runs at ada12de and f1cb13d |
+| Scan chains flushed | every chain | lane 16 of 16, top 72 of 72 | lane 16 of 16, top 72 of 72 | signoff-6, signoff-8 |
+| Control outputs known after reset, four states | none unknown | none, on RTL and routed netlists | none, on RTL and routed netlists at 625 ps | signoff-6, signoff-8 |
+| Cells, all levels | 310,000 estimated | 140,034 after synthesis (lane 30,668 x 4, top 17,362 synthesized cells) | the same synthesized netlists | signoff-6, signoff-8 |
+| CI from an empty build folder in a fresh clone | about 30 minutes (at most 45 for this release) | 20 minutes (1,209 s, 29 passed, 1 listed miss) | 35 minutes (2,108 s, 40 passed, 1 listed miss) beside the own checks of run signoff-8, 45 minutes (2,708 s) beside its sign-off runs | CI runs at ada12de, f1cb13d and a0e1d2e |
 
 ## Status
 
-Both levels are signed off at one commit in both grades (release 2.0 above, and releases 1.3, 1.2,
-1.1 and 1.0 before it). RTL freeze: release 1.0's RTL is frozen at commit 755d3f7; release 1.1
-changes it only by the patches in `eco/eco1/`, and releases 1.2, 1.3 and 2.0 change no RTL. The die outline that the lanes' 64% utilization and the top band give is derived in the
-specification, section 10, and stands in the limits as a goal on die area.
+Both levels are signed off at one commit in both grades (release 2.1 above, and releases 2.0, 1.3,
+1.2, 1.1 and 1.0 before it). RTL freeze: release 1.0's RTL is frozen at commit 755d3f7; release 1.1
+changes it only by the patches in `eco/eco1/`, and releases 1.2 to 2.1 change no RTL. The die
+outline that the lanes' 64% utilization and the top band give is derived in the specification,
+section 10, and stands in the limits as a goal on die area.
 
-CI starts from an empty build folder that it removes at the end. In a fresh clone at commit f1cb13d,
-with an empty HOME, it took 1,638 s with 40 steps passing and 1 listed miss (release 1.0's full-band
-case, kept to show the stall that release 1.1 fixed), running at a lower priority beside the last 28
-minutes of run signoff-7. Beside release 1.3's steps it builds the 1.6 GHz grade's lane and top and
+CI starts from an empty build folder that it removes at the end. In a fresh clone at commit a0e1d2e,
+with an empty HOME, it took 2,708 s with 40 steps passing and 1 listed miss (release 1.0's full-band
+case, kept to show the stall that release 1.1 fixed). It ran at a lower priority beside the first
+hour of run signoff-8, whose two sign-off streams took 16 threads of the machine's 15 cores. A
+second run at the same commit, beside the run's own checks, took 2,108 s with the same result. Beside
+release 1.3's steps it builds the 1.6 GHz grade's lane and top, the recovery stages included, and
 runs their function checks at 625 ps, floorplan and routed checks, own checks (the top's idle power,
 a gate-level run of the whole top, is left to `make signoff`, as release 1.3's is) and the own proof
-of the grade top's netlist. An earlier run at 357a7f4, with the grade's checks in one job, took 2,973 s. The steps include the ECO'd top's combinational
-miter and the project's own proofs of its synthesized and routed netlists, each with its check on a
-changed gate. Most of the time is the function checks of the lane, the top and the ECO'd top with
-their mutant draws, which run beside the flow.
+of the grade top's netlist. The steps include the ECO'd top's combinational miter and the project's
+own proofs of its synthesized and routed netlists, each with its check on a changed gate. Most of
+the time is the function checks of the lane, the top and the ECO'd top with their mutant draws,
+which run beside the flow.
 
 ## Using the repository
 
