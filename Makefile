@@ -567,14 +567,16 @@ handoff-g1600: g1600-layout
 
 # Every view of both grades is loaded in the tool that reads it and held to
 # the files that each grade's sign-off configurations name, and the results
-# are written under the commit that the views were built from
+# are written under the commit that the views were built from. The script
+# names that commit itself and leaves the generated documents out of its test
+# of the working tree.
 TOP_CONFIG := $(if $(filter $(ECO1_DIR),$(TOP_RESULTS)),signoff/dtx_top_eco1.toml,signoff/dtx_top.toml)
 
 check-views: handoff handoff-g1600
 	scripts/check_views.py --work $(FLOW_BUILD)/check_views --report $(DOC_DIR)/handoff_views.rst \
 	  --grade "release 1.3" "Release 1.3" $(HANDOFF) signoff/dtx_lane.toml $(TOP_CONFIG) \
 	  --grade "1.6 GHz" "1.6 GHz Grade" $(G1600_HANDOFF) signoff/dtx_lane_1600.toml signoff/dtx_top_1600.toml \
-	  --jobs $(THREADS) --commit $$(git describe --always --dirty --abbrev=12)
+	  --jobs $(THREADS)
 
 # Scan chains, outline, lane origins and pin groups, read from the routed
 # netlists and the hand-off LEFs
