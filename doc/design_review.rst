@@ -516,6 +516,24 @@ X13  The grade's repair gives another layout   low       Not changed. The grade 
 No limit was changed, and the RTL of release 1.3 is the grade's. The floorplan and RTL levers of
 run trial-1600-1 were not needed.
 
+The figures in the rows above are release 2.0's (runs g1600-lane-1, g1600-top-1 and signoff-7).
+Release 2.1 lowers the repair margin of X10 to 10 ps (section 8, Y8). The figures of these rows
+that release 2.1 changes are given below, each with the run that gave it. The scan inputs' figure
+is taken from Port Slacks, 1.6 GHz Grade, section 1.
+
+===  ==========================================  ================  ================  ===============
+No.  Figure                                      Release 2.0       Release 2.1       Run
+===  ==========================================  ================  ================  ===============
+X1   ``dac0`` to ``dac3`` setup at SS, flat      +69.5 ps          +53.4 ps          signoff-8
+X4   Top's part of the RF-DAC window, flat       29.9 ps           29.0 ps           signoff-8
+X5   Skew across the lane's lclk trees           19.0 ps           34.7 ps           signoff-8
+X7   Lane utilization after repair               76%               75%               signoff-8
+X8   Scan inputs of the lclk chains, setup flat  +18.2 ps          +18.6 ps          signoff-8
+X10  Repair margin of the lane                   40 ps             10 ps             g1600-recover-1
+X11  Hold of the lane at sign-off                +10.1 ps          +11.2 ps          signoff-8
+X11  Top's flat hold at FF, lclkN / bbclk        +13.8 / +10.1 ps  +12.9 / +10.4 ps  g1600-recover-1
+===  ==========================================  ================  ================  ===============
+
 8. Release 2.1: Power Recovery and Hand-off of the Grade
 ========================================================
 

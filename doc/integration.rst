@@ -36,9 +36,9 @@ pclk          APB clock of the host   north, x = 133.7 um                  100 M
 ============  ======================  ===============================  ===========  ========
 
 The function holds for lclkN from 1.47456 to 1.6 GHz with bbclk and pclk as above, and the
-testbenches run all four lanes at one rate at either end of that range. Timing is signed off at
-1.47456 GHz only. The relations that move with the LO rate are given in Ports and Registers,
-sections 1.6 and 2.3.
+testbenches run all four lanes at one rate at either end of that range. Release 1.3 is signed off
+at 1.47456 GHz only, and the 1.6 GHz grade at 1.6 GHz only (section 12). The relations that move
+with the LO rate are given in Ports and Registers, sections 1.6 and 2.3.
 
 lclkN must be taken from the same LO divider output that clocks chain N's RF-DAC retiming flops,
 because the RF-DAC outputs are timed against the lclkN pin (section 6). Every clock must run while
@@ -214,7 +214,7 @@ SDC             constraints of the func and shift modes
 Timing in the Liberty views that rests on the fakeram macros is an estimate, because those macros
 have a typical view only. No ``dacN_`` path passes through a RAM, so the RF-DAC view holds no such
 estimate. The window that it describes, and what the retiming flops must meet, are given in RF-DAC
-Output Timing, sections 1 to 3. The views of both grades from the databases of run signoff-7, with
+Output Timing, sections 1 to 3. The views of both grades from the databases of run signoff-8, with
 their sizes and the result of the load check, are listed below. The GDS, DEF, constraints and the
 lane's LEF and Liberty views of each grade must also equal, byte for byte, the files that the
 grade's sign-off configurations name.
@@ -234,9 +234,11 @@ either level is routed again.
 11. Measured Figures
 ====================
 
-The figures below were measured in the release run signoff-4 (release 1.1), one ``make signoff`` of
-the lane and the ECO'd top from a clean checkout at commit 4e0a522. Power and IR drop rest on the
-fakeram macros' single typical view and are estimates.
+The figures below are release 1.3's. They were measured in run signoff-4 (release 1.1), one
+``make signoff`` of the lane and the ECO'd top from a clean checkout at commit 4e0a522, on the
+layout that release 1.3 keeps, and run signoff-8 gave the same clock, power and drop figures. The
+1.6 GHz grade's figures are given in section 12.2. Power and IR drop rest on the fakeram macros'
+single typical view and are estimates.
 
 11.1 Clocks
 -----------
@@ -284,7 +286,7 @@ Static IR drop, both levels added, worse rail    3.0%           2.45%
 ----------------
 
 The worst port of every pin group is given in Port Slacks, sections 1 and 2, timed flat on the
-routed levels of run signoff-4. In the functional mode the worst setup slack at a port is +32.0 ps
+routed levels of run signoff-5. In the functional mode the worst setup slack at a port is +32.0 ps
 (``dac0_phase_a[4]`` against lclk0) and the worst hold slack +11.4 ps (``apb_pwdata[2]``). The
 sign-off command reads +30.2 ps for the dac0 port on its own extraction. Port skew at the top's port
 registers is 16.2 ps on bbclk and 15.3 ps on pclk at SS.
@@ -306,7 +308,9 @@ and the lane's outline and pins are release 1.3's, so the LEF of both levels is 
 lane's LEF equals release 1.3's byte for byte. Its obstructions cover the whole lane on M1 to M6, so
 the chip's routing crosses a lane on M7 and above only. The clocks, resets, bring-up, supplies, scan chains and
 the budgets of section 6 are unchanged, except that the ``dacN_`` budget of 270 ps now holds at
-625 ps. The scan chains of section 8 keep their order and length.
+625 ps and the path from each reset pin to its synchronizer is held to 625 ps in the functional
+mode (Port Slacks, 1.6 GHz Grade, section 1). The scan chains of section 8 keep their order and
+length.
 
 12.2 What Changes
 -----------------
@@ -335,7 +339,7 @@ Static IR drop, lane, worse rail               0.26%         0.36%         0.34%
 The RF-DAC view of the grade is written at 625 ps (RF-DAC Output Timing, 1.6 GHz Grade). The
 retiming flops must meet the same conditions as in release 1.3, and the window that the block
 leaves them is given there. Timing at 1.47456 GHz is not signed off for the grade's databases. The
-function holds over the whole LO range in both releases, and each release's testbench runs at both
+function holds over the whole LO range in both grades, and each grade's testbench runs at both
 ends of it.
 
 12.3 Hand-off of the Grade
@@ -365,10 +369,10 @@ one corner a session from the routed top's constraints without ``set_driving_cel
 -----------------------------
 
 The worst port of every pin group of the grade is given in Port Slacks, 1.6 GHz Grade, timed flat
-on the routed levels of run signoff-7. In the functional mode the worst setup slack at a port is
-+18.2 ps (``scan_in[38]`` against lclk1), since the scan inputs keep their 300 ps budget in a
-shorter period, and the ``dacN_`` groups keep +69.5 ps. The worst hold slack is +11.4 ps
-(``apb_pwdata[2]``), as in release 1.3.
+on the routed levels of run signoff-8. In the functional mode the worst setup slack at a port is
++18.6 ps (``scan_in[23]`` against lclk0), since the scan inputs keep their 300 ps budget in a
+shorter period, and the ``dacN_`` groups keep +53.4 ps. The worst hold slack is +11.5 ps
+(``apb_pwdata[2]``), against +11.4 ps in release 1.3.
 
 .. include:: port_slacks_1600.rst
 
@@ -386,8 +390,9 @@ chip sees the following differences from release 2.0.
 * The lanes' registers are clocked about 10 ps later behind the lclkN pins (insertion 199.1 ps
   against 189.7 ps), while the RF-DAC output registers keep their early branch. The ``dacN_``
   outputs keep +53.4 ps of setup against the 270 ps window and +132.3 ps of hold, flat.
-* Setup margins inside the block are smaller (+10.0 ps flat on the lclk family against +42.7 ps),
-  and hold is +10.3 ps at the top's sign-off against +9.2 ps.
+* Setup margins inside the block are smaller. Timed flat, lclkN keeps +10.0 ps against +42.7 ps
+  and lclkN_div4 +10.5 ps against +18.2 ps (run g1600-recover-1, section 6), and hold at the top's
+  sign-off is +10.3 ps against +9.2 ps.
 * The grade is handed off with its own views and generated documents, section 12.3.
 
 13. Layout and Scan Tables of the Grade

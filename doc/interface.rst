@@ -51,7 +51,8 @@ test_mode        in             1  static  1 opens every clock gate through its 
 ===============  =========  =====  ======  ============================================================
 
 Sample 0 of an lclk cycle is the earlier one in time. In the RTL ``scan_out`` is tied to 0, and the
-chains are stitched after placement, chains 0 to 14 on lclk and chain 15 on bbclk.
+chains are stitched after placement, chains 0 and 1 on bbclk and chains 2 to 15 on lclk (Integration
+Notes, sections 10.3 and 13.3).
 
 1.1 Baseband Stream
 -------------------

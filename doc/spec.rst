@@ -79,11 +79,12 @@ hold also closes at FF, with 5% OCV derates in both.
 lclk comes from the LO divider, so its rate follows the carrier while bbclk and pclk stay fixed. The
 function is specified for lclk from 1.47456 to 1.6 GHz, a bbclk to lclk period ratio from 3.0 to
 3.26, and every port relation that depends on the ratio is given over that range in Ports and
-Registers. Timing is signed off at 1.47456 GHz, the period in the table above. The lower end of the
-range is where three lclk periods equal one bbclk period. Several handshakes from bbclk into lclk
-and back (configuration, table guard, reset status) then complete within a fixed number of bbclk
-cycles, so those relations hold at every rate of the range. The upper end is the faster speed grade,
-whose timing is sized in the record of the lane's placed trial at 1.6 GHz.
+Registers. Release 1.3 is signed off at 1.47456 GHz, the period in the table above. The lower end
+of the range is where three lclk periods equal one bbclk period. Several handshakes from bbclk into
+lclk and back (configuration, table guard, reset status) then complete within a fixed number of
+bbclk cycles, so those relations hold at every rate of the range. The upper end is the 1.6 GHz speed
+grade, whose lane and top are signed off at 625 ps in release 2.1 (run signoff-8), with the RF-DAC
+window of section 9.3.
 
 The two modes are given in the following table.
 
@@ -701,22 +702,25 @@ At the 1.6 GHz grade the period is 625 ps and the window from the lclkN pin is 3
 own part of the path is the lclk feed from the lclkN pin to the lane's lclk pin and the buffer and
 wire from the lane's ``dac_`` pin to the top's. Release 1.3's top took about 42 to 53 ps there, far
 more than the 10 ps allowed above, so the grade splits the window as given below. The budgets are
-the grade's, and the measured figures come from the grade's routed levels timed flat at SS (runs
-g1600-lane-1 and g1600-top-1).
+the grade's, and the measured figures come from the grade's routed levels timed flat at SS. Release
+2.0's come from runs g1600-lane-1 and g1600-top-1. Release 2.1's come from run g1600-recover-1,
+section 6, as the worst of the four lanes, and its top's part and clock tree equal run signoff-8's.
 
-==========================================  ======  ========
-Term                                        Budget  Measured
-==========================================  ======  ========
+==========================================  ======  ===========  ===========
+Term                                        Budget  Release 2.0  Release 2.1
+==========================================  ======  ===========  ===========
 lclk period                                    625
 Setup uncertainty                              -20
 Output delay at the top's pins                -270
 Window from the top's lclkN pin                335
-Top's lclk feed and output buffer and wire     -42      29.9
-Window at the lane (output delay 312 ps)       293     235.5
+Top's lclk feed and output buffer and wire     -42         29.9         29.0
+Window at the lane (output delay 312 ps)       293        235.5        253.1
 Same, less the 5% late derate                  279
-Flop, output inverter, buffer and wire        -104      70.7
-Clock tree to the output registers             175     164.5
-==========================================  ======  ========
+Flop, output inverter, buffer and wire        -104         70.7
+Clock tree to the output registers             175        164.5        162.5
+==========================================  ======  ===========  ===========
+
+Release 2.1's record gives no figure of its own for the flop, output inverter, buffer and wire.
 
 The lane's constraints therefore carry an output delay of 312 ps on its ``dac_`` outputs, which
 meets the floor of 280 ps in the limits. A lane that met only 280 ps would deliver its outputs up
@@ -727,10 +731,12 @@ keep its part within 42 ps.
 The flop, inverter, buffer and wire figure is the trial's estimate at global route with the
 derate. The insertion target of the output registers follows as 279 - 104 = 175 ps. Those
 registers hang on four buffers of their own, fed two levels below the lane's branch gate, so that
-they come earlier than the rest of the lclk family (188 ps at the latest), while the skew across the
-lane's lclk trees stays within the 60 ps limit. Placement sees the window from the start, since
-before the tree is built the output registers take 175 ps of ideal latency and the capturing edge
-at the pin takes none.
+they come earlier than the rest of the lclk family (188 ps at the latest in release 2.0, run
+g1600-lane-1), while the skew across the lane's lclk trees stays within the 60 ps limit. In release
+2.1 the register trees' LVT leaf buffers clock the rest of the family about 10 ps later, and the
+skew is 34.7 ps (runs g1600-recover-1 and signoff-8). Placement sees the window from the start,
+since before the tree is built the output registers take 175 ps of ideal latency and the capturing
+edge at the pin takes none.
 
 9.4 Limits
 ----------
@@ -853,5 +859,4 @@ cannot be seen in the error. The table's overall scale may therefore drift from 
 error stays small.
 
 Timing, power and IR figures that rest on the fakeram macros are estimates, because the kit gives
-them only one typical view. The floorplan figures of section 10 are the first estimate until the
-first synthesis replaces them.
+them only one typical view.
