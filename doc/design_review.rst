@@ -596,7 +596,7 @@ Y9   The recovery's first version left +2.3    medium    The stage ends with a h
 Y10  The top's recovery at the repair's 5 ps   low       The top's recovery keeps 25 ps;     run g1600-recover-1,
      target left bbclk at +3.6 ps, since a               bbclk keeps +27.8 ps flat.          section 3
      swap changes the load on its input nets.
-Y11  The lower repair margin left the dac_     low       Not changed: the lane keeps +31.7   run g1600-recover-1,
+Y11  The lower repair margin left the dac\_    low       Not changed: the lane keeps +31.7   run g1600-recover-1,
      registers and output buffers small: the             ps against its 312 ps budget and    sections 5 and 6
      lane's part of the window grew by 17 ps.            the dac groups +53.4 ps flat.
 Y12  The leaf buffers in LVT clock the lanes'  low       Taken for 0.33 mW. The skew stays   run g1600-recover-1,

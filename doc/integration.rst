@@ -402,3 +402,58 @@ The tables below are generated from the grade's routed top and lane as in sectio
 section 10 row for row, since the grade keeps release 1.3's outline, pins and scan chains.
 
 .. include:: integration_tables_1600.rst
+
+14. Build Targets
+=================
+
+The targets of the Makefile that an integrator or a block owner calls are listed below. THREADS
+sets the thread count of every stage, and the 1.6 GHz grade is built with THREADS=8, at which its
+layout repeats exactly.
+
+==========================================  ==================================================================
+Target                                      Does
+==========================================  ==================================================================
+``ci``                                      the test command: function, early, flow, routed-level, floorplan,
+                                            equivalence and own checks of both grades
+``signoff RUN=run``                         every level of both grades to GDS, the sign-off command with the
+                                            release bars on all four configurations, the own checks, and
+                                            ``generated-docs-g1600`` under the run's name
+``final-dtx_lane``                          release 1.3's lane to GDS
+``abstract-dtx_lane``                       the lane's LEF and Liberty views, one corner a session
+``final-dtx_top``                           release 1.0's top to GDS, the start of the ECO
+``eco1``                                    the ECO on release 1.0's routed top, once that top is built
+``g1600-lane``                              the grade's lane to GDS and views in ``build/g1600/``
+``g1600-top``                               the grade's top from the ECO'd top's routed database
+``g1600-layout``                            both levels of the grade
+``handoff``, ``handoff-g1600``              the hand-off views of each grade (section 9)
+``check-views``                             the load check of both grades' views and the Hand-off Views
+                                            document
+``generated-docs RUN=run``                  release 1.3's load check, RF-DAC timing, port slacks, layout and
+                                            scan tables, and unit pictures
+``generated-docs-g1600 RUN=run``            the load check, and the grade's RF-DAC timing, port slacks and
+                                            layout and scan tables
+``g1600-rfdac-doc RUN=run``                 the grade's RF-DAC timing document
+``g1600-images``                            the grade's unit pictures
+``final-checks-dtx_lane``                   the own checks on the routed lane of release 1.3
+``final-checks-dtx_top``                    the own checks on release 1.0's routed top
+``final-checks-eco1``                       the own checks on the ECO'd top, its proofs included
+``final-checks-g1600-lane``                 the own checks on the grade's routed lane at 625 ps
+``final-checks-g1600-top``                  the own checks on the grade's routed top at 625 ps
+``dac-paths-g1600-top``                     the grade's four RF-DAC paths flat, split at the lanes' pins
+``equiv-eco1-synth``, ``equiv-eco1``        the own proof of the ECO's synthesized and routed netlists
+                                            against the patched RTL
+``equiv-eco1-fault``                        the same proof on one changed gate, which must fail
+``miter-eco1``, ``miter-fault``             the ECO'd top against the ECO's synthesized netlist as one
+                                            combinational miter, and the same on one changed gate
+``power-breakdown SIGNOFF_OUT=folder``      standard-cell power of one sign-off folder by group, unit and
+                                            threshold, with leakage at SS
+``power-breakdown-record RUN=run``          the same for the grade's lane and top, written as a run record
+``lag-sweep``                               the delay sweep of release 1.0's model and the ECO's
+``bench-rates``                             both benches on the RTL at lclk 0.678168, 0.65 and 0.625 ns
+``trial-lane LCLK_PS=625``                  the lane's flow through global route at another lclk period
+``function-dtx_lane_1600``                  the grade lane's function checks at 625 ps
+``check-floorplan-g1600-lane``              the placed grade lane against the release's die, core, pins and
+                                            tables
+``latency-g1600``, ``four-state-g1600``     latency and four-state on the RTL at lclk 625 ps
+``function-dtx_lane``, ``early-dtx_top``    single groups of checks of one level
+==========================================  ==================================================================
