@@ -214,10 +214,15 @@ SDC             constraints of the func and shift modes
 Timing in the Liberty views that rests on the fakeram macros is an estimate, because those macros
 have a typical view only. No ``dacN_`` path passes through a RAM, so the RF-DAC view holds no such
 estimate. The window that it describes, and what the retiming flops must meet, are given in RF-DAC
-Output Timing, sections 1 to 3. The views of both grades from the databases of run signoff-8, with
-their sizes and the result of the load check, are listed below. The GDS, DEF, constraints and the
-lane's LEF and Liberty views of each grade must also equal, byte for byte, the files that the
-grade's sign-off configurations name.
+Output Timing, sections 1 to 3. The views of both grades are listed below with their sizes and the
+result of the load check. The GDS, DEF, constraints and the lane's LEF and Liberty views of each
+grade must also equal, byte for byte, the files that the grade's sign-off configurations name.
+
+The list below was written after run signoff-8, from the layouts of both grades built again in an
+empty build folder from the same files (``make final-dtx_lane abstract-dtx_lane final-dtx_top eco1
+g1600-layout THREADS=8``, then ``make check-views``). Every view has the size that it had in run
+signoff-8, and every compared file has signoff-8's checksum except the GDS files, whose stream
+carries the time at which it was written.
 
 .. include:: handoff_views.rst
 
