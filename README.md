@@ -25,36 +25,36 @@ clone, and the Run column names another run where a figure comes from one.
 |---|---|---|---|---|
 | Sign-off, lane | SIGNOFF PASS | **PASS**, 29 checks | **PASS**, 29 checks | signoff-8, release bars |
 | Sign-off, top | SIGNOFF PASS | **PASS**, 31 checks (ECO'd top) | **PASS**, 31 checks | signoff-8, release bars |
-| ECO: cells added / removed / resized / moved, nets rerouted | 2,000 / 2,500 / 6,500 / 6,500, 12,500 | 1,886 / 2,095 / 5,263 / 5,978, 12,154 | ports, pins and outline kept, no cell moved | signoff-6, signoff-8 |
-| Full-band adaptation, 20.3 samples | -19 dB | -20.49 dB | same function | lag-sweep-1 |
+| ECO: cells added / removed / resized / moved, nets rerouted | <= 2,000 / 2,500 / 6,500 / 6,500, 12,500 | 1,886 / 2,095 / 5,263 / 5,978, 12,154 | ports, pins and outline kept, no cell moved | signoff-6, signoff-8 |
+| Full-band adaptation, 20.3 samples | <= -19 dB | -20.49 dB | same function | lag-sweep-1 |
 | Setup, lane / top, SS | >= 0 | +27.6 / +30.2 ps | +12.0 / +21.8 ps | |
 | Hold, lane / top, FF | >= 0 | +14.8 / +9.2 ps | +11.2 / +10.3 ps | |
 | Flat setup / hold across the hierarchy | >= 0 | +23.4 / +10.1 ps | +10.0 / +10.4 ps | |
 | RF-DAC outputs, 270 ps at the lclkN pin, flat | met | setup +32.0, hold +153.8 ps | setup +53.4, hold +132.3 ps | |
 | RF-DAC samples per 1,000 lclk cycles | 2000 | 2000 | 2000 | |
-| Last half-band to RF-DAC pins | 20 lclk cycles | 16 | 16 | signoff-1, CI |
-| Bench runs together, lane / top | 40 s | 0.38 / 12.9 s | 0.39 / 16.6 s | |
-| Coverage, lines / branches | 90% | lane 100% / 98.8%, top 98.0% / 97.0% | same benches | |
-| Mutants caught, all / control | 85% / 70% | lane 29 of 30 / 19 of 20, top 28 of 30 / 18 of 20 | same draws | |
-| lclk skew in a lane | 60 ps | 11.3 ps | 34.7 ps | |
-| lclk insertion in the top / divided clocks alone | 650 / 765 ps | 200.1 / 200.0 ps | 199.1 / 201.0 ps | |
-| bbclk skew / insertion, flat | 120 / 650 ps | 27.2 / 279.7 ps | 34.9 / 287.5 ps | |
-| Clock slew, top | 60 ps | 35.4 ps | 35.5 ps | |
-| Idle power, lane / top | 15% | 3.93% / 5.94% | 3.12% / 4.84% | |
+| Last half-band to RF-DAC pins | <= 20 lclk cycles | 16 | 16 | signoff-1, CI |
+| Bench runs together, lane / top | < 40 s | 0.38 / 12.9 s | 0.39 / 16.6 s | |
+| Coverage, lines / branches | >= 90% | lane 100% / 98.8%, top 98.0% / 97.0% | same benches | |
+| Mutants caught, all / control | >= 85% / 70% | lane 29 of 30 / 19 of 20, top 28 of 30 / 18 of 20 | same draws | |
+| lclk skew in a lane | <= 60 ps | 11.3 ps | 34.7 ps | |
+| lclk insertion in the top / divided clocks alone | <= 650 / 765 ps | 200.1 / 200.0 ps | 199.1 / 201.0 ps | |
+| bbclk skew / insertion, flat | <= 120 / 650 ps | 27.2 / 279.7 ps | 34.9 / 287.5 ps | |
+| Clock slew, top | <= 60 ps | 35.4 ps | 35.5 ps | |
+| Idle power, lane / top | <= 15% | 3.93% / 5.94% | 3.12% / 4.84% | |
 | Power at TT, lane / top with lanes | | 42.0 / 191.0 mW | 44.9 / 202.8 mW | |
-| SLVT share, lane / top | 32% | 15.1% / 4.7% | 8.2% / 2.0% | |
-| Static IR drop, lane / top / both | 0.5 / 2.5 / 3.0% | 0.26 / 2.19 / 2.45% | 0.34 / 2.34 / 2.68% | |
-| Die area, lane / top | 8,150 / 57,000 um2 | 8,132 / 56,902 um2 | same outline | |
+| SLVT share, lane / top | <= 32% | 15.1% / 4.7% | 8.2% / 2.0% | |
+| Static IR drop, lane / top / both | <= 0.5 / 2.5 / 3.0% | 0.26 / 2.19 / 2.45% | 0.34 / 2.34 / 2.68% | |
+| Die area, lane / top | <= 8,150 / 57,000 um2 | 8,132 / 56,902 um2 | same outline | |
 | Outline | about 2.4:1 | 371.0 x 153.4 um, 2.42:1 | same | |
 | Lane utilization at the floorplan | 64% | 64% | 64.2% | place-2, signoff-8 |
-| Channels between lanes | 12 um | 10.0 um | 10.0 um | signoff-1 |
+| Channels between lanes | <= 12 um | 10.0 um | 10.0 um | signoff-1 |
 | Routing layers, lane / top | M6 / M7 | M6 / M7 | M6 / M7 | |
 | Router and DRC deck violations | 0 | 0 | 0 | |
 | Scan chains flushed, lane / top | all | 16 / 72 | 16 / 72 | |
 | Control outputs unknown after reset | none | none | none | |
 | Own proof of the final netlists | equivalent | equivalent | equivalent | signoff-8, CI |
 | Cells after synthesis | about 310,000 | 140,034 | same netlists | |
-| CI from an empty build folder | 30 minutes | 35 minutes (2,108 s), both grades, 40 passed, 1 listed miss | | CI run at a0e1d2e |
+| CI from an empty build folder | about 30 minutes | 35 minutes (2,108 s), both grades, 40 passed, 1 listed miss | | CI run at a0e1d2e |
 
 Power and IR drop are estimates through the fakeram macros. The Biella-DTX Release Notes give each
 release with its figures before and after, and the run records in `runs/` the detail of each run.
