@@ -76,7 +76,9 @@ Leaf clock buffers at LVT as well (taken)          -5.6%
 -----------
 
 The grade's figures that moved are given below, from run signoff-7 (release 2.0) and run
-signoff-8. Standard-cell power is the sign-off power figure less the macros' part, from the power
+signoff-8. The lane's setup by clock is the lane alone at SS on the flow's extraction (run
+g1600-recover-1, section 4), and the output registers' clock is timed flat in the top (section 5
+of that run). Standard-cell power is the sign-off power figure less the macros' part, from the power
 breakdowns of both runs. The activity comes from a run without cell delays, so glitch power is in
 no figure.
 
@@ -97,7 +99,7 @@ Top setup, sign-off                              +50.9 ps             +21.8 ps
 Flat setup at the top, lclkN                     +42.7 ps             +10.0 ps
 RF-DAC outputs, flat: setup at SS / hold at FF   +69.5 / +130.1 ps    +53.4 / +132.3 ps
 Top's part of the RF-DAC window (of 42 ps)       29.9 ps              29.0 ps
-Output registers' clock after the lane's pin     170.5 ps             162.5 ps
+Output registers' clock after the lane's pin     164.5 ps             162.5 ps
 Static IR drop, lane / top / together            0.36 / 2.43 / 2.79%  0.34 / 2.34 / 2.68%
 Idle power, lane / top                           3.40% / 5.26%        3.12% / 4.84%
 lclk skew / insertion in the top                 19.0 / 189.7 ps      34.7 / 199.1 ps
