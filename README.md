@@ -54,7 +54,7 @@ clone, and the Run column names another run where a figure comes from one.
 | Control outputs unknown after reset | none | none | none | |
 | Own proof of the final netlists | equivalent | equivalent | equivalent | signoff-8, CI |
 | Cells after synthesis | about 310,000 | 140,034 | same netlists | |
-| CI from an empty build folder | about 30 minutes | 35 minutes (2,108 s), both grades, 40 passed, 1 listed miss | | CI run at a0e1d2e |
+| CI from an empty build folder | about 30 minutes | 25 minutes (1,472 s), both grades, 40 passed, 1 listed miss | | CI run at c6eb177 |
 
 Power and IR drop are estimates through the fakeram macros. The Biella-DTX Release Notes give each
 release with its figures before and after, and the run records in `runs/` the detail of each run.
