@@ -123,10 +123,11 @@ checks:
 four-state-%:
 	scripts/four_state.sh $*
 
-# On the routed levels
+# On the routed levels. Each target names the routed files that its checks
+# read, so that it builds them first from an empty build folder.
 STA ?= sta -no_init -exit
 
-final-checks-dtx_lane:
+final-checks-dtx_lane: $(FLOW_BUILD)/dtx_lane/final/dtx_lane.gds
 	status=0; \
 	scripts/four_state.sh dtx_lane final || status=1; \
 	scripts/slvt_share.py --level dtx_lane || status=1; \
@@ -136,7 +137,7 @@ final-checks-dtx_lane:
 	exit $$status
 
 # Every check runs, and the target fails if any of them fails
-final-checks-dtx_top:
+final-checks-dtx_top: $(FLOW_BUILD)/dtx_lane/final/dtx_lane.gds $(FLOW_BUILD)/dtx_top/final/dtx_top.gds
 	status=0; \
 	scripts/four_state.sh dtx_top final || status=1; \
 	scripts/slvt_share.py --level dtx_top || status=1; \
@@ -151,7 +152,7 @@ final-checks-dtx_top:
 ECO1_FINAL    := build/eco1/final
 ECO1_NETLISTS := build/dtx_lane/final/dtx_lane.v $(ECO1_FINAL)/dtx_top.v
 
-final-checks-eco1:
+final-checks-eco1: $(ECO1_DIR)/final/dtx_top.gds
 	status=0; \
 	scripts/four_state.sh dtx_top $(ECO1_NETLISTS) || status=1; \
 	scripts/slvt_share.py --level dtx_top $(ECO1_FINAL)/dtx_top.def || status=1; \
@@ -209,8 +210,10 @@ routed-g1600-top:
 	$(SIGNOFF) run signoff/dtx_top_1600.toml --only $(ROUTED_CHECKS),frozen -j $(THREADS) \
 	  --out build/signoff/dtx_top_1600-routed
 
+# The grade's layout is brought up to date at its pinned thread count first
+# (g1600-layout under Hand-off)
 .PHONY: final-checks-g1600-top dac-paths-g1600-top miter-g1600-top
-final-checks-g1600-top:
+final-checks-g1600-top: g1600-layout
 	status=0; \
 	$(MAKE) --no-print-directory layout-checks-g1600-top || status=1; \
 	LCLK_NS=$(G1600_CHECK_LCLK_NS) NETLISTS="$(G1600_CHECK_NETLISTS)" SPEF=$(G1600_CHECK_FINAL)/dtx_top.spef \
@@ -278,7 +281,15 @@ check-floorplan-g1600-lane:
 	CONFIG='$(FLOW_DIR)/dtx_lane/config.mk $(FLOW_DIR)/dtx_lane_1600/config.mk' \
 	LEFS='$(dtx_lane_LEFS)' $(CHECK_SHELL) $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
-final-checks-g1600-lane:
+# The grade's own lane is brought up to date first at the grade's thread
+# count, and files named by G1600_LANE_FINAL are taken as they are
+G1600_LANE_LAYOUT := $(if $(filter build/g1600/dtx_lane/final,$(G1600_LANE_FINAL)),g1600-lane-layout)
+
+.PHONY: g1600-lane-layout
+g1600-lane-layout:
+	$(MAKE) --no-print-directory g1600-lane THREADS=$(G1600_THREADS)
+
+final-checks-g1600-lane: $(G1600_LANE_LAYOUT)
 	status=0; \
 	LCLK_NS=$(G1600_LCLK_NS) scripts/four_state.sh dtx_lane $(G1600_LANE_FINAL)/dtx_lane.v || status=1; \
 	scripts/slvt_share.py --level dtx_lane $(G1600_LANE_FINAL)/dtx_lane.def || status=1; \
@@ -493,6 +504,12 @@ BREAKDOWN_OUT  ?= build/power/$(notdir $(SIGNOFF_OUT))
 BREAKDOWN_RST  ?= $(BREAKDOWN_OUT)/breakdown.rst
 BREAKDOWN_ROOT ?= build/power
 REPAIR_MARGINS ?=
+
+# The breakdown reads a sign-off run's own power check, which only the
+# sign-off command writes (make signoff), so a folder without it stops here
+$(SIGNOFF_OUT)/power/instances.tsv:
+	@echo "power-breakdown: $(SIGNOFF_OUT) holds no power check; make signoff RUN=name writes it" >&2
+	@exit 1
 
 $(BREAKDOWN_OUT)/%.tsv: $(SIGNOFF_OUT)/power/instances.tsv scripts/power_breakdown.tcl
 	mkdir -p $(BREAKDOWN_OUT)

@@ -39,12 +39,22 @@ eco1_sums = mkdir -p $(ECO1_DIR); \
 # Release inputs
 # ------------------------------------------------------------------------------
 
-# The release's databases are read, never made: the stamp follows their
-# content, so that no rule of the release levels runs from here
+# The ECO starts from release 1.0's routed top and lane, so the stamp names
+# their last files as prerequisites: a build folder without them, or with a
+# release input changed since, brings them up to date through the release
+# levels' own rules, unchanged, before the ECO reads them. Each level's
+# hand-off copy (final/) is named rather than its database, because its rule
+# is the last of the level: it needs the database, the routed SDC and the
+# synthesized netlist that the stamp reads, and the frozen comparison reads
+# the top's final DEF. The release's rules go by date as they always did.
+# The stamp itself is written on every make but kept while the checksums of
+# what the ECO reads stay the same, so a release rebuilt to the same bytes
+# starts no ECO stage, and one that differs in any byte starts them all.
 ECO1_INPUTS := $(ECO1_RELEASE)/6_final.odb $(ECO1_RELEASE)/6_final.sdc $(ECO1_RELEASE)/synth/dtx_top.v \
                $(FLOW_BUILD)/dtx_lane/final/dtx_lane.gds
+ECO1_RELEASE_FINAL := $(ECO1_RELEASE)/final/dtx_top.gds $(FLOW_BUILD)/dtx_lane/final/dtx_lane.gds
 
-$(ECO1_DIR)/release.stamp: eco1-force
+$(ECO1_DIR)/release.stamp: $(ECO1_RELEASE_FINAL) eco1-force
 	mkdir -p $(ECO1_DIR)
 	sha256sum $(ECO1_INPUTS) > $@.new || { rm -f $@.new; exit 1; }
 	$(call eco1_keep,$@)

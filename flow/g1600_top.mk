@@ -41,10 +41,16 @@ g1600-top-force: ;
 # Timing and repair
 # ------------------------------------------------------------------------------
 
-# The ECO'd top is read, never made, as the ECO reads the release. Margins of
-# the repair of the top's own nets: setup, hold and the further setup of
-# paths into a lane on an lclk in ps, slew in percent of each pin's limit,
-# and the setup that the threshold recovery leaves on the ends it touches.
+# The repair starts from the ECO'd top, and compares the grade lane's LEF
+# with the release lane's, so their last files are prerequisites: the ECO's
+# rules and the release lane's abstract rule build them when they are missing
+# or out of date, and the checksums below, not dates, decide whether the
+# repair runs again. The grade lane's files are not, since the grade's lane
+# is made in a make of its own at the grade's thread count (g1600-layout).
+# Margins of the repair of the top's own nets: setup, hold and the further
+# setup of paths into a lane on an lclk in ps, slew in percent of each pin's
+# limit, and the setup that the threshold recovery leaves on the ends it
+# touches.
 G1600_TOP_SETUP_MARGIN      ?= 5
 G1600_TOP_HOLD_MARGIN       ?= 10
 G1600_TOP_LANE_INPUT_MARGIN ?= 75
@@ -54,7 +60,7 @@ G1600_TOP_RECOVER_MARGIN    ?= 25
 # The top's part of the RF-DAC window in ps (specification, section 9.3)
 G1600_TOP_DAC_BUDGET        ?= 42
 
-$(G1600_TOP)/g1600_1_repair.sums: g1600-top-force
+$(G1600_TOP)/g1600_1_repair.sums: $(G1600_TOP_START)/final/dtx_top.gds $(LANE_VIEWS) g1600-top-force
 	$(call g1600_sums,$@,$(addprefix $(G1600_TOP_START)/,6_final.odb 6_final.spef) \
 	  $(G1600_TOP_LANE_FILES) $(LANE_VIEW_DIR)/dtx_lane.lef $(G1600_TOP_SDC) \
 	  $(G1600_SCRIPTS)/g1600_top_repair.tcl $(FLOW_DIR)/dtx_top/config.mk,\
