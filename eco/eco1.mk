@@ -189,11 +189,14 @@ $(ECO1_DIR)/eco1_2_route.odb: $(ECO1_DIR)/eco1_2_route.sums
 	  ECO_DIR=$(ECO1_DIR) ECO_UNIT=$(ECO1_UNIT) ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN)
 	test -f $@
 
-# Fill, and the stock final report, netlist, parasitics and GDS
+# Fill, and the stock final report, netlist, parasitics and GDS. The GDS
+# takes in the lane's, so the lane's GDS is an input of the stage: a lane
+# rebuilt with other shapes but the same abstract leaves the routed top as it
+# was, and must still reach the top's GDS.
 $(ECO1_DIR)/6_final.sums: $(ECO1_DIR)/eco1_2_route.odb eco1-force
 	$(call eco1_sums,$@,$(addprefix $(ECO1_DIR)/,eco1_2_route.odb eco1_2_route.sdc eco1_fill_places.txt \
 	  eco1_start_places.txt eco1_cells.csv eco1_routed_nets.txt) $(ECO1_SCRIPTS)/eco1_fill.tcl \
-	  $(FLOW_DIR)/scripts/top_final.tcl $(FLOW_DIR)/dtx_top/config.mk,)
+	  $(FLOW_DIR)/scripts/top_final.tcl $(FLOW_DIR)/dtx_top/config.mk $(FLOW_BUILD)/dtx_lane/final/dtx_lane.gds,)
 
 $(ECO1_DIR)/6_final.odb: $(ECO1_DIR)/6_final.sums
 	$(call eco1_orfs) run RUN_SCRIPT=$(ECO1_SCRIPTS)/eco1_fill.tcl RUN_LOG_NAME_STEM=eco1_3_fill \
