@@ -52,3 +52,5 @@ signoff-8,a0e1d2e,dtx_lane,signoff,0.0276,0.000,0.0148,0,0,5141,-,whole make sig
 signoff-8,a0e1d2e,dtx_top_eco1,signoff,0.0302,0.000,0.0092,-,0,3190,-,same run; SIGNOFF PASS with the release bars (31 checks); routed DEF equal to signoff-7; own checks pass
 signoff-8,a0e1d2e,dtx_lane_1600,signoff,0.0120,0.000,0.0112,0,0,5218,-,same run; SIGNOFF PASS with the release bars (29 checks); power 44.9 mW (standard cells 27.43 mW); SLVT 8.23%; drop 0.34%; idle 3.12%
 signoff-8,a0e1d2e,dtx_top_1600,signoff,0.0218,0.000,0.0103,-,0,3213,-,same run; SIGNOFF PASS with the release bars (31 checks); power 202.8 mW; SLVT 2.01%; drop 2.34%; flat setup +10.0 ps hold +10.4 ps; dac +53.4 ps; idle 4.84%; hand-off 46 of 46 views
+empty-build-1,2899fff,all,build,-,-,-,-,-,-,-,make check-views THREADS=8 once from an empty build folder (820 s); 46 of 46 views load; 274 of 305 layout files byte-equal to the rebuild after signoff-8 and the other 31 differ only in GDS dates and the RF-DAC views' commit line; each Use target run after it
+empty-build-2,9863c4b,all,build,-,-,-,-,-,-,-,make check-views THREADS=8 once from an empty build folder (868 s) with the ECO's fill stage reading the lane's GDS; same equality as empty-build-1; wrote the committed Hand-off Views
