@@ -218,11 +218,13 @@ Output Timing, sections 1 to 3. The views of both grades are listed below with t
 result of the load check. The GDS, DEF, constraints and the lane's LEF and Liberty views of each
 grade must also equal, byte for byte, the files that the grade's sign-off configurations name.
 
-The list below was written after run signoff-8, from the layouts of both grades built again in an
-empty build folder from the same files (``make final-dtx_lane abstract-dtx_lane final-dtx_top eco1
-g1600-layout THREADS=8``, then ``make check-views``). Every view has the size that it had in run
-signoff-8, and every compared file has signoff-8's checksum except the GDS files, whose stream
-carries the time at which it was written.
+The list below was written by ``make check-views THREADS=8`` alone, run once from a fresh clone at
+commit 9863c4b with an empty build folder (run empty-build-2, 868 s): the one command built both
+grades' layouts and views in sign-off's order and then loaded them. Every view has the size that it
+had in run signoff-8. The DEFs have signoff-8's checksums, and every DEF, netlist, SPEF, SDC, LEF
+and Liberty file of the layout folders equals, byte for byte, the rebuild that had shown those
+checksums after signoff-8. The GDS files differ only in the time stamps of their library and
+structure records, and the RF-DAC views only in the commit named in their header.
 
 .. include:: handoff_views.rst
 
@@ -413,7 +415,11 @@ section 10 row for row, since the grade keeps release 1.3's outline, pins and sc
 
 The targets of the Makefile that an integrator or a block owner calls are listed below. THREADS
 sets the thread count of every stage, and the 1.6 GHz grade is built with THREADS=8, at which its
-layout repeats exactly.
+layout repeats exactly. Each target builds what it reads, from an empty build folder too, except
+``power-breakdown`` and ``power-breakdown-record``, which read a sign-off run's folders (run record
+empty-build-1, which holds runs empty-build-1 and empty-build-2). ``make -n`` is no dry run for
+these rules: it lists every stage after a synthesis stamp as due even when the files are up to
+date, and it runs for real every recipe line that calls make, the own-check targets' among them.
 
 ==========================================  ==================================================================
 Target                                      Does
@@ -426,9 +432,11 @@ Target                                      Does
 ``final-dtx_lane``                          release 1.3's lane to GDS
 ``abstract-dtx_lane``                       the lane's LEF and Liberty views, one corner a session
 ``final-dtx_top``                           release 1.0's top to GDS, the start of the ECO
-``eco1``                                    the ECO on release 1.0's routed top, once that top is built
+``eco1``                                    the ECO on release 1.0's routed top, building that top and the
+                                            lane first when they are missing or out of date
 ``g1600-lane``                              the grade's lane to GDS and views in ``build/g1600/``
-``g1600-top``                               the grade's top from the ECO'd top's routed database
+``g1600-top``                               the grade's top from the ECO'd top's routed database, which it
+                                            builds first; the grade's lane must exist (``g1600-layout``)
 ``g1600-layout``                            both levels of the grade
 ``handoff``, ``handoff-g1600``              the hand-off views of each grade (section 9)
 ``check-views``                             the load check of both grades' views and the Hand-off Views
@@ -452,7 +460,8 @@ Target                                      Does
                                             combinational miter, and the same on one changed gate
 ``power-breakdown SIGNOFF_OUT=folder``      standard-cell power of one sign-off folder by group, unit and
                                             threshold, with leakage at SS
-``power-breakdown-record RUN=run``          the same for the grade's lane and top, written as a run record
+``power-breakdown-record RUN=run``          the same for the grade's lane and top, written as a run record;
+                                            it reads the folders of ``make signoff`` and stops without them
 ``lag-sweep``                               the delay sweep of release 1.0's model and the ECO's
 ``bench-rates``                             both benches on the RTL at lclk 0.678168, 0.65 and 0.625 ns
 ``trial-lane LCLK_PS=625``                  the lane's flow through global route at another lclk period

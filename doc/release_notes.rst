@@ -33,8 +33,13 @@ Configuration                          lclk         Verdict            Checks
 =====================================  ===========  =================  ======
 
 Every own check of the four configurations passed. Release 1.3's routed DEFs are byte-equal to
-run signoff-7's. Later commits change documents, run records and the generators of documents
-only.
+run signoff-7's. Later commits change documents, run records and the generators of documents, and
+commits 2899fff and 9863c4b add prerequisites to make targets and the lane's GDS to the ECO's
+last stage checksums, so that ``make eco1``, ``make check-views`` and the own-check targets build
+release 1.0's top and lane from an empty build folder. Runs empty-build-1 and empty-build-2 built
+both grades that way, at 2899fff and at 9863c4b. Every routed DEF and netlist is byte-equal to the
+rebuild that had shown signoff-8's checksums, and the GDS files differ only in their time stamps,
+so release 2.1 still stands on run signoff-8.
 
 1.2 Changes
 -----------

@@ -54,7 +54,8 @@ clone, and the Run column names another run where a figure comes from one.
 | Control outputs unknown after reset | none | none | none | |
 | Own proof of the final netlists | equivalent | equivalent | equivalent | signoff-8, CI |
 | Cells after synthesis | about 310,000 | 140,034 | same netlists | |
-| CI from an empty build folder | about 30 minutes | 25 minutes (1,472 s), both grades, 40 passed, 1 listed miss | | CI run at c6eb177 |
+| Hand-off from an empty build folder, `make check-views` alone | builds; design files equal to the signed-off run's | 868 s, both grades; 46 of 46 views load; every DEF, netlist, SPEF, SDC, LEF and Liberty file equal | | empty-build-2 at 9863c4b |
+| CI from an empty build folder | about 30 minutes | 29 minutes (1,713 s), both grades, 40 passed, 1 listed miss, beside other runs | | CI run at 9863c4b |
 
 Power and IR drop are estimates through the fakeram macros. The Biella-DTX Release Notes give each
 release with its figures before and after, and the run records in `runs/` the detail of each run.
@@ -63,7 +64,12 @@ release with its figures before and after, and the run records in `runs/` the de
 
 Every level signs off in both grades at commit a0e1d2e in run signoff-8 (163 minutes, exit 0),
 with the release bars, every own check, the grade's hand-off and the load check of both grades'
-views. Later commits change documents, run records and the generators of documents only.
+views. Later commits change documents, run records, the generators of documents and, at 2899fff and
+9863c4b, the prerequisites and stage checksums of make targets. The sign-off stands on run
+signoff-8 because the design files built at 9863c4b match it: run empty-build-2 ran `make
+check-views THREADS=8` once from a fresh clone with an empty build folder, its routed DEFs have
+signoff-8's checksums, and every DEF, netlist, SPEF, SDC, LEF and Liberty file it built equals,
+byte for byte, the rebuild that had shown them (GDS apart from their time stamps).
 `signoff/pending` is empty, and no limit was found to misstate the requirements.
 
 Open, with figure and cause:
@@ -86,9 +92,9 @@ Open, with figure and cause:
 * Figures through the fakeram macros (power, IR drop, paths into the RAMs) are estimates, since the
   kit gives those macros one typical view.
 * Release 1.0's full-band case stays a listed miss in CI, by design.
-* From an empty build folder, `make eco1` and the targets that need it, `make check-views` among
-  them, stop at the ECO's input stamp, because the ECO reads release 1.0's routed top and never
-  builds it. `make signoff` and the layout sequence under Use build in the right order.
+* `make power-breakdown-record RUN=run` does not build from an empty build folder: it breaks down
+  the power check of a sign-off run, which only `make signoff` writes, and stops with a message
+  without those folders.
 
 ## Use
 
@@ -101,7 +107,9 @@ of both grades at full size through detailed routing, the routed-level and floor
 equivalence of the final netlists to the RTL and the own checks. It takes a build folder of its
 own and removes it at the end.
 
-The main targets are below. THREADS sets the thread count of every stage (8 for the grade).
+The main targets are below. THREADS sets the thread count of every stage (8 for the grade). Each
+builds what it reads, from an empty build folder too, except the power breakdown (run record
+empty-build-1).
 
 | Target | Does |
 |---|---|
@@ -111,7 +119,7 @@ The main targets are below. THREADS sets the thread count of every stage (8 for 
 | `make generated-docs RUN=run`, `make generated-docs-g1600 RUN=run` | the RF-DAC timing, port slacks and layout tables of each grade |
 | `make final-dtx_lane abstract-dtx_lane final-dtx_top eco1 g1600-layout` | the layouts in sign-off's order, without the sign-off runs |
 | `make final-checks-dtx_lane`, `final-checks-eco1`, `final-checks-g1600-lane`, `final-checks-g1600-top` | the own checks of one routed level |
-| `make power-breakdown-record RUN=run` | the grade's power by group, unit and threshold |
+| `make power-breakdown-record RUN=run` | the grade's power by group, unit and threshold, from the folders of `make signoff` |
 
 The Biella-DTX Integration Notes, section 14, list every target. The sign-off command runs from
 `signoff/`, one configuration for each level and grade (`signoff run signoff/dtx_lane_1600.toml`).
