@@ -153,8 +153,9 @@ the layout sequence under Use                      ``-n`` from empty; run when b
                                                                                                     checks, the grade's documents. Run signoff-8 ran it
                                                                                                     from empty at a0e1d2e; its own rule is unchanged
                                                                                                     since
-``make ci``                                        CI from a fresh clone at 9863c4b, empty HOME     40 passed, 1 listed miss, 0 failed, in 1,713 s,
-                                                                                                    beside the own checks of empty-build-1
+``make ci``                                        CI from a fresh clone, empty HOME                at 9863c4b: 40 passed, 1 listed miss, 0 failed,
+                                                                                                    1,713 s, beside the own checks of empty-build-1;
+                                                                                                    at 1bb42d1, alone: the same in 1,803 s
 =================================================  ===============================================  =====================================================
 
 6. Left open

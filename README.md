@@ -55,7 +55,7 @@ clone, and the Run column names another run where a figure comes from one.
 | Own proof of the final netlists | equivalent | equivalent | equivalent | signoff-8, CI |
 | Cells after synthesis | about 310,000 | 140,034 | same netlists | |
 | Hand-off from an empty build folder, `make check-views` alone | builds; design files equal to the signed-off run's | 868 s, both grades; 46 of 46 views load; every DEF, netlist, SPEF, SDC, LEF and Liberty file equal | | empty-build-2 at 9863c4b |
-| CI from an empty build folder | about 30 minutes | 29 minutes (1,713 s), both grades, 40 passed, 1 listed miss, beside other runs | | CI run at 9863c4b |
+| CI from an empty build folder | about 30 minutes | 30 minutes (1,803 s), both grades, 40 passed, 1 listed miss | | CI run at 1bb42d1 |
 
 Power and IR drop are estimates through the fakeram macros. The Biella-DTX Release Notes give each
 release with its figures before and after, and the run records in `runs/` the detail of each run.
