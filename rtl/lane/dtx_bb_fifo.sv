@@ -130,7 +130,7 @@ module dtx_bb_fifo (
   assign empty           = occupancy == 5'd0;
   assign start_threshold = (start_level < 4'd2) ? 5'd2 : {1'b0, start_level};
   assign start_now       = frame_start & ~started & enable & drained & (occupancy >= start_threshold);
-  assign feeding         = started | start_now;
+  assign feeding         = (started & enable) | start_now;
   assign pop             = in_take & feeding & ~empty;
   assign underflow       = in_take & feeding & empty;
   assign read_ptr_next   = read_ptr + {4'd0, pop};
