@@ -28,6 +28,7 @@ module dtx_apb_regs (
   output logic [7:0]  adapt_lag_min,
 
   output logic        acc_req,
+  output logic        cmd_commit,
   output logic [3:0]  acc_index,
   output logic [10:0] acc_data,
   input  logic        acc_done,
@@ -94,6 +95,10 @@ module dtx_apb_regs (
   assign setup       = psel & ~penable;
   assign complete    = psel & penable & pready;
   assign write_local = complete & pwrite & in_map;
+
+  // A start is performed only once its write has ended with OKAY, which no
+  // later pclk reset can take back
+  assign cmd_commit  = complete & ~pslverr & pwrite & in_map & (index == IDX_ADAPT_CMD);
 
   // Accesses that go through bbclk
   always_comb begin

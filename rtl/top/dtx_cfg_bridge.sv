@@ -5,14 +5,13 @@
 module dtx_cfg_bridge (
   input  logic         pclk,
   input  logic         p_rst,
-  input  logic         bbrst_n,
-  input  logic [3:0]   lrst_n,
 
   input  logic [15:0]  lane_ctrl,
   input  logic [1:0]   adapt_chain_p,
   input  logic [3:0]   adapt_mu_shift_p,
   input  logic [7:0]   adapt_lag_min_p,
   input  logic         acc_req,
+  input  logic         cmd_commit,
   input  logic [3:0]   acc_index,
   input  logic [10:0]  acc_data,
   output logic         acc_done,
@@ -95,18 +94,18 @@ module dtx_cfg_bridge (
   // ---------------------------------------------------------------------------
   // bbclk reset status
   // ---------------------------------------------------------------------------
-  // A bbclk reset of any width holds the domain in reset until pclk has seen
-  // hold_req and acknowledged it with its request low. The pclk side of this
-  // handshake runs without reset so that a pclk domain in reset acknowledges
-  // at once. hold_req rises only after the raw reset ends, so a long reset is
-  // seen in pclk through the raw input, and bb_rst_wait bridges the gap
-  // between the two.
+  // The top's reset synchronizer is the one place that samples bbrst_n, so a
+  // pulse is a reset everywhere or nowhere. A bbclk reset of any width holds
+  // the domain in reset until pclk has seen hold_req and acknowledged it with
+  // its request low. The pclk side of this handshake runs without reset so
+  // that a pclk domain in reset acknowledges at once. hold_req rises only
+  // after the synchronized reset ends, so pclk also takes the held reset
+  // itself as a level, which the handshake keeps high long enough to be seen.
   logic         hold_req;
   logic         hold_req_p;
   logic         hold_ack;
   logic         hold_ack_b;
-  logic         bb_rst_n_p;
-  logic         bb_rst_wait;
+  logic         bb_rst_seen_p;
   logic         bb_rst_p;
 
   dtx_sync2 u_hold_req_sync (
@@ -123,24 +122,14 @@ module dtx_cfg_bridge (
     .q   (hold_ack_b)
   );
 
-  dtx_sync2 #(.RESET_VALUE(1'b1)) u_bbrst_n_sync (
+  dtx_sync2 u_bb_rst_sync (
     .clk (pclk),
-    .rst (p_rst),
-    .d   (bbrst_n),
-    .q   (bb_rst_n_p)
+    .rst (1'b0),
+    .d   (bb_rst),
+    .q   (bb_rst_seen_p)
   );
 
-  always_ff @(posedge pclk) begin
-    if (p_rst) begin
-      bb_rst_wait <= 1'b0;
-    end else if (!bb_rst_n_p) begin
-      bb_rst_wait <= 1'b1;
-    end else if (hold_req_p) begin
-      bb_rst_wait <= 1'b0;
-    end
-  end
-
-  assign bb_rst_p = hold_req_p | ~bb_rst_n_p | bb_rst_wait;
+  assign bb_rst_p = hold_req_p | bb_rst_seen_p;
 
   always_ff @(posedge pclk) begin
     hold_ack <= hold_req_p & ~req;
@@ -177,6 +166,8 @@ module dtx_cfg_bridge (
   logic         launch_replay;
   logic         launch_access;
   logic         answered;
+  logic         go;
+  logic         go_ack_p;
 
   dtx_sync2 #(.RESET_VALUE(1'b1)) u_ack_sync (
     .clk (pclk),
@@ -190,7 +181,7 @@ module dtx_cfg_bridge (
   assign master_copy   = {adapt_lag_min_p, adapt_mu_shift_p, adapt_chain_p, lane_ctrl};
   assign replay_due    = ~copy_valid | (master_copy != copy_sent);
   assign access_open   = acc_req & ~acc_done;
-  assign launch_ready  = (p_state == P_IDLE) & ~bb_rst_p & ~ack_p;
+  assign launch_ready  = (p_state == P_IDLE) & ~bb_rst_p & ~ack_p & ~go & ~go_ack_p;
   assign launch_replay = launch_ready & replay_due;
   assign launch_access = launch_ready & ~replay_due & access_open;
   assign answered      = (p_state == P_BUSY) & ack_p & ~bb_rst_p;
@@ -267,6 +258,23 @@ module dtx_cfg_bridge (
   end
 
   // ---------------------------------------------------------------------------
+  // Start command
+  // ---------------------------------------------------------------------------
+  // bbclk only holds the start that its request carried, and performs it once
+  // the write has ended with OKAY at the APB. go is the one record of that
+  // outcome. A pclk reset must not clear it, or a start already answered OKAY
+  // would be lost, so it falls only on the acknowledge from bbclk, or while
+  // bbclk is in reset, where a start has nothing left to do. The next request
+  // waits until the four phases of go have ended.
+  always_ff @(posedge pclk) begin
+    if (bb_rst_p || go_ack_p) begin
+      go <= 1'b0;
+    end else if (cmd_commit) begin
+      go <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // bbclk side of the request handshake
   // ---------------------------------------------------------------------------
   typedef enum logic [2:0] {
@@ -288,6 +296,9 @@ module dtx_cfg_bridge (
   logic [1:0]   chain_b;
   logic [3:0]   mu_shift_b;
   logic [7:0]   lag_min_b;
+  logic         start_held;
+  logic         go_b;
+  logic         go_seen;
 
   // This synchronizer keeps running through a bbclk reset, so that the
   // request is already seen low when the domain leaves reset.
@@ -317,6 +328,7 @@ module dtx_cfg_bridge (
       ack          <= 1'b0;
       rd_req       <= 1'b0;
       adapt_start  <= 1'b0;
+      start_held   <= 1'b0;
       shadow_valid <= 1'b0;
       lane_ctrl_b  <= LANE_CTRL_RESET;
       chain_b      <= 2'd0;
@@ -324,7 +336,7 @@ module dtx_cfg_bridge (
       lag_min_b    <= 8'd0;
     end else begin
       rd_req      <= 1'b0;
-      adapt_start <= 1'b0;
+      adapt_start <= go_b & ~go_seen & start_held;
       case (b_state)
         B_SETTLE: begin
           if (!req_b) begin
@@ -353,7 +365,7 @@ module dtx_cfg_bridge (
               lag_min_b    <= (data_b[29:22] > LAG_MIN_LIMIT) ? LAG_MIN_LIMIT : data_b[29:22];
             end
             if (index_b == IDX_ADAPT_CMD) begin
-              adapt_start <= data_b[0];
+              start_held <= data_b[0];
             end
           end
         end
@@ -377,6 +389,26 @@ module dtx_cfg_bridge (
       endcase
     end
   end
+
+  // The acknowledge of go mirrors it without reset, so a bbclk domain in
+  // reset acknowledges at once and starts nothing.
+  dtx_sync2 u_go_sync (
+    .clk (bbclk),
+    .rst (1'b0),
+    .d   (go),
+    .q   (go_b)
+  );
+
+  always_ff @(posedge bbclk) begin
+    go_seen <= go_b;
+  end
+
+  dtx_sync2 u_go_ack_sync (
+    .clk (pclk),
+    .rst (1'b0),
+    .d   (go_seen),
+    .q   (go_ack_p)
+  );
 
   // Captured request and response, held without reset
   always_ff @(posedge bbclk) begin
@@ -539,38 +571,101 @@ module dtx_cfg_bridge (
   // ---------------------------------------------------------------------------
   // Status to pclk
   // ---------------------------------------------------------------------------
+  // The engine's state with its busy and fill, and the lanes' levels, go to
+  // pclk as one word per four-phase handshake, so a read of STATUS returns
+  // the status of one bbclk edge. A word is taken at the first edge after a
+  // change at which the handshake is free, and held while the request is
+  // raised. The handshake stops in a bbclk reset, so from the time pclk sees
+  // the reset until the first word after it, STATUS shows the state that the
+  // engine holds in reset and the lanes' levels through their own
+  // synchronizers. The pclk side runs without reset, so the last word stays
+  // valid through a pclk reset.
+  localparam logic [4:0] ENGINE_RESET_WORD = {1'b0, 3'd1, 1'b1};
+
+  logic [24:0] status_now;
+  logic [24:0] status_word;
+  logic        status_sent;
+  logic        status_send;
+  logic        status_req;
+  logic        status_req_p;
+  logic        status_ack;
+  logic        status_ack_b;
+  logic [24:0] status_word_p;
+  logic        status_valid_p;
+  logic [19:0] lane_status_p;
+  logic [24:0] status_shown;
   logic        engine_busy_p;
   logic        engine_fill_p;
   logic [3:0]  lane_fill_p;
-  logic [3:0]  lane_lrst_p;
-  logic [3:0]  lrst_n_p;
-  logic        adapt_busy_b;
-  logic        adapt_fill_b;
 
-  // Busy and fill are decodes of the engine state, so they are registered in
-  // bbclk to keep decode glitches out of the synchronizer
+  assign status_now  = {adapt_busy, adapt_state, adapt_fill_busy,
+                        lane_lrst, lane_idle, lane_cfg_pending, lane_fill, lane_live};
+  assign status_send = ~status_req & ~status_ack_b & (~status_sent | (status_now != status_word));
+
   always_ff @(posedge bbclk) begin
-    adapt_busy_b <= adapt_busy;
-    adapt_fill_b <= adapt_fill_busy;
+    if (bb_rst) begin
+      status_req  <= 1'b0;
+      status_sent <= 1'b0;
+    end else if (status_send) begin
+      status_req  <= 1'b1;
+      status_sent <= 1'b1;
+    end else if (status_ack_b) begin
+      status_req  <= 1'b0;
+    end
   end
 
-  dtx_sync2 #(.WIDTH(25)) u_status_sync (
+  always_ff @(posedge bbclk) begin
+    if (status_send) begin
+      status_word <= status_now;
+    end
+  end
+
+  dtx_sync2 u_status_req_sync (
     .clk (pclk),
-    .rst (p_rst),
-    .d   ({adapt_busy_b, adapt_state, adapt_fill_b, lane_lrst, lane_idle, lane_cfg_pending, lane_fill, lane_live}),
-    .q   ({engine_busy_p, sts_state, engine_fill_p, lane_lrst_p, sts_lane_idle, sts_lane_cfg_pending, lane_fill_p, sts_lane_live})
+    .rst (1'b0),
+    .d   (status_req),
+    .q   (status_req_p)
   );
 
-  dtx_sync2 #(.WIDTH(4), .RESET_VALUE(4'hF)) u_lrst_n_sync (
-    .clk (pclk),
-    .rst (p_rst),
-    .d   (lrst_n),
-    .q   (lrst_n_p)
+  always_ff @(posedge pclk) begin
+    status_ack <= status_req_p;
+  end
+
+  dtx_sync2 #(.RESET_VALUE(1'b1)) u_status_ack_sync (
+    .clk (bbclk),
+    .rst (bb_rst),
+    .d   (status_ack),
+    .q   (status_ack_b)
   );
 
-  assign sts_busy      = engine_busy_p | engine_fill_p;
-  assign sts_lane_lrst = lane_lrst_p | ~lrst_n_p;
-  assign sts_fill      = engine_fill_p | (|lane_fill_p);
-  assign sts_bb_rst    = bb_rst_p;
+  always_ff @(posedge pclk) begin
+    if (status_req_p && !status_ack) begin
+      status_word_p <= status_word;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (bb_rst_p) begin
+      status_valid_p <= 1'b0;
+    end else if (status_req_p && !status_ack) begin
+      status_valid_p <= 1'b1;
+    end
+  end
+
+  // The lanes' levels are independent bits, each through its own synchronizer
+  dtx_sync2 #(.WIDTH(20)) u_lane_status_sync (
+    .clk (pclk),
+    .rst (p_rst),
+    .d   ({lane_lrst, lane_idle, lane_cfg_pending, lane_fill, lane_live}),
+    .q   (lane_status_p)
+  );
+
+  assign status_shown = status_valid_p ? status_word_p : {ENGINE_RESET_WORD, lane_status_p};
+  assign {engine_busy_p, sts_state, engine_fill_p,
+          sts_lane_lrst, sts_lane_idle, sts_lane_cfg_pending, lane_fill_p, sts_lane_live} = status_shown;
+
+  assign sts_busy   = engine_busy_p | engine_fill_p;
+  assign sts_fill   = engine_fill_p | (|lane_fill_p);
+  assign sts_bb_rst = bb_rst_p;
 
 endmodule

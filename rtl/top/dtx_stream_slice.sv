@@ -20,6 +20,7 @@ module dtx_stream_slice (
 );
 
   logic        lane_closed;
+  logic        ready_q;
   logic        push;
   logic        out_free;
   logic        skid_next;
@@ -28,8 +29,10 @@ module dtx_stream_slice (
 
   // tready is registered for the port budget, so it follows the lane's status
   // one cycle late. A beat taken in that cycle waits in the slice and goes to
-  // the lane once it takes beats again.
+  // the lane once it takes beats again. The reset alone acts at once, so no
+  // beat is taken at the first edge of a reset.
   assign lane_closed = lane_lrst | lane_cfg_pending | lane_fill;
+  assign s_tready    = ready_q & ~rst;
   assign push        = s_tvalid & s_tready;
   assign out_free    = ~m_tvalid | m_tready;
   assign skid_next   = ~out_free & (skid_valid | push);
@@ -39,13 +42,13 @@ module dtx_stream_slice (
     if (rst) begin
       m_tvalid   <= 1'b0;
       skid_valid <= 1'b0;
-      s_tready   <= 1'b0;
+      ready_q    <= 1'b0;
     end else begin
       if (out_free) begin
         m_tvalid <= skid_valid | push;
       end
       skid_valid <= skid_next;
-      s_tready   <= ~skid_next & ~lane_closed;
+      ready_q    <= ~skid_next & ~lane_closed;
     end
   end
 

@@ -77,6 +77,8 @@ module dtx_top #(
   logic p_rst;
   logic bb_rst_sync;
   logic bb_rst;
+  logic bb_in_reset;
+  logic lane_bbrst_n;
 
   dtx_reset_sync u_presetn_sync (
     .clk       (pclk),
@@ -90,7 +92,12 @@ module dtx_top #(
     .rst       (bb_rst_sync)
   );
 
-  assign fbin_tready = ~bb_rst;
+  // bb_rst_sync is the one decision on a bbclk reset. The lanes take it
+  // instead of the raw input, and the ready outputs fall with it, an edge
+  // ahead of the bridge's held reset.
+  assign bb_in_reset  = bb_rst_sync | bb_rst;
+  assign lane_bbrst_n = ~bb_rst_sync;
+  assign fbin_tready  = ~bb_in_reset;
 
   // ---------------------------------------------------------------------------
   // APB registers and bridge
@@ -100,6 +107,7 @@ module dtx_top #(
   logic [3:0]  adapt_mu_shift_p;
   logic [7:0]  adapt_lag_min_p;
   logic        acc_req;
+  logic        cmd_commit;
   logic [3:0]  acc_index;
   logic [10:0] acc_data;
   logic        acc_done;
@@ -132,6 +140,7 @@ module dtx_top #(
     .adapt_mu_shift       (adapt_mu_shift_p),
     .adapt_lag_min        (adapt_lag_min_p),
     .acc_req              (acc_req),
+    .cmd_commit           (cmd_commit),
     .acc_index            (acc_index),
     .acc_data             (acc_data),
     .acc_done             (acc_done),
@@ -182,13 +191,12 @@ module dtx_top #(
   dtx_cfg_bridge u_cfg_bridge (
     .pclk                 (pclk),
     .p_rst                (p_rst),
-    .bbrst_n              (bbrst_n),
-    .lrst_n               ({lrst3_n, lrst2_n, lrst1_n, lrst0_n}),
     .lane_ctrl            (lane_ctrl),
     .adapt_chain_p        (adapt_chain_p),
     .adapt_mu_shift_p     (adapt_mu_shift_p),
     .adapt_lag_min_p      (adapt_lag_min_p),
     .acc_req              (acc_req),
+    .cmd_commit           (cmd_commit),
     .acc_index            (acc_index),
     .acc_data             (acc_data),
     .acc_done             (acc_done),
@@ -304,7 +312,7 @@ module dtx_top #(
 
   dtx_stream_slice u_slice0 (
     .clk              (bbclk),
-    .rst              (bb_rst),
+    .rst              (bb_in_reset),
     .lane_lrst        (lane_lrst[0]),
     .lane_cfg_pending (lane_cfg_pending[0]),
     .lane_fill        (lane_fill[0]),
@@ -318,7 +326,7 @@ module dtx_top #(
 
   dtx_stream_slice u_slice1 (
     .clk              (bbclk),
-    .rst              (bb_rst),
+    .rst              (bb_in_reset),
     .lane_lrst        (lane_lrst[1]),
     .lane_cfg_pending (lane_cfg_pending[1]),
     .lane_fill        (lane_fill[1]),
@@ -332,7 +340,7 @@ module dtx_top #(
 
   dtx_stream_slice u_slice2 (
     .clk              (bbclk),
-    .rst              (bb_rst),
+    .rst              (bb_in_reset),
     .lane_lrst        (lane_lrst[2]),
     .lane_cfg_pending (lane_cfg_pending[2]),
     .lane_fill        (lane_fill[2]),
@@ -346,7 +354,7 @@ module dtx_top #(
 
   dtx_stream_slice u_slice3 (
     .clk              (bbclk),
-    .rst              (bb_rst),
+    .rst              (bb_in_reset),
     .lane_lrst        (lane_lrst[3]),
     .lane_cfg_pending (lane_cfg_pending[3]),
     .lane_fill        (lane_fill[3]),
@@ -367,7 +375,7 @@ module dtx_top #(
     .lclk            (lclk0),
     .lrst_n          (lrst0_n),
     .bbclk           (bbclk),
-    .bbrst_n         (bbrst_n),
+    .bbrst_n         (lane_bbrst_n),
     .bb_tdata        (lane0_tdata),
     .bb_tvalid       (lane0_tvalid),
     .bb_tready       (lane0_tready),
@@ -398,7 +406,7 @@ module dtx_top #(
     .lclk            (lclk1),
     .lrst_n          (lrst1_n),
     .bbclk           (bbclk),
-    .bbrst_n         (bbrst_n),
+    .bbrst_n         (lane_bbrst_n),
     .bb_tdata        (lane1_tdata),
     .bb_tvalid       (lane1_tvalid),
     .bb_tready       (lane1_tready),
@@ -429,7 +437,7 @@ module dtx_top #(
     .lclk            (lclk2),
     .lrst_n          (lrst2_n),
     .bbclk           (bbclk),
-    .bbrst_n         (bbrst_n),
+    .bbrst_n         (lane_bbrst_n),
     .bb_tdata        (lane2_tdata),
     .bb_tvalid       (lane2_tvalid),
     .bb_tready       (lane2_tready),
@@ -460,7 +468,7 @@ module dtx_top #(
     .lclk            (lclk3),
     .lrst_n          (lrst3_n),
     .bbclk           (bbclk),
-    .bbrst_n         (bbrst_n),
+    .bbrst_n         (lane_bbrst_n),
     .bb_tdata        (lane3_tdata),
     .bb_tvalid       (lane3_tvalid),
     .bb_tready       (lane3_tready),
