@@ -6,17 +6,6 @@
 # leave to the lane's timing views.
 
 # ------------------------------------------------------------------------------
-# Clock gates
-# ------------------------------------------------------------------------------
-# With its test enable held at 1, the kit's clock gate passes only the falling
-# edge in the timer, which leaves every register behind a gate untimed. The
-# test enables are held at 0 here instead, ahead of the top's constraints, so
-# the gates pass both edges as they do in shift, and the divided trees keep
-# their insertion up to the gate.
-set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] \
-    -filter "lib_pin_name == SE"]
-
-# ------------------------------------------------------------------------------
 # Top constraints
 # ------------------------------------------------------------------------------
 # The top's own timing sees each lane as a cell, so its port budgets count

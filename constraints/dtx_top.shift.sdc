@@ -32,6 +32,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 # Shift mode holds every clock gate open, bypassing the lane dividers
 set_case_analysis 1 [get_ports test_mode]
+# With its test enable held at 1, the kit's clock gate passes only the falling
+# edge in the timer, which leaves every register behind a gate untimed. The
+# test enables are held at 0 instead, so the gates pass both edges as they do
+# in shift.
+set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] \
+    -filter "lib_pin_name == SE"]
 
 # ------------------------------------------------------------------------------
 # Derates, drivers and loads
