@@ -114,14 +114,19 @@ reason = "the top's scan flops are swapped in after the floorplan and its eight 
 # Crossings between pclk and bbclk, all inside the configuration bridge
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_bridge.req", "u_cfg_bridge.ack", "u_cfg_bridge.hold_req", "u_cfg_bridge.hold_ack", "u_cfg_bridge.event_req"]
-reason = "four-phase handshakes of the APB request, the bbclk reset hold and the interrupt events, each level into a two-flop synchronizer"
+from = ["u_cfg_bridge.req", "u_cfg_bridge.ack", "u_cfg_bridge.hold_req", "u_cfg_bridge.hold_ack", "u_cfg_bridge.go", "u_cfg_bridge.go_seen", "u_cfg_bridge.event_req", "u_cfg_bridge.engine_req"]
+reason = "four-phase handshakes of the APB request, the bbclk reset hold, the start command, the interrupt events and the engine status, each level into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_bridge.event_ack"]
+from = ["u_cfg_bridge.bb_rst"]
+reason = "bbclk domain held in reset, a level into a two-flop synchronizer for the STATUS register and APB errors; the reset hold keeps it high for longer than the synchronizer takes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.event_ack", "u_cfg_bridge.engine_ack"]
 gated_by = ["u_cfg_bridge.bb_rst"]
-reason = "acknowledge of the interrupt event handshake; its synchronizer is cleared by the bridge's held bbclk reset, which ends only after pclk has answered the reset hold"
+reason = "acknowledges of the interrupt event and engine status handshakes; their synchronizers are cleared by the bridge's held bbclk reset, which ends only after pclk has answered the reset hold"
 
 [[crossing]]
 scheme = "qualified"
@@ -139,14 +144,14 @@ from = ["u_cfg_bridge.event_word"]
 reason = "interrupt event word, held stable while the event request is raised, and taken in pclk only on the synchronized request"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_lane*.sts_cfg_pending", "u_lane*.sts_fill", "u_lane*.sts_idle", "u_lane*.sts_live", "u_lane*.sts_lrst"]
-reason = "lanes' status levels for the STATUS register, each bit through its own two-flop synchronizer; a register read may see a change one pclk cycle apart between bits"
+scheme = "qualified"
+from = ["u_cfg_bridge.engine_word"]
+reason = "engine state with its busy and fill levels, taken from the engine at one bbclk edge, held stable while the status request is raised, and taken in pclk only on the synchronized request, so a read of STATUS returns one state that the engine was in"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_adapt.state", "u_cfg_bridge.adapt_busy_b", "u_cfg_bridge.adapt_fill_b"]
-reason = "engine state, and the busy and fill levels registered from it in bbclk, for the STATUS register, each bit through its own two-flop synchronizer"
+from = ["u_lane*.sts_cfg_pending", "u_lane*.sts_fill", "u_lane*.sts_idle", "u_lane*.sts_live", "u_lane*.sts_lrst"]
+reason = "lanes' status levels for the STATUS register, each bit through its own two-flop synchronizer; a register read may see a change one pclk cycle apart between bits"
 
 # Raw resets
 [[crossing]]
@@ -158,16 +163,10 @@ reason = "raw pclk and bbclk resets, each into its own domain's reset synchroniz
 
 [[crossing]]
 scheme = "other"
-from = ["bbrst_n", "lrst*_n"]
-to = ["u_lane*.bbrst_n", "u_lane*.lrst_n"]
+from = ["lrst*_n"]
+to = ["u_lane*.lrst_n"]
 modes = ["func"]
-reason = "raw bbclk and lclk resets into each lane, whose own reset synchronizers take them; the lane's own sign-off checks those as reset crossings"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["bbrst_n", "lrst*_n"]
-to = ["u_cfg_bridge.u_bbrst_n_sync.stage1", "u_cfg_bridge.u_lrst_n_sync.stage1"]
-reason = "raw bbclk and lclk resets sampled in pclk for the STATUS register and APB errors"
+reason = "raw lclk resets into each lane, whose own reset synchronizer takes them; the lane's own sign-off checks that as a reset crossing"
 
 # Power on the workload run, over its loaded window. Each rail's bumps stand
 # 50 um apart in y and 47.112 um (half the lane pitch) apart in x, and the
