@@ -29,9 +29,11 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # ------------------------------------------------------------------------------
 
-export CORE_UTILIZATION    = 64
-export CORE_ASPECT_RATIO   = 1.15
-export CORE_MARGIN         = 1
+# The outline is held to the nanometre, because the top's floorplan, the
+# lanes' pitch and the bumps are drawn around it. It is what 64% utilization
+# at an aspect of 1.15 gave release 1.0's netlist.
+export DIE_AREA            = 0 0 84.223 96.556
+export CORE_AREA           = 1.026 1.080 83.214 95.310
 
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/lane_macros.tcl
 export MACRO_ROWS_HALO_X   = 2

@@ -10,11 +10,8 @@ include $(abspath $(dir $(DESIGN_CONFIG))/../dtx_lane/config.mk)
 # ------------------------------------------------------------------------------
 
 # The release's outline and pins, so that the grade drops into the same place
-# in the top. Core and die are the release's to the nanometre.
+# in the top
 export RELEASE_LANE_DIR ?= $(FLOW_ROOT)/build/dtx_lane
-export CORE_UTILIZATION =
-export DIE_AREA         = 0 0 84.223 96.556
-export CORE_AREA        = 1.026 1.080 83.214 95.310
 
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/lane_pins_1600.tcl
 
