@@ -939,11 +939,17 @@ set region_y1 -1e12
 set removed_names [dict create]
 set clock_net_of  [dict create]
 set flop_place    [dict create]
+set flop_output   [dict create]
 dict for {inst one} $removed {
   set clock [$inst findITerm CLK]
   if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
     dict set clock_net_of [$inst getName] [[$clock getNet] getName]
     dict set flop_place [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    foreach iterm [signal_iterms $inst] {
+      if {[$iterm isOutputSignal]} {
+        dict set flop_output [[$iterm getNet] getName] [list [$inst getName] [[$iterm getMTerm] getName]]
+      }
+    }
   }
   set box [$inst getBBox]
   set region_x0 [expr {min($region_x0, [$box xMin])}]
@@ -1477,6 +1483,34 @@ close $touched_file
 utl::info FLW 1015 "eco1: [dict size $new_insts] cells added, $removed_count removed,\
   [dict size $touched] nets touched"
 
+# A copy of a release cell can still read a removed flop through the flow's
+# buffers. Its loads go over to the output of the new flop of the same name,
+# which holds the same register.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0
+      || [driver_of $net] ne "NULL" || ![dict exists $flop_output $name]} {
+    continue
+  }
+  lassign [dict get $flop_output $name] flop pin
+  if {![dict exists $new_insts $flop]} {
+    continue
+  }
+  set output [[dict get $new_insts $flop] findITerm $pin]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set target [$output getNet]
+  foreach iterm [$net getITerms] {
+    set reader "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    $iterm disconnect
+    $iterm connect $target
+    utl::info FLW 1051 "eco1: $reader goes from the removed $flop/$pin onto [$target getName]"
+  }
+  dict set touched $name 1
+  dict set touched [$target getName] 1
+}
+
 # Every net with a load must have a driver or an input port
 set undriven {}
 foreach net [$block getNets] {
@@ -1490,7 +1524,11 @@ foreach net [$block getNets] {
     }
   }
   if {$loads > 0 && [driver_of $net] eq "NULL"} {
-    lappend undriven [$net getName]
+    set readers {}
+    foreach iterm [$net getITerms] {
+      lappend readers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lappend undriven "[$net getName] (read by [lrange $readers 0 4])"
   }
 }
 if {[llength $undriven] > 0} {
