@@ -88,7 +88,10 @@
       "+test=capture_abort",
       "+test=apb_resets",
       "+test=streams",
-      "+test=adapt_gain"
+      "+test=adapt_gain",
+      "+test=apb_resets +part=start_cut",
+      "+test=apb_resets +part=bbrst_glitch",
+      "+test=streams +part=ready_in_reset"
     ]
   },
   "spec": "doc/spec.rst",

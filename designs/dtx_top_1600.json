@@ -86,8 +86,8 @@
       "+test=idle +cases=build/eco1/tree/tests/cases/top",
       "+test=adapt +cases=build/eco1/tree/tests/cases/top",
       "+test=capture_abort +cases=build/eco1/tree/tests/cases/top",
-      "+test=apb_resets +cases=build/eco1/tree/tests/cases/top",
-      "+test=streams +cases=build/eco1/tree/tests/cases/top",
+      "+test=apb_resets +part=start_cut,bbrst_glitch,sequence +cases=build/eco1/tree/tests/cases/top",
+      "+test=streams +part=ready_in_reset,sequence +cases=build/eco1/tree/tests/cases/top",
       "+test=requests +cases=build/eco1/tree/tests/cases/top",
       "+test=adapt_gain +cases=build/eco1/tree/tests/cases/top",
       "+test=align_band +cases=build/eco1/tree/tests/cases/top",

@@ -76,6 +76,9 @@ module dtx_lane_tb;
   localparam int    RACES           = 48;
   localparam int    RACE_SETTLE     = 40;
   localparam string RACE_BURST      = "levels_1";
+  localparam int    CUT_AMPLITUDES[4] = '{2000, 6500, 13000, 20000};
+  localparam int    CUT_SETTLED     = 48;     // steady samples before the disabling word
+  localparam int    CUT_BEATS       = 400;
   localparam int    EDGE_RING       = 64;
   localparam real   WATCHDOG_NS     = 100000.0;
   localparam real   SKEW_NS         = 0.05;
@@ -84,6 +87,7 @@ module dtx_lane_tb;
 
   typedef enum int {CMP_OFF, CMP_ZERO, CMP_QUIET, CMP_ARMED, CMP_LOCKED, CMP_TAIL, CMP_DONE} compare_state_t;
   typedef enum int {MUTE_OFF, MUTE_GOING_ON, MUTE_ON, MUTE_GOING_OFF} mute_mode_t;
+  typedef enum int {CUT_OFF, CUT_SETTLING, CUT_STEADY, CUT_LIVE, CUT_REST} cut_watch_t;
 
   // ===========================================================================
   //  Clocks
@@ -615,6 +619,70 @@ module dtx_lane_tb;
       end
       if (errors > 60) abort("too many errors");
     end
+  end
+
+  // ===========================================================================
+  //  Disable checks
+  // ===========================================================================
+  cut_watch_t  cut_watch     = CUT_OFF;
+  logic [29:0] cut_steady    = IDLE_SAMPLE;
+  int          cut_amplitude = 0;
+  bit          cut_conj      = 1'b0;
+  int          cut_run       = 0;
+  int          cut_live      = 0;
+  int          cut_rest      = 0;
+  int          cut_index     = 0;
+  bit          cut_failed    = 1'b0;
+
+  // Beat {i = a, q = a + 1} through unity tables, upper half of octant 1
+  function automatic logic [11:0] octant_one_weight(int amplitude);
+    int weight;
+    weight = ((amplitude * 23170) >> 14) >> 4;
+    return 12'(weight > 4095 ? 4095 : weight);
+  endfunction
+
+  // One message for each attempt is enough
+  function automatic void cut_fail(string message);
+    if (!cut_failed)
+      fail($sformatf("cut of a = %0d, conj %0d, sample %0d after the weights fell: %s", cut_amplitude, cut_conj, cut_index, message));
+    cut_failed = 1'b1;
+  endfunction
+
+  // Once the weights fall, every live sample still in flight keeps phases 2
+  // and 1, and the first sample at rest ends the burst for good.
+  function automatic void check_cut(logic [29:0] sample);
+    case (cut_watch)
+      CUT_SETTLING: begin
+        cut_run = (sample === cut_steady) ? cut_run + 1 : 0;
+        if (cut_run >= CUT_SETTLED) cut_watch = CUT_STEADY;
+      end
+      CUT_STEADY:
+        if (sample === muted(cut_steady)) begin
+          cut_watch = CUT_LIVE;
+          cut_live  = 1;
+        end else if (sample === IDLE_SAMPLE) begin
+          cut_watch = CUT_REST;
+        end else if (sample !== cut_steady) begin
+          cut_fail($sformatf("%s in the steady stream, expected %s", show(sample), show(cut_steady)));
+        end
+      CUT_LIVE:
+        if (sample === muted(cut_steady)) cut_live++;
+        else if (sample === IDLE_SAMPLE) cut_watch = CUT_REST;
+        else cut_fail($sformatf("%s, expected %s or rest", show(sample), show(muted(cut_steady))));
+      CUT_REST:
+        if (sample === muted(cut_steady))
+          cut_fail($sformatf("%s after %0d samples with phases 0 and 1, so live samples left octant 1", show(sample), cut_rest));
+        else if (sample !== IDLE_SAMPLE)
+          cut_fail($sformatf("%s after the burst came to rest", show(sample)));
+      default: ;
+    endcase
+    if (cut_watch == CUT_REST) cut_rest++;
+    if (cut_watch >= CUT_LIVE) cut_index++;
+  endfunction
+
+  always @(posedge lclk) begin
+    if (dac_watch && cut_watch != CUT_OFF)
+      for (int path = 0; path < NUM_PATHS; path++) check_cut(dac_sample(path));
   end
 
   // ===========================================================================
@@ -1518,6 +1586,67 @@ module dtx_lane_tb;
     end
   endtask
 
+  task automatic run_disable();
+    power_up();
+    cut_sequence();
+  endtask
+
+  task automatic constant_source(logic [31:0] beat, int count);
+    stream_beats  = beats_accepted;
+    beats_next[0] = 32'(count);
+    for (int n = 1; n <= count; n++) beats_next[n] = beat;
+    next_count = count;
+    next_limit = count;
+    next_gaps  = 1'b0;
+    src_switch = 1'b1;
+  endtask
+
+  // A constant beat streams, and one word then clears enable, with or without
+  // a change of conj. The source runs ahead of the lane and stops a few cycles
+  // before the word, so the FIFO still holds beats when the word lands and no
+  // underflow is due.
+  task automatic cut_attempt(int amplitude, bit conj, int delay);
+    int pulses;
+    configure(cfg_word(1, 0, 0, 4));
+    uf_forbid     = 1'b0;
+    cut_amplitude = amplitude;
+    cut_conj      = conj;
+    cut_steady    = {3'd2, 12'd0, 3'd1, octant_one_weight(amplitude)};
+    cut_run       = 0;
+    cut_live      = 0;
+    cut_rest      = 0;
+    cut_index     = 0;
+    cut_failed    = 1'b0;
+    cut_watch     = CUT_SETTLING;
+    constant_source({16'(amplitude + 1), 16'(amplitude)}, CUT_BEATS);
+    `WAIT_BB(cut_watch == CUT_STEADY, 400, $sformatf("cut of a = %0d: no steady stream", amplitude))
+    src_limit = src_index + 1;
+    `WAIT_BB(bb_tvalid === 1'b0, 20, "the last beat before the cut was not taken")
+    repeat (delay) step_bb();
+
+    pulses = uf_pulses;
+    cfg_write(cfg_word(0, 0, conj, 4));
+    `WAIT_BB(cut_watch == CUT_REST, 200, $sformatf("cut of a = %0d: the burst did not come to rest", amplitude))
+    wait_idle();
+    uf_forbid = 1'b1;
+
+    $display("cut of a = %0d, conj %0d: %0d live samples after the weights fell, %0d underflow pulses",
+             amplitude, conj, cut_live, uf_pulses - pulses);
+    observe("cut_live_samples", cut_live);
+    if (cut_live == 0) fail($sformatf("cut of a = %0d: no live sample followed the zero weights", amplitude));
+    if (uf_pulses != pulses) fail($sformatf("cut of a = %0d: sts_underflow for the disabled lane", amplitude));
+  endtask
+
+  // With the FIFO full, the last beat is taken just after a read, so delays of
+  // 0 to 3 bbclk cycles after it move the word across the 3x stage's frame.
+  task automatic cut_sequence();
+    cmp_state = CMP_OFF;
+    for (int n = 0; n < $size(CUT_AMPLITUDES); n++)
+      for (int k = 0; k < 6; k++)
+        cut_attempt(CUT_AMPLITUDES[n], k < 4, k % 4);
+    cut_watch = CUT_OFF;
+  endtask
+
   // A held bbclk reset of the disabled lane fills both tables with unity again
   task automatic refill_tables();
     step_bb();
@@ -1527,7 +1656,7 @@ module dtx_lane_tb;
     wait_fill();
   endtask
 
-  // Starts, resets, table writes and crossing windows in one run, for the
+  // Starts, resets, table writes, crossing windows and cuts in one run, for the
   // other end of the lclk range
   task automatic run_range();
     power_up();
@@ -1541,6 +1670,9 @@ module dtx_lane_tb;
     disable_lane();
     refill_tables();
     reset_sequence();
+    disable_lane();
+    refill_tables();
+    cut_sequence();
   endtask
 
   // ===========================================================================
@@ -1568,6 +1700,7 @@ module dtx_lane_tb;
       "starts":     run_starts();
       "cfg_race":   run_cfg_race();
       "range":      run_range();
+      "disable":    run_disable();
       default:      abort({"unknown run ", test});
     endcase
     repeat (20) step_bb();

@@ -1164,10 +1164,58 @@ module dtx_top_tb;
     apb_expect(ID, '1, ID_VALUE, "ID");
   endtask
 
+  // Parts of a run, from +part= as a comma-separated list
+  function automatic bit part_list(ref string parts [$]);
+    string text;
+    int    first = 0;
+    if (!$value$plusargs("part=%s", text))
+      return 1'b0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        parts.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Every reset low and every stream and check stopped, as at time zero, so
+  // that the next part starts from power-up
+  task automatic restart();
+    for (int n = 0; n < 4; n++) begin
+      source_stop(n);
+      check_mode[n] = CHECK_OFF;
+      lrst_n[n] = 1'b0;
+    end
+    feedback_on = 1'b0;
+    presetn = 1'b0;
+    bbrst_n = 1'b0;
+    #200;
+  endtask
+
   task automatic test_apb_resets();
     logic [31:0] control;
     logic [31:0] readback;
     logic [31:0] toggle [4] = '{32'h100, 32'h20, 32'h4, 32'h8};
+    string parts [$];
+
+    // +part= runs reset boundary cases in the order given, and a last part
+    // "sequence" goes on to the sequence below
+    if (part_list(parts)) begin
+      foreach (parts[index]) begin
+        if (index > 0)
+          restart();
+        note($sformatf("part %s", parts[index]));
+        case (parts[index])
+          "sequence":     if (index != parts.size() - 1) fail("part sequence must come last");
+          "start_cut":    test_start_cut();
+          "bbrst_glitch": test_bbrst_glitch();
+          default:        fail($sformatf("unknown part %s of test apb_resets", parts[index]));
+        endcase
+      end
+      if (parts[parts.size() - 1] != "sequence")
+        return;
+    end
 
     power_on();
     register_map();
@@ -1248,6 +1296,191 @@ module dtx_top_tb;
   endtask
 
   // ===========================================================================
+  // Reset boundaries of the APB bridge
+  // ===========================================================================
+
+  // A start of chain 2 cut by presetn at each cycle of its access phase, with
+  // one to three cycles of reset. Chain 2 offers no beat and the replay after
+  // the reset disables every lane, so a run that started waits in state 2
+  // until a bbclk reset ends it (Ports and Registers, section 4.4). An OKAY
+  // start must show that run, and one that ended with pslverr must show none,
+  // then or later (section 5.1).
+  task automatic test_start_cut();
+    logic [31:0] unused;
+    logic [31:0] data;
+    bit          error;
+    bit          complete;
+    int          width;
+    realtime     setup_time;
+    realtime     answer_time;
+    string       what;
+
+    power_on();
+    for (int cycle = 1; cycle <= 14; cycle++) begin
+      width = 1 + cycle % 3;
+      what = $sformatf("start cut at access cycle %0d by %0d cycles of presetn", cycle, width);
+      apb_write(ADAPT_CFG, ADAPT_CFG_RESET | 32'h2);
+      @(negedge pclk);
+      fork
+        begin
+          apb_access(1'b1, ADAPT_CMD, 32'h1, unused, error, complete, 200);
+          answer_time = $realtime - 1.0;
+        end
+        begin
+          @(posedge pclk);
+          setup_time = $realtime;
+          repeat (cycle)
+            @(posedge pclk);
+          #2;
+          presetn = 1'b0;
+          repeat (width)
+            @(posedge pclk);
+          #2;
+          presetn = 1'b1;
+        end
+      join
+      if (!complete) begin
+        fail($sformatf("%s: access never completed", what));
+        continue;
+      end
+
+      // STATUS is read once its synchronizer has seen the idle lanes again
+      repeat (3)
+        @(posedge pclk);
+      poll_status(LANE_IDLE | CFG_PENDING | BB_RESET, LANE_IDLE, 1000.0, {what, ": lanes after the replay"});
+      for (int read = 0; read < 2; read++) begin
+        #300;
+        apb_read(STATUS, data);
+        if (!error && (data & (BUSY | STATE)) !== (BUSY | 32'h4)) begin
+          fail($sformatf("%s: OKAY, but STATUS 0x%08h shows no run waiting for chain 2", what, data));
+          break;
+        end
+        if (error && (data & (BUSY | STATE)) !== '0) begin
+          fail($sformatf("%s: pslverr, but STATUS 0x%08h shows a run", what, data));
+          break;
+        end
+      end
+      note($sformatf("%s: %s at access cycle %0d, STATUS 0x%08h", what, error ? "pslverr" : "OKAY",
+                     int'((answer_time - setup_time) / pclk_period), data));
+
+      // a bbclk reset ends the run that waits
+      if (data[0]) begin
+        @(negedge bbclk);
+        #0.29;
+        bbrst_n = 1'b0;
+        #(4.0 * bbclk_period);
+        bbrst_n = 1'b1;
+        poll_status(SETTLED, '0, 3000.0, {what, ": settled after bbrst_n"});
+      end
+    end
+  endtask
+
+  // bbrst_n pulses of 300 to 600 ps, low at one rising pclk edge and at no
+  // rising bbclk edge, in the middle of every lane's stream. Such a pulse is
+  // no bbclk reset (Integration Notes, section 3), so the streams go on,
+  // STATUS.bbrst may show it only briefly, and accesses through bbclk and
+  // the replay of LANE_CTRL into the lanes work as before.
+  realtime glitch_bbclk_rise = 0.0;
+  bit      glitch_open       = 1'b0;
+  int      glitch_pclk_edges = 0;
+  int      glitch_bbclk_hits = 0;
+
+  always @(posedge bbclk) begin
+    glitch_bbclk_rise = $realtime;
+    if (glitch_open && !bbrst_n)
+      glitch_bbclk_hits++;
+  end
+
+  always @(posedge pclk)
+    if (glitch_open && !bbrst_n)
+      glitch_pclk_edges++;
+
+  // The pulse is placed around the first pclk edge that leaves it at least
+  // 0.3 ns clear of the rising bbclk edges on either side, with lead ns of
+  // it ahead of that edge
+  task automatic bbrst_glitch(real width, real lead);
+    realtime offset;
+    forever begin
+      @(posedge pclk);
+      offset = $realtime + pclk_period - glitch_bbclk_rise;
+      offset = offset - bbclk_period * $floor(offset / bbclk_period);
+      if (offset - lead > 0.3 && offset - lead + width < bbclk_period - 0.3)
+        break;
+    end
+    #(pclk_period - lead);
+    glitch_pclk_edges = 0;
+    glitch_bbclk_hits = 0;
+    glitch_open = 1'b1;
+    bbrst_n = 1'b0;
+    #(width);
+    bbrst_n = 1'b1;
+    glitch_open = 1'b0;
+    if (glitch_pclk_edges != 1 || glitch_bbclk_hits != 0)
+      fail($sformatf("bbrst_n pulse of %0.0f ps spans %0d pclk and %0d bbclk edges, 1 and 0 intended",
+                     width * 1000.0, glitch_pclk_edges, glitch_bbclk_hits));
+  endtask
+
+  task automatic test_bbrst_glitch();
+    real         width [3] = '{0.3, 0.45, 0.6};
+    real         lead  [3] = '{0.15, 0.1, 0.5};
+    logic [31:0] control;
+    logic [31:0] readback;
+    string       what;
+    realtime     start;
+
+    power_on();
+    apb_write(LANE_CTRL, 32'h0000_400F);
+    for (int n = 0; n < 4; n++) begin
+      source_load(n, $sformatf("traffic%0d", n), 1'b1);
+      check_match(n, $sformatf("traffic%0d.c0.hex", n));
+    end
+    start = $realtime;
+    while (!(check_locked[0] && check_locked[1] && check_locked[2] && check_locked[3]) &&
+           $realtime - start < 2000.0)
+      #20;
+
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      what = $sformatf("after a %0.0f ps bbrst_n pulse", width[pulse] * 1000.0);
+      for (int n = 0; n < 4; n++)
+        if (check_mode[n] != CHECK_MATCH || !check_locked[n] || check_index[n] >= check_length[n])
+          fail($sformatf("lane %0d: stream %s not running at pulse %0d", n, check_name[n], pulse));
+      bbrst_glitch(width[pulse], lead[pulse]);
+
+      // STATUS.bbrst is read after its synchronizer could have seen the pulse
+      #50;
+      poll_status(BB_RESET, '0, 500.0, {"STATUS.bbrst ", what});
+      apb_expect(ALIGN, '1, '0, {"ALIGN ", what});
+      apb_expect(LOOP_GAIN, '1, LOOP_GAIN_RESET, {"LOOP_GAIN ", what});
+      apb_write(TBL_ADDR, (pulse << 8) | 37);
+      apb_expect(TBL_GAIN_I, '1, UNITY_GAIN_I, {"TBL_GAIN_I ", what});
+    end
+
+    // every stream went through the pulses without a break, and the slices
+    // are left with zero beats only for the next start
+    for (int n = 0; n < 4; n++)
+      if (check_failed[n])
+        fail($sformatf("lane %0d: stream broken by the bbrst_n pulses", n));
+      else
+        note($sformatf("lane %0d: %0d samples of %s matched across the pulses", n, check_seen[n], check_name[n]));
+    zero_before_reset(4'hF);
+    for (int n = 0; n < 4; n++) begin
+      check_stop(n, 0);
+      source_stop(n);
+    end
+
+    // LANE_CTRL still reaches the lanes
+    apb_write(LANE_CTRL, 32'h0000_4000);
+    poll_status(LANE_IDLE, LANE_IDLE, 3000.0, "every lane idle after its enable is cleared");
+    for (int n = 0; n < 4; n++)
+      check_idle(n);
+    #200;
+    control = 32'h0000_482B;
+    apb_write(LANE_CTRL, control);
+    readback_control(control, readback);
+    lanes_follow(readback, 3000.0);
+  endtask
+
+  // ===========================================================================
   // Resets in mid-traffic
   // ===========================================================================
 
@@ -1295,7 +1528,92 @@ module dtx_top_tb;
       end
   endtask
 
+  // Every stream ready at each rising bbclk edge of a bbclk reset of 20
+  // cycles, from E2 up to the edge that releases it, where E1 is the first
+  // edge at which bbrst_n is low (Ports and Registers, sections 5 and 5.2).
+  // Each ready is read at the falling edge ahead of the rising one, as the
+  // sources read it. Every source offers a beat in every cycle. The lanes'
+  // FIFOs are full then, so each reset waits for an E1 at which most readies
+  // are high, and a ready that stays high at E2 takes a beat.
+  task automatic test_ready_in_reset();
+    string      port_name [5] = '{"bbin0_tready", "bbin1_tready", "bbin2_tready", "bbin3_tready",
+                                   "fbin_tready"};
+    logic [4:0] ready;
+    logic [4:0] valid;
+    logic [4:0] reported;
+    realtime    start;
+
+    power_on();
+    apb_write(LANE_CTRL, 32'h0000_400F);
+    feedback_timing = FEEDBACK_AHEAD;
+    for (int step = 0; step < 4; step++) begin
+      for (int n = 0; n < 4; n++)
+        source_load(n, $sformatf("traffic%0d", n), 1'b1);
+      feedback_load(0, "adapt_fb");
+      lane_ready(4'hF);
+      #400;
+
+      // E1, at the first edge with every ready high, or one with four
+      for (int cycle = 0; cycle < 200; cycle++) begin
+        @(negedge bbclk);
+        ready = {fbin_tready, bb_tready[3], bb_tready[2], bb_tready[1], bb_tready[0]};
+        if (ready === 5'h1F || (cycle >= 100 && $countones(ready) >= 4))
+          break;
+      end
+      valid = {fbin_tvalid, bb_tvalid[3], bb_tvalid[2], bb_tvalid[1], bb_tvalid[0]};
+      #0.29;
+      bbrst_n = 1'b0;
+      note($sformatf("bbclk reset %0d at E1: tvalid %05b, tready %05b (fbin, bbin3 to bbin0)", step, valid, ready));
+      if (ready[4] !== 1'b1)
+        fail($sformatf("bbclk reset %0d: fbin_tready low at E1, before the reset", step));
+
+      // E2 to the release edge, the second one with bbrst_n high
+      reported = '0;
+      for (int k = 2; k <= 22; k++) begin
+        @(negedge bbclk);
+        ready = {fbin_tready, bb_tready[3], bb_tready[2], bb_tready[1], bb_tready[0]};
+        valid = {fbin_tvalid, bb_tvalid[3], bb_tvalid[2], bb_tvalid[1], bb_tvalid[0]};
+        for (int port = 0; port < 5; port++)
+          if (ready[port] !== 1'b0 && !reported[port]) begin
+            fail($sformatf("bbclk reset %0d: %s %b at E%0d, tvalid %b", step, port_name[port], ready[port],
+                           k, valid[port]));
+            reported[port] = 1'b1;
+          end
+        if (k == 21) begin
+          #0.29;
+          bbrst_n = 1'b1;
+        end
+      end
+
+      // every ready returns after the reset
+      start = $realtime;
+      while (fbin_tready !== 1'b1 && $realtime - start < 1000.0)
+        @(negedge bbclk);
+      if (fbin_tready !== 1'b1)
+        fail($sformatf("bbclk reset %0d: fbin_tready still low 1000 ns after the release", step));
+      lane_ready(4'hF);
+    end
+    feedback_on = 1'b0;
+    feedback_timing = FEEDBACK_WITH;
+  endtask
+
   task automatic test_streams();
+    string parts [$];
+    if (part_list(parts)) begin
+      foreach (parts[index]) begin
+        if (index > 0)
+          restart();
+        note($sformatf("part %s", parts[index]));
+        case (parts[index])
+          "sequence":       if (index != parts.size() - 1) fail("part sequence must come last");
+          "ready_in_reset": test_ready_in_reset();
+          default:          fail($sformatf("unknown part %s of test streams", parts[index]));
+        endcase
+      end
+      if (parts[parts.size() - 1] != "sequence")
+        return;
+    end
+
     power_on();
     apb_write(LANE_CTRL, 32'h0000_400F);
     for (int n = 0; n < 4; n++) begin
