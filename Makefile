@@ -14,6 +14,8 @@ include flow/flow.mk
 include flow/g1600.mk
 include flow/g1600_top.mk
 include eco/eco1.mk
+include tests/cdc/cdc.mk
+include flow/shift_cover.mk
 
 .PHONY: all model vectors function early floorplan-checks checks ci signoff handoff check-views generated-docs \
         final-checks-dtx_lane final-checks-dtx_top final-checks-eco1 latency
@@ -119,6 +121,7 @@ checks:
 	scripts/four_state.sh dtx_lane
 	scripts/four_state.sh dtx_top
 	scripts/latency.sh
+	$(MAKE) --no-print-directory cdc-status
 
 four-state-%:
 	scripts/four_state.sh $*
@@ -708,6 +711,10 @@ signoff: final-dtx_lane abstract-dtx_lane final-dtx_top eco1 g1600-layout
 	$(MAKE) final-checks-eco1
 	$(MAKE) final-checks-g1600-lane
 	$(MAKE) final-checks-g1600-top
+	$(MAKE) cdc-status
+	$(MAKE) shift-cover-final
+	$(MAKE) shift-cover-g1600-lane
+	$(MAKE) shift-cover-g1600-top
 	$(MAKE) generated-docs-g1600 RUN=$(RUN)
 
 .PHONY: signoff-runs-release signoff-runs-g1600

@@ -126,12 +126,15 @@ step miter-fault      make miter-fault
 step four-state-lane  make four-state-dtx_lane
 step four-state-top   make four-state-dtx_top
 step latency          make latency
+step cdc-status       make cdc-status
+step shift-cover      make shift-cover-final
 
 # The grade's own checks at lclk 625 ps. The four-state run on the grade's
 # netlist writes where the one on its RTL does, so it must have ended.
 wait $grade_lane_job
 wait $grade_top_job
 step four-state-1600  make four-state-g1600
+step shift-cover-1600 make shift-cover-g1600-lane shift-cover-g1600-top
 step latency-1600     make latency-g1600
 
 wait $function_job
