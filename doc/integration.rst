@@ -189,6 +189,10 @@ shift         1          1  every clock port at 10 ns, every clock gate open,
                             the divided lane trees carry lclkN
 ======  =======  =========  ==================================================
 
+In the shift constraints of both levels the test enable of every clock gate is held at 0 by case
+analysis, although ``test_mode`` drives it to 1. With the test enable at 1 the kit's clock gate
+passes no active edge in the timer, and every register behind a gate would go untimed.
+
 9. Hand-off Views
 =================
 

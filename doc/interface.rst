@@ -360,6 +360,11 @@ Value  State
     6  table update
 =====  ================================================
 
+``STATUS`` is taken in bbclk as one word, so all its fields come from one bbclk edge and ``state``,
+``busy`` and ``fill`` always agree. A change reaches it within 13 pclk cycles at the rates of section
+2. From the time pclk sees a bbclk reset until the first word after it, ``state`` reads 1 and
+``busy`` and ``fill`` read 1, which is the state that the engine holds in reset.
+
 ``apb_irq`` is the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``, bit by bit. An ``IRQ_STATUS`` bit is set
 by its event and cleared by writing 1 to it. An underflow bit is set by every ``sts_underflow``
 pulse of its lane, whether or not a run is in progress. When a run ends with D = 0, both ``done``
@@ -413,22 +418,26 @@ the old and new captures, and before the first complete capture they hold unknow
 A write of 1 to ``ADAPT_CMD.start`` while ``busy`` is 1, including the accumulator fill, completes
 with an OKAY response and is ignored. A run waits for the first accepted beat of its chain without a
 time limit, and only a bbclk reset ends that wait. A start written while the bbclk domain is in
-reset ends with ``apb_pslverr`` = 1 and starts nothing.
+reset ends with ``apb_pslverr`` = 1 and starts nothing. A start is performed only after its write
+has ended with OKAY, so one whose access phase a pclk reset cuts also ends with ``apb_pslverr`` = 1
+and starts nothing.
 
 5. Resets at the Ports
 ======================
 
 The synchronized reset of a domain is asserted at the first rising edge of its clock at which the
 raw input is low, and released at the second edge at which it is high, or later while a short pulse
-is still held for an acknowledge. The effect of each reset inside the design is given in the
-specification, section 7.
+is still held for an acknowledge. In ``dtx_top`` the lanes take the top's synchronized bbclk reset,
+so a lane's bbclk side enters reset one edge later. The effect of each reset inside the design is
+given in the specification, section 7.
 
 5.1 APB
 -------
 
 The response to an APB access is decided in its access phase, as given below. An access that ends
 with ``apb_pslverr`` = 1 has no effect and is never performed later, because after a bbclk reset the
-bbclk side takes a new request only once it has seen the request low.
+bbclk side takes a new request only once it has seen the request low, and a start is performed only
+after its write has ended with OKAY.
 
 ==========================================  =================  ==========================
 Condition                                   Local registers    Through bbclk

@@ -584,6 +584,12 @@ spans one rising edge of its clock is therefore seen everywhere, however short i
 inputs may be released in any order. A pclk reset needs no handshake, because the bridge's request
 falls with it and the replay after it brings the bbclk side up to date.
 
+In the top, ``bbrst_n`` is sampled only by the top's own synchronizer. Every lane takes that
+synchronizer's output as its ``bbrst_n``, and pclk learns of a bbclk reset only from the bbclk side,
+so a pulse is a bbclk reset everywhere or nowhere. A lane's bbclk side therefore enters reset one
+bbclk edge after the top's. The stream ready outputs fall with the top's synchronizer, so no beat is
+accepted at or after the second edge of a reset.
+
 Inside a lane the lclk side acknowledges a bbclk reset only once its pipeline has drained (section
 4.8), so the unguarded table fill never meets a live sample. The bbclk side of a live lane therefore
 leaves reset up to 110 bbclk cycles after ``bbrst_n`` rises, and ``cfg_ready``, ``tw_ready`` and the
@@ -636,8 +642,8 @@ bbclk         lclk        configuration                         four-phase hands
 bbclk         lclk        FIFO flush request                    two-flop synchronizer in the ungated group
 lclk          bbclk       reset status, idle, live, underflow   two-flop synchronizer, toggle for underflow
                                                                 events
-pclk          bbclk       APB accesses, replay                  handshake, request and data held stable
-bbclk         pclk        status, read data, interrupt events   handshake and two-flop synchronizer
+pclk          bbclk       APB accesses, replay, start command   handshake, request and data held stable
+bbclk         pclk        status, read data, interrupt events   handshake, word held stable
 any           any         reset status                          four-phase handshake, held until acknowledged
 reset inputs  own domain  release                               reset synchronizer
 ============  ==========  ====================================  ================================================
