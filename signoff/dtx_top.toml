@@ -72,7 +72,7 @@ reason = "the top's scan flops are swapped in after the floorplan and its eight 
 # Crossings between pclk and bbclk, all inside the configuration bridge
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_bridge.req", "u_cfg_bridge.ack", "u_cfg_bridge.hold_req", "u_cfg_bridge.hold_ack", "u_cfg_bridge.go", "u_cfg_bridge.go_seen", "u_cfg_bridge.event_req", "u_cfg_bridge.engine_req"]
+from = ["u_cfg_bridge.req", "u_cfg_bridge.ack", "u_cfg_bridge.hold_req", "u_cfg_bridge.hold_ack", "u_cfg_bridge.go", "u_cfg_bridge.go_seen", "u_cfg_bridge.event_req", "u_cfg_bridge.status_req"]
 reason = "four-phase handshakes of the APB request, the bbclk reset hold, the start command, the interrupt events and the engine status, each level into a two-flop synchronizer"
 
 [[crossing]]
@@ -82,7 +82,7 @@ reason = "bbclk domain held in reset, a level into a two-flop synchronizer for t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_bridge.event_ack", "u_cfg_bridge.engine_ack"]
+from = ["u_cfg_bridge.event_ack", "u_cfg_bridge.status_ack"]
 gated_by = ["u_cfg_bridge.bb_rst"]
 reason = "acknowledges of the interrupt event and engine status handshakes; their synchronizers are cleared by the bridge's held bbclk reset, which ends only after pclk has answered the reset hold"
 
@@ -103,13 +103,13 @@ reason = "interrupt event word, held stable while the event request is raised, a
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_bridge.engine_word"]
+from = ["u_cfg_bridge.status_word"]
 reason = "engine state with its busy and fill levels, taken from the engine at one bbclk edge, held stable while the status request is raised, and taken in pclk only on the synchronized request, so a read of STATUS returns one state that the engine was in"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane*.sts_cfg_pending", "u_lane*.sts_fill", "u_lane*.sts_idle", "u_lane*.sts_live", "u_lane*.sts_lrst"]
-reason = "lanes' status levels for the STATUS register, each bit through its own two-flop synchronizer; a register read may see a change one pclk cycle apart between bits"
+from = ["u_lane*.sts_cfg_pending", "u_lane*.sts_idle", "u_lane*.sts_live", "u_lane*.sts_lrst"]
+reason = "lanes' status levels, each bit through its own two-flop synchronizer, which STATUS shows only from the time pclk sees a bbclk reset until the first status word after it; the lanes' fill levels are not needed then, since the engine's fill shows"
 
 # Raw resets
 [[crossing]]
