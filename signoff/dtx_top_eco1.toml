@@ -17,38 +17,42 @@ start = "build/dtx_top/final/dtx_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the ECO replaces every cell of u_adapt.u_align, and removes the release's repair and hold buffers that served only that unit"
 
-# ECO plan, from the unit's synthesis (8,410 cells against 8,947) and run
-# eco1-1 on the same release database. The comparison goes by name, so a cell
-# of the unit whose name returns elsewhere or as another master counts as
-# moved or resized. Cells outside the unit are held in place and size.
+# ECO plan, from the unit's synthesis and run signoff-9 on the repaired top
+# without the ECO. The comparison goes by name, so a cell of the unit whose
+# name returns elsewhere or as another master counts as moved or resized.
+# Cells outside the unit are held in place and size. The repaired top's
+# repair left 1,395 of the flow's cells on the unit's own nets and 1,369
+# outside cells built on its values, so the ECO removes and copies more of
+# them than on release 1.0's database, where run eco1-1 measured 1,541
+# added, 2,007 removed and 11,340 nets rerouted.
 
-# New unit names that the release lacks, and the repair buffers of the change
-# (1,541 in run eco1-1)
+# New unit names that the start lacks, the repair buffers of the change and
+# the copies of outside cells built on the unit's old values (2,756)
 [[goal]]
 figure = "cells_added"
-max = 2000
+max = 3200
 
-# Release unit names that the change drops, and the flow's buffers that
-# served the unit alone (2,007 in run eco1-1)
+# Start unit names that the change drops, and the flow's buffers that served
+# the unit alone (4,019)
 [[goal]]
 figure = "cells_removed"
-max = 2500
+max = 4600
 
-# Unit cells whose name returns as another master (5,651 in run eco1-1)
+# Unit cells whose name returns as another master (4,426)
 [[goal]]
 figure = "cells_resized"
 max = 6500
 
-# Unit cells whose name returns at another place (5,975 in run eco1-1)
+# Unit cells whose name returns at another place (4,867)
 [[goal]]
 figure = "cells_moved"
 max = 6500
 
 # The new unit's nets, its 359 port nets and the nets that repair touched
-# (11,340 in run eco1-1)
+# (12,680)
 [[goal]]
 figure = "nets_rerouted"
-max = 12500
+max = 14000
 
 # Modes
 [[mode]]
