@@ -34,6 +34,8 @@ KLAYOUT = ["klayout", "-b"]
 TIMEOUT_SECONDS = 1200
 
 PROBLEM_LINE = re.compile(r"^\s*\[?(warning|error)\b", re.IGNORECASE)
+GATE_HELD = re.compile(r"^Warning 1521: propagated logic value 1 differs from constraint value of 0 "
+                       r"on pin \S+\.u_icg/SE\.$")
 QUIET_LINES = [re.compile(pattern) for pattern in (
     r"^$",
     r"^\[INFO [A-Z]+-\d+\]",
@@ -459,12 +461,17 @@ def finish_level(plan):
         results["spef"] = verdict(problems, f"sta read_spef, every loaded net annotated, "
                                             f"{values.get('dangling', '?')} drivers without load unannotated")
 
-    # Constraints of both modes
+    # Constraints of both modes. The shift constraints hold each clock gate's
+    # test enable at 0 against the 1 that test_mode gives it (Integration
+    # Notes, section 8), and the timer warns of that on each gate's SE pin.
     for mode in ("func", "shift"):
         key = f"sdc_{mode}"
         if key in done:
             problems, values = phase_result(done[key], key, ["clocks"])
-            results[key] = verdict(problems, f"sta read_sdc, {values.get('clocks', '?')} clocks, no warning")
+            held = [p for p in problems if mode == "shift" and GATE_HELD.search(p)]
+            problems = [p for p in problems if p not in held]
+            note = f", {len(held)} clock-gate test enables held at 0" if held else ""
+            results[key] = verdict(problems, f"sta read_sdc, {values.get('clocks', '?')} clocks{note}, no other warning")
 
     # DEF
     if "def" in done:
