@@ -19,10 +19,12 @@ proc pass {text} {
 # Targets
 # ------------------------------------------------------------------------------
 
-# The 1.6 GHz grade's lane keeps the release's die, core, pins and tables,
-# read from the release's placed DEF, in place of a utilization target
+# The lane's outline is what 64% utilization gave release 1.0's netlist, and
+# its settings now hold it. The 1.6 GHz grade's lane keeps the release's die,
+# core, pins and tables, read from the release's placed DEF.
 set targets [dict create \
-  dtx_lane      [dict create utilization 64 max_utilization 80 top_layer M6 supply_layer M6 chains 16] \
+  dtx_lane      [dict create utilization 64 outline {84.223 96.556} max_utilization 80 top_layer M6 \
+                   supply_layer M6 chains 16] \
   dtx_lane_1600 [dict create design dtx_lane die {84.223 96.556} release RELEASE_DEF keepout {2 1} \
                    max_utilization 80 top_layer M6 supply_layer M6 chains 16] \
   dtx_top       [dict create aspect 2.4 aspect_tolerance 0.2 channel 12 edge 6 top_layer M7 chains 8]]
@@ -133,10 +135,15 @@ set utilization [expr {100.0 * $cell_area / $core_area}]
 
 if {[dict exists $target utilization]} {
   set wanted [dict get $target utilization]
-  if {[setting CORE_UTILIZATION] != $wanted} {
-    fail "CORE_UTILIZATION is '[setting CORE_UTILIZATION]', the floorplan target is $wanted%"
+  lassign [dict get $target outline] outline_x outline_y
+  set die_setting [list 0 0 $outline_x $outline_y]
+  if {[regexp -all -inline {\S+} [setting DIE_AREA]] ne $die_setting} {
+    fail "DIE_AREA is '[setting DIE_AREA]', the outline sized for $wanted% is $die_setting"
+  } elseif {[$die xMin] != 0 || [$die yMin] != 0 || [$die xMax] != round($outline_x * $dbu)
+            || [$die yMax] != round($outline_y * $dbu)} {
+    fail "die [um [$die dx]] x [um [$die dy]] um is not the outline sized for $wanted%"
   } else {
-    pass "core sized for $wanted% at the floorplan"
+    pass "die [um [$die dx]] x [um [$die dy]] um, the outline sized for $wanted% at the floorplan"
   }
   if {$utilization < $wanted || $utilization > [dict get $target max_utilization]} {
     fail [format "placed utilization %.1f%% is outside %d%% to %d%%" \
