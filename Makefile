@@ -594,7 +594,7 @@ TOP_CONFIG := $(if $(filter $(ECO1_DIR),$(TOP_RESULTS)),signoff/dtx_top_eco1.tom
 
 check-views: handoff handoff-g1600
 	scripts/check_views.py --work $(FLOW_BUILD)/check_views --report $(DOC_DIR)/handoff_views.rst \
-	  --grade "release 1.3" "Release 1.3" $(HANDOFF) signoff/dtx_lane.toml $(TOP_CONFIG) \
+	  --grade "release 1.4" "Release 1.4" $(HANDOFF) signoff/dtx_lane.toml $(TOP_CONFIG) \
 	  --grade "1.6 GHz" "1.6 GHz Grade" $(G1600_HANDOFF) signoff/dtx_lane_1600.toml signoff/dtx_top_1600.toml \
 	  --jobs $(THREADS)
 
