@@ -54,3 +54,8 @@ signoff-8,a0e1d2e,dtx_lane_1600,signoff,0.0120,0.000,0.0112,0,0,5218,-,same run;
 signoff-8,a0e1d2e,dtx_top_1600,signoff,0.0218,0.000,0.0103,-,0,3213,-,same run; SIGNOFF PASS with the release bars (31 checks); power 202.8 mW; SLVT 2.01%; drop 2.34%; flat setup +10.0 ps hold +10.4 ps; dac +53.4 ps; idle 4.84%; hand-off 46 of 46 views
 empty-build-1,2899fff,all,build,-,-,-,-,-,-,-,make check-views THREADS=8 once from an empty build folder (820 s); 46 of 46 views load; 274 of 305 layout files byte-equal to the rebuild after signoff-8 and the other 31 differ only in GDS dates and the RF-DAC views' commit line; each Use target run after it
 empty-build-2,9863c4b,all,build,-,-,-,-,-,-,-,make check-views THREADS=8 once from an empty build folder (868 s) with the ECO's fill stage reading the lane's GDS; same equality as empty-build-1; wrote the committed Hand-off Views
+boundaries-1,8289407,all,layout,-,-,-,-,0,-,-,repair of the stream reset and APB boundaries and the shift constraints; lane outline fixed in the settings; ECO moves loads of a removed flop to the new flop of that name; routed lane +24.5/+15.1 ps and ECO'd top +23.2/+6.9 ps setup/hold
+signoff-9,7cbad59,dtx_lane,signoff,0.0245,0.000,0.0151,0,0,5133,-,make signoff THREADS=8 RUN=signoff-9 in a fresh clone on layouts built there at 8289407; SIGNOFF PASS with the release bars (29 checks); power 42.5 mW; SLVT 15.65%; drop 0.28%; idle 4.68%
+signoff-9,8b188da,dtx_top_eco1,signoff,0.0232,0.000,0.0069,-,0,3220,-,same clone; failed goals (ECO size) at 7cbad59 and passed after 8b188da set them again; SIGNOFF PASS with the release bars (31 checks); power 192.7 mW; flat +22.3/+7.0 ps; dac +24.4 ps; idle 7.00%
+signoff-9,7cbad59,dtx_lane_1600,signoff,0.0125,0.000,0.0152,0,0,5233,-,same run; SIGNOFF PASS with the release bars (29 checks); power 45.5 mW; SLVT 8.91%; drop 0.34%; idle 3.57%
+signoff-9,7cbad59,dtx_top_1600,signoff,0.0301,0.000,0.0072,-,0,3237,-,same run; SIGNOFF PASS with the release bars (31 checks); power 204.9 mW; SLVT 1.48%; drop 2.37%; flat setup +10.1 ps hold +7.4 ps; idle 5.47%
