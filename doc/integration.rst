@@ -36,7 +36,7 @@ pclk          APB clock of the host   north, x = 133.7 um                  100 M
 ============  ======================  ===============================  ===========  ========
 
 The function holds for lclkN from 1.47456 to 1.6 GHz with bbclk and pclk as above, and the
-testbenches run all four lanes at one rate at either end of that range. Release 1.3 is signed off
+testbenches run all four lanes at one rate at either end of that range. Release 1.4 is signed off
 at 1.47456 GHz only, and the 1.6 GHz grade at 1.6 GHz only (section 12). The relations that move
 with the LO rate are given in Ports and Registers, sections 1.6 and 2.3.
 
@@ -196,7 +196,7 @@ passes no active edge in the timer, and every register behind a gate would go un
 9. Hand-off Views
 =================
 
-``make handoff`` builds the views below for ``dtx_top`` and for ``dtx_lane`` of release 1.3 from a
+``make handoff`` builds the views below for ``dtx_top`` and for ``dtx_lane`` of release 1.4 from a
 clean checkout, in ``build/handoff/``, and ``make handoff-g1600`` builds the same set for the
 1.6 GHz grade in ``build/handoff/g1600/`` (section 12.3). ``make check-views`` loads every view of
 both grades in the tool that reads it.
@@ -222,13 +222,8 @@ Output Timing, sections 1 to 3. The views of both grades are listed below with t
 result of the load check. The GDS, DEF, constraints and the lane's LEF and Liberty views of each
 grade must also equal, byte for byte, the files that the grade's sign-off configurations name.
 
-The list below was written by ``make check-views THREADS=8`` alone, run once from a fresh clone at
-commit 9863c4b with an empty build folder (run empty-build-2, 868 s): the one command built both
-grades' layouts and views in sign-off's order and then loaded them. Every view has the size that it
-had in run signoff-8. The DEFs have signoff-8's checksums, and every DEF, netlist, SPEF, SDC, LEF
-and Liberty file of the layout folders equals, byte for byte, the rebuild that had shown those
-checksums after signoff-8. The GDS files differ only in the time stamps of their library and
-structure records, and the RF-DAC views only in the commit named in their header.
+The list below was written by the load check of run signoff-9 (``make generated-docs RUN=signoff-9``
+after ``make signoff`` in the same clone), on both grades' views as that run built them.
 
 .. include:: handoff_views.rst
 
@@ -245,11 +240,9 @@ either level is routed again.
 11. Measured Figures
 ====================
 
-The figures below are release 1.3's. They were measured in run signoff-4 (release 1.1), one
-``make signoff`` of the lane and the ECO'd top from a clean checkout at commit 4e0a522, on the
-layout that release 1.3 keeps, and run signoff-8 gave the same clock, power and drop figures. The
-1.6 GHz grade's figures are given in section 12.2. Power and IR drop rest on the fakeram macros'
-single typical view and are estimates.
+The figures below are release 1.4's, measured in run signoff-9 on the routed lane and ECO'd top.
+The 1.6 GHz grade's figures are given in section 12.2 and in the Release Notes, section 1.3. Power
+and IR drop rest on the fakeram macros' single typical view and are estimates.
 
 11.1 Clocks
 -----------
@@ -260,14 +253,14 @@ lane is named alone. Insertion counts from the clock pin of the level.
 =================================================  ======  ========
 Figure                                             Limit   Measured
 =================================================  ======  ========
-Skew across lane N's lclk trees, each lane         60 ps    11.3 ps
-Skew across the lclk trees, lane alone             60 ps    11.3 ps
-Skew across all bbclk flops, top and lanes         120 ps   27.2 ps
-Insertion, lclk0 to lclk3                          650 ps  200.2 ps
-Insertion, lclk, lane alone                        650 ps  198.4 ps
-Insertion, lclk_div2, lane alone                   765 ps  195.3 ps
-Insertion, lclk_div4, lane alone                   765 ps  200.0 ps
-Insertion, bbclk, top and lanes                    650 ps  279.7 ps
+Skew across lane N's lclk trees, each lane         60 ps     8.3 ps
+Skew across the lclk trees, lane alone             60 ps     8.3 ps
+Skew across all bbclk flops, top and lanes         120 ps   30.5 ps
+Insertion, lclk0 to lclk3                          650 ps  190.7 ps
+Insertion, lclk, lane alone                        650 ps  188.6 ps
+Insertion, lclk_div2, lane alone                   765 ps  186.2 ps
+Insertion, lclk_div4, lane alone                   765 ps  186.9 ps
+Insertion, bbclk, top and lanes                    650 ps  327.1 ps
 =================================================  ======  ========
 
 The lane alone is timed from its own lclk pin, and inside the top from the lclkN port, with the wire
@@ -284,23 +277,22 @@ chain idle and the clocks running, as a share of full load. The drop is static, 
 ===============================================  ======  ============
 Figure                                           Limit       Measured
 ===============================================  ======  ============
-Full-load power, dtx_top with four lanes                     191.0 mW
-Full-load power, dtx_lane alone                               42.0 mW
-Idle power, dtx_top, share of full load          15%            5.94%
-Idle power, dtx_lane alone, share of full load   15%            3.93%
-Static IR drop, dtx_top, VDD and VSS             2.5%    2.05%, 2.19%
-Static IR drop, dtx_lane, VDD and VSS            0.5%    0.26%, 0.25%
-Static IR drop, both levels added, worse rail    3.0%           2.45%
+Full-load power, dtx_top with four lanes                     192.7 mW
+Full-load power, dtx_lane alone                               42.5 mW
+Idle power, dtx_top, share of full load          15%            7.00%
+Idle power, dtx_lane alone, share of full load   15%            4.68%
+Static IR drop, dtx_top, worse rail              2.5%           2.21%
+Static IR drop, dtx_lane, worse rail             0.5%           0.28%
+Static IR drop, both levels added, worse rail    3.0%           2.49%
 ===============================================  ======  ============
 
 11.3 Port Slacks
 ----------------
 
 The worst port of every pin group is given in Port Slacks, sections 1 and 2, timed flat on the
-routed levels of run signoff-5. In the functional mode the worst setup slack at a port is +32.0 ps
-(``dac0_phase_a[4]`` against lclk0) and the worst hold slack +11.4 ps (``apb_pwdata[2]``). The
-sign-off command reads +30.2 ps for the dac0 port on its own extraction. Port skew at the top's port
-registers is 16.2 ps on bbclk and 15.3 ps on pclk at SS.
+routed levels of run signoff-9. In the functional mode the worst setup slack at a port is +24.4 ps
+(``dac2_weight_b[1]`` against lclk2) and the worst hold slack +11.9 ps (``apb_paddr[5]``). The
+sign-off command gives a port skew of 7.1 ps at the top's port registers.
 
 .. include:: port_slacks.rst
 
@@ -309,14 +301,14 @@ registers is 16.2 ps on bbclk and 15.3 ps on pclk at SS.
 
 The 1.6 GHz grade of ``dtx_top`` takes lclk0 to lclk3 at 1.6 GHz (625 ps, 3.2 GS/s at each RF-DAC)
 with bbclk at 491.52 MHz and pclk at 100 MHz, and has the same function cycle for cycle at every
-port. It drops into the chip's floorplan in place of release 1.3.
+port. It drops into the chip's floorplan in place of release 1.4.
 
 12.1 What Stays
 ---------------
 
 The block's outline (371.034 x 153.360 um), its pins, their layers and places, the lanes' origins
-and the lane's outline and pins are release 1.3's, so the LEF of both levels is unchanged, and the
-lane's LEF equals release 1.3's byte for byte. Its obstructions cover the whole lane on M1 to M6, so
+and the lane's outline and pins are release 1.4's, so the LEF of both levels is unchanged, and the
+lane's LEF equals release 1.4's byte for byte. Its obstructions cover the whole lane on M1 to M6, so
 the chip's routing crosses a lane on M7 and above only. The clocks, resets, bring-up, supplies, scan chains and
 the budgets of section 6 are unchanged, except that the ``dacN_`` budget of 270 ps now holds at
 625 ps and the path from each reset pin to its synchronizer is held to 625 ps in the functional
@@ -328,27 +320,26 @@ length.
 
 The grade delivers its own GDS, netlist, DEF, SPEF and timing views. The lanes are built again at
 625 ps from the same RTL and netlist, with their RF-DAC output registers on an early branch of the
-clock tree, and the top is release 1.3's routed top with the new lanes in place and 2,167 of its
-cells resized or swapped by threshold in release 2.1 (456 buffers in release 2.0), the 240 RF-DAC
-port buffers among them. No cell of the top moved. The table below lists the differences that an
-integrator sees.
+clock tree, and the top is release 1.4's routed top with the new lanes in place and 1,368 of its
+cells resized or swapped by threshold and 109 moved in release 2.2, the 240 RF-DAC port buffers
+among them. The table below lists the differences that an integrator sees.
 
 =============================================  ============  ============  ============
-Item                                           Release 1.3   Release 2.0   Release 2.1
+Item                                           Release 1.4   Release 2.1   Release 2.2
 =============================================  ============  ============  ============
 lclk0 to lclk3                                 1.47456 GHz   1.6 GHz       1.6 GHz
 ``dacN_`` window at the pins (setup, SS)       388 ps        335 ps        335 ps
-``dacN_`` setup slack at SS, flat              +32.0 ps      +69.5 ps      +53.4 ps
-``dacN_`` hold margin at FF, flat              +153.8 ps     +130.1 ps     +132.3 ps
-Insertion, lclk0 to lclk3                      200.2 ps      189.7 ps      199.1 ps
-Full-load power, top with four lanes, TT       191.0 mW      209.4 mW      202.8 mW
-Full-load power, one lane alone, TT            42.0 mW       46.6 mW       44.9 mW
-Static IR drop, top, worse rail                2.19%         2.43%         2.34%
-Static IR drop, lane, worse rail               0.26%         0.36%         0.34%
+``dacN_`` setup slack at SS, flat              +24.4 ps      +53.4 ps      +50.0 ps
+``dacN_`` hold margin at FF, flat              +147.2 ps     +132.3 ps     +131.5 ps
+Insertion, lclk0 to lclk3                      190.7 ps      199.1 ps      194.7 ps
+Full-load power, top with four lanes, TT       192.7 mW      202.8 mW      204.9 mW
+Full-load power, one lane alone, TT            42.5 mW       44.9 mW       45.5 mW
+Static IR drop, top, worse rail                2.21%         2.34%         2.37%
+Static IR drop, lane, worse rail               0.28%         0.34%         0.34%
 =============================================  ============  ============  ============
 
 The RF-DAC view of the grade is written at 625 ps (RF-DAC Output Timing, 1.6 GHz Grade). The
-retiming flops must meet the same conditions as in release 1.3, and the window that the block
+retiming flops must meet the same conditions as in release 1.4, and the window that the block
 leaves them is given there. Timing at 1.47456 GHz is not signed off for the grade's databases. The
 function holds over the whole LO range in both grades, and each grade's testbench runs at both
 ends of it.
@@ -374,16 +365,16 @@ lane and top up to date with eight threads, as ``make signoff`` builds them, and
 view from their files. The views of a lane built again (for example by a further stage) are
 therefore taken together with a top built on that lane. The top's LEF and Liberty views are written
 one corner a session from the routed top's constraints without ``set_driving_cell``, as release
-1.3's are.
+1.4's are.
 
 12.4 Port Slacks of the Grade
 -----------------------------
 
 The worst port of every pin group of the grade is given in Port Slacks, 1.6 GHz Grade, timed flat
-on the routed levels of run signoff-8. In the functional mode the worst setup slack at a port is
-+18.6 ps (``scan_in[23]`` against lclk0), since the scan inputs keep their 300 ps budget in a
-shorter period, and the ``dacN_`` groups keep +53.4 ps. The worst hold slack is +11.5 ps
-(``apb_pwdata[2]``), against +11.4 ps in release 1.3.
+on the routed levels of run signoff-9. In the functional mode the worst setup slack at a port is
++20.8 ps (``scan_in[51]``), since the scan inputs keep their 300 ps budget in a shorter period, and
+the ``dacN_`` groups keep +50.0 ps. The worst hold slack is +10.3 ps (``scan_in[21]``), against
++11.9 ps in release 1.4.
 
 .. include:: port_slacks_1600.rst
 
@@ -405,6 +396,23 @@ chip sees the following differences from release 2.0.
   and lclkN_div4 +10.5 ps against +18.2 ps (run g1600-recover-1, section 6), and hold at the top's
   sign-off is +10.3 ps against +9.2 ps.
 * The grade is handed off with its own views and generated documents, section 12.3.
+
+12.6 Release 2.2
+----------------
+
+Release 2.2 repairs the RTL that both grades share and lays both out again, with the same outline,
+pins, pin order, routing layers, scan chains and budgets. The chip sees the following differences
+from release 2.1 in both grades.
+
+* A start of the engine is performed only once its ``ADAPT_CMD`` write has ended with OKAY, so a
+  pclk reset that cuts the access starts nothing (Ports and Registers, section 4.4).
+* ``bbrst_n`` is sampled once, in the top. A pulse that no rising bbclk edge sees has no effect,
+  and every lane's bbclk side enters a reset one edge after the top's (Specification, section 7).
+* The stream ready outputs are 0 from the second bbclk edge of a reset.
+* ``STATUS`` is one word of a bbclk edge, reaching pclk within 13 pclk cycles, and ``STATUS.lrst``
+  follows the lanes' own reset status (Ports and Registers, section 3.1).
+* The shift SDC of both levels holds every clock gate's test enable at 0 (section 8).
+* Hold at the top's sign-off is +6.9 ps in release 1.4 and +7.2 ps in the grade.
 
 13. Layout and Scan Tables of the Grade
 =======================================
@@ -433,7 +441,7 @@ Target                                      Does
 ``signoff RUN=run``                         every level of both grades to GDS, the sign-off command with the
                                             release bars on all four configurations, the own checks, and
                                             ``generated-docs-g1600`` under the run's name
-``final-dtx_lane``                          release 1.3's lane to GDS
+``final-dtx_lane``                          release 1.4's lane to GDS
 ``abstract-dtx_lane``                       the lane's LEF and Liberty views, one corner a session
 ``final-dtx_top``                           release 1.0's top to GDS, the start of the ECO
 ``eco1``                                    the ECO on release 1.0's routed top, building that top and the
@@ -445,13 +453,13 @@ Target                                      Does
 ``handoff``, ``handoff-g1600``              the hand-off views of each grade (section 9)
 ``check-views``                             the load check of both grades' views and the Hand-off Views
                                             document
-``generated-docs RUN=run``                  release 1.3's load check, RF-DAC timing, port slacks, layout and
+``generated-docs RUN=run``                  release 1.4's load check, RF-DAC timing, port slacks, layout and
                                             scan tables, and unit pictures
 ``generated-docs-g1600 RUN=run``            the load check, and the grade's RF-DAC timing, port slacks and
                                             layout and scan tables
 ``g1600-rfdac-doc RUN=run``                 the grade's RF-DAC timing document
 ``g1600-images``                            the grade's unit pictures
-``final-checks-dtx_lane``                   the own checks on the routed lane of release 1.3
+``final-checks-dtx_lane``                   the own checks on the routed lane of release 1.4
 ``final-checks-dtx_top``                    the own checks on release 1.0's routed top
 ``final-checks-eco1``                       the own checks on the ECO'd top, its proofs included
 ``final-checks-g1600-lane``                 the own checks on the grade's routed lane at 625 ps
@@ -473,5 +481,10 @@ Target                                      Does
 ``check-floorplan-g1600-lane``              the placed grade lane against the release's die, core, pins and
                                             tables
 ``latency-g1600``, ``four-state-g1600``     latency and four-state on the RTL at lclk 625 ps
+``cdc-status``                              STATUS read through adaptation runs, with the RTL's synchronizer
+                                            and with a model whose first stage resolves a changed bit late
+``shift-cover-final``                       every register of the routed lane and ECO'd top timed under its
+                                            shift constraints
+``shift-cover-g1600-lane``, ``-g1600-top``  the same on the grade's routed levels
 ``function-dtx_lane``, ``early-dtx_top``    single groups of checks of one level
 ==========================================  ==================================================================

@@ -79,11 +79,11 @@ hold also closes at FF, with 5% OCV derates in both.
 lclk comes from the LO divider, so its rate follows the carrier while bbclk and pclk stay fixed. The
 function is specified for lclk from 1.47456 to 1.6 GHz, a bbclk to lclk period ratio from 3.0 to
 3.26, and every port relation that depends on the ratio is given over that range in Ports and
-Registers. Release 1.3 is signed off at 1.47456 GHz, the period in the table above. The lower end
+Registers. Release 1.4 is signed off at 1.47456 GHz, the period in the table above. The lower end
 of the range is where three lclk periods equal one bbclk period. Several handshakes from bbclk into
 lclk and back (configuration, table guard, reset status) then complete within a fixed number of
 bbclk cycles, so those relations hold at every rate of the range. The upper end is the 1.6 GHz speed
-grade, whose lane and top are signed off at 625 ps in release 2.1 (run signoff-8), with the RF-DAC
+grade, whose lane and top are signed off at 625 ps in release 2.2 (run signoff-9), with the RF-DAC
 window of section 9.3.
 
 The two modes are given in the following table.
