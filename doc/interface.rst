@@ -212,7 +212,7 @@ apb_pwdata      in            32  pclk    write data
 apb_prdata      out           32  pclk    read data
 apb_pready      out            1  pclk    end of the access phase
 apb_pslverr     out            1  pclk    access failed and had no effect
-apb_irq         out            1  pclk    OR of IRQ_STATUS and IRQ_ENABLE, level
+apb_irq         out            1  pclk    1 while an enabled IRQ_STATUS bit is set, level
 dacN_phase_a    out            6  lclkN   lane N's dac_phase_a
 dacN_weight_a   out           24  lclkN   lane N's dac_weight_a
 dacN_phase_b    out            6  lclkN   lane N's dac_phase_b
@@ -232,8 +232,11 @@ synchronized inside the lane.
 Each chain's stream passes through a two-entry register slice to its lane at full throughput.
 ``bbinN_tready`` is low while the bbclk domain is in reset, while lane N shows ``sts_lrst``,
 ``sts_cfg_pending`` or ``sts_fill``, and while the slice is full. Up to two beats held in the slice
-when lane N stops taking beats are delivered when it takes beats again. Feedback beats are accepted
-whenever the bbclk domain is out of reset, and those outside a capture are dropped.
+when lane N stops taking beats are delivered when it takes beats again. The slice offers a beat to
+lane N from the bbclk edge of its transfer at ``bbinN_`` on, so lane N takes it at the next edge at
+the earliest, and the relations of section 1.6 for a beat count from that lane transfer. Feedback
+beats are accepted whenever the bbclk domain is out of reset, and those outside a capture are
+dropped.
 
 2.2 APB
 -------
@@ -253,32 +256,76 @@ capture after 64 bbclk cycles, and the alignment, loop-gain and LMS steps. The c
 accepted beats of chain c, and a stream that keeps lane c's FIFO full is accepted at the lane's rate
 Fs0, which follows lclk (specification, section 3). Such a capture then takes about 2,048 bbclk
 cycles at 1.47456 GHz and about 1,887 at 1.6 GHz. The transfers that pass through a lane's lclk side
-are given below, from sections 1.2 and 1.3. Each goes into lclk through two lclk flops, is answered
-after at most three lclk edges when the lane is awake, and comes back through two bbclk flops. Three
-lclk periods fit in one bbclk period over the whole range, so the spacing does not depend on the
-rate.
+are given in the first three rows below, from sections 1.2 and 1.3. Each goes into lclk through two
+lclk flops, is answered after at most three lclk edges when the lane is awake, and comes back through
+two bbclk flops. Three lclk periods fit in one bbclk period over the whole range, so the spacing
+does not depend on the rate.
 
-=================================  ===================================  ========================
-Transfer                           From one transfer to the next        Over the range
-=================================  ===================================  ========================
-configuration word to lane N       with ``cfg_valid`` held at 1         8 bbclk cycles
-table word to an awake lane        with ``tw_valid`` held at 1          10 bbclk cycles
-table word to an idle lane         with ``tw_valid`` held at 1          11 bbclk cycles
-=================================  ===================================  ========================
+The other rows bound the waits after a register write, a reset and an access through bbclk. They are
+derived from the handshakes with every two-flop synchronizer at its slowest: its first flop may
+resolve one edge late, so the logic behind it takes a change at the fourth edge of its clock at the
+latest. The first three rows, like section 1.6, count every synchronizer resolving at the first
+edge, and a late one adds one cycle of its clock for each crossing. Times are given at 1.47456 GHz,
+the slow end of the range, and wait states are the pclk cycles of the access phase with
+``apb_pready`` low.
+
+================================  ========================================  ========================
+From                              To                                        Over the range
+================================  ========================================  ========================
+configuration word to lane N      the next word, ``cfg_valid`` held at 1    8 bbclk cycles
+table word to an awake lane       the next word, ``tw_valid`` held at 1     10 bbclk cycles
+table word to an idle lane        the next word, ``tw_valid`` held at 1     11 bbclk cycles
+end of a ``LANE_CTRL`` write      every lane's lclk copy holds the new      at most 1 pclk + 7 bbclk
+                                  fields, with no replay or start command   + 4 lclk cycles, 27.0 ns
+                                  in progress
+end of a ``LANE_CTRL`` write      the same, with a replay or start command  at most 10 pclk + 7
+                                  in progress                               bbclk + 4 lclk cycles,
+                                                                            117.0 ns
+release edge of an lclk reset     the lane's lclk copy holds the master     at most 29 lclk cycles
+                                  copy again, after a reset of at least 8
+                                  lclk cycles
+``bbrst_n`` rises                 every lane holds the master copy again,   at most 9 pclk + 13
+                                  if it did not transmit in the 255 lclk    bbclk + 4 lclk cycles,
+                                  cycles before the reset                   119.2 ns
+``bbrst_n`` falls                 a lane that did transmit in them holds    at most 13 bbclk + 272
+                                  it again, or at the bound of the row      lclk cycles, 210.9 ns
+                                  above if that is later
+``bbrst_n`` falls                 ``STATUS.bbrst`` reads 1, and an access   from the 5th rising pclk
+                                  through bbclk whose setup phase ends      edge
+                                  then ends with ``apb_pslverr`` and no
+                                  wait state
+``bbrst_n`` falls                 an access through bbclk that is waiting   by the 7th rising pclk
+                                  ends with ``apb_pslverr``, unless bbclk   edge
+                                  has answered it
+``bbrst_n`` rises                 ``STATUS.bbrst`` reads 0, and accesses    from the 11th rising
+                                  through bbclk are no longer failed by     pclk edge
+                                  the reset
+setup of an access through bbclk  its end, outside any reset                at most 25 wait states,
+                                                                            7 with no other request
+                                                                            or start command in
+                                                                            progress
+================================  ========================================  ========================
 
 An idle lane wakes for each guarded word and closes its gates again once the guard falls, so each
 word to it waits three more lclk cycles for the full-rate gate, which costs one bbclk cycle. The 128
 words of a run's table update therefore take 128 bbclk cycles more to an idle lane than to an awake
 one. From the last captured beat to the end of the run, the length is the same at every rate of the
 range for the same captures and the same state of the lane. The lane status bits of ``STATUS``
-follow the lane's own events through two pclk flops, and the lane's events keep the timing of
-section 1.6.
+follow the lane's own events through the handshake of section 3.1, and the lane's events keep the
+timing of section 1.6.
+
+A start command is in progress for at most 8 pclk cycles after its ``ADAPT_CMD`` write ends, while
+bbclk takes it. An ``ADAPT_CFG`` write reaches the bbclk shadow, where a run takes it, 2 bbclk and 4
+lclk cycles sooner than the bounds of a ``LANE_CTRL`` write. After a bbclk reset the replay goes
+ahead of any access through bbclk (section 4.2), and reads of ``CAP_DATA``, ``TBL_GAIN_I`` and
+``TBL_GAIN_Q`` end with ``apb_pslverr`` until the accumulator fill has ended (section 4.3).
 
 3. Registers
 ============
 
-The register map is listed below. Offsets not listed read 0 and ignore writes, with an OKAY
-response. Bits not listed in section 3.1 read 0 and ignore writes.
+The register map is listed below. Offsets not listed read 0 and ignore writes, and a write to a
+read-only register is ignored. Both are answered as a local register, with an OKAY response and no
+wait state. Bits not listed in section 3.1 read 0 and ignore writes.
 
 ======  ==========  ======  ===================  ==========
 Offset  Name        Access  Path                      Reset
@@ -308,43 +355,43 @@ reset.
 
 The fields of every register are given below.
 
-==========  =====  ===========  ==================================================================
-Register     Bits  Field        Description
-==========  =====  ===========  ==================================================================
-LANE_CTRL     3:0  enable       bit N enables lane N
-LANE_CTRL     7:4  mute         bit 4+N mutes lane N
-LANE_CTRL    11:8  conj         bit 8+N conjugates lane N's input
-LANE_CTRL   15:12  start_level  FIFO start level, shared by all lanes
-ADAPT_CFG     1:0  chain        chain to adapt
-ADAPT_CFG     7:4  mu_shift     LMS step, 2^-mu_shift
-ADAPT_CFG    15:8  lag_min      first lag of the window, values above 240 act as 240 and read back
-                                as written
-ADAPT_CMD       0  start        1 starts a run, ignored while busy
-STATUS          0  busy         a run or the accumulator fill in progress
-STATUS        3:1  state        engine state, encoded as in the table below
-STATUS        7:4  lrst         bit 4+N, lane N's lclk domain in reset
-STATUS       11:8  idle         bit 8+N, lane N idle
-STATUS      15:12  cfg_pending  bit 12+N, lane N's configuration pending
-STATUS         16  bbrst        bbclk domain in reset, as seen in pclk
-STATUS         17  fill         accumulator fill or any lane's table fill in progress
-STATUS      27:24  live         bit 24+N, lane N transmitting
-IRQ_STATUS      0  done         a run has finished
-IRQ_STATUS      1  abort        a capture was cut short
-IRQ_STATUS      2  no_signal    the loop gain was undefined (D = 0)
-IRQ_STATUS    7:4  underflow    bit 4+N, lane N underflowed
-IRQ_ENABLE    7:0  enables      same bits as IRQ_STATUS
-ALIGN         8:0  lag          integer lag L* of the last run
-ALIGN       15:12  d8           fractional lag in eighths, two's complement, -4 to 4
-LOOP_GAIN    15:0  ginv_i       inverse loop gain, real part, Q2.14
-LOOP_GAIN   31:16  ginv_q       inverse loop gain, imaginary part, Q2.14
-CAP_ADDR      9:0  index        sample index, 0 to 1023
-CAP_ADDR       10  source       0 reference, 1 feedback
-CAP_DATA     31:0  sample       captured sample {q, i} at CAP_ADDR
-TBL_ADDR      6:0  address      accumulator address {sector, bin}
-TBL_ADDR      9:8  chain        accumulator of this chain
-TBL_GAIN_I   31:0  gi           accumulator word, real part, Q2.30
-TBL_GAIN_Q   31:0  gq           accumulator word, imaginary part, Q2.30
-==========  =====  ===========  ==================================================================
+==========  ========  ===========  ===============================================================
+Register        Bits  Field        Description
+==========  ========  ===========  ===============================================================
+LANE_CTRL        3:0  enable       bit N enables lane N
+LANE_CTRL        7:4  mute         bit 4+N mutes lane N
+LANE_CTRL       11:8  conj         bit 8+N conjugates lane N's input
+LANE_CTRL      15:12  start_level  FIFO start level, shared by all lanes
+ADAPT_CFG        1:0  chain        chain to adapt
+ADAPT_CFG        7:4  mu_shift     LMS step, 2^-mu_shift
+ADAPT_CFG       15:8  lag_min      first lag of the window, values above 240 act as 240 and read
+                                   back as written
+ADAPT_CMD          0  start        1 starts a run, ignored while busy
+STATUS             0  busy         a run or the accumulator fill in progress
+STATUS           3:1  state        engine state, encoded as in the table below
+STATUS           7:4  lrst         bit 4+N, lane N's lclk domain in reset
+STATUS          11:8  idle         bit 8+N, lane N idle
+STATUS         15:12  cfg_pending  bit 12+N, lane N's configuration pending
+STATUS            16  bbrst        bbclk domain in reset, as seen in pclk
+STATUS            17  fill         accumulator fill or any lane's table fill in progress
+STATUS         27:24  live         bit 24+N, lane N transmitting
+IRQ_STATUS         0  done         a run has finished
+IRQ_STATUS         1  abort        a capture was cut short
+IRQ_STATUS         2  no_signal    the loop gain was undefined (D = 0)
+IRQ_STATUS       7:4  underflow    bit 4+N, lane N underflowed
+IRQ_ENABLE  2:0, 7:4  enables      same bits as IRQ_STATUS
+ALIGN            8:0  lag          integer lag L* of the last run
+ALIGN          15:12  d8           fractional lag in eighths, two's complement, -4 to 4
+LOOP_GAIN       15:0  ginv_i       inverse loop gain, real part, Q2.14
+LOOP_GAIN      31:16  ginv_q       inverse loop gain, imaginary part, Q2.14
+CAP_ADDR         9:0  index        sample index, 0 to 1023
+CAP_ADDR          10  source       0 reference, 1 feedback
+CAP_DATA        31:0  sample       captured sample {q, i} at CAP_ADDR
+TBL_ADDR         6:0  address      accumulator address {sector, bin}
+TBL_ADDR         9:8  chain        accumulator of this chain
+TBL_GAIN_I      31:0  gi           accumulator word, real part, Q2.30
+TBL_GAIN_Q      31:0  gq           accumulator word, imaginary part, Q2.30
+==========  ========  ===========  ===============================================================
 
 The engine states read in ``STATUS.state`` are listed below.
 
@@ -365,10 +412,11 @@ Value  State
 2. From the time pclk sees a bbclk reset until the first word after it, ``state`` reads 1 and
 ``busy`` and ``fill`` read 1, which is the state that the engine holds in reset.
 
-``apb_irq`` is the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``, bit by bit. An ``IRQ_STATUS`` bit is set
-by its event and cleared by writing 1 to it. An underflow bit is set by every ``sts_underflow``
-pulse of its lane, whether or not a run is in progress. When a run ends with D = 0, both ``done``
-and ``no_signal`` are set. The run is described in the specification, section 5.3.
+``apb_irq`` is 1 while any ``IRQ_STATUS`` bit is set whose ``IRQ_ENABLE`` bit is set. It is
+registered, so it follows the bits one pclk cycle later. An ``IRQ_STATUS`` bit is set by its event
+and cleared by writing 1 to it. An underflow bit is set by every ``sts_underflow`` pulse of its
+lane, whether or not a run is in progress. When a run ends with D = 0, both ``done`` and
+``no_signal`` are set. The run is described in the specification, section 5.3.
 
 4. Concurrent Requests
 ======================
@@ -450,10 +498,11 @@ otherwise                                   normal, no wait    normal after the 
 ==========================================  =================  ==========================
 
 pclk sees the end of a bbclk reset at least two pclk cycles after ``bbrst_n`` rises, so an access
-through bbclk in the first cycle after the release always ends with ``apb_pslverr`` = 1. An access
-whose access phase ends at one of the first two rising pclk edges at which ``presetn`` is high ends
-with ``apb_pslverr`` = 1, and a later one is normal unless a short pulse is still held. A reset of a
-lane's lclk domain does not affect APB, and shows only in ``STATUS``.
+through bbclk in the first cycle after the release always ends with ``apb_pslverr`` = 1. The upper
+bounds of these waits are given in section 2.3. An access whose access phase ends at one of the
+first two rising pclk edges at which ``presetn`` is high ends with ``apb_pslverr`` = 1, and a later
+one is normal unless a short pulse is still held. A reset of a lane's lclk domain does not affect
+APB, and shows only in ``STATUS``.
 
 A write to ``LANE_CTRL`` or ``ADAPT_CFG`` during a bbclk or lclk reset succeeds, and the new value
 reaches the lanes through the replay after the reset ends. A pclk reset returns the master copy to

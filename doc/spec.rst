@@ -220,7 +220,8 @@ reference model's self-test.
 At ``NUM_PATHS`` = 2 a frame of the 3x stage is three lclk_div4 cycles. It takes x[2f] and x[2f+1]
 and produces y[6f] to y[6f+5], two a cycle in order. Between stages the faster stage takes the
 slower stage's output pair one sample per cycle, earlier sample first. Each sample carries a live
-bit through every stage, and a filter output is live when its newest input is live.
+bit through every stage, and a filter output is live when the newest input of its window, zero taps
+included, is live, so every output computed after an input carries that input's live bit.
 
 4.3 Sample Path
 ---------------
@@ -534,9 +535,11 @@ Whole run at 491.52 MHz                   55.9 us         252.7 us
 
 From the last captured beat to done the run does not depend on the LO rate, and the capture before
 it takes 1,024 beats at the lane's rate when the stream keeps the FIFO full (Ports and Registers,
-section 2.3). In release 1.3's bench the adaptation run took 124,217 cycles from the start command at
-lclk 0.678168 ns and 124,065 at 0.625 ns, and 121,994 and 121,995 from the last captured beat (run
-bench-rates-top-1).
+section 2.3). In release 1.3's bench the adaptation run took 124,217 cycles from the start command
+at lclk 0.678168 ns and 124,065 at 0.625 ns, and 121,994 and 121,995 from the last captured beat,
+with lane c disabled and idle during the table update (run bench-rates-top-1). With lane c
+streaming, as in that run's ``adapt_live`` test, the run was 128 cycles shorter, 121,866 or 121,867
+cycles (Ports and Registers, section 2.3).
 
 The fractional lag and the loop-gain normalization are needed because alignment to a whole sample
 leaves up to half a sample of delay, and a loop phase beyond 90 degrees makes the per-bin update
