@@ -5,6 +5,14 @@
 SHELL   := /bin/bash
 ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 LEVELS  := dtx_lane dtx_top
+
+# make signoff builds every level at eight threads, the count of the runs that
+# runs/signoff.csv records, unless THREADS is given. The count is exported, so
+# that every make that it calls takes it too.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+THREADS ?= 8
+export THREADS
+endif
 THREADS ?= 6
 SIGNOFF ?= signoff
 
@@ -511,7 +519,7 @@ REPAIR_MARGINS ?=
 # The breakdown reads a sign-off run's own power check, which only the
 # sign-off command writes (make signoff), so a folder without it stops here
 $(SIGNOFF_OUT)/power/instances.tsv:
-	@echo "power-breakdown: $(SIGNOFF_OUT) holds no power check; make signoff RUN=name writes it" >&2
+	@echo "power-breakdown: $(SIGNOFF_OUT) holds no power check; make signoff writes it" >&2
 	@exit 1
 
 $(BREAKDOWN_OUT)/%.tsv: $(SIGNOFF_OUT)/power/instances.tsv scripts/power_breakdown.tcl
@@ -695,12 +703,11 @@ ci:
 # netlist, die and pins, and its top from the ECO'd top, both at the grade's
 # own thread count. Every configuration takes the release bars, and the
 # grade's hand-off, the load check of both grades and the grade's documents
-# follow. RUN names the run, and is checked before anything is built.
-ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-ifeq ($(RUN),)
-$(error make signoff takes RUN, the name of the run that the grade's documents record)
-endif
-endif
+# follow. With RUN, the documents name that run and go to doc/. Without it,
+# they name the run after the commit (local-<commit>) and go to build/doc/,
+# so that the documents in doc/ keep the run that they record.
+SIGNOFF_RUN     = $(or $(RUN),local-$(COMMIT))
+SIGNOFF_DOC_DIR = $(if $(RUN),$(DOC_DIR),build/doc)
 
 # The sign-off runs of the two grades go side by side, each lane ahead of its
 # top, whose power counts the lane's run. The own checks then run one level
@@ -715,7 +722,8 @@ signoff: final-dtx_lane abstract-dtx_lane final-dtx_top eco1 g1600-layout
 	$(MAKE) shift-cover-final
 	$(MAKE) shift-cover-g1600-lane
 	$(MAKE) shift-cover-g1600-top
-	$(MAKE) generated-docs-g1600 RUN=$(RUN)
+	mkdir -p $(SIGNOFF_DOC_DIR)
+	$(MAKE) generated-docs-g1600 RUN=$(SIGNOFF_RUN) DOC_DIR=$(SIGNOFF_DOC_DIR)
 
 .PHONY: signoff-runs-release signoff-runs-g1600
 signoff-runs-release:
