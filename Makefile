@@ -698,10 +698,11 @@ ci:
 # Sign-off of every level, lane first
 # ------------------------------------------------------------------------------
 
-# Release 1.0's top is rebuilt as the ECO's start, and the ECO'd top is the
-# one signed off. The 1.6 GHz grade's lane starts from the release lane's
-# netlist, die and pins, and its top from the ECO'd top, both at the grade's
-# own thread count. Every configuration takes the release bars, and the
+# Release 1.0's top is rebuilt as the ECO's start. The ECO'd top is the one
+# that the release holds, and release 1.0's top, whose figures runs/signoff.csv
+# records as well, is signed off after it. The 1.6 GHz grade's lane starts
+# from the release lane's netlist, die and pins, and its top from the ECO'd
+# top, both at the grade's own thread count. Every configuration takes the release bars, and the
 # grade's hand-off, the load check of both grades and the grade's documents
 # follow. With RUN, the documents name that run and go to doc/. Without it,
 # they name the run after the commit (local-<commit>) and go to build/doc/,
@@ -710,12 +711,13 @@ SIGNOFF_RUN     = $(or $(RUN),local-$(COMMIT))
 SIGNOFF_DOC_DIR = $(if $(RUN),$(DOC_DIR),build/doc)
 
 # The sign-off runs of the two grades go side by side, each lane ahead of its
-# top, whose power counts the lane's run. The own checks then run one level
+# tops, whose power counts the lane's run. The own checks then run one level
 # at a time, since they share their work folders.
 signoff: final-dtx_lane abstract-dtx_lane final-dtx_top eco1 g1600-layout
 	$(MAKE) --no-print-directory -j 2 signoff-runs-release signoff-runs-g1600
 	$(MAKE) final-checks-dtx_lane
 	$(MAKE) final-checks-eco1
+	$(MAKE) final-checks-dtx_top
 	$(MAKE) final-checks-g1600-lane
 	$(MAKE) final-checks-g1600-top
 	$(MAKE) cdc-status
@@ -729,6 +731,7 @@ signoff: final-dtx_lane abstract-dtx_lane final-dtx_top eco1 g1600-layout
 signoff-runs-release:
 	$(SIGNOFF) run signoff/dtx_lane.toml --release -j $(THREADS)
 	$(SIGNOFF) run signoff/dtx_top_eco1.toml --release -j $(THREADS)
+	$(SIGNOFF) run signoff/dtx_top.toml --release -j $(THREADS)
 
 signoff-runs-g1600:
 	$(SIGNOFF) run signoff/dtx_lane_1600.toml --release -j $(THREADS)

@@ -427,7 +427,8 @@ section 10 row for row, since the grade keeps release 1.3's outline, pins and sc
 
 The targets of the Makefile that an integrator or a block owner calls are listed below. THREADS
 sets the thread count of every stage, and the 1.6 GHz grade is built with THREADS=8, at which its
-layout repeats exactly. Each target builds what it reads, from an empty build folder too, except
+layout repeats exactly. ``make signoff`` builds every level with THREADS=8, the count of the
+recorded sign-off runs, unless THREADS is given. Each target builds what it reads, from an empty build folder too, except
 ``power-breakdown`` and ``power-breakdown-record``, which read a sign-off run's folders (run record
 empty-build-1, which holds runs empty-build-1 and empty-build-2). ``make -n`` is no dry run for
 these rules: it lists every stage after a synthesis stamp as due even when the files are up to
@@ -438,9 +439,13 @@ Target                                      Does
 ==========================================  ==================================================================
 ``ci``                                      the test command: function, early, flow, routed-level, floorplan,
                                             equivalence and own checks of both grades
-``signoff RUN=run``                         every level of both grades to GDS, the sign-off command with the
-                                            release bars on all four configurations, the own checks, and
-                                            ``generated-docs-g1600`` under the run's name
+``signoff``                                 every level of both grades to GDS, the sign-off command with the
+                                            release bars on all five configurations (release 1.0's top, the
+                                            ECO's start, among them), the own checks, and
+                                            ``generated-docs-g1600`` into ``build/doc/`` under the run name
+                                            ``local-<commit>``
+``signoff RUN=run``                         the same, with ``generated-docs-g1600`` into ``doc/`` under the
+                                            run's name
 ``final-dtx_lane``                          release 1.4's lane to GDS
 ``abstract-dtx_lane``                       the lane's LEF and Liberty views, one corner a session
 ``final-dtx_top``                           release 1.0's top to GDS, the start of the ECO

@@ -36,23 +36,23 @@ dtx_lane_1600,synth_cells,30528
 dtx_lane_1600,timed_endpoints,22216
 dtx_lane_1600,wire_length_um,127254
 dtx_top,bench_dac_samples_per_kcycle,2000
-dtx_top,bench_idle_from_ns,452
-dtx_top,bench_idle_to_ns,1992
-dtx_top,bench_load_from_ns,452
-dtx_top,bench_load_to_ns,5793
-dtx_top,cell_area_um2,3191.91
+dtx_top,bench_idle_from_ns,512
+dtx_top,bench_idle_to_ns,2052
+dtx_top,bench_load_from_ns,631
+dtx_top,bench_load_to_ns,5974
+dtx_top,cell_area_um2,3356.72
 dtx_top,core_area_um2,54687.2
 dtx_top,die_area_um2,56901.8
-dtx_top,excepted_endpoints,488
-dtx_top,exceptions,16
-dtx_top,hold_slack_ns,0.011295
+dtx_top,excepted_endpoints,536
+dtx_top,exceptions,17
+dtx_top,hold_slack_ns,0.009732
 dtx_top,max_delays_ns,12.712
 dtx_top,period_ns,0.678168
-dtx_top,power_mw,191.001
-dtx_top,setup_slack_ns,0.030155
-dtx_top,synth_cells,17899
-dtx_top,timed_endpoints,17070
-dtx_top,wire_length_um,299497
+dtx_top,power_mw,192.742
+dtx_top,setup_slack_ns,0.023249
+dtx_top,synth_cells,18712
+dtx_top,timed_endpoints,17214
+dtx_top,wire_length_um,300557
 dtx_top_1600,bench_dac_samples_per_kcycle,2000
 dtx_top_1600,bench_idle_from_ns,552
 dtx_top_1600,bench_idle_to_ns,2092

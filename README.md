@@ -112,13 +112,14 @@ of both grades at full size through detailed routing, the routed-level and floor
 equivalence of the final netlists to the RTL and the own checks. It takes a build folder of its
 own and removes it at the end.
 
-The main targets are below. THREADS sets the thread count of every stage (8 for the grade). Each
-builds what it reads, from an empty build folder too, except the power breakdown (run record
-empty-build-1).
+The main targets are below. THREADS sets the thread count of every stage. The grade is always built
+with 8, and `make signoff` takes 8 for every level unless THREADS is given. Each target builds what
+it reads, from an empty build folder too, except the power breakdown (run record empty-build-1).
 
 | Target | Does |
 |---|---|
-| `make signoff RUN=run` | every level of both grades to GDS, the sign-off command with the release bars, the own checks, the grade's hand-off and its generated documents |
+| `make signoff` | every level of both grades to GDS at eight threads, the sign-off command with the release bars, the own checks, the grade's hand-off and its generated documents in `build/doc/`, under the run name `local-<commit>` |
+| `make signoff RUN=run` | the same, with the grade's generated documents in `doc/` under the run's name |
 | `make handoff`, `make handoff-g1600` | the hand-off views of each grade in `build/handoff/` and `build/handoff/g1600/`: GDS, LEF, Liberty at SS, FF and typical, netlist, SPEF, DEF, both modes' SDC, and the top's RF-DAC timing view |
 | `make check-views` | loads every hand-off view of both grades, holds them to the signed-off files, and writes the Hand-off Views document |
 | `make generated-docs RUN=run`, `make generated-docs-g1600 RUN=run` | the RF-DAC timing, port slacks and layout tables of each grade |
