@@ -39,6 +39,14 @@ size of the ECO, which were set again at 8b188da, and the remaining steps ran in
 the same layouts (run record signoff-9). Every own check of the four levels passed, with
 ``make cdc-status`` and the shift coverage of both grades.
 
+Run signoff-10 repeated the sign-off at commit 6da3fc1 in one ``make signoff`` from a fresh clone
+with an empty build folder, with neither RUN nor THREADS given. The four verdicts above came again
+with the same figures, without a stop. Release 1.0's top, the ECO's start, was signed off as well:
+``dtx_top`` at 678.168 ps, SIGNOFF PASS with the release bars, 30 checks. The own checks of the
+lane, both tops and the grade's lane passed; the rest of the run was still going when its record
+was written (run record signoff-10). Commit 6da3fc1 changes the flow and the record of that top,
+not the design.
+
 1.2 Changes
 -----------
 
@@ -129,6 +137,9 @@ flat bbclk insertion grew by 40 to 47 ps in both grades, within its 650 ps.
 * The STATUS check samples every second pclk cycle and covers runs with signal on chain 1 only.
 * The lanes' ``bbrst_n`` now comes from the top's synchronizer. The lane's view has no hold arc at
   that pin, so its hold is timed only in the flat run.
+* Release 1.0's top leaves mutants 0 and 91 of its draw in its aligner, which the ECO replaces
+  (27 of 30 and 17 of 20 caught). Mutant 91 has its argument in run record mutants-1, and mutant 0
+  is argued by reading to be equivalent (run record signoff-10).
 * Release 2.1's other open items stand (section 2.4).
 * ``signoff/pending`` is empty, and no limit was found to misstate the requirements.
 

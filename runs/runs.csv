@@ -59,3 +59,8 @@ signoff-9,7cbad59,dtx_lane,signoff,0.0245,0.000,0.0151,0,0,5133,-,make signoff T
 signoff-9,8b188da,dtx_top_eco1,signoff,0.0232,0.000,0.0069,-,0,3220,-,same clone; failed goals (ECO size) at 7cbad59 and passed after 8b188da set them again; SIGNOFF PASS with the release bars (31 checks); power 192.7 mW; flat +22.3/+7.0 ps; dac +24.4 ps; idle 7.00%
 signoff-9,7cbad59,dtx_lane_1600,signoff,0.0125,0.000,0.0152,0,0,5233,-,same run; SIGNOFF PASS with the release bars (29 checks); power 45.5 mW; SLVT 8.91%; drop 0.34%; idle 3.57%
 signoff-9,7cbad59,dtx_top_1600,signoff,0.0301,0.000,0.0072,-,0,3237,-,same run; SIGNOFF PASS with the release bars (31 checks); power 204.9 mW; SLVT 1.48%; drop 2.37%; flat setup +10.1 ps hold +7.4 ps; idle 5.47%
+signoff-10,6da3fc1,dtx_lane,signoff,0.0245,0.000,0.0151,0,0,5133,-,make signoff with no RUN or THREADS in a fresh clone from an empty build folder; no stop; SIGNOFF PASS with the release bars (29 checks); figures as signoff-9
+signoff-10,6da3fc1,dtx_top_eco1,signoff,0.0232,0.000,0.0069,-,0,3220,-,same run; SIGNOFF PASS with the release bars (31 checks); figures as signoff-9
+signoff-10,6da3fc1,dtx_lane_1600,signoff,0.0125,0.000,0.0152,0,0,5233,-,same run; SIGNOFF PASS with the release bars (29 checks); figures as signoff-9
+signoff-10,6da3fc1,dtx_top_1600,signoff,0.0301,0.000,0.0072,-,0,3237,-,same run; SIGNOFF PASS with the release bars (31 checks); figures as signoff-9
+signoff-10,6da3fc1,dtx_top,signoff,0.0232,0.000,0.0097,-,0,3357,-,same run; release 1.0's top (the ECO's start) with the repaired RTL; SIGNOFF PASS with the release bars (30 checks); power 192.7 mW; drop 2.21%; mutants 27/30 and 17/20

@@ -24,6 +24,8 @@ commits 7cbad59 to eaa22da (run record signoff-9), unless the Run column names a
 |---|---|---|---|---|
 | Sign-off, lane | SIGNOFF PASS | **PASS**, 29 checks | **PASS**, 29 checks | signoff-9, release bars |
 | Sign-off, top | SIGNOFF PASS | **PASS**, 31 checks (ECO'd top) | **PASS**, 31 checks | signoff-9, release bars |
+| Sign-off, release 1.0's top (the ECO's start) | SIGNOFF PASS | **PASS**, 30 checks | | signoff-10, release bars |
+| One `make signoff`, fresh clone, no RUN or THREADS given | no stop | no stop through the five runs and the own checks of four levels; the rest was still running when recorded | | signoff-10 at 6da3fc1 |
 | ECO: cells added / removed / resized / moved, nets rerouted | <= 3,200 / 4,600 / 6,500 / 6,500, 14,000 | 2,756 / 4,019 / 4,426 / 4,867, 12,680 | ports, pins and outline kept; 1,368 resized, 109 moved | |
 | Full-band adaptation, 20.3 samples | <= -19 dB | -20.49 dB | same function | lag-sweep-1 |
 | Setup, lane / top, SS | >= 0 | +24.5 / +23.2 ps | +12.5 / +30.1 ps | |
@@ -35,6 +37,7 @@ commits 7cbad59 to eaa22da (run record signoff-9), unless the Run column names a
 | Bench runs together, lane / top | < 40 s | 0.52 / 18.2 s | 0.61 / 16.9 s | |
 | Coverage, lines / branches | >= 90% | lane 100% / 98.8%, top 98.1% / 97.1% | same benches | |
 | Mutants caught, all / control | >= 85% / 70% | lane 29 of 30 / 19 of 20, top 28 of 30 / 18 of 20 | same draws | |
+| Mutants caught, release 1.0's top | >= 85% / 70% | 27 of 30 / 17 of 20 | | signoff-10 |
 | lclk skew in a lane | <= 60 ps | 8.3 ps | 29.8 ps | |
 | lclk insertion in the top / divided clocks alone | <= 650 / 765 ps | 190.7 / 186.9 ps | 194.7 / 196.3 ps | |
 | bbclk skew / insertion, flat | <= 120 / 650 ps | 30.5 / 327.1 ps | 28.0 / 327.3 ps | |
@@ -68,6 +71,12 @@ grade's hand-off and the load check of both grades' views. The run did not go th
 signoff`: it stopped at the ECO'd top's goals for the size of the ECO, which were set again from
 this ECO's counts at 8b188da, and the load check's reading of the shift SDC was mended at 3108426.
 The rest of `make signoff` then ran in the same clone on the same layouts (run record signoff-9).
+Run signoff-10 repeated it at 6da3fc1 in one `make signoff` from a fresh clone with an empty build
+folder and neither RUN nor THREADS given. Without a stop, it gave the same verdicts and figures,
+signed off release 1.0's top, the ECO's start, as well, and passed the own checks of the lane,
+both tops and the grade's lane. The grade top's own checks, the STATUS check, the shift coverage
+and the grade's documents were still running when its run record was written (run record
+signoff-10).
 `signoff/pending` is empty, and no limit was found to misstate the requirements.
 
 Open, with figure and cause:
@@ -90,6 +99,8 @@ Open, with figure and cause:
   timing is signed off at 1.6 GHz only.
 * Six mutant survivors stay with their arguments (lane 9 and 94, top 6, 7, 96 and 109, the last
   two release 2.1's 95 and 110 renumbered), which rest on reading and simulation, not on a proof.
+  Release 1.0's top leaves two more in its aligner, which the ECO replaces: 91 (run record
+  mutants-1) and 0, argued by reading alone to be equivalent (run record signoff-10).
 * The benches never run at a bbclk to lclk ratio of exactly 3.0, since an offset keeps the phases
   sweeping.
 * Sign-off's RTL comparison of the ECO'd top leaves 55 of 11,805 compare points to random cycles, with no
