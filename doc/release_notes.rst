@@ -42,9 +42,9 @@ the same layouts (run record signoff-9). Every own check of the four levels pass
 Run signoff-10 repeated the sign-off at commit 6da3fc1 in one ``make signoff`` from a fresh clone
 with an empty build folder, with neither RUN nor THREADS given. The four verdicts above came again
 with the same figures, without a stop. Release 1.0's top, the ECO's start, was signed off as well:
-``dtx_top`` at 678.168 ps, SIGNOFF PASS with the release bars, 30 checks. The own checks of the
-lane, both tops and the grade's lane passed; the rest of the run was still going when its record
-was written (run record signoff-10). Commit 6da3fc1 changes the flow and the record of that top,
+``dtx_top`` at 678.168 ps, SIGNOFF PASS with the release bars, 30 checks. The own checks of all
+five levels and ``make cdc-status`` passed; the grade top's shift coverage and the grade's
+documents were still running when the run's record was written (run record signoff-10). Commit 6da3fc1 changes the flow and the record of that top,
 not the design.
 
 1.2 Changes

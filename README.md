@@ -25,7 +25,7 @@ commits 7cbad59 to eaa22da (run record signoff-9), unless the Run column names a
 | Sign-off, lane | SIGNOFF PASS | **PASS**, 29 checks | **PASS**, 29 checks | signoff-9, release bars |
 | Sign-off, top | SIGNOFF PASS | **PASS**, 31 checks (ECO'd top) | **PASS**, 31 checks | signoff-9, release bars |
 | Sign-off, release 1.0's top (the ECO's start) | SIGNOFF PASS | **PASS**, 30 checks | | signoff-10, release bars |
-| One `make signoff`, fresh clone, no RUN or THREADS given | no stop | no stop through the five runs and the own checks of four levels; the rest was still running when recorded | | signoff-10 at 6da3fc1 |
+| One `make signoff`, fresh clone, no RUN or THREADS given | no stop | no stop through the five runs, the own checks of all five levels, the STATUS check and three of four shift coverages; the rest was still running when recorded | | signoff-10 at 6da3fc1 |
 | ECO: cells added / removed / resized / moved, nets rerouted | <= 3,200 / 4,600 / 6,500 / 6,500, 14,000 | 2,756 / 4,019 / 4,426 / 4,867, 12,680 | ports, pins and outline kept; 1,368 resized, 109 moved | |
 | Full-band adaptation, 20.3 samples | <= -19 dB | -20.49 dB | same function | lag-sweep-1 |
 | Setup, lane / top, SS | >= 0 | +24.5 / +23.2 ps | +12.5 / +30.1 ps | |
@@ -73,10 +73,9 @@ this ECO's counts at 8b188da, and the load check's reading of the shift SDC was 
 The rest of `make signoff` then ran in the same clone on the same layouts (run record signoff-9).
 Run signoff-10 repeated it at 6da3fc1 in one `make signoff` from a fresh clone with an empty build
 folder and neither RUN nor THREADS given. Without a stop, it gave the same verdicts and figures,
-signed off release 1.0's top, the ECO's start, as well, and passed the own checks of the lane,
-both tops and the grade's lane. The grade top's own checks, the STATUS check, the shift coverage
-and the grade's documents were still running when its run record was written (run record
-signoff-10).
+signed off release 1.0's top, the ECO's start, as well, and passed the own checks of all five
+levels and the STATUS check. The shift coverage of the grade's top and the grade's documents were
+still running when its run record was written (run record signoff-10).
 `signoff/pending` is empty, and no limit was found to misstate the requirements.
 
 Open, with figure and cause:
